@@ -62,14 +62,16 @@ $(MIG)/place_report.txt: $(MIG)/3_place.odb flow/report_place.tcl
 	$(call stage,lmp_mig,$(MIG),report_place,$(SDC_MIG))
 	@grep "^report:\|^flavours:" $(MIG)/report_place.log
 
-# Views of the placed partition for the top, each corner in its own session
-abstract-mig: $(MIG)/abstract/lmp_mig.lef $(MIG)/abstract/lmp_mig_FF.lib
+# Views of the placed partition, each corner in its own session, for trials
+# of the top before the partition is routed. The top's build reads the final
+# views (views-mig) instead.
+abstract-mig: $(MIG)/abstract_place/lmp_mig.lef $(MIG)/abstract_place/lmp_mig_FF.lib
 
-$(MIG)/abstract/lmp_mig.lef: $(MIG)/3_place.odb flow/abstract.tcl
-	$(call stage,lmp_mig,$(MIG),abstract,$(SDC_MIG),CORNER=SS IDEAL_CLOCK=1 ABSTRACT_FROM=$< VIEWS=$(MIG)/abstract,_SS)
+$(MIG)/abstract_place/lmp_mig.lef: $(MIG)/3_place.odb flow/abstract.tcl
+	$(call stage,lmp_mig,$(MIG),abstract,$(SDC_MIG),CORNER=SS IDEAL_CLOCK=1 ABSTRACT_FROM=$< VIEWS=$(MIG)/abstract_place,_SS)
 
-$(MIG)/abstract/lmp_mig_FF.lib: $(MIG)/abstract/lmp_mig.lef
-	$(call stage,lmp_mig,$(MIG),abstract,$(SDC_MIG),CORNER=FF IDEAL_CLOCK=1 ABSTRACT_FROM=$(MIG)/3_place.odb VIEWS=$(MIG)/abstract,_FF)
+$(MIG)/abstract_place/lmp_mig_FF.lib: $(MIG)/abstract_place/lmp_mig.lef
+	$(call stage,lmp_mig,$(MIG),abstract,$(SDC_MIG),CORNER=FF IDEAL_CLOCK=1 ABSTRACT_FROM=$(MIG)/3_place.odb VIEWS=$(MIG)/abstract_place,_FF)
 
 # Top level
 
@@ -83,7 +85,7 @@ $(PORT)/synth.v: $(RTL) flow/synth.tcl flow/settings/lmp_port.tcl flow/cell_coun
 
 floorplan-port: $(PORT)/2_5_scan.odb
 
-$(PORT)/2_5_scan.odb: $(PORT)/synth.v $(MIG)/abstract/lmp_mig.lef $(SDC_PORT) $(SETTINGS) flow/settings/lmp_port.tcl \
+$(PORT)/2_5_scan.odb: $(PORT)/synth.v $(MIG)/abstract/views.done $(SDC_PORT) $(SETTINGS) flow/settings/lmp_port.tcl \
 		flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
 	$(call stage,lmp_port,$(PORT),floorplan,$(SDC_PORT))
 	$(call stage,lmp_port,$(PORT),macros,$(SDC_PORT))
@@ -93,7 +95,7 @@ $(PORT)/2_5_scan.odb: $(PORT)/synth.v $(MIG)/abstract/lmp_mig.lef $(SDC_PORT) $(
 
 place-port: $(PORT)/place_report.txt
 
-$(PORT)/3_place.odb: $(PORT)/2_5_scan.odb $(MIG)/abstract/lmp_mig_FF.lib flow/place.tcl
+$(PORT)/3_place.odb: $(PORT)/2_5_scan.odb flow/place.tcl
 	$(call stage,lmp_port,$(PORT),place,$(SDC_PORT))
 
 $(PORT)/place_report.txt: $(PORT)/3_place.odb flow/report_place.tcl

@@ -1,10 +1,12 @@
 # Back end: clock tree to GDS, views and sign-off
 
-# Detailed routing repeats exactly only on a fixed thread count
-BACKEND_THREADS := 6
+# Detailed routing repeats exactly only on a fixed thread count, so each
+# level keeps its own
+BACKEND_THREADS_lmp_mig := 6
+BACKEND_THREADS_lmp_port := 8
 
 # Run one back-end stage: $(call backend_stage,level,build folder,script,sdc,extra environment,log suffix)
-backend_stage = LEVEL=$(1) OUT_DIR=$(2) THREADS=$(BACKEND_THREADS) SDC=$(4) $(5) $(OPENROAD) flow/$(3).tcl \
+backend_stage = LEVEL=$(1) OUT_DIR=$(2) THREADS=$(BACKEND_THREADS_$(1)) SDC=$(4) $(5) $(OPENROAD) flow/$(3).tcl \
 	> $(2)/$(3)$(6).log 2>&1 || { tail -20 $(2)/$(3)$(6).log; exit 1; }
 
 # Targets of one level: $(call backend,level,short name,build folder,sdc,extra LEF,extra GDS)
@@ -62,7 +64,35 @@ $(3)/abstract/views.done: $(3)/final.odb $(3)/abstract/views.sdc flow/views.tcl
 SIGNOFF_OUT_$(2) ?= build/$(2)_signoff
 
 signoff-$(2): $(3)/final.gds
-	signoff run signoff/$(1).toml -j $(BACKEND_THREADS) --out $$(SIGNOFF_OUT_$(2))
+	signoff run signoff/$(1).toml -j $(BACKEND_THREADS_$(1)) --out $$(SIGNOFF_OUT_$(2))
 endef
 
 $(eval $(call backend,lmp_mig,mig,$(MIG),$(SDC_MIG)))
+$(eval $(call backend,lmp_port,port,$(PORT),$(SDC_PORT),$(MIG)/abstract/lmp_mig.lef,$(MIG)/final.gds))
+
+# The partition's clock insertion delay, which the top's tree allows for
+$(MIG)/abstract/insertion_SS.txt: $(MIG)/final.odb $(MIG)/abstract/views.sdc flow/insertion.tcl
+	$(call backend_stage,lmp_mig,$(MIG),insertion,$(MIG)/abstract/views.sdc,CORNER=SS)
+	@grep "^insertion:" $(MIG)/insertion.log
+
+$(PORT)/4_cts.odb: $(MIG)/abstract/insertion_SS.txt
+
+# The top is streamed with the partition's layout, and signed off after it
+$(PORT)/final.gds: $(MIG)/final.gds
+signoff-port: signoff-mig
+
+# Hand-off of the top: GDS, abstract with both supplies, Liberty of each
+# corner, netlist, parasitics, constraints of each mode and the power intent.
+# The constraints source their parts by paths from the hand-off folder.
+HANDOFF := build/handoff
+
+handoff: $(PORT)/final.gds $(PORT)/abstract/views.done
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(PORT)/final.gds $(PORT)/final.v $(PORT)/final.spef $(HANDOFF)/
+	cp $(PORT)/abstract/lmp_port.lef $(PORT)/abstract/lmp_port_SS.lib $(PORT)/abstract/lmp_port_TT.lib \
+		$(PORT)/abstract/lmp_port_FF.lib $(HANDOFF)/
+	cp $(MIG)/final.gds $(HANDOFF)/lmp_mig.gds
+	cp -r constraints upf $(HANDOFF)/
+	grep -q "PIN VDDM" $(HANDOFF)/lmp_port.lef && grep -q "PIN VDD" $(HANDOFF)/lmp_port.lef
+	@ls $(HANDOFF)
+.PHONY: handoff

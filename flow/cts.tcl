@@ -50,6 +50,27 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 
+# Take the partition's clock gate off the tree too. Its registers sit a whole
+# insertion delay behind the partition's clock pin, so the gate is hung
+# higher up once the tree is built.
+set partition_gate ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lmp_mig"} {
+    continue
+  }
+  foreach load [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      set partition_gate [[$load getInst] findITerm CLK]
+    }
+  }
+  if {$partition_gate eq ""} {
+    error "cts: no clock gate drives [$inst getName]/clk"
+  }
+  set partition_clock_pin [$inst getName]/clk
+  $partition_gate disconnect
+  puts "cts: [[$partition_gate getInst] getName] held off the tree"
+}
+
 # Build the tree on M5 wire values, with LVT buffers like the flops
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
@@ -138,6 +159,51 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+
+# Hang the partition's clock gate where the partition's registers, behind
+# their own insertion delay, meet the mean clock arrival of the top's
+# registers. A buffer beside the gate takes the clock from the tree net
+# whose arrival fits best.
+if {$partition_gate ne ""} {
+  set handle [open $mig_views/insertion_SS.txt]
+  set insertion [lindex [read $handle] 0]
+  close $handle
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]
+        && [lsearch [lmap clock [get_property $pin clocks] {get_full_name $clock}] clk] >= 0} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $insertion}]
+
+  # Allow for the gate and the buffer beside it, about 35 ps at the slow corner
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+      continue
+    }
+    set output [get_pins [$inst getName]/Y]
+    if {[lsearch [lmap clock [get_property $output clocks] {get_full_name $clock}] clk] < 0} {
+      continue
+    }
+    set error [expr {abs([get_property $output arrival_max_rise] + 35.0 - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error [[$inst findITerm Y] getNet]]
+    }
+  }
+  set feed [lindex $best 1]
+  set gate [[$partition_gate getInst] getName]
+  lassign [centre_of [[$partition_gate getInst] getBBox]] x y
+  $partition_gate connect $feed
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $gate/CLK] \
+    -location [list [expr {$x - 3.0}] $y] -buffer_name clkbuf_partition -net_name clknet_partition
+  detailed_placement
+  estimate_parasitics -placement
+  set reached [get_property [get_pins $partition_clock_pin] arrival_max_rise]
+  puts [format "cts: partition clock from %s, at %.1f ps for a target of %.1f ps, its registers at %.1f ps against the top's mean %.1f ps" \
+    [$feed getName] $reached $target [expr {$reached + $insertion}] [expr {$target + $insertion}]]
+}
 
 # Move each register that the tree left on a distant high branch, where its
 # clock edge is slow, onto the nearest leaf of its own branch. The tree

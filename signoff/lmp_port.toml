@@ -43,6 +43,7 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "lmp_mig"
 lef = "$mig_views/lmp_mig.lef"
 gds = "build/lmp_mig/final.gds"
+report = "build/mig_signoff/report.json"
 lib = { slow = "$mig_views/lmp_mig_SS.lib", typical = "$mig_views/lmp_mig_TT.lib", fast = "$mig_views/lmp_mig_FF.lib" }
 
 # test logic that the RTL lacks
