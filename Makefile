@@ -153,11 +153,15 @@ ci-place:
 	! python3 scripts/check_floorplan.py --top tests/cases/floorplan_bad/lmp_port.def \
 		--partition tests/cases/floorplan_bad/lmp_mig.def > $(CI)/negative.log 2>&1
 	grep -q "rotated" $(CI)/negative.log && grep -q "stripe" $(CI)/negative.log
+	@echo "ci-place: bump sources and power intent"
+	$(MAKE) bumps-check BUMP_TOP_DEF=$(CI)/lmp_port/3_1_global.def BUMP_MIG_DEF=$(CI)/lmp_mig/3_1_global.def POWER_CHECKS=$(CI)/power
+	$(MAKE) upf-check UPF_NETLIST=$(CI)/lmp_port/synth.v UPF_MIG_VIEWS=$(CI)/lmp_mig/abstract POWER_CHECKS=$(CI)/power
 	@echo "ci-place: passed"
 
 # Continuous integration: the README's test command
 ci:
 	@mkdir -p $(CI)
+	$(MAKE) sram-views
 	$(MAKE) -j3 --output-sync=target ci-function ci-model-tests ci-place
 	$(MAKE) ci-early
 	@echo "ci: passed"
@@ -190,3 +194,7 @@ ci-early:
 clean:
 	rm -rf $(MIG) $(PORT) $(CI)
 include flow/backend.mk
+include scripts/power.mk
+include scripts/sims_scan.mk
+include scripts/sims_power.mk
+include scripts/checks_timing.mk

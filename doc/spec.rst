@@ -1427,7 +1427,7 @@ Power control
 Power intent
 ~~~~~~~~~~~~
 
-The power intent has two domains. PD_AON is the top on VDD and PD_MIG is ``u_mig`` on VDDM,
+The power intent has two domains. PD_TOP is the top on VDD and PD_MIG is ``u_mig`` on VDDM,
 and both share VSS, joined in metal. The board switches VDDM under mig_pwr_en, so the design
 holds no power switch. The power states are MIG_ON (VDD and VDDM on) and MIG_OFF (VDDM off).
 Every output of PD_MIG is isolated to 0 by one AND2x2_ASAP7_75t_R in lmp_clamp, placed in the
@@ -1786,8 +1786,13 @@ break the kit's cut spacing. The stacks from M6 to M8 land between the stripes.
 
 Bumps sit on a 50 um grid offset 25 um from the die corner, alternating power and VSS in a
 checkerboard. A power bump over the partition carries VDDM and any other carries VDD, so the
-switched rail's bumps lie only over its region. Each bump needs a strap of its net under its
-16 um pad. On this outline the rule gives 15 sites: 6 VDD, 2 VDDM and 7 VSS.
+switched rail's bumps lie only over its region. The top's M9 straps in the partition's columns
+carry VDDM and VSS over the whole die height, so a power bump in those columns outside the
+partition carries VSS. Each bump needs a strap of its net under its 16 um pad. On this outline
+the rule gives 15 sites: 5 VDD, 2 VDDM and 8 VSS. Sign-off feeds each rail at the points where a
+bump's pad covers a strap of its net, and the partition at the points where the top's M9 straps
+cross its own M8 straps, so that the drops of the two levels add. flow/bumps.py writes both lists
+(make bump-sources), and make bumps-check compares them with the committed ones.
 
 Clock structure
 ~~~~~~~~~~~~~~~

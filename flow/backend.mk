@@ -63,7 +63,7 @@ $(3)/abstract/views.done: $(3)/final.odb $(3)/abstract/views.sdc flow/views.tcl
 # Sign-off of the final build, into a folder of its own
 SIGNOFF_OUT_$(2) ?= build/$(2)_signoff
 
-signoff-$(2): $(3)/final.gds
+signoff-$(2): $(3)/final.gds sram-views
 	signoff run signoff/$(1).toml -j $(BACKEND_THREADS_$(1)) --out $$(SIGNOFF_OUT_$(2))
 endef
 

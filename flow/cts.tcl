@@ -168,11 +168,15 @@ if {$partition_gate ne ""} {
   set handle [open $mig_views/insertion_SS.txt]
   set insertion [lindex [read $handle] 0]
   close $handle
+
+  # Take the mean over the registers of the ungated tree. A gated register's
+  # arrival property also follows its clock gate's enable path.
   set arrivals {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    if {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]
-        && [lsearch [lmap clock [get_property $pin clocks] {get_full_name $clock}] clk] >= 0} {
-      lappend arrivals [get_property $pin arrival_max_rise]
+  foreach leaf [dict get $branch_leaves clk] {
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+      }
     }
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $insertion}]
@@ -183,10 +187,10 @@ if {$partition_gate ne ""} {
     if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_sram_* [$inst getName]]} {
       continue
     }
-    set output [get_pins [$inst getName]/Y]
-    if {[lsearch [lmap clock [get_property $output clocks] {get_full_name $clock}] clk] < 0} {
+    if {[clock_branch [$inst findITerm A]] ne "clk"} {
       continue
     }
+    set output [get_pins [$inst getName]/Y]
     set error [expr {abs([get_property $output arrival_max_rise] + 35.0 - $target)}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error [[$inst findITerm Y] getNet]]
@@ -196,13 +200,14 @@ if {$partition_gate ne ""} {
   set gate [[$partition_gate getInst] getName]
   lassign [centre_of [[$partition_gate getInst] getBBox]] x y
   $partition_gate connect $feed
+  estimate_parasitics -placement
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $gate/CLK] \
     -location [list [expr {$x - 3.0}] $y] -buffer_name clkbuf_partition -net_name clknet_partition
   detailed_placement
   estimate_parasitics -placement
-  set reached [get_property [get_pins $partition_clock_pin] arrival_max_rise]
-  puts [format "cts: partition clock from %s, at %.1f ps for a target of %.1f ps, its registers at %.1f ps against the top's mean %.1f ps" \
-    [$feed getName] $reached $target [expr {$reached + $insertion}] [expr {$target + $insertion}]]
+  set reached [get_property [get_pins $gate/CLK] arrival_max_rise]
+  puts [format "cts: partition clock gate fed from %s, at %.1f ps, for a partition clock target of %.1f ps; the top's registers at %.1f ps, the partition's %.1f ps behind its pin" \
+    [$feed getName] $reached $target [expr {$target + $insertion}] $insertion]
 }
 
 # Move each register that the tree left on a distant high branch, where its

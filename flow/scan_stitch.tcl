@@ -113,15 +113,29 @@ proc sweep {flops x0 y0 outward reverse} {
 }
 
 # Put each flop's follower in the same chain right behind it, so that a
-# synchronizer's first stage feeds only its second stage and no chain ends on it
+# synchronizer's first stage feeds only its second stage and no chain ends on
+# it. A follower met in the sweep first waits for its leader.
 proc keep_followers {ordered} {
   set members {}
+  set leaders {}
   foreach flop $ordered {
     dict set members $flop 1
+  }
+  foreach flop $ordered {
+    set next [follower $flop]
+    if {$next ne "" && [dict exists $members $next]} {
+      dict set leaders $next $flop
+    }
   }
   set placed {}
   set chain {}
   foreach flop $ordered {
+    set seen {}
+    while {[dict exists $leaders $flop] && ![dict exists $placed [dict get $leaders $flop]]
+           && ![dict exists $seen $flop]} {
+      dict set seen $flop 1
+      set flop [dict get $leaders $flop]
+    }
     while {[dict exists $members $flop] && ![dict exists $placed $flop]} {
       dict set placed $flop 1
       lappend chain $flop
@@ -208,6 +222,9 @@ foreach {ports flops} $chains {
   # Order by location, sweeping away from the scan input and back to the output
   lassign [pin_frame $in_name $out_name] x0 y0 outward reverse in_x in_y out_x out_y
   set chain [keep_followers [sweep $flops $x0 $y0 $outward $reverse]]
+  if {[follower [lindex $chain end]] ne ""} {
+    error "scan: chain $in_name would end on [[lindex $chain end] getName], which feeds a synchronizer stage"
+  }
 
   # Connect scan input, each QN to the next SI, and the last QN to scan output
   set previous [$scan_in getNet]

@@ -1,6 +1,6 @@
 # Migration partition
 
-include = "signoff/lmp_mig.limits.toml"
+include = ["signoff/lmp_mig.limits.toml", "signoff/lmp_mig.sources.toml"]
 design = "designs/lmp_mig.json"
 
 [files]
@@ -82,14 +82,17 @@ load_ff = 5
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
+lib = { slow = "build/views/sram/fakeram_256x128.lib", typical = "build/views/sram/fakeram_256x128.lib", fast = "build/views/sram/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
+lib = { slow = "build/views/sram/fakeram_256x64.lib", typical = "build/views/sram/fakeram_256x64.lib", fast = "build/views/sram/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+lib = { slow = "build/views/sram/fakeregfile_128x64.lib", typical = "build/views/sram/fakeregfile_128x64.lib", fast = "build/views/sram/fakeregfile_128x64.lib" }
 
 # test logic that the RTL lacks
 [[inserted]]

@@ -1,6 +1,6 @@
 # Live-migration port, top level
 
-include = "signoff/lmp_port.limits.toml"
+include = ["signoff/lmp_port.limits.toml", "signoff/lmp_port.sources.toml"]
 design = "design.json"
 
 # the partition's views; CI points this at the views of its own placement
@@ -29,14 +29,17 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
+lib = { slow = "build/views/sram/fakeram_256x128.lib", typical = "build/views/sram/fakeram_256x128.lib", fast = "build/views/sram/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
+lib = { slow = "build/views/sram/fakeram_256x64.lib", typical = "build/views/sram/fakeram_256x64.lib", fast = "build/views/sram/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+lib = { slow = "build/views/sram/fakeregfile_128x64.lib", typical = "build/views/sram/fakeregfile_128x64.lib", fast = "build/views/sram/fakeregfile_128x64.lib" }
 
 # migration partition, hardened on its own supply
 [[macro]]
