@@ -73,7 +73,8 @@ foreach inst [$block getInsts] {
 
 # Build the tree on M5 wire values, with LVT buffers like the flops
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+set tree_flags [expr {[info exists ::env(CTS_FLAGS)] ? $::env(CTS_FLAGS) : {}}]
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets {*}$tree_flags \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
 
 # The clock gate or port above a clock pin
@@ -210,10 +211,38 @@ if {$partition_gate ne ""} {
     [$feed getName] $reached $target [expr {$target + $insertion}] $insertion]
 }
 
+# Report the registers' clock arrivals on the ungated and the gated tree.
+# The arrival property of a gated register also follows its clock gate's
+# enable path, so that arc is cut while the arrivals are read.
+proc report_arrivals {stage} {
+  global block
+  set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set branch [clock_branch [$inst findITerm CLK]]
+      set kind [expr {$branch in {clk ring_clk} ? $branch : "gated"}]
+      dict lappend groups $kind [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+  dict for {kind values} $groups {
+    set sorted [lsort -real $values]
+    puts [format "cts: %s, %s registers, %d, clock arrival from %.1f to %.1f ps, mean %.1f ps" $stage $kind \
+      [llength $values] [lindex $sorted 0] [lindex $sorted end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
+report_arrivals "tree"
+if {[info exists ::env(CTS_SAVE_TREE)]} {
+  write_db $out_dir/4_tree.odb
+}
+
+
 # Move each register that the tree left on a distant high branch, where its
 # clock edge is slow, onto the nearest leaf of its own branch. The tree
 # builder left one such register 50 um from its buffer, at 64 ps at the
-# typical corner against a limit of 60 ps.
+# typical corner against a limit of 60 ps. A leaf further than 40 um away
+# would slow its own registers instead.
 set slowest 60.0
 set moved 0
 foreach inst [$block getInsts] {
@@ -234,7 +263,7 @@ foreach inst [$block getInsts] {
       set best [list $distance [[$leaf findITerm Y] getNet]]
     }
   }
-  if {$best eq "" || [lindex $best 1] eq [$pin getNet]} {
+  if {$best eq "" || [lindex $best 1] eq [$pin getNet] || [lindex $best 0] > 40.0} {
     continue
   }
   $pin disconnect
@@ -245,8 +274,12 @@ foreach inst [$block getInsts] {
 if {$moved} {
   estimate_parasitics -placement
 }
+report_arrivals "moved"
 report_clock_skew -digits 3
 report_clock_latency -digits 3
+if {[info exists ::env(CTS_STOP)]} {
+  exit
+}
 
 # Free the scan enable and test mode, which the constraints hold at 0, so
 # that repair also sees hold on the shift paths and buffers both nets

@@ -145,6 +145,54 @@ proc keep_followers {ordered} {
   return $chain
 }
 
+# The clock gate or port that clocks a flop, through buffers and inverters
+proc clock_source {flop} {
+  set iterm [$flop findITerm CLK]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return [expr {$driver eq "" ? "" : [$driver getName]}]
+    }
+    set iterm [$driver findITerm A]
+  }
+  error "scan: clock path of too many stages"
+}
+
+# Keep the flops of each clock gate together in the order, each group where
+# its flops lie on average. The top's gated branches reach their registers
+# up to 150 ps apart, and a chain that alternates between them needs a hold
+# buffer on almost every link.
+proc group_by_gate {ordered} {
+  set groups {}
+  set index 0
+  foreach flop $ordered {
+    dict lappend groups [clock_source $flop] [list $flop $index]
+    incr index
+  }
+  set keyed {}
+  dict for {source members} $groups {
+    set total 0.0
+    foreach member $members {
+      set total [expr {$total + [lindex $member 1]}]
+    }
+    lappend keyed [list [expr {$total / [llength $members]}] [lmap member $members {lindex $member 0}]]
+  }
+  set grouped {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend grouped {*}[lindex $entry 1]
+  }
+  return $grouped
+}
+
 # Centre, outward direction and sweep sense of a chain's pins
 proc pin_frame {in_name out_name} {
   global block dbu
@@ -221,9 +269,14 @@ foreach {ports flops} $chains {
 
   # Order by location, sweeping away from the scan input and back to the output
   lassign [pin_frame $in_name $out_name] x0 y0 outward reverse in_x in_y out_x out_y
-  set chain [keep_followers [sweep $flops $x0 $y0 $outward $reverse]]
-  if {[follower [lindex $chain end]] ne ""} {
-    error "scan: chain $in_name would end on [[lindex $chain end] getName], which feeds a synchronizer stage"
+  set chain [sweep $flops $x0 $y0 $outward $reverse]
+  if {$level eq "lmp_port"} {
+    set chain [group_by_gate $chain]
+  }
+  set chain [keep_followers $chain]
+  set next [follower [lindex $chain end]]
+  if {$next ne "" && [lsearch -exact $flops $next] >= 0} {
+    error "scan: chain $in_name would end on [[lindex $chain end] getName], a synchronizer's first stage"
   }
 
   # Connect scan input, each QN to the next SI, and the last QN to scan output
