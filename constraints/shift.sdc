@@ -41,4 +41,7 @@ set_output_delay {*}$clk_outside -max 4000 $clk_out
 set_output_delay {*}$clk_outside -min 0 $clk_out
 
 # Crossings
+# Bound them to one shift period, because the asynchronous inputs carry the
+# shift mode's 4000 ps outside budget like every other port.
+set crossing_bound 10000
 source constraints/crossings.tcl
