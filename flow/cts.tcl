@@ -182,17 +182,21 @@ if {$partition_gate ne ""} {
   }
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $insertion}]
 
-  # Allow for the gate and the buffer beside it, about 35 ps at the slow corner
+  # Feed it from the delay buffers ahead of the register tree's root or from
+  # that root. They stand together, so the wire to the buffer beside the
+  # gate, the buffer and the gate add about the same 90 ps at the slow
+  # corner to each. A net of the tree further out fits its arrival but not
+  # that allowance, and came 74 ps late.
   set best ""
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+    if {![regexp {^(delaybuf_|clkbuf_regs_)} [$inst getName]]} {
       continue
     }
     if {[clock_branch [$inst findITerm A]] ne "clk"} {
       continue
     }
     set output [get_pins [$inst getName]/Y]
-    set error [expr {abs([get_property $output arrival_max_rise] + 35.0 - $target)}]
+    set error [expr {abs([get_property $output arrival_max_rise] + 90.0 - $target)}]
     if {$best eq "" || $error < [lindex $best 0]} {
       set best [list $error [[$inst findITerm Y] getNet]]
     }
@@ -206,8 +210,10 @@ if {$partition_gate ne ""} {
     -location [list [expr {$x - 3.0}] $y] -buffer_name clkbuf_partition -net_name clknet_partition
   detailed_placement
   estimate_parasitics -placement
-  set reached [get_property [get_pins $gate/CLK] arrival_max_rise]
-  puts [format "cts: partition clock gate fed from %s, at %.1f ps, for a partition clock target of %.1f ps; the top's registers at %.1f ps, the partition's %.1f ps behind its pin" \
+  set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+  set reached [get_property [get_pins $partition_clock_pin] arrival_max_rise]
+  unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+  puts [format "cts: partition clock fed from %s, at %.1f ps for a target of %.1f ps; the top's registers at %.1f ps, the partition's %.1f ps behind its pin" \
     [$feed getName] $reached $target [expr {$target + $insertion}] $insertion]
 }
 
@@ -242,10 +248,12 @@ if {[info exists ::env(CTS_SAVE_TREE)]} {
 # clock edge is slow, onto the nearest leaf of its own branch. The tree
 # builder left one such register 50 um from its buffer, at 64 ps at the
 # typical corner against a limit of 60 ps. A leaf further than 40 um away
-# would slow its own registers instead.
+# would slow its own registers instead. The top skips this step: moved
+# registers loaded its gated leaves until the repair buffered them with a
+# 530 ps stage.
 set slowest 60.0
 set moved 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$level eq "lmp_mig" ? [$block getInsts] : {}}] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
