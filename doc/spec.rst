@@ -1804,9 +1804,19 @@ fed through a buffer beside its pin from the net two levels above the nearest re
 the SRAM sees about the registers' mean latency. The partition's clock leaves lmp_pwr_ctrl's
 clock gate and enters the partition's south edge, which builds its own tree. The top's tree
 must bring the partition's registers to the top's mean arrival, which the partition budgets
-assume (see Timing constraints, section Partition budgets). Until the partition has a tree, its
-abstract carries no clock-tree delay. ring_clk enters on the north edge beside the ring node
-and has a tree of its own.
+assume (see Timing constraints, section Partition budgets). The partition's routed tree puts its
+registers a mean 218.7 ps behind its clock pin at the slow corner (make
+build/lmp_mig/abstract/insertion_SS.txt). The top therefore holds the partition's clock gate
+off its tree and feeds it afterwards, through a buffer beside it, from the delay buffers ahead
+of the register tree's root. ring_clk enters on the north edge beside the ring node and has a
+tree of its own.
+
+The clock gates sit on the tree builder's macro tree, which it balances against the gated
+trees' own delays, and the ungated registers hang behind a chain of delay buffers. The top's
+first tree placed gated registers between 283 and 578 ps and ungated ones between 516 and
+609 ps at the slow corner. The scan chains therefore keep each clock gate's registers
+together, so that only the links between groups need hold buffers
+(runs/lmp_port_clock_tree.rst).
 
 Sizes and margins
 -----------------
@@ -1903,6 +1913,12 @@ holds 51.5% flat before the clock tree (runs/outline.rst). The partition's own o
 116.208 x 103.680 um sits at (134.352, 49.680) behind 6.48 um always-on strips on the north and
 east edges, and holds its 1,630 um2 of cells and 4,213 um2 of shadows at 50.5% of its core.
 The outline is fixed at RTL freeze from the measured placed area (finding R17).
+
+At RTL freeze the RTL is that of commit 74e3fbe. Its placement measures 8,120 um2 of top cells
+and 1,815 um2 of partition cells, which with 10% for the clock tree and hold repair and the
+10,253 um2 of SRAMs need 39,965 um2 of core at 53% (``python3 flow/outline.py --top
+build/lmp_port --partition build/lmp_mig --placed --allowance 0.10``). That is the outline
+above, 259.200 x 162.000 um at 1.6:1, at 52.7% of its core, so the outline stands.
 
 Timing budgets
 ~~~~~~~~~~~~~~

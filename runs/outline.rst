@@ -71,3 +71,19 @@ always-on rows along the north and east edges, at (134.352, 49.680).
 The RTL was still changing between these runs; the outline is fixed at RTL
 freeze with ``python3 flow/outline.py --top build/lmp_port --partition
 build/lmp_mig --placed --allowance 0.10`` on that freeze's placement.
+
+At RTL freeze
+-------------
+
+The RTL was frozen at commit 74e3fbe. The outline step on that RTL's
+placement (build of 2318a67) gave:
+
+.. code-block:: text
+
+   outline: cells 8120 (top) + 1815 (partition) = 9935 um2 as placed
+   outline: tree and repair allowance 10% adds 994 um2
+   outline: SRAMs 10253 um2, total 21181 um2
+   outline: core at 53% is 39965 um2
+   outline: die 259.200 x 162.000 um, core 254.880 x 157.680 um, utilization 52.7%
+
+The outline is unchanged and fixed.
