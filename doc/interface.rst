@@ -656,6 +656,12 @@ drops mig_pwr_en one cycle later. A fall of mig_pwr_good without a request clamp
 PWR_STATUS bit 5 and ends in OFF. The port then waits for PWR_CTRL bit 0 to be written 0 before it
 powers up again. While the partition is clamped, peer_tx_valid and peer_rx_ready are 0.
 
+A fall of mig_pwr_good reaches the clamps through the two-stage synchronizer and the isolation
+register, three clk edges later. The board must therefore hold VDDM in regulation for at least
+three clk cycles (3.4 ns) after it lowers mig_pwr_good. The power-off simulation on the netlist
+shows unknowns on the always-on side when the rail collapses two cycles after mig_pwr_good falls,
+and none at three (``make check-poweroff POWEROFF_ARGS="+rail_loss +rail_lead=N"``).
+
 Where requests meet
 -------------------
 
