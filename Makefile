@@ -24,7 +24,7 @@ KLAYOUT := klayout
 stage = LEVEL=$(1) OUT_DIR=$(2) THREADS=$(THREADS) SDC=$(4) $(5) $(OPENROAD) flow/$(3).tcl > $(2)/$(3)$(6).log 2>&1 \
 	|| { tail -20 $(2)/$(3)$(6).log; exit 1; }
 
-.PHONY: all place synth-mig floorplan-mig place-mig abstract-mig synth-port floorplan-port place-port \
+.PHONY: signoff all place synth-mig floorplan-mig place-mig abstract-mig synth-port floorplan-port place-port \
 	model ci ci-function ci-model-tests ci-early ci-place check-floorplan bumps picture clean
 
 all: place
@@ -157,6 +157,21 @@ ci-place:
 	$(MAKE) bumps-check BUMP_TOP_DEF=$(CI)/lmp_port/3_1_global.def BUMP_MIG_DEF=$(CI)/lmp_mig/3_1_global.def POWER_CHECKS=$(CI)/power
 	$(MAKE) upf-check UPF_NETLIST=$(CI)/lmp_port/synth.v UPF_MIG_VIEWS=$(CI)/lmp_mig/abstract POWER_CHECKS=$(CI)/power
 	@echo "ci-place: passed"
+
+# Every level from its netlist to GDS, the sign-off command on each, then
+# the project's own checks on the final netlists and layouts. Every check
+# runs even when another fails, and the run fails if any did.
+OWN_CHECKS := check-scan check-reset check-mbist check-poweroff check-flat-timing check-targets
+OWN_NEGATIVE := check-scan-negative check-reset-negative check-mbist-negative check-poweroff-negative \
+	check-flat-timing-negative check-targets-negative
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-port || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(OWN_NEGATIVE) || status=1; \
+	[ $$status -eq 0 ] && echo "signoff: every level and check passed" || { echo "signoff: some level or check failed"; exit 1; }
 
 # Continuous integration: the README's test command
 ci:

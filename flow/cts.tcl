@@ -315,6 +315,10 @@ foreach corner {SS FF} {
   puts [format "report: %s cts %s setup %.3f ns, tns %.3f ns, hold %.3f ns" $level $corner \
     [dict get $figures setup $corner] [dict get $figures tns $corner] [dict get $figures hold $corner]]
 }
+write_db $out_dir/4_cts.odb
+
+# Record the run
+if {[catch {
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -328,5 +332,8 @@ puts $handle [format "%s,%s,%s,%s,cts,%.3f,%.3f,%.3f,,,%.1f" $run [clock format 
   [string trim [exec git rev-parse --short HEAD]] $level [dict get $figures setup SS] [dict get $figures tns SS] \
   [tcl::mathfunc::min [dict get $figures hold SS] [dict get $figures hold FF]] $area]
 close $handle
+} message]} {
+  puts $::errorInfo
+  error $message
+}
 
-write_db $out_dir/4_cts.odb

@@ -26,3 +26,13 @@ lmp_mig_back4,2026-12-23,96dba5a,lmp_mig,cts,0.010,0.000,0.014,,,2103.7
 lmp_mig_back4,2026-12-23,c8d743d,lmp_mig,route,0.017,0.000,0.012,0,0,2106.5
 lmp_mig_back4,2026-12-23,c8d743d,lmp_mig,final,0.039,0.000,0.010,,,2106.5
 lmp_mig_back4,2026-12-23,c8d743d,lmp_mig,signoff,0.035,0.000,0.008,,0,2106.5
+lmp_mig_cts,2026-12-23,64cd38e,lmp_mig,cts,0.010,0.000,0.014,,,2103.7
+lmp_mig_route,2026-12-23,64cd38e,lmp_mig,route,0.017,0.000,0.012,0,0,2106.5
+lmp_mig_final,2026-12-23,64cd38e,lmp_mig,final,0.039,0.000,0.010,,,2106.5
+lmp_port_place_2045,2026-12-23,64cd38e,lmp_port,place,-0.003,-0.021,-0.006,0,,7936.6
+lmp_mig_cts,2026-12-23,f8a57e7,lmp_mig,cts,0.010,0.000,0.014,,,2103.7
+lmp_mig_route,2026-12-23,e804e1c,lmp_mig,route,0.016,0.000,0.012,0,0,2107.2
+lmp_mig_final,2026-12-23,e804e1c,lmp_mig,final,0.037,0.000,0.005,,,2107.2
+lmp_port_cts,2026-12-23,e804e1c,lmp_port,cts,0.006,0.000,0.010,,,9388.0
+lmp_port_cts,2026-12-23,528c0c4,lmp_port,cts,0.006,0.000,0.010,,,9388.6
+lmp_port_cts,2026-12-23,321547d,lmp_port,cts,0.004,0.000,0.011,,,9349.8
