@@ -47,13 +47,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_design.rpt
 
-# Repair setup, then hold, at both corners
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/route_congestion_timing.rpt
+# Repair setup, then hold, at both corners. The top leaves this to the ECO
+# stage on extracted parasitics: after its repair here, the incremental
+# global route of the changed nets had not ended after 30 minutes.
+if {$level eq "lmp_mig"} {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 15 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/route_congestion_timing.rpt
+}
 check_placement -verbose
 global_connect
 
@@ -98,8 +102,9 @@ if {![design_is_routed]} {
 # Record the run: timing on global route parasitics, overflow and the
 # router's own violation count
 set overflow 0
-if {[file exists $out_dir/route_congestion_timing.rpt]} {
-  set handle [open $out_dir/route_congestion_timing.rpt]
+set congestion $out_dir/route_congestion_[expr {$level eq "lmp_mig" ? "timing" : "design"}].rpt
+if {[file exists $congestion]} {
+  set handle [open $congestion]
   set overflow [regexp -all {violation} [read $handle]]
   close $handle
 }

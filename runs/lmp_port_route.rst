@@ -1,0 +1,66 @@
+Top routing
+===========
+
+The top's first routing run (flow of commit e70f054, build/lmp_port) found
+no global-route overflow, but timing on global-route parasitics was far from
+the placement estimate that the clock-tree stage had met:
+
+.. code-block:: text
+
+   report: lmp_port cts SS setup 0.004 ns, tns 0.000 ns, hold 0.027 ns
+   [INFO GRT-0018] Total wirelength: 812144 um
+   worst slack max -947.410
+   worst slack min -702.006
+
+Diagnosis
+---------
+
+A global route of the same clock-tree database in a session of its own
+(four threads) gave the worst paths in full. The worst setup path leaves the
+interrupt SRAM:
+
+.. code-block:: text
+
+     3   75.4   40.0  327.0  851.2 ^ u_irq/u_ram/u_ram/rd_out[8] (fakeram_256x64)
+     1    5.1   68.3  435.8 1286.9 v u_irq/_327_/Y (AOI21x1_ASAP7_75t_R)
+     3   64.0  321.1   70.6 1392.8 ^ place16245/Y (BUFx3_ASAP7_75t_R)
+     1    5.5   66.9  503.3 1896.1 ^ u_irq/_570_/Y (AO21x2_ASAP7_75t_R)
+     2   70.4  331.5   89.0 1985.0 ^ place16096/Y (BUFx3_ASAP7_75t_R)
+              1266.2  422.5 2407.6 ^ u_irq/access_buffer_word[8]/D (SDFHx1_ASAP7_75t_L)
+                            -947.4   slack (VIOLATED)
+
+Nets of 64 to 75 fF are about 400 um of wire at the kit's 0.17 to 0.19 fF/um,
+where the placement estimate gave 20 to 24 fF. The cells lie as follows in the
+clock-tree database (lower-left and upper-right corners, um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Box
+   * - u_irq/u_ram/u_ram (pins on its west edge)
+     - 105.0 116.6 to 121.7 158.6
+   * - u_irq/_327_
+     - 183.2 156.1 to 183.6 156.3
+   * - place16245
+     - 198.0 155.5 to 198.3 155.8
+   * - u_irq/_570_
+     - 126.7 108.5 to 127.1 108.8
+   * - u_mig
+     - 134.4 49.7 to 250.6 153.4
+
+The read data leaves the SRAM's west edge, runs east past the SRAM into the
+6.5 um always-on strip north of the partition, and comes back west to the
+registers beside the SRAM. The partition's abstract obstructs M1 to M6 over
+its whole outline, so that strip is the only way east on those layers, and
+global routing stretches these nets to two or three times their Steiner
+length. The worst hold path has a like cause on a clock branch: a gated leaf
+of u_cord, buffered by the tree's net repair, reached its registers through a
+530 ps stage.
+
+The placer and the clock-tree stage see Steiner trees, so neither moves these
+cells. The fixes that follow are to keep logic out of the strip north of the
+partition (a partial placement blockage that leaves the clamps their rows), to keep
+the interrupt SRAM's logic west of its read pins, and to repair timing on
+global-route parasitics before the tree's hold repair. None is made in this
+pass.

@@ -1,0 +1,46 @@
+Project checks seen to fail
+===========================
+
+Each check that the project writes beside the sign-off command was run once
+on a bad input before its result was trusted. The bad inputs, or the scripts
+that make them from a good netlist, are in tests/cases, and each make target
+named ``*-negative`` passes only when its check fails with the expected
+message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - make sram-views
+     - a view with no internal power; tests/cases/sram_views/unclosed.lib
+     - ``sram_views: FAIL: build/views/sram/fakeram_256x64.lib has no internal_power group to remove``;
+       ``sram_views: FAIL: tests/cases/sram_views/unclosed.lib does not parse: it ends inside a group``
+   * - make bumps-check
+     - tests/cases/floorplan_bad DEFs (a missing strap); a committed list with one point moved by 0.5 um
+     - ``bumps: FAIL: a bump has no strap, or a supply has no feed point``; the diff, exit 2
+   * - make upf-check
+     - the UPF after tests/cases/upf_bad/lmp_port.sed
+     - ``FAIL: iso_mig_out: isolation sense high, but AND clamps isolate while the signal is low``;
+       ``FAIL: iso_mig_out: u_mig/peer_rx_ready is not listed with a clamp``
+   * - make check-flat-timing-negative
+     - tests/cases/flat_cut_period.sdc (clk at 400 ps); tests/cases/flat_one_net.spef
+     - WNS -0.744 ns and ``check-flat-timing: FAIL``; ``flat_timing: FAIL: 16790 driven nets have no parasitics``
+   * - make check-targets-negative
+     - tests/cases/targets_bad (outline, SLVT 66.7%, skew 60 ps, a third of M7 missed, a wire in a stripe)
+     - one ``targets:`` failure for each, among them ``M7 signal wires on reserved tracks 3 shapes of 1 nets``
+   * - make check-mbist-negative
+     - tests/cases/mbist_fakeram_256x64_stuck.v in u_tx/u_interrupt; tests/cases/mbist_fakeregfile_128x64_coupling.v in u_qctx/g_ram[2]
+     - ``mbist: FAIL, partition alone: partition fail; port: top pass, partition fail``;
+       ``mbist: FAIL, partition alone: partition pass; port: top fail, partition pass``
+   * - make check-poweroff-negative
+     - the top's netlist after tests/cases/poweroff_bypass_clamp.sed (the mctx_req_valid clamp held open)
+     - ``poweroff: FAIL, 4308 always-on flop and 0 port output changes differ from the reference run``
+
+The negative runs above were made on the netlists of the clock-tree stage
+(top) and the routed partition, since the top's routed netlist did not yet
+exist; the flat timing case was run on a design that already failed, so it
+shows that the check reports a cut period, not that it turns a pass into a
+fail. The power-off check passes its functional scoreboard on the netlist with
+the open clamp, which shows that the comparison of unknowns is what catches it.
