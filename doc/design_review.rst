@@ -77,7 +77,8 @@ each with variants that must fail.
      - serious
      - With test_mode at 1 the power control forces isolation off, the partition clock on and
        its reset off, one gate after each flip-flop.
-     - scan shift simulation through every chain; review run
+     - review run (mig_pwr_en held at 1 in test mode); the scan shift simulation through every
+       chain on the final netlists, which also checks mig_pwr_en (make check-scan)
    * - R9
      - Four tracker banks stacked are 168 um tall, against a south half of 74 um.
      - serious
@@ -90,13 +91,17 @@ each with variants that must fail.
      - serious
      - Sign-off reads SRAM views without internal power and the limits state each SRAM's power.
        The budget is 1.6% for the top and 0.8% for the partition.
-     - sign-off static IR check on both rails from the routed flow run
+     - make sram-views (views without internal power, seen to fail on a view without it); sign-off
+       power and IR of lmp_mig (15.26 mW with 13.0 mW of SRAMs, 0.39% on VDDM, fed from the bump
+       map) and of the top
    * - R11
      - An abstract with the reserved M7 stripes as obstructions keeps the chip router off its
        own tracks.
      - serious
      - Both flows block the stripes in top coordinates, and the abstract leaves them open.
-     - abstract flow run; floorplan check script (stripe blockages, no supply wire in a stripe)
+     - views flow run of lmp_mig (stripes left open in its LEF); floorplan check script (stripe
+       blockages, no supply wire in a stripe); make check-targets (a third of the M7 tracks under
+       the stripes, no M7 wire of either level in a stripe)
    * - R12
      - rst_n alone during an incoming ring write loses the write or applies it over reset values,
        and ring_rst_n alone leaves a stale acknowledge.
