@@ -54,6 +54,19 @@ puts "eco: before, [dict get $before electrical] slew, load and fanout violation
 # Repair only what fails on the extracted parasitics
 set failing [expr {min([dict get $before setup SS], [dict get $before setup FF]) < 0
   || min([dict get $before hold SS], [dict get $before hold FF]) < 0 || [dict get $before electrical] > 0}]
+
+# An ECO mends the last few violations. With more than 200 failing
+# endpoints the cause lies in placement or the tree, whose rerun mends it,
+# so the database passes on unchanged.
+set endpoints 0
+foreach side {max min} {
+  incr endpoints [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+}
+puts "eco: $endpoints endpoints fail setup or hold"
+if {$failing && $endpoints > 200} {
+  puts "eco: more failing endpoints than an ECO mends, the database passes on unchanged"
+  set failing 0
+}
 if {$failing} {
   remove_fillers
 
@@ -140,7 +153,7 @@ if {$failing} {
   check_placement -verbose
   global_connect
 } else {
-  puts "eco: nothing to repair, the database passes on unchanged"
+  puts "eco: no repair made, the database passes on unchanged"
 }
 
 # Write the final database, its DEF and its netlist without fill and taps
