@@ -64,3 +64,38 @@ partition (a partial placement blockage that leaves the clamps their rows), to k
 the interrupt SRAM's logic west of its read pins, and to repair timing on
 global-route parasitics before the tree's hold repair. None is made in this
 pass.
+
+Routing without the repair on global-route parasitics
+-----------------------------------------------------
+
+The next run (flow of commit 470f7ad) routed after the slew and load repair
+alone and left timing to the ECO stage. Global routing had no overflow, and
+the timing on its parasitics stood at:
+
+.. code-block:: text
+
+   report: lmp_port route SS setup -0.556 ns, tns -307.561 ns, hold -0.632 ns
+   report: lmp_port route FF setup -0.255 ns, tns -1.968 ns, hold -0.701 ns
+
+Detailed routing, pinned at eight threads, ended its first pass with 20,650
+violations after 16 minutes and 22.6 GB:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    204      0    205      0     72      0      3      0
+   EOL                  0      0    974      0    236      0     97      0     14      0      2      0      0
+   Metal Spacing       98      0    472      0   1260      0    271      0    119      0      3      0      7
+   Recheck             14      0   3024      0   1888      0    621      0    144      0     47      0      2
+   Rect Only            0      0      0      0      0      0      0      0      0      0     84      0      0
+   Short                0      1   2138     88    514     21    290     32    136     12    532     31     10
+   eolKeepOut           0      0   5181      0    807      0    473      0     57      0    463      0      3
+   Total wire length = 696170 um.
+
+The partition's own first pass had left 1,531 violations at 70%, for a
+seventh of the area. The run was stopped in the router's second pass, since
+it could not reach a routed database, GDS and a whole sign-off run in the
+time left, and the timing it carried was known to need the placement fixes
+above. The top therefore has no routed database, GDS or views yet, and its
+whole sign-off run has not been made. M2 and M3 hold most of the markers, as
+they hold most of the wire; where they lie on the die was not read.
