@@ -2,11 +2,8 @@
 
 # Each crossing below is bounded to one clk period without the clock trees, so
 # that a toggle or a held word settles well before it is sampled. Hold is not
-# checked across it, because the two sides have no phase relation. The shift
-# mode sets its own bound, one shift period, before it reads this file.
-if {![info exists crossing_bound]} {
-  set crossing_bound 1111
-}
+# checked across it, because the two sides have no phase relation.
+set crossing_bound 1111
 
 # Ring request toggle, into its synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins u_ring/u_regs/u_req_sync/stage1/D]
