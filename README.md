@@ -9,17 +9,17 @@ that the board switches. Everything else is the top level lmp_port, with ten SRA
 
 ![lmp_port after placement](runs/lmp_port_place.png)
 
-The picture shows lmp_port after detailed placement: the partition in the north-east corner, the context
-register files and interrupt SRAM along the north, the four tracker banks across the south
-half, and the park buffer at the west edge.
+The picture shows lmp_port after detailed placement: the partition in the north-east corner,
+the context register files and interrupt SRAM along the north, the four tracker banks across
+the south half, and the park buffer at the west edge.
 
 ## Targets and results
 
 The design is not signed off. lmp_mig passes its whole sign-off run. The top has been taken
 through scan stitching, its clock tree and global routing; its detailed routing was stopped
-before it converged, so it has no GDS and no sign-off run yet. RTL freeze is declared at commit 74e3fbe (see below). Figures are from the
-runs named. Every figure that rests on an SRAM view is an estimate, because the SRAM views are
-typical only.
+before it converged, so it has no GDS and no sign-off run yet. RTL freeze is declared at
+commit 74e3fbe (see below). Figures are from the runs named. Every figure that rests on an SRAM
+view is an estimate, because the SRAM views are typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,8 +42,8 @@ typical only.
 | Detailed routing of lmp_port | no violation | stopped in its second pass, 20,650 after the first | same |
 | Sign-off of lmp_port | SIGNOFF PASS | not run: no routed database | signoff/pending |
 | Flat timing, both levels | met in every mode and corner | not on routed netlists; on the first tree, setup -0.033 ns, hold -0.080 ns | make check-flat-timing, build/flat_timing/cts |
-| SLVT share | 35% | 1.3% top, 0.4% partition | make check-targets, build/targets/cts |
-| Skew at port registers, across levels | 55.6 ps | 133.9 ps at u_mig/u_rx/beat[85] | same |
+| SLVT share | 35% | 1.3% top, 0.4% partition, on the first tree | make check-targets, build/targets/cts |
+| Skew at port registers, across levels | 55.6 ps | 133.9 ps at u_mig/u_rx/beat[85], on the first tree | same |
 | M7 reservation | a third of the tracks | 37.0% under the stripes, no wire in them (partition routed, top not) | same |
 | Scan shift through every chain | pass on final netlists | pass, 8 chains, 11,465 flops, mig_pwr_en 1 throughout, on the top's clock-tree netlist | make check-scan, build/scan_sim/cts2 |
 | Four-state reset | no unknown control output | pass, 13 of 13 control outputs known, on the top's clock-tree netlist | make check-reset, build/reset_sim/cts2 |
@@ -55,10 +55,11 @@ typical only.
 Closed: the specification, the interface document and the review table (doc/); both protocol
 models; the reference model with its replay of traced bench runs; the full RTL at its planned
 sizes (256 queue pairs, 1,024 tracker entries, fourteen SRAMs); the testbench with all runs
-passing; the constraints of all three modes at both levels; the flow of both levels to GDS with
-their views for lmp_mig, and for lmp_port up to global routing; the partition's sign-off; the power intent (upf/lmp_port.upf); sign-off's SRAM
-views without internal power and its supply feed points from the bump map; the project's own
-checks, each seen to fail on a bad input (runs/own_checks.rst); CI with coverage.
+passing; the constraints of all three modes at both levels; the flow of lmp_mig to GDS with
+its views, and of lmp_port through global routing; the partition's sign-off; the power intent
+(upf/lmp_port.upf); sign-off's SRAM views without internal power and its supply feed points
+from the bump map; the project's own checks, each seen to fail on a bad input
+(runs/own_checks.rst); CI with coverage.
 
 RTL freeze: the RTL is frozen at commit 74e3fbe. After freeze an RTL change needs a reason from
 a report, a review or a failing test.
