@@ -45,8 +45,8 @@ view is an estimate, because the SRAM views are typical only.
 | SLVT share | 35% | 1.3% top, 0.4% partition, on the first tree | make check-targets, build/targets/cts |
 | Skew at port registers, across levels | 55.6 ps | 133.9 ps at u_mig/u_rx/beat[85], on the first tree | same |
 | M7 reservation | a third of the tracks | 37.0% under the stripes, no wire in them (partition routed, top not) | same |
-| Scan shift through every chain | pass on final netlists | pass, 8 chains, 11,465 flops, mig_pwr_en 1 throughout, on the top's clock-tree netlist | make check-scan, build/scan_sim/cts2 |
-| Four-state reset | no unknown control output | pass, 13 of 13 control outputs known, on the top's clock-tree netlist | make check-reset, build/reset_sim/cts2 |
+| Scan shift through every chain | pass on final netlists | pass, 8 chains, 11,465 flops, mig_pwr_en 1 throughout, on the top's clock-tree netlist | make check-scan, build/scan_sim/cts3 |
+| Four-state reset | no unknown control output | pass, 13 of 13 control outputs known, on the top's clock-tree netlist | make check-reset, build/reset_sim/cts3 |
 | MBIST | pass, and fail on a faulty memory | pass on both levels, on the top's clock-tree netlist | make check-mbist, build/mbist_sim/cts |
 | Power-off | no unknown on the always-on side | pass, on the top's clock-tree netlist | make check-poweroff, build/poweroff_sim/cts |
 
@@ -116,7 +116,7 @@ Other targets:
 | `make views-mig`, `make gds-port`, `make handoff` | a level's views, a GDS, the top's hand-off (GDS, LEF, Liberty, netlist, SPEF, SDC, UPF) |
 | `make signoff-mig`, `make signoff-port` | a level built to GDS and signed off |
 | `make signoff` | every level to GDS, sign-off of each, the hand-off and the project's own checks (hours) |
-| `make check-scan`, `check-reset`, `check-mbist`, `check-poweroff` | simulations of the final netlists |
+| `make check-scan`, `check-reset`, `check-mbist`, `check-poweroff` | simulations of the final netlists (`check-reset-rtl` runs the partition's RTL; Icarus cannot read the top's) |
 | `make check-flat-timing`, `check-targets` | flat timing across both levels; utilization, SLVT share, port skew, M7 reservation |
 | `make bumps-check`, `upf-check`, `sram-views` | feed points from the bump map, the power intent, SRAM views without internal power |
 
