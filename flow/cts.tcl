@@ -183,11 +183,13 @@ if {$partition_gate ne ""} {
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $insertion}]
 
   # Feed it from the delay buffers ahead of the register tree's root or from
-  # that root. They stand together, so the wire to the buffer beside the
-  # gate, the buffer and the gate add about the same 90 ps at the slow
-  # corner to each. A net of the tree further out fits its arrival but not
-  # that allowance, and came 74 ps late.
-  set best ""
+  # that root. The wire to the buffer beside the gate, the buffer and the
+  # gate add an allowance that depends on where the feed stands: 90 ps was
+  # assumed first, and the first tree measured 139 ps from a feed 100 um away,
+  # so that the partition came 56 ps late. Each feed is therefore tried in
+  # turn, nearest predicted arrival first with the allowance last measured,
+  # until the partition's clock pin lands within 10 ps of the target.
+  set feeds {}
   foreach inst [$block getInsts] {
     if {![regexp {^(delaybuf_|clkbuf_regs_)} [$inst getName]]} {
       continue
@@ -195,24 +197,69 @@ if {$partition_gate ne ""} {
     if {[clock_branch [$inst findITerm A]] ne "clk"} {
       continue
     }
-    set output [get_pins [$inst getName]/Y]
-    set error [expr {abs([get_property $output arrival_max_rise] + 90.0 - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error [[$inst findITerm Y] getNet]]
-    }
+    lappend feeds [list [get_property [get_pins [$inst getName]/Y] arrival_max_rise] [[$inst findITerm Y] getNet]]
   }
-  set feed [lindex $best 1]
+  proc partition_arrival {} {
+    global partition_clock_pin
+    estimate_parasitics -placement
+    set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+    set reached [get_property [get_pins $partition_clock_pin] arrival_max_rise]
+    unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+    return $reached
+  }
+  set allowance 90.0
+  set tried {}
+  set best ""
   set gate [[$partition_gate getInst] getName]
   lassign [centre_of [[$partition_gate getInst] getBBox]] x y
-  $partition_gate connect $feed
-  estimate_parasitics -placement
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $gate/CLK] \
-    -location [list [expr {$x - 3.0}] $y] -buffer_name clkbuf_partition -net_name clknet_partition
-  detailed_placement
-  estimate_parasitics -placement
-  set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
-  set reached [get_property [get_pins $partition_clock_pin] arrival_max_rise]
-  unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+  for {set round 0} {$round < 8} {incr round} {
+    set pick ""
+    foreach candidate $feeds {
+      lassign $candidate arrival net
+      if {$net in $tried} {
+        continue
+      }
+      set error [expr {abs($arrival + $allowance - $target)}]
+      if {$pick eq "" || $error < [lindex $pick 0]} {
+        set pick [list $error $arrival $net]
+      }
+    }
+    if {$pick eq ""} {
+      break
+    }
+    lassign $pick - arrival net
+    lappend tried $net
+    if {$round == 0} {
+      $partition_gate connect $net
+      estimate_parasitics -placement
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [list $gate/CLK] \
+        -location [list [expr {$x - 3.0}] $y] -buffer_name clkbuf_partition -net_name clknet_partition
+      detailed_placement
+      foreach iterm [[$partition_gate getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set partition_buffer [$iterm getInst]
+        }
+      }
+    } else {
+      set input [$partition_buffer findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    set reached [partition_arrival]
+    set allowance [expr {$reached - $arrival}]
+    puts [format "cts: partition clock from %s (%.1f ps) reaches %.1f ps, allowance %.1f ps" [$net getName] $arrival $reached $allowance]
+    if {$best eq "" || abs($reached - $target) < abs([lindex $best 0] - $target)} {
+      set best [list $reached $net]
+    }
+    if {abs($reached - $target) <= 10.0} {
+      break
+    }
+  }
+  lassign $best reached feed
+  set input [$partition_buffer findITerm A]
+  $input disconnect
+  $input connect $feed
+  set reached [partition_arrival]
   puts [format "cts: partition clock fed from %s, at %.1f ps for a target of %.1f ps; the top's registers at %.1f ps, the partition's %.1f ps behind its pin" \
     [$feed getName] $reached $target [expr {$target + $insertion}] $insertion]
 }
@@ -296,6 +343,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Repair setup and hold at both corners, letting SLVT serve critical paths
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# Free the delay cells for hold repair where the level allows them
+if {[info exists hold_cells]} {
+  foreach cell $hold_cells {
+    unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_*]
+  }
+}
 repair_timing -hold -hold_margin 15 -verbose
 detailed_placement
 check_placement -verbose

@@ -81,6 +81,12 @@ if {$failing} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 5 -verbose
+  # Free the delay cells for hold repair where the level allows them
+  if {[info exists hold_cells]} {
+    foreach cell $hold_cells {
+      unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_*]
+    }
+  }
   repair_timing -hold -hold_margin 5 -verbose
   foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -6,6 +6,13 @@ source flow/settings/$level.tcl
 set_thread_count $::env(THREADS)
 read_db $out_dir/5_route.odb
 
+# Open the rows that placement blockages kept free of logic, so that fill
+# reaches them too
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # Fill every free site, each gap with the fillers of its neighbours' flavour.
 # Only plain fillers go in: they carry no metal that could meet the wires.
 filler_placement -prefix FILLER_ [concat {*}[lmap flavour {L R SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]

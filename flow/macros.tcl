@@ -121,6 +121,24 @@ if {$level eq "lmp_port"} {
     [expr {round(($mig_x + $mig_width) * $dbu)}] [expr {round($mig_y * $dbu)}] \
     [expr {round($core_x2 * $dbu)}] [expr {round($core_y2 * $dbu)}]]
   $strip setMaxDensity 30.0
+
+  # Keep logic out of the strip north of the partition. The partition's
+  # abstract obstructs M1 to M6, so this strip is the only way east on those
+  # layers; the first routed run found 2,400 cells packed into it, the
+  # interrupt SRAM's read nets stretched to 400 um around them, and gated
+  # registers of the ordering unit clocked from there. The rows next to the
+  # partition stay open for the clamps and the peer port's buffers, at a low
+  # density while the global placer runs; the rows above them are closed.
+  set clamp_band 4.32
+  set band_top [expr {$mig_y + $mig_height + $clamp_band}]
+  set band [odb::dbBlockage_create $block \
+    [expr {round($mig_x * $dbu)}] [expr {round(($mig_y + $mig_height) * $dbu)}] \
+    [expr {round($core_x2 * $dbu)}] [expr {round($band_top * $dbu)}]]
+  $band setMaxDensity 30.0
+  odb::dbBlockage_create $block \
+    [expr {round($mig_x * $dbu)}] [expr {round($band_top * $dbu)}] \
+    [expr {round($core_x2 * $dbu)}] [expr {round($core_y2 * $dbu)}]
+  puts [format "macros: rows from %.3f to %.3f um north of the partition closed to placement" $band_top $core_y2]
 }
 
 # Cut rows around macros and add taps and end caps

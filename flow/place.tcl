@@ -21,6 +21,14 @@ if {$level eq "lmp_port"} {
       }
     }
   }
+  # Rows closed by a hard placement blockage take no clamp
+  set closed {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] >= 100.0} {
+      set blockage_box [$blockage getBBox]
+      lappend closed [list [$blockage_box xMin] [$blockage_box yMin] [$blockage_box xMax] [$blockage_box yMax]]
+    }
+  }
   set clamps 0
   foreach inst [$block getInsts] {
     if {![string match *u_clamp*g_bit*u_and [$inst getName]]} {
@@ -70,6 +78,14 @@ if {$level eq "lmp_port"} {
       }
       if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} { continue }
       set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
+      set shut 0
+      foreach box $closed {
+        lassign $box bx1 by1 bx2 by2
+        if {$row_y >= $by1 && $row_y < $by2 && $x + $width > $bx1 && $x < $bx2} {
+          set shut 1
+        }
+      }
+      if {$shut} { continue }
 
       # Step away from clamps already placed in this row
       while {[dict exists $taken "$row_y $x"] || [dict exists $taken "$row_y [expr {$x + $width - $site}]"]} {

@@ -15,7 +15,9 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $out_dir/4_cts.odb
+# A run may start again from the saved global route (ROUTE_FROM_GRT=1)
+set from_grt [info exists ::env(ROUTE_FROM_GRT)]
+read_db [expr {$from_grt ? "$out_dir/5_1_grt.odb" : "$out_dir/4_cts.odb"}]
 foreach cell $dont_use_cells {
   set_dont_use [get_lib_cells */$cell]
 }
@@ -31,57 +33,93 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # pins and rails; the floorplan's M7 obstructions keep the fabric's
 # stripes free.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+if {[info exists route_adjustments]} {
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+}
 set_placement_padding -global -left 1 -right 1
 
-# Route globally
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $out_dir/route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# Repair slew and load on global route parasitics
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/route_congestion_design.rpt
-
-# Repair setup, then hold, at both corners. The top leaves this to the ECO
-# stage on extracted parasitics: after its repair here, the incremental
-# global route of the changed nets had not ended after 30 minutes.
-if {$level eq "lmp_mig"} {
+set figures {}
+if {!$from_grt} {
+  # Route globally
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $out_dir/route_congestion.rpt -verbose
   estimate_parasitics -global_routing
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 15 -verbose
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+
+  # Repair slew and load on global route parasitics
+  repair_design
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $out_dir/route_congestion_timing.rpt
-}
-check_placement -verbose
-global_connect
+  global_route -end_incremental -congestion_report_file $out_dir/route_congestion_design.rpt
 
-# Repair antennas on the global routes. The kit's technology LEF states no
-# antenna rules, so the check is expected to find nothing.
-set antennas [check_antennas]
-if {$antennas} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  check_placement -verbose
-}
-puts "route: $antennas nets break an antenna rule after global routing"
-
-# Report timing before detailed routing
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-set figures {}
-foreach corner {SS FF} {
-  set scene [sta::find_scene $corner]
-  foreach {kind side} {setup max hold min} {
-    dict set figures $kind $corner [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+  # Repair setup, then hold, at both corners on global-route parasitics. The
+  # partition routes the changed nets again incrementally. At the top, that
+  # incremental route of several thousand changed nets had not ended after 30
+  # minutes, so the top legalizes the repair and routes every net again.
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+  # Free the delay cells for hold repair where the level allows them
+  if {[info exists hold_cells]} {
+    foreach cell $hold_cells {
+      unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_*]
+    }
   }
-  dict set figures tns $corner [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
-  puts [format "report: %s route %s setup %.3f ns, tns %.3f ns, hold %.3f ns" $level $corner \
-    [dict get $figures setup $corner] [dict get $figures tns $corner] [dict get $figures hold $corner]]
+  repair_timing -hold -hold_margin 15 -verbose
+  if {$level eq "lmp_mig"} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/route_congestion_timing.rpt
+  } else {
+    detailed_placement
+    grt::clear_route_guides
+    global_route -congestion_iterations 100 -congestion_report_file $out_dir/route_congestion_timing.rpt -verbose
+  }
+  check_placement -verbose
+  global_connect
+
+  # Repair antennas on the global routes. The kit's technology LEF states no
+  # antenna rules, so the check is expected to find nothing.
+  set antennas [check_antennas]
+  if {$antennas} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    check_placement -verbose
+  }
+  puts "route: $antennas nets break an antenna rule after global routing"
+
+  # Report timing before detailed routing
+  estimate_parasitics -global_routing
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set figures {}
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    foreach {kind side} {setup max hold min} {
+      dict set figures $kind $corner [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+    }
+    dict set figures tns $corner [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+    puts [format "report: %s route %s setup %.3f ns, tns %.3f ns, hold %.3f ns" $level $corner \
+      [dict get $figures setup $corner] [dict get $figures tns $corner] [dict get $figures hold $corner]]
+  }
+
+  # Save the global route with its figures, and stop here when only global
+  # routing is judged
+  write_db $out_dir/5_1_grt.odb
+  set handle [open $out_dir/5_1_grt.figures w]
+  puts $handle $figures
+  close $handle
+  if {[info exists ::env(ROUTE_STOP_GR)]} {
+    exit
+  }
+}
+
+if {$from_grt} {
+  set handle [open $out_dir/5_1_grt.figures]
+  set figures [read $handle]
+  close $handle
 }
 
 # Route in detail
@@ -102,7 +140,7 @@ if {![design_is_routed]} {
 # Record the run: timing on global route parasitics, overflow and the
 # router's own violation count
 set overflow 0
-set congestion $out_dir/route_congestion_[expr {$level eq "lmp_mig" ? "timing" : "design"}].rpt
+set congestion $out_dir/route_congestion_timing.rpt
 if {[file exists $congestion]} {
   set handle [open $congestion]
   set overflow [regexp -all {violation} [read $handle]]

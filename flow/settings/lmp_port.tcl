@@ -23,3 +23,14 @@ set origin {0 0}
 
 # placement
 set place_density 0.60
+
+# routing: global-route capacity held back on each layer. The first detailed
+# route of the top left most of its 20,650 markers on M2 and M3, where the
+# cells' pins are reached, so global routing keeps more of those two layers
+# free and moves wire up.
+set route_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
+
+# hold repair: the kit's delay cells, which the general list keeps out. The
+# first tree took 8,533 plain buffers for 5,540 hold endpoints, most of them
+# scan inputs; one delay cell does the work of several buffers.
+set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
