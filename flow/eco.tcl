@@ -56,14 +56,18 @@ set failing [expr {min([dict get $before setup SS], [dict get $before setup FF])
   || min([dict get $before hold SS], [dict get $before hold FF]) < 0 || [dict get $before electrical] > 0}]
 
 # An ECO mends the last few violations. With more than 200 failing
-# endpoints the cause lies in placement or the tree, whose rerun mends it,
-# so the database passes on unchanged.
+# endpoints and a worst slack below -150 ps the cause lies in placement or
+# the tree, whose rerun mends it, so the database passes on unchanged. Many
+# endpoints behind one shallow miss, such as the top's 776 context-state
+# registers at -68 ps on global-route parasitics, share a few nets that the
+# repair mends.
 set endpoints 0
 foreach side {max min} {
-  incr endpoints [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]]
+  incr endpoints [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]]
 }
-puts "eco: $endpoints endpoints fail setup or hold"
-if {$failing && $endpoints > 200} {
+set worst [expr {min([dict get $before setup SS], [dict get $before setup FF], [dict get $before hold SS], [dict get $before hold FF])}]
+puts [format "eco: %d endpoints fail setup or hold, worst %.3f ns" $endpoints $worst]
+if {$failing && $endpoints > 200 && $worst < -0.150} {
   puts "eco: more failing endpoints than an ECO mends, the database passes on unchanged"
   set failing 0
 }

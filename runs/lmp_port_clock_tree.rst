@@ -70,3 +70,44 @@ A chain can no longer end on a synchronizer's first stage: chain 6 had ended
 on ``u_ring/u_link/u_ack_sync/stage1`` because the sweep met the second stage
 first. The stitch now waits for a follower's leader and stops with an error
 if a chain would still end on one.
+
+Second tree
+-----------
+
+The second tree (flow of commit f22bf89, build/lmp_port, runs.csv row
+lmp_port_cts at f22bf89) was built on a placement that keeps logic out of the
+strip north of the partition (runs/lmp_port_route.rst). Two changes were
+made to the tree stage itself:
+
+- The partition's clock feed is chosen by measurement. The first tree had
+  assumed 90 ps from the feed to the partition's clock pin and measured
+  143 ps, so the pin came 56 ps late. Each feed is now tried in turn, the
+  allowance measured each time, and the one nearest the target kept:
+
+  .. code-block:: text
+
+     cts: partition clock from delaynet_45_clk (191.6 ps) reaches 340.7 ps, allowance 149.1 ps
+     cts: partition clock from delaynet_43_clk (134.6 ps) reaches 294.0 ps, allowance 159.4 ps
+     ...
+     cts: partition clock fed from delaynet_43_clk, at 294.0 ps for a target of 277.9 ps; the top's registers at 496.6 ps, the partition's 218.7 ps behind its pin
+
+  The pin is now 16.1 ps behind its target. The search stops after eight
+  feeds; the allowance it predicts from the last feed tried is not the next
+  feed's, so a closer feed may exist among those not tried.
+
+- Hold repair at the top may use the kit's delay cells (HB1xp67 to
+  HB4xp67), which the general list of cells keeps out. The repair found
+  5,234 endpoints and inserted 3,892 cells, against 8,533 for 5,540
+  endpoints on the first tree.
+
+.. code-block:: text
+
+   cts: tree, gated registers, 5729, clock arrival from 290.1 to 541.2 ps, mean 488.2 ps
+   cts: tree, clk registers, 3942, clock arrival from 484.5 to 596.3 ps, mean 508.1 ps
+   cts: tree, ring_clk registers, 56, clock arrival from 246.4 to 290.3 ps, mean 270.4 ps
+   report: lmp_port cts SS setup 0.005 ns, tns 0.000 ns, hold 0.024 ns
+   report: lmp_port cts FF setup 0.197 ns, tns 0.000 ns, hold 0.014 ns
+
+The tree builder's ``-balance_levels`` was tried on the first placement
+(build/trial_bal, stopped after the tree) and changed no arrival: this
+OpenROAD reports the option obsolete (CTS-0132).

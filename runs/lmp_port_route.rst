@@ -99,3 +99,43 @@ time left, and the timing it carried was known to need the placement fixes
 above. The top therefore has no routed database, GDS or views yet, and its
 whole sign-off run has not been made. M2 and M3 hold most of the markers, as
 they hold most of the wire; where they lie on the die was not read.
+
+Second routed run
+-----------------
+
+The flow of commit f22bf89 (build/lmp_port) made the fixes above:
+
+- A hard placement blockage closes the rows more than 4.32 um north of the
+  partition; the band next to it holds the clamps and the peer port's
+  buffers, at 30% density while the global placer runs. The placed
+  database has 377 cells north of the partition, against about 2,400.
+- Timing is repaired on global-route parasitics, setup then hold; the
+  repaired placement is legalized and every net routed again from scratch,
+  since the incremental route of the changed nets had hung.
+- Global routing holds back 50% of M2 and 35% of M3 (25% elsewhere below M6,
+  20% on M6 and M7), since the first detailed route left most of its
+  markers on those two layers.
+- The global route is saved (5_1_grt.odb), and detailed routing restarts
+  from it.
+
+Global routing (build/lmp_port/route_gr.log, stopped after global routing):
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 719340 um
+   worst slack max -100.228
+   worst slack min -39.756
+   [INFO RSZ-0046] Found 377 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 341 hold buffers.
+   [INFO GRT-0018] Total wirelength: 732761 um
+   report: lmp_port route SS setup -0.068 ns, tns -20.316 ns, hold 0.015 ns
+   report: lmp_port route FF setup 0.212 ns, tns 0.000 ns, hold -0.012 ns
+
+Both global routes had no overflow (usage 52.6% on M2, 43.1% on M3). A
+session of its own on the saved route (four threads) counted 776 setup
+endpoints failing at SS, 763 of them context-state registers of u_qctx fed
+from u_sq_in/beat_qid through a queue decode, and 32 hold endpoints at FF in
+u_sq_in, u_sq_remap and u_tracker. The worst setup path launches from a
+gated branch of u_sq_in at 514 ps and is captured on the ungated tree at
+453 ps with the early derate; the two clock paths part at the clock port,
+so no pessimism is given back.

@@ -36,5 +36,5 @@ lmp_mig_final,2026-12-23,e804e1c,lmp_mig,final,0.037,0.000,0.005,,,2107.2
 lmp_port_cts,2026-12-23,e804e1c,lmp_port,cts,0.006,0.000,0.010,,,9388.0
 lmp_port_cts,2026-12-23,528c0c4,lmp_port,cts,0.006,0.000,0.010,,,9388.6
 lmp_port_cts,2026-12-23,321547d,lmp_port,cts,0.004,0.000,0.011,,,9349.8
-lmp_port_place_0311,2026-12-24,649b4c5,lmp_port,place,-0.002,-0.002,-0.006,0,,7904.4
-lmp_port_cts,2026-12-24,649b4c5,lmp_port,cts,0.005,0.000,0.014,,,9163.6
+lmp_port_place_0311,2026-12-24,f22bf89,lmp_port,place,-0.002,-0.002,-0.006,0,,7904.4
+lmp_port_cts,2026-12-24,f22bf89,lmp_port,cts,0.005,0.000,0.014,,,9163.6
