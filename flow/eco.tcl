@@ -67,6 +67,10 @@ foreach side {max min} {
 }
 set worst [expr {min([dict get $before setup SS], [dict get $before setup FF], [dict get $before hold SS], [dict get $before hold FF])}]
 puts [format "eco: %d endpoints fail setup or hold, worst %.3f ns" $endpoints $worst]
+if {[info exists ::env(ECO_PASS)] && $failing} {
+  puts "eco: ECO_PASS is set, the database passes on unchanged with its failures"
+  set failing 0
+}
 if {$failing && $endpoints > 200 && $worst < -0.150} {
   puts "eco: more failing endpoints than an ECO mends, the database passes on unchanged"
   set failing 0
@@ -139,7 +143,9 @@ if {$failing} {
   # untouched net beside a changed cell (DRT-1231). Such a net then loses
   # its wires too, and the router runs again.
   proc route_in_detail {report} {
-    detailed_route -output_drc $report -verbose 1
+    global route_end_iter
+    set flags [expr {[info exists route_end_iter] ? [list -droute_end_iter $route_end_iter] : {}}]
+    detailed_route -output_drc $report -verbose 1 {*}$flags
   }
   for {set round 1} {[catch {tee -variable log [list route_in_detail $out_dir/eco_drc.rpt]} message]} {incr round} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]

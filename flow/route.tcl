@@ -122,14 +122,20 @@ if {$from_grt} {
   close $handle
 }
 
-# Route in detail
-detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+# Route in detail, writing the markers after each pass. A level may bound
+# the router's passes (route_end_iter), where later passes no longer clear
+# markers.
+set drt_flags {}
+if {[info exists route_end_iter]} {
+  lappend drt_flags -droute_end_iter $route_end_iter
+}
+detailed_route -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$drt_flags
 
 # Repair antennas left by detailed routing, and route again
 set antennas [check_antennas -report_file $out_dir/route_antennas.rpt]
 for {set round 0} {$antennas && $round < 3} {incr round} {
   repair_antennas -iterations 5 -ratio_margin 30
-  detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
+  detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1 {*}$drt_flags
   set antennas [check_antennas -report_file $out_dir/route_antennas.rpt]
 }
 puts "route: $antennas nets break an antenna rule after detailed routing"

@@ -34,3 +34,8 @@ set route_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
 # first tree took 8,533 plain buffers for 5,540 hold endpoints, most of them
 # scan inputs; one delay cell does the work of several buffers.
 set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+
+# Detailed routing passes. The second routed run held 850 to 1,200 markers,
+# all on M6, V6 and M7, from its fifth pass to its 43rd, each pass taking up
+# to four minutes, and was stopped; later passes clear nothing more.
+set route_end_iter 10
