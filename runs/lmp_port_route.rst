@@ -139,3 +139,62 @@ u_sq_in, u_sq_remap and u_tracker. The worst setup path launches from a
 gated branch of u_sq_in at 514 ps and is captured on the ungated tree at
 453 ps with the early derate; the two clock paths part at the clock port,
 so no pessimism is given back.
+
+Detailed routing of the second run (flow of commit f22bf89, restarted from
+the saved global route at eight threads, build/lmp_port/route_stalled.log)
+cleared the cell-level markers within three passes and then stalled on M6,
+V6 and M7:
+
+.. code-block:: text
+
+   markers after each pass:
+   15884 2365 1808 986 963 955 946 922 909 896 882 854 849 842 822 816 814
+   1001 939 896 878 861 858 855 848 1055 952 924 913 873 873 873 873 1179
+   1069 1046 1043 1041 1041 991 991 1182
+
+   Viol/Layer          M6     V6     M7          (after the eighth pass)
+   CutSpcTbl            0    126      0
+   Rect Only           12      0      0
+   Short              416     28     25
+   eolKeepOut         258      0     57
+
+From the fifth pass on, every marker lay on M6, V6 or M7, and the passes
+grew from under a minute to four minutes. The run was stopped after 43
+passes and 1 h 50 min, since the router writes its markers only when it
+ends and the remaining 21 passes would have taken about 80 minutes more.
+The top's M6 straps end at the partition's edge, where 204 of its signal
+pins lie on M6, and the top's M7 straps cross the partition; which of
+these holds the markers was not read in this run.
+
+The flow now stops the router after ten passes (route_end_iter in the
+top's settings) and asks it for its markers after every pass.
+
+Where the M6 markers lie
+------------------------
+
+The third start of detailed routing from the same global route (flow of
+commit 635053f) wrote its markers after the second pass
+(build/lmp_port/route_drc.rpt-1.rpt, 2,365 markers). 1,024 of its 1,025
+markers on M6, V6 and M7 lie between x = 134.1 and 134.6 um, on the
+partition's west edge (134.352 um), between y = 50 and 120 um:
+
+.. code-block:: text
+
+   436 Lef58EolKeepOut on M6   between neighbouring partition pins, such as
+                               mig_req_wdata[0] and mig_req_wdata[2]
+   204 Short with inst:u_mig   one for each of the partition's 204 signal
+                               pins on M6
+   187 Short, 104 Rect Only,   on the wires that reach those pins
+    64 CutSpacingTable on V6,
+    29 Cut Short on V6
+
+The partition's abstract puts 204 of its signal pins on M6, side by side on
+the 0.064 um track pitch along its west edge, inside an obstruction that
+covers M6 over the whole block (write_abstract_lef -bloat_occupied_layers).
+A wire that meets such a pin from the west ends beside its neighbour's end
+and touches the obstruction, so each pin gives an end-of-line and a short
+marker that no pass can clear. The fix lies in the partition's views and
+pins: pins on the upper layers spread to at least the end-of-line keep-out,
+or the obstruction pulled back from the pins, so that the top reaches each
+pin within the rules. It needs the partition's pins and views remade, and
+the top placed and routed again; neither is done in this run.
