@@ -198,3 +198,42 @@ pins: pins on the upper layers spread to at least the end-of-line keep-out,
 or the obstruction pulled back from the pins, so that the top reaches each
 pin within the rules. It needs the partition's pins and views remade, and
 the top placed and routed again; neither is done in this run.
+
+Routed database, GDS and first whole sign-off run
+-------------------------------------------------
+
+The third start of detailed routing stopped after its tenth pass with 882
+markers, every one at the partition's west edge (build/lmp_port/route_drc.rpt;
+runs.csv row lmp_port_route at 2fa54e9):
+
+.. code-block:: text
+
+   418 Short M6   233 Lef58EolKeepOut M6   128 Lef58CutSpacingTable V6
+    45 Lef58EolKeepOut M7   24 Cut Short V6   21 Short M7   12 Rect Only M6
+     1 Lef58CutSpacingTable V5
+
+Fill, extraction and the ECO stage followed, the ECO with ECO_PASS set so
+that the database reached sign-off as routed (build/lmp_port/eco.log):
+
+.. code-block:: text
+
+   finish: cells and fill take 100.00% of the rows
+   eco: 570 endpoints fail setup or hold, worst -0.059 ns
+   report: lmp_port final SS setup -0.059 ns, tns -8.327 ns, hold 0.006 ns
+   report: lmp_port final FF setup 0.213 ns, tns 0.000 ns, hold -0.015 ns
+   report: lmp_port final 17 slew, load and fanout violations
+
+The GDS (build/lmp_port/final.gds, 222 cells, the partition's layout merged
+and the kit's SRAMs left as black boxes), the views (LEF with VDD, VDDM and
+VSS pins and six M7 stripes left open; Liberty at SS, TT and FF) and the
+hand-off folder (make handoff, build/handoff) were built. The layout picture
+is runs/lmp_port.png.
+
+The first whole ``signoff run`` of lmp_port (build/port_signoff_run1, 28
+minutes at -j 8) ended SIGNOFF FAIL. Eleven checks failed only because
+pending rows written before the top was routed named nothing that still
+failed: gatesim, equiv, crossings, placement, macros, grid, antenna, power,
+corners, parasitics and levels now pass. Structure found 33 unread inputs,
+be_cq_data bits 64 to 95 and 112, which the specification ignores
+(section Completion entry); they are now listed under [[allow]]. What
+remains is in signoff/pending with its figure.

@@ -44,3 +44,48 @@ exist; the flat timing case was run on a design that already failed, so it
 shows that the check reports a cut period, not that it turns a pass into a
 fail. The power-off check passes its functional scoreboard on the netlist with
 the open clamp, which shows that the comparison of unknowns is what catches it.
+
+Runs on the final netlists
+--------------------------
+
+The checks ran on the top's final netlist of the second routed run
+(build/lmp_port/final.v, flow of commit 2fa54e9, which has 882 routing markers
+at the partition's west edge and misses timing; runs/lmp_port_route.rst) with
+lmp_mig's signed-off final netlist. Flat timing and the targets read the
+netlists and parasitics that ``signoff run`` wrote (build/port_signoff and
+build/mig_signoff). The negative runs were not repeated on these netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - Scan shift
+     - pass: 8 chains of 1610+1610+1610+1610+1610+1605+72+1738 = 11,465 scan
+       flops, each output its input by exactly its length, mig_pwr_en 1 in all
+       4,676 checks
+     - make check-scan, build/scan_sim/final
+   * - Four-state reset
+     - pass: 13 of 13 control outputs known from the release of reset and
+       after the partition came on
+     - make check-reset, build/reset_sim/final
+   * - MBIST
+     - pass on both levels
+     - make check-mbist, build/mbist_sim/final
+   * - Power-off
+     - pass: 581 capsules and 600 completions while the partition was off,
+       migration done after power-up, no unknown from the partition in an
+       always-on flop or output
+     - make check-poweroff, build/poweroff_sim/final
+   * - Flat timing
+     - fail: 17 of 27 checks met; func_on setup -0.059 ns at SS, hold
+       -0.028 ns at SS and -0.015 ns at FF, boundary hold into u_mig
+       -0.028 ns at SS (peer_rx_data[98] to u_mig/u_rx/beat[98])
+     - make check-flat-timing, build/flat_timing/final
+   * - Targets
+     - fail on port skew only: +85.6 ps at u_cq_path/east_data[93] (func_on
+       SS) against 55.6 ps; flat utilization 54.3%, SLVT 1.8% at the top and
+       0.4% in the partition, M7 reservation 37.0% with no wire in the
+       stripes: pass
+     - make check-targets, build/targets/final

@@ -38,3 +38,5 @@ lmp_port_cts,2026-12-23,528c0c4,lmp_port,cts,0.006,0.000,0.010,,,9388.6
 lmp_port_cts,2026-12-23,321547d,lmp_port,cts,0.004,0.000,0.011,,,9349.8
 lmp_port_place_0311,2026-12-24,f22bf89,lmp_port,place,-0.002,-0.002,-0.006,0,,7904.4
 lmp_port_cts,2026-12-24,f22bf89,lmp_port,cts,0.005,0.000,0.014,,,9163.6
+lmp_port_route,2026-12-24,2fa54e9,lmp_port,route,-0.068,-20.316,-0.012,0,882,9207.7
+lmp_port_final,2026-12-24,2fa54e9,lmp_port,final,-0.059,-8.327,-0.015,,,9207.7

@@ -61,6 +61,12 @@ hold = { "ICGx1_ASAP7_75t_R/SE" = 0 }
 stage = "synthesis"
 reason = "synthesis gates wide register enables with clock gates whose test enable follows test_mode"
 
+# inputs that the design does not read by specification
+[[allow]]
+what = "unread_input"
+names = ["be_cq_data[64]", "be_cq_data[65]", "be_cq_data[66]", "be_cq_data[67]", "be_cq_data[68]", "be_cq_data[69]", "be_cq_data[70]", "be_cq_data[71]", "be_cq_data[72]", "be_cq_data[73]", "be_cq_data[74]", "be_cq_data[75]", "be_cq_data[76]", "be_cq_data[77]", "be_cq_data[78]", "be_cq_data[79]", "be_cq_data[80]", "be_cq_data[81]", "be_cq_data[82]", "be_cq_data[83]", "be_cq_data[84]", "be_cq_data[85]", "be_cq_data[86]", "be_cq_data[87]", "be_cq_data[88]", "be_cq_data[89]", "be_cq_data[90]", "be_cq_data[91]", "be_cq_data[92]", "be_cq_data[93]", "be_cq_data[94]", "be_cq_data[95]", "be_cq_data[112]"]
+reason = "specification, section Completion entry: on be_cq_data the SQ head, SQ ID and phase fields (bits 64 to 95 and 112) are ignored, since the port writes its own"
+
 # crossings between clk and ring_clk, and asynchronous inputs
 [[crossing]]
 scheme = "reset"

@@ -11,14 +11,16 @@ that the board switches. Everything else is the top level lmp_port, with ten SRA
 
 The picture shows lmp_port after detailed placement: the partition in the north-east corner,
 the context register files and interrupt SRAM along the north, the four tracker banks across
-the south half, and the park buffer at the west edge.
+the south half, and the park buffer at the west edge. The routed and filled layout is in
+runs/lmp_port.png.
 
 ## Targets and results
 
-The design is not signed off. lmp_mig passes its whole sign-off run. The top has been taken
-through scan stitching, its clock tree and global routing; its detailed routing was stopped
-before it converged, so it has no GDS and no sign-off run yet. RTL freeze is declared at
-commit 74e3fbe (see below). Figures are from the runs named. Every figure that rests on an SRAM
+The design is not signed off. lmp_mig passes its whole sign-off run. The top has been routed,
+streamed to GDS, given its views and hand-off, and run through the whole sign-off; its
+detailed routing leaves 882 markers, every one at the partition's west-edge pins on M6, and
+its timing, clock skew and IR drop miss (signoff/pending). RTL freeze is declared at commit
+74e3fbe (see below). Figures are from the runs named. Every figure that rests on an SRAM
 view is an estimate, because the SRAM views are typical only.
 
 | Target | Limit | Measured | Run |
@@ -37,47 +39,62 @@ view is an estimate, because the SRAM views are typical only.
 | Sign-off of lmp_mig, every check | SIGNOFF PASS | SIGNOFF PASS, setup +0.033 ns, hold +0.003 ns | signoff run, build/mig_signoff, recorded at 17c7677 |
 | Power, lmp_mig | | 15.26 mW, of which SRAMs 13.0 mW | same |
 | Static IR drop, lmp_mig | 0.8% | 0.39% (VDDM), fed where the top's straps cross its own | signoff ir, build/mig_signoff, recorded at 17c7677 |
-| Clock tree, lmp_port | | setup +0.004 ns, hold +0.011 ns at placement parasitics, 8,533 hold buffers | runs.csv lmp_port_cts, 321547d |
-| Timing of lmp_port at global route | met | setup -0.556 ns, hold -0.701 ns | runs/lmp_port_route.rst, 470f7ad |
-| Detailed routing of lmp_port | no violation | stopped in its second pass, 20,650 after the first | same |
-| Sign-off of lmp_port | SIGNOFF PASS | not run: no routed database | signoff/pending |
-| Flat timing, both levels | met in every mode and corner | not on routed netlists; on the first tree, setup -0.033 ns, hold -0.080 ns | make check-flat-timing, build/flat_timing/cts |
-| SLVT share | 35% | 1.3% top, 0.4% partition, on the first tree | make check-targets, build/targets/cts |
-| Skew at port registers, across levels | 55.6 ps | 133.9 ps at u_mig/u_rx/beat[85], on the first tree | same |
-| M7 reservation | a third of the tracks | 37.0% under the stripes, no wire in them (partition routed, top not) | same |
-| Scan shift through every chain | pass on final netlists | pass, 8 chains, 11,465 flops, mig_pwr_en 1 throughout, on the top's clock-tree netlist | make check-scan, build/scan_sim/cts3 |
-| Four-state reset | no unknown control output | pass, 13 of 13 control outputs known, on the top's clock-tree netlist | make check-reset, build/reset_sim/cts3 |
-| MBIST | pass, and fail on a faulty memory | pass on both levels, on the top's clock-tree netlist | make check-mbist, build/mbist_sim/cts |
-| Power-off | no unknown on the always-on side | pass, on the top's clock-tree netlist | make check-poweroff, build/poweroff_sim/cts |
+| Clock tree, lmp_port | | setup +0.005 ns, hold +0.014 ns at placement parasitics, 3,892 hold cells | runs.csv lmp_port_cts, f22bf89 |
+| Timing of lmp_port at global route | met | setup -0.068 ns, hold -0.012 ns, no overflow | runs.csv lmp_port_route, runs/lmp_port_route.rst, 2fa54e9 |
+| Detailed routing of lmp_port | no violation | 882 markers, all on M6, V6 and M7 at the partition's west-edge pins | same |
+| Timing of lmp_port, extracted | met | setup -0.059 ns (SS), hold -0.015 ns (FF), 17 slew misses | signoff run, build/port_signoff |
+| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF_TOP_VERDICT | same |
+| Power, lmp_port with lmp_mig | | 54.9 mW | same |
+| Static IR drop, lmp_port | 1.6% | 5.31% VDD, 3.42% VSS, 2.52% VDDM | same |
+| Flat timing, both levels | met in every mode and corner | 17 of 27 checks met; setup -0.059 ns (SS), hold -0.028 ns (SS) and -0.015 ns (FF) | make check-flat-timing, build/flat_timing/final |
+| Utilization, flat | 53% | 54.3% | make check-targets, build/targets/final |
+| SLVT share | 35% | 1.8% top, 0.4% partition | same |
+| Skew at port registers, across levels | 55.6 ps | 85.6 ps at u_cq_path/east_data[93] (func_on SS) | same |
+| M7 reservation | a third of the tracks | 37.0% under the stripes, no wire in them | same |
+| Scan shift through every chain | pass on final netlists | pass, 8 chains, 11,465 flops, mig_pwr_en 1 throughout | make check-scan, build/scan_sim/final |
+| Four-state reset | no unknown control output | pass, 13 of 13 control outputs known | make check-reset, build/reset_sim/final |
+| MBIST | pass, and fail on a faulty memory | pass on both levels | make check-mbist, build/mbist_sim/final |
+| Power-off | no unknown on the always-on side | pass | make check-poweroff, build/poweroff_sim/final |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface document and the review table (doc/); both protocol
 models; the reference model with its replay of traced bench runs; the full RTL at its planned
 sizes (256 queue pairs, 1,024 tracker entries, fourteen SRAMs); the testbench with all runs
-passing; the constraints of all three modes at both levels; the flow of lmp_mig to GDS with
-its views, and of lmp_port through global routing; the partition's sign-off; the power intent
+passing; the constraints of all three modes at both levels; the flow of both levels to GDS
+with views (the top's hand-off by make handoff); the partition's sign-off; the power intent
 (upf/lmp_port.upf); sign-off's SRAM views without internal power and its supply feed points
-from the bump map; the project's own checks, each seen to fail on a bad input
-(runs/own_checks.rst); CI with coverage.
+from the bump map; the project's own checks, each seen to fail on a bad input, and the
+simulations among them passing on both levels' final netlists (runs/own_checks.rst); CI with
+coverage.
 
 RTL freeze: the RTL is frozen at commit 74e3fbe. After freeze an RTL change needs a reason from
 a report, a review or a failing test.
 
-Open:
+Open (figures from the whole sign-off run in build/port_signoff and the checks named in the
+table; the flow of commit 2fa54e9 made the top's database):
 
-- The top's routing. Global routing has no overflow, but its timing misses by 0.556 ns (setup)
-  and 0.701 ns (hold), because the interrupt SRAM's read nets run about 400 um through the
-  always-on strip north of the partition and one gated clock leaf was buffered into a 530 ps
-  stage. Detailed routing left 20,650 violations after its first pass and was stopped. The
-  fixes that follow are in runs/lmp_port_route.rst. The top therefore has no GDS, hand-off
-  views or sign-off run, and the project's own checks ran on its clock-tree netlist instead of
-  a routed one.
-- The partition's clock arrives late. Its clock pin is reached at 361.7 ps against a target of
-  305.3 ps, so its registers sit about 56 ps behind the top's mean; across levels a port
-  register is 133.9 ps off the mean on the first tree, against 55.6 ps.
-- The partition's hold slack is +0.003 ns at FF on its own, and flat timing found -0.005 ns at
-  its inputs on the first tree.
+- Routing at the partition's west edge. The partition's abstract puts 204 signal pins on M6,
+  side by side on the track pitch, inside an obstruction over all of M6. Each wire that reaches
+  one ends beside its neighbour and touches the obstruction, so 882 router markers, 60 LVS
+  shorts and 110 DRC markers stand there and no routing pass clears them. The fix lies in the
+  partition's pins and views (pins spread to the end-of-line keep-out on the upper layers, or
+  the obstruction pulled back from them); it needs the partition and the top built again
+  (runs/lmp_port_route.rst). Everywhere else the top routes clean.
+- The top's timing: setup -0.059 ns at SS on 556 context-state registers fed from one queue
+  decode, hold -0.015 ns at FF on 13 scan inputs, 17 slew misses. The ECO stage that mends
+  these was passed by for this run (ECO_PASS=1), because its routing would have repeated the stalled
+  passes at the partition's edge.
+- Clock skew at the port registers is 85.6 ps to 94.6 ps against 55.6 ps, at u_cq_path's
+  east-side registers on a gated branch; clock slew reaches 143 ps at TT on 99 pins of
+  u_cord's gated leaves. The partition's clock pin is 16.1 ps behind its target.
+- Static IR drop is 5.31% on VDD, 3.42% on VSS and 2.52% on VDDM against 1.6%, with the
+  bump map's feed points: the top's grid is not yet sized for its bumps.
+- Sign-off's register comparison with the RTL leaves 400 of 9,711 registers unproved and 145
+  final registers without a partner, in u_cord, u_qctx's migration skid and u_tracker; the
+  cause has not been traced.
+- Flat timing finds hold -0.028 ns at SS into the partition (peer_rx_data[98] to
+  u_mig/u_rx/beat[98]), where the partition on its own holds +0.003 ns at FF.
 - The design is about 11% over the planned 48,000 cells, although ORDER_WINDOW is at the
   smallest accepted depth. The specification's section on sizes gives the breakdown.
 - The protocol models found faults in the migration protocol as built (the specification's
