@@ -93,13 +93,15 @@ each with variants that must fail.
        The budget is 1.6% for the top and 0.8% for the partition.
      - make sram-views (views without internal power, seen to fail on a view without it); sign-off
        power and IR of lmp_mig (15.26 mW with 13.0 mW of SRAMs, 0.39% on VDDM, fed from the bump
-       map) and of the top
+       map) and of the top (54.9 mW for both levels, drop 5.31% on VDD against 1.6%, open in
+       signoff/pending; build/port_signoff)
    * - R11
      - An abstract with the reserved M7 stripes as obstructions keeps the chip router off its
        own tracks.
      - serious
      - Both flows block the stripes in top coordinates, and the abstract leaves them open.
-     - views flow run of lmp_mig (stripes left open in its LEF); floorplan check script (stripe
+     - views flow runs of lmp_mig and lmp_port (stripes left open in each LEF, six at the top);
+       floorplan check script (stripe
        blockages, no supply wire in a stripe); make check-targets (a third of the M7 tracks under
        the stripes, no M7 wire of either level in a stripe)
    * - R12

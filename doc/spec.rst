@@ -1808,15 +1808,21 @@ assume (see Timing constraints, section Partition budgets). The partition's rout
 registers a mean 218.7 ps behind its clock pin at the slow corner (make
 build/lmp_mig/abstract/insertion_SS.txt). The top therefore holds the partition's clock gate
 off its tree and feeds it afterwards, through a buffer beside it, from the delay buffers ahead
-of the register tree's root. ring_clk enters on the north edge beside the ring node and has a
+of the register tree's root; each of those feeds is tried in turn and the one that brings
+the partition's clock pin nearest its target is kept (16.1 ps behind it on the second tree,
+runs/lmp_port_clock_tree.rst). ring_clk enters on the north edge beside the ring node and has a
 tree of its own.
 
 The clock gates sit on the tree builder's macro tree, which it balances against the gated
 trees' own delays, and the ungated registers hang behind a chain of delay buffers. The top's
 first tree placed gated registers between 283 and 578 ps and ungated ones between 516 and
 609 ps at the slow corner. The scan chains therefore keep each clock gate's registers
-together, so that only the links between groups need hold buffers
-(runs/lmp_port_clock_tree.rst).
+together, so that only the links between groups need hold buffers, and the top's hold
+repair may use the kit's delay cells (runs/lmp_port_clock_tree.rst).
+
+Placement keeps logic out of the rows north of the partition beyond a 4.32 um band for its
+clamps and the peer port's buffers: that strip is the only way east on M1 to M6 past the
+partition, and the first routed run packed it with 2,400 cells (runs/lmp_port_route.rst).
 
 Sizes and margins
 -----------------

@@ -43,7 +43,7 @@ view is an estimate, because the SRAM views are typical only.
 | Timing of lmp_port at global route | met | setup -0.068 ns, hold -0.012 ns, no overflow | runs.csv lmp_port_route, runs/lmp_port_route.rst, 2fa54e9 |
 | Detailed routing of lmp_port | no violation | 882 markers, all on M6, V6 and M7 at the partition's west-edge pins | same |
 | Timing of lmp_port, extracted | met | setup -0.059 ns (SS), hold -0.015 ns (FF), 17 slew misses | signoff run, build/port_signoff |
-| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF_TOP_VERDICT | same |
+| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; rtl, routing, ir, drc, lvs, slack, clocks, electrical and record open | signoff run, build/port_signoff, runs/lmp_port_signoff.rst |
 | Power, lmp_port with lmp_mig | | 54.9 mW | same |
 | Static IR drop, lmp_port | 1.6% | 5.31% VDD, 3.42% VSS, 2.52% VDDM | same |
 | Flat timing, both levels | met in every mode and corner | 17 of 27 checks met; setup -0.059 ns (SS), hold -0.028 ns (SS) and -0.015 ns (FF) | make check-flat-timing, build/flat_timing/final |
