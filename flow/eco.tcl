@@ -96,8 +96,13 @@ if {$failing} {
     }
   }
   repair_timing -hold -hold_margin 5 -verbose
+  # Hold the cells that the repair left as they were. A resized cell keeps
+  # its place but may grow into a neighbour, so it moves with the new ones:
+  # held too, one buffer of the top's first ECO was left overlapping it.
   foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -107,6 +112,7 @@ if {$failing} {
       $inst setPlacementStatus PLACED
     }
   }
+  check_placement -verbose
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

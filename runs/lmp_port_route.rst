@@ -237,3 +237,26 @@ corners, parasitics and levels now pass. Structure found 33 unread inputs,
 be_cq_data bits 64 to 95 and 112, which the specification ignores
 (section Completion entry); they are now listed under [[allow]]. What
 remains is in signoff/pending with its figure.
+
+ECO trials on the routed database
+---------------------------------
+
+The ECO stage was run on the routed top in a folder of its own
+(build/trial_eco, copies of 6_final.odb and 6_final.spef, six threads), while
+the sign-off run read the database that it had passed on. Its repair, on the
+extracted parasitics, reached:
+
+.. code-block:: text
+
+   setup: 657 endpoints, WNS -58.555 ps -> +5.541 ps (18 cells resized, 7 pin swaps)
+   hold: 38 endpoints, WNS -15.146 ps -> +5.046 ps (38 hold buffers)
+   eco: 136 nets rerouted
+   markers after the ECO's routing passes: 1481 ... 848 838 830 828 828
+   [ERROR DPL-0033] detailed placement checks failed.
+    u_qctx/place16794 (BUFx3_ASAP7_75t_R) overlaps rebuffer26121 (BUFx12f_ASAP7_75t_SL)
+
+The stage held every cell that existed before the repair in place while it
+legalized the new ones, resized cells among them, so a buffer sized up in
+place grew over a new neighbour; the check came only after the fill, 22
+minutes of routing later. eco.tcl now holds only cells whose master is
+unchanged and checks the placement before it routes.
