@@ -137,6 +137,11 @@ Other targets:
 | `make check-flat-timing`, `check-targets` | flat timing across both levels; utilization, SLVT share, port skew, M7 reservation |
 | `make bumps-check`, `upf-check`, `sram-views` | feed points from the bump map, the power intent, SRAM views without internal power |
 
+The back-end stages take a few switches from the environment: `ROUTE_STOP_GR=1` ends the
+routing stage after global routing (saved as 5_1_grt.odb), `ROUTE_FROM_GRT=1` starts detailed
+routing from that database, and `ECO_PASS=1` passes the routed database through the ECO stage
+unchanged, as for the top's sign-off run recorded in runs/lmp_port_signoff.rst.
+
 Each project check has a `*-negative` target that must see it fail on a bad input
 (runs/own_checks.rst).
 
