@@ -260,3 +260,27 @@ legalized the new ones, resized cells among them, so a buffer sized up in
 place grew over a new neighbour; the check came only after the fill, 22
 minutes of routing later. eco.tcl now holds only cells whose master is
 unchanged and checks the placement before it routes.
+
+The second trial (flow of commit 86e3bdd, build/trial_eco, eight threads,
+the same copies) made the same repair, passed the placement check before
+routing, and ended:
+
+.. code-block:: text
+
+   eco: 136 nets rerouted
+   markers after the ECO's ten routing passes: 1481 ... 827 823 821
+   report: lmp_port final SS setup 0.006 ns, tns 0.000 ns, hold 0.007 ns
+   report: lmp_port final FF setup 0.213 ns, tns 0.000 ns, hold 0.005 ns
+   report: lmp_port final 1 slew, load and fanout violations
+
+All 821 markers lie at the partition's west edge (x 130 to 140 um), one of
+them a short on M5. The stage repeats exactly at a fixed thread count, and
+the trial ran the committed script at the top's eight threads on the stage's
+own inputs, so its final database, DEF, netlist and parasitics were copied
+into build/lmp_port as the ECO stage's result, streamed to GDS, given views
+and hand-off, and signed off again (runs/lmp_port_signoff.rst).
+
+A second whole run on the same unmended database, with the pending list
+brought up to date, ended SIGNOFF OPEN with 21 checks passing and slack open
+(setup -0.059 ns, hold -0.015 ns). The run after the ECO is in
+runs/lmp_port_signoff.rst.

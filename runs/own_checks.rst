@@ -89,3 +89,11 @@ build/mig_signoff). The negative runs were not repeated on these netlists.
        0.4% in the partition, M7 reservation 37.0% with no wire in the
        stripes: pass
      - make check-targets, build/targets/final
+
+The ECO stage then mended the top's timing (runs/lmp_port_route.rst), and
+the simulations ran again on that final netlist with the same results: scan
+shift through the 8 chains of 11,465 flops, the four-state reset (13 of 13
+control outputs known), MBIST on both levels and the power-off run all pass
+(build/scan_sim/eco, build/reset_sim/eco, build/mbist_sim/eco,
+build/poweroff_sim/eco). Flat timing and the targets on that netlist are in
+build/flat_timing/eco and build/targets/eco, and their figures in the README.

@@ -18,8 +18,8 @@ runs/lmp_port.png.
 
 The design is not signed off. lmp_mig passes its whole sign-off run. The top has been routed,
 streamed to GDS, given its views and hand-off, and run through the whole sign-off; its
-detailed routing leaves 882 markers, every one at the partition's west-edge pins on M6, and
-its timing, clock skew and IR drop miss (signoff/pending). RTL freeze is declared at commit
+detailed routing leaves 821 markers, every one at the partition's west-edge pins on M6; its
+timing is met after the ECO, while clock skew, one slew and IR drop miss (signoff/pending). RTL freeze is declared at commit
 74e3fbe (see below). Figures are from the runs named. Every figure that rests on an SRAM
 view is an estimate, because the SRAM views are typical only.
 
@@ -41,20 +41,20 @@ view is an estimate, because the SRAM views are typical only.
 | Static IR drop, lmp_mig | 0.8% | 0.39% (VDDM), fed where the top's straps cross its own | signoff ir, build/mig_signoff, recorded at 17c7677 |
 | Clock tree, lmp_port | | setup +0.005 ns, hold +0.014 ns at placement parasitics, 3,892 hold cells | runs.csv lmp_port_cts, f22bf89 |
 | Timing of lmp_port at global route | met | setup -0.068 ns, hold -0.012 ns, no overflow | runs.csv lmp_port_route, runs/lmp_port_route.rst, 2fa54e9 |
-| Detailed routing of lmp_port | no violation | 882 markers, all on M6, V6 and M7 at the partition's west-edge pins | same |
-| Timing of lmp_port, extracted | met | setup -0.059 ns (SS), hold -0.015 ns (FF), 17 slew misses | signoff run, build/port_signoff |
-| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; rtl, routing, ir, drc, lvs, slack, clocks, electrical and record open | signoff run, build/port_signoff, runs/lmp_port_signoff.rst |
-| Power, lmp_port with lmp_mig | | 54.9 mW | same |
+| Detailed routing of lmp_port | no violation | 821 markers after the ECO, all at the partition's west-edge pins on M5 to M7 | runs/lmp_port_route.rst, build/lmp_port/eco_drc.rpt |
+| Timing of lmp_port, extracted | met | met in every mode and corner (signoff slack); the flow's extraction gives setup +0.006 ns (SS), hold +0.005 ns (FF); 1 slew miss | signoff run, build/port_signoff; build/lmp_port/eco.log, 86e3bdd |
+| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, slack among them; rtl, routing, ir, drc, lvs, clocks, electrical and record open | signoff run, build/port_signoff, runs/lmp_port_signoff.rst |
+| Power, lmp_port with lmp_mig | | 54.9 mW (54.877) | same |
 | Static IR drop, lmp_port | 1.6% | 5.31% VDD, 3.42% VSS, 2.52% VDDM | same |
-| Flat timing, both levels | met in every mode and corner | 17 of 27 checks met; setup -0.059 ns (SS), hold -0.028 ns (SS) and -0.015 ns (FF) | make check-flat-timing, build/flat_timing/final |
-| Utilization, flat | 53% | 54.3% | make check-targets, build/targets/final |
+| Flat timing, both levels | met in every mode and corner | 21 of 27 checks met; setup met everywhere (+0.006 ns at SS); hold misses only into u_mig from peer_rx_data, -0.028 ns (SS), -0.011 ns (TT), -0.005 ns (FF) | make check-flat-timing, build/flat_timing/eco |
+| Utilization, flat | 53% | 54.3% | make check-targets, build/targets/eco |
 | SLVT share | 35% | 1.8% top, 0.4% partition | same |
-| Skew at port registers, across levels | 55.6 ps | 85.6 ps at u_cq_path/east_data[93] (func_on SS) | same |
+| Skew at port registers, across levels | 55.6 ps | 86.0 ps at u_cq_path/east_data[93] (func_on SS), 94.6 ps in func_off | same |
 | M7 reservation | a third of the tracks | 37.0% under the stripes, no wire in them | same |
-| Scan shift through every chain | pass on final netlists | pass, 8 chains, 11,465 flops, mig_pwr_en 1 throughout | make check-scan, build/scan_sim/final |
-| Four-state reset | no unknown control output | pass, 13 of 13 control outputs known | make check-reset, build/reset_sim/final |
-| MBIST | pass, and fail on a faulty memory | pass on both levels | make check-mbist, build/mbist_sim/final |
-| Power-off | no unknown on the always-on side | pass | make check-poweroff, build/poweroff_sim/final |
+| Scan shift through every chain | pass on final netlists | pass, 8 chains, 11,465 flops, mig_pwr_en 1 throughout | make check-scan, build/scan_sim/eco |
+| Four-state reset | no unknown control output | pass, 13 of 13 control outputs known | make check-reset, build/reset_sim/eco |
+| MBIST | pass, and fail on a faulty memory | pass on both levels | make check-mbist, build/mbist_sim/eco |
+| Power-off | no unknown on the always-on side | pass | make check-poweroff, build/poweroff_sim/eco |
 
 ## What is closed and what is open
 
@@ -72,20 +72,19 @@ RTL freeze: the RTL is frozen at commit 74e3fbe. After freeze an RTL change need
 a report, a review or a failing test.
 
 Open (figures from the whole sign-off run in build/port_signoff and the checks named in the
-table; the flow of commit 2fa54e9 made the top's database):
+table; the flow of commit 2fa54e9 routed the top and that of 86e3bdd made its ECO):
 
 - Routing at the partition's west edge. The partition's abstract puts 204 signal pins on M6,
   side by side on the track pitch, inside an obstruction over all of M6. Each wire that reaches
-  one ends beside its neighbour and touches the obstruction, so 882 router markers, 60 LVS
-  shorts and 110 DRC markers stand there and no routing pass clears them. The fix lies in the
+  one ends beside its neighbour and touches the obstruction, so 821 router markers and the
+  sign-off's LVS shorts and DRC markers stand there and no routing pass clears them. The fix lies in the
   partition's pins and views (pins spread to the end-of-line keep-out on the upper layers, or
   the obstruction pulled back from them); it needs the partition and the top built again
   (runs/lmp_port_route.rst). Everywhere else the top routes clean.
-- The top's timing: setup -0.059 ns at SS on 556 context-state registers fed from one queue
-  decode, hold -0.015 ns at FF on 13 scan inputs, 17 slew misses. The ECO stage that mends
-  these was passed by for this run (ECO_PASS=1), because its routing would have repeated the stalled
-  passes at the partition's edge.
-- Clock skew at the port registers is 85.6 ps to 94.6 ps against 55.6 ps, at u_cq_path's
+- One slew miss: wire20403/A at 0.384 ns against 0.32 ns, which the ECO did not mend. The
+  ECO mended setup (-0.059 ns before) and hold (-0.015 ns before) with 18 resizes, 7 pin
+  swaps and 38 hold buffers.
+- Clock skew at the port registers is 86.0 ps to 95.0 ps against 55.6 ps, at u_cq_path's
   east-side registers on a gated branch; clock slew reaches 143 ps at TT on 99 pins of
   u_cord's gated leaves. The partition's clock pin is 16.1 ps behind its target.
 - Static IR drop is 5.31% on VDD, 3.42% on VSS and 2.52% on VDDM against 1.6%, with the
@@ -94,7 +93,7 @@ table; the flow of commit 2fa54e9 made the top's database):
   final registers without a partner, in u_cord, u_qctx's migration skid and u_tracker; the
   cause has not been traced.
 - Flat timing finds hold -0.028 ns at SS into the partition (peer_rx_data[98] to
-  u_mig/u_rx/beat[98]), where the partition on its own holds +0.003 ns at FF.
+  u_mig/u_rx/beat[98]), where sign-off, through the partition's Liberty view, finds hold met.
 - The design is about 11% over the planned 48,000 cells, although ORDER_WINDOW is at the
   smallest accepted depth. The specification's section on sizes gives the breakdown.
 - The protocol models found faults in the migration protocol as built (the specification's
@@ -140,7 +139,7 @@ Other targets:
 The back-end stages take a few switches from the environment: `ROUTE_STOP_GR=1` ends the
 routing stage after global routing (saved as 5_1_grt.odb), `ROUTE_FROM_GRT=1` starts detailed
 routing from that database, and `ECO_PASS=1` passes the routed database through the ECO stage
-unchanged, as for the top's sign-off run recorded in runs/lmp_port_signoff.rst.
+unchanged, as for the top's first sign-off runs (runs/lmp_port_route.rst).
 
 Each project check has a `*-negative` target that must see it fail on a bad input
 (runs/own_checks.rst).
