@@ -19,9 +19,10 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# 0.8% of the 2.4% that the rails may drop at the workload's power
+# 0.6% of the 2.4% that VSS and VDDM may drop at the workload's power
+# across both levels; the top takes 1.8%
 [limits]
-ir_drop_pct = 0.8
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M7"

@@ -89,9 +89,11 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 # 3% per rail at 1.25 times the workload's power is 2.4% at that power,
-# because static drop is linear in current; 1.6% here and 0.8% in lmp_mig
+# because static drop is linear in current. The drops of the two levels add
+# on VSS and VDDM: 1.8% here and 0.6% in lmp_mig, shared by the levels'
+# measured power (about 40 of 55 mW at the top, 15 mW in the partition).
 [limits]
-ir_drop_pct = 1.6
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
@@ -118,3 +120,9 @@ max = 6
 [[goal]]
 figure = "bench_snapshot_cycles"
 max = 599
+
+# outline fixed at RTL freeze: 259.2 x 162.0 um, 1.6:1 at 53% flat
+# utilization of the placed area of both levels (41,990.4 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 41991
