@@ -40,6 +40,13 @@ foreach module $synth_blackboxes {
 }
 file delete $out_dir/elaborated.il
 
+# Map register arrays to flops, one word for each element. Left to synth,
+# memory sharing widens an array with constant-index writes (the ordering
+# window's entry fields) into a few wide words, so that entry_next[1][0]
+# names a bit of entry 16 and the RTL comparison pairs the wrong registers.
+memory_collect
+memory_map
+
 # Elaborate and optimize, keeping every module
 synth -top $level -noabc -run :fine
 synth -top $level -noabc -run fine:check
