@@ -383,7 +383,9 @@ in bits 11:0, the CQ head in 23:12 and the interrupt word bits 9:0 in 33:24, wit
 COMMIT carries the IMAGE's image number, target slot and count.
 
 ACK and NAK are one header beat. They carry the image number, target slot and count of the IMAGE
-they answer, and a NAK its reason. Answers go only between messages, never inside one.
+they answer, and a NAK its reason. The receiver also answers an applied COMMIT with an ACK of the
+same form, which carries the COMMIT's image number, target slot and count. Answers go only between
+messages, never inside one.
 
 An outgoing message that the port gives up after its header has left ends early with a trailer
 whose CRC is wrong, so the receiver always sees it fail.
@@ -458,7 +460,7 @@ event in the same cycle wins over the clear.
      - 0x0010
      - [2:0] power state: 0 OFF, 1 RAMP, 2 RESET, 3 WAKE, 4 ON, 5 STOP, 6 DOWN;
        [3] mig_pwr_good synchronised; [4] outputs of the migration domain clamped;
-       [5] rail lost without a request (W1C)
+       [5] rail lost without a request (W1C); [6] RAMP timeout (W1C); [7] STOP timeout (W1C)
    * - 0x03
      - MBIST_CTRL
      - WO
@@ -480,6 +482,11 @@ event in the same cycle wins over the clear.
      - RO
      - 0
      - stray completions dropped, stops at 0xFFFF
+   * - 0x07
+     - PWR_TIMEOUT
+     - RW
+     - 0x0100
+     - timeout of the power states RAMP and STOP, in units of 1,024 cycles
    * - 0x10
      - MIG_CTRL
      - WO
@@ -516,12 +523,13 @@ event in the same cycle wins over the clear.
      - MIG_ACK_TIMEOUT
      - RW
      - 0x0100
-     - timeout for a stalled stream, an ACK and a stalled COMMIT, in units of 16 cycles
+     - timeout for a stalled IMAGE and for the ACK of an IMAGE, in units of 16 cycles
    * - 0x17
      - MIG_COMMIT_TIMEOUT
      - RW
      - 0x0100
-     - receiver's wait for COMMIT after its ACK, in units of 16 cycles
+     - receiver's wait for COMMIT after its ACK and gap between IMAGE beats, and sender's
+       COMMIT from its reread to the ACK of COMMIT, in units of 16 cycles
    * - 0x18
      - MIG_RX_CTRL
      - RW
@@ -585,18 +593,21 @@ Registers 0x21 and 0x23 to 0x28 belong to the queue that Q_SEL names and are ser
 queue-context engine. Writing 1 to Q_STATE of a FREE queue creates it when both sizes in Q_CFG
 are 1 to 12. Creation sets SQ tail, SQ head, CQ tail, CQ head and both counts to 0, the phase to 1,
 the binding and sizes from Q_CFG, and the interrupt word to 0. Writing 0 to Q_STATE of an ACTIVE
-queue with nothing outstanding deletes it. The queue-context engine refuses every other Q_STATE
-write, a Q_IRQ write while the queue is PENDING or RELEASING, and any write to 0x24 to 0x28. A
+queue with nothing outstanding deletes it. While the outgoing and incoming states in MIG_STATUS
+are both 0, Q_STATE also takes the recovery writes: 0 to a PENDING or RELEASING queue frees it,
+and 1 to a RELEASING queue makes it ACTIVE with its context as it is. Both states read 0 while
+the migration domain is clamped. The queue-context engine refuses every other Q_STATE write, a Q_IRQ write while the queue is PENDING or RELEASING, and any write to 0x24 to 0x28. A
 refused write changes nothing but ERR_STATUS bit 3, and its frame still comes back done, because
 writes are posted. Reads of 0x23 to 0x28 return 0 while the queue is FREE.
 
 The outgoing state in MIG_STATUS is 0 idle, 1 quiesce, 2 drain, 3 snapshot and stream, 4 wait for
-ACK, 5 release, 6 COMMIT, 7 free, 8 abort. The incoming state is 0 idle, 1 receive IMAGE, 2 check,
-3 reserve, 4 install, 5 answer, 6 wait for COMMIT, 7 receive COMMIT, 8 check COMMIT, 9 apply,
-10 activate. Outgoing errors are 1 start refused (a queue of the range not ACTIVE, or MIG_COUNT
-out of range), 2 drain timeout, 3 NAK, 4 ACK timeout or stalled stream, 5 aborted by MIG_CTRL or
-power-down, 6 COMMIT stalled and given up. Incoming errors are 1 CRC, 2 target slot not FREE,
-3 malformed or unexpected message, 4 COMMIT timeout. While the migration domain is clamped, both
+ACK, 5 release, 6 COMMIT, 7 free, 8 abort, 9 wait for the ACK of COMMIT. The incoming state is
+0 idle, 1 receive IMAGE, 2 check, 3 reserve, 4 install, 5 answer, 6 wait for COMMIT, 7 receive
+COMMIT, 8 check COMMIT, 9 apply, 10 activate, 11 check that the range is PENDING. Outgoing
+errors are 1 start refused (a queue of the range not ACTIVE, or MIG_COUNT out of range), 2 drain
+timeout, 3 NAK, 4 ACK timeout or stalled stream, 5 aborted by MIG_CTRL or power-down, 6 no ACK of
+COMMIT within the COMMIT timeout (range left RELEASING). Incoming errors are 1 CRC, 2 target
+slot not FREE, 3 malformed or unexpected message, 4 COMMIT timeout. While the migration domain is clamped, both
 engine states and MIG_IMAGE read 0, and the done and error bits keep what they hold.
 
 Migration
@@ -607,54 +618,62 @@ they are at that moment. Queue MIG_BASE + i, modulo 256, goes to peer slot MIG_T
 whole range goes from ACTIVE to QUIESCED at once, or nothing changes and the start fails with
 error 1. Each queue then drains and goes to FROZEN as the IMAGE carries it. On an ACK with the
 IMAGE's number the range goes to RELEASING. The port then sends a COMMIT with each queue's SQ tail
-and CQ head after every doorbell it applied, and its interrupt bits 9:0, and the range goes to
-FREE when the peer has taken the COMMIT's last beat. A start while the engine is busy is ignored.
+and CQ head after every doorbell it applied, and its interrupt bits 9:0, and waits for the peer's
+ACK of the COMMIT. On that ACK the range goes to FREE and MIG_STATUS bit 4 is set. Without it
+within MIG_COMMIT_TIMEOUT, counted from the start of the COMMIT, the range stays RELEASING and
+the outgoing error is 6. A start while the engine is busy is ignored.
 
 With MIG_RX_CTRL set and its engine idle, the port takes an IMAGE and checks it at the trailer.
 It answers NAK on a CRC error, on a target slot that is not FREE, or on a malformed message, and
 changes no slot. Otherwise it marks the slots PENDING, installs the records and answers ACK. On a
-COMMIT with the same image number, slot and count it writes the three fields of each slot and
-only then makes the slots ACTIVE. A COMMIT that fails its CRC, or none within the COMMIT timeout,
-leaves the slots PENDING and sets the incoming error. An IMAGE that arrives while the engine is
+COMMIT with the same image number, slot and count it writes the three fields of each slot, makes
+the slots ACTIVE and then answers with the ACK of COMMIT. While its engine is idle the port takes
+a COMMIT with any image number, even with MIG_RX_CTRL clear, so a COMMIT that comes after the
+COMMIT timeout or after a power-down of the migration domain is still applied when every slot of
+its range is PENDING. A COMMIT whose range is not entirely PENDING is dropped with incoming
+error 3. A COMMIT that fails its CRC, or none within the COMMIT timeout, leaves the slots PENDING
+and sets the incoming error. An IMAGE that arrives while the engine is
 busy or disabled, an ACK or NAK that matches no open IMAGE, and a message without the start code
 are dropped with incoming error 3.
 
 An abort returns every QUIESCED and FROZEN queue of the range to ACTIVE. It follows MIG_CTRL bit
-1, a drain timeout, a NAK, an ACK timeout, a power-down and a lost rail. Once the range is
-RELEASING the port finishes the COMMIT, and MIG_CTRL bit 1 has no effect.
+1, a drain timeout, a NAK, an ACK timeout, a power-down and a lost rail. Once the IMAGE's last
+beat is queued toward the peer, MIG_CTRL bit 1 has no effect.
 
 Known protocol faults
 ~~~~~~~~~~~~~~~~~~~~~
 
-The protocol models found five faults in the protocol as built. The Live-migration port
-specification, section Known protocol faults, gives each with its counterexample and the fix
-that the model proved. The current design does not implement these fixes, so you see the
-following outcomes:
+The protocol models found five faults in an earlier version of the protocol (P1 to P5 in the
+Live-migration port specification, section Known protocol faults). The port implements the
+fixes that the models proved, so you see the following:
 
-1. The range goes to FREE when the peer takes the last beat of the COMMIT, and also after a
-   COMMIT stall with outgoing error 6. If the peer's rail drops before it applies the COMMIT,
-   or the COMMIT never arrives, the queue is left only in PENDING slots at the peer.
-2. A receiver whose COMMIT timeout has expired drops a late COMMIT with incoming error 3 and
-   keeps its slots PENDING, while the sender has already freed its range.
-3. A power-down waits only from the matching ACK on. A power-down at the sender while it waits
-   for the ACK aborts the range to ACTIVE, although the receiver may already hold the slots
-   PENDING.
-4. The outgoing image number starts again from 1 after every power-up of the migration domain,
-   so an ACK of an IMAGE sent before the power-down can be taken as the answer to a new IMAGE.
-5. Q_STATE refuses every write to a PENDING or RELEASING queue. Such a queue is cleared only by
-   rst_n, which frees every queue of the port.
+1. The sender frees its range only on the receiver's ACK of the applied COMMIT. Without that ACK
+   within the COMMIT timeout the range stays RELEASING, with outgoing error 6.
+2. A receiver applies a late COMMIT after its COMMIT timeout or a power-down, as long as every
+   slot of the range is still PENDING.
+3. A power-down waits from the outgoing IMAGE until its exchange ends, and from the incoming
+   IMAGE's trailer until the receiver's exchange ends.
+4. The outgoing image number continues across a power-down of the migration domain.
+5. With both engines idle, software clears a PENDING or RELEASING copy that a fault left behind
+   through Q_STATE, as described under Register map.
 
 Power
 -----
 
 PWR_CTRL bit 0 at 1 raises mig_pwr_en. When mig_pwr_good follows, the partition gets its clock
 with its reset held for 32 cycles, then 8 more cycles before its outputs are unclamped (PWR_STATUS
-state 4). PWR_CTRL bit 0 at 0 waits while a COMMIT is in progress on either side, from the ACK
-until the COMMIT is taken at the sender or applied or timed out at the receiver. It then aborts an
+state 4). PWR_CTRL bit 0 at 0 waits while mstat_commit_busy is 1, from the snapshot and stream state
+until the exchange ends at the sender, and from the incoming IMAGE's trailer until the COMMIT is
+applied or timed out and the last answer has left at the receiver. It then aborts an
 open migration, clamps the partition, holds it in reset, stops its clock after four cycles and
 drops mig_pwr_en one cycle later. A fall of mig_pwr_good without a request clamps at once, sets
 PWR_STATUS bit 5 and ends in OFF. The port then waits for PWR_CTRL bit 0 to be written 0 before it
-powers up again. While the partition is clamped, peer_tx_valid and peer_rx_ready are 0.
+powers up again. The wait for mig_pwr_good after a request, and the wait for a migration
+exchange at power-down, each end after PWR_TIMEOUT. A board that never raises mig_pwr_good ends
+in OFF with PWR_STATUS bit 6 set, and the port waits for PWR_CTRL bit 0 to be written 0 as after a
+loss. A power-down that waits too long goes ahead with PWR_STATUS bit 7 set, and may leave a
+PENDING or RELEASING copy as a lost rail does. While the partition is clamped, peer_tx_valid
+and peer_rx_ready are 0.
 
 A fall of mig_pwr_good reaches the clamps through the two-stage synchronizer and the isolation
 register, three clk edges later. The board must therefore hold VDDM in regulation for at least
@@ -717,8 +736,12 @@ Two ports migrating to each other
 
 Power-down against a COMMIT
   The power-down waits, as described under Power. A lost rail does not wait, and can leave a
-  RELEASING range or PENDING slots, which only rst_n clears in this design (see Known protocol
-  faults).
+  RELEASING range or PENDING slots, which software clears with the recovery writes of Q_STATE.
+
+Q_STATE recovery write against a migration
+  A recovery write is refused when either engine state is not 0 in the cycle in which the
+  queue-context engine decodes it. The order against a migration that starts in the same cycle
+  is free, so software writes nothing while a message of the queue may still be on its way.
 
 Resets
 ------

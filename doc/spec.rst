@@ -370,19 +370,25 @@ made.
      - RELEASE of a range, after the matching ACK
    * - RELEASING
      - FREE
-     - FREE of a range, after COMMIT's last beat is taken or the COMMIT stalls
+     - FREE of a range, after the ACK of its COMMIT
    * - FREE
      - PENDING
      - RESERVE of a range in which every slot is FREE
    * - PENDING
      - ACTIVE
      - ACTIVATE of a range, after every COMMIT_APPLY
+   * - PENDING, RELEASING
+     - FREE
+     - Q_STATE write of 0 while both engines are idle (recovery)
+   * - RELEASING
+     - ACTIVE
+     - Q_STATE write of 1 while both engines are idle (recovery)
 
 A delete reads both words and takes effect only if the submitted and completed counts are
 equal, no capsule of the queue is in flight and no completion of the queue is in lmp_cq_path
-or lmp_cord. While it runs, the capsule state check treats the queue as not ACTIVE. PENDING
-and RELEASING have no way out but the migration engine and rst_n, which frees every queue.
-See Known protocol faults.
+or lmp_cord. While it runs, the capsule state check treats the queue as not ACTIVE. Outside the migration
+engine, PENDING and RELEASING are left only by the recovery writes of Q_STATE and by rst_n,
+which frees every queue. See Known protocol faults.
 
 Completions are never rejected. A completion whose tracker entry is valid always belongs
 to a queue with commands outstanding, which is ACTIVE or QUIESCED.
@@ -782,7 +788,7 @@ with 1, and an event in the same cycle wins over the clear.
      - RO, W1C
      - 0x0010
      - [2:0] power state (see Power control), [3] mig_pwr_good synchronised, [4] isolation,
-       [5] rail lost without request (W1C)
+       [5] rail lost without request (W1C), [6] RAMP timeout (W1C), [7] STOP timeout (W1C)
    * - 0x03
      - MBIST_CTRL
      - WO, reads 0
@@ -804,6 +810,11 @@ with 1, and an event in the same cycle wins over the clear.
      - RO
      - 0
      - stray completions dropped, saturating at 0xFFFF, cleared only by rst_n
+   * - 0x07
+     - PWR_TIMEOUT
+     - RW
+     - 0x0100
+     - timeout of the power states RAMP and STOP, in units of 1,024 cycles
    * - 0x10
      - MIG_CTRL
      - WO, reads 0
@@ -840,13 +851,13 @@ with 1, and an event in the same cycle wins over the clear.
      - MIG_ACK_TIMEOUT
      - RW
      - 0x0100
-     - stall timeout of the outgoing stream, the ACK wait and the COMMIT, in units of 16
-       cycles
+     - stall timeout of the outgoing IMAGE and the ACK wait, in units of 16 cycles
    * - 0x17
      - MIG_COMMIT_TIMEOUT
      - RW
      - 0x0100
-     - receiver's wait for COMMIT, and its gap between IMAGE beats, in units of 16 cycles
+     - receiver's wait for COMMIT and its gap between IMAGE beats, and the sender's COMMIT
+       from its reread to the ACK, in units of 16 cycles
    * - 0x18
      - MIG_RX_CTRL
      - RW
@@ -861,13 +872,15 @@ with 1, and an event in the same cycle wins over the clear.
      - Q_SEL
      - RW
      - 0
-     - [7:0] queue for the Q_ registers
+     - [7:0] queue for registers 0x21 to 0x28
    * - 0x21
      - Q_STATE
      - RW
      - 
      - [2:0] state. Write 1 to a FREE queue creates it, write 0 to an ACTIVE queue with
-       nothing outstanding deletes it. Other writes are refused.
+       nothing outstanding deletes it. While both engines are idle, write 0 to a PENDING or
+       RELEASING queue frees it and write 1 to a RELEASING queue makes it ACTIVE. Other
+       writes are refused.
    * - 0x22
      - Q_CFG
      - RW
@@ -912,6 +925,14 @@ write changes nothing but ERR_STATUS bit 3, and writes to 0x24 to 0x28 are refus
 CQ head and both counts to 0, the phase to 1, sizes and binding from Q_CFG, and the interrupt
 word to 0.
 
+The recovery writes of Q_STATE clear the copies that a fault leaves behind (see Known protocol
+faults). They are taken only while the outgoing and the incoming state in MIG_STATUS are both
+0, as lmp_qctx sees them in the cycle in which it decodes the write, and both read 0 while the
+partition is clamped. A recovery write changes only the state and leaves the context words as
+they are. Software frees a stale PENDING or RELEASING copy when the queue is ACTIVE in another
+port. It returns a RELEASING copy to ACTIVE, and frees every PENDING copy, when no port has the
+queue ACTIVE. It writes nothing while a message of the queue may still be on the peer stream.
+
 Migration
 ---------
 
@@ -935,17 +956,23 @@ while the engine is not idle is ignored.
 3. Snapshot and stream. A SNAPSHOT for each queue moves it to FROZEN and reads word S, word C
    and the interrupt word into the outgoing shadows. The IMAGE leaves on peer_tx as the
    shadows fill. The image number counts up by one when the IMAGE is handed to the framer.
+   The last image number is kept in the top and survives a power-down of the partition.
 4. Wait for the answer. An ACK or NAK counts only while the engine waits for it and only with
    the image number of its IMAGE. Any other answer is dropped and sets incoming error 3.
 5. Rebind. On ACK one RELEASE moves the range from FROZEN to RELEASING. The engine then sends
    a READ for each queue, which is ordered behind every doorbell accepted for it, and streams
-   SQ tail, CQ head and interrupt bits 9:0 in a COMMIT. When the peer takes the last beat of
-   COMMIT, one FREE moves the range to FREE and MIG_STATUS bit 4 is set. If the COMMIT stalls
-   past the ACK timeout, the range still goes to FREE, with error 6.
+   SQ tail, CQ head and interrupt bits 9:0 in a COMMIT.
+6. Wait for the peer. When the peer has taken the last beat of COMMIT, the engine waits in
+   WAIT_DONE with the range still RELEASING. The ACK of the COMMIT, with the image number of
+   the IMAGE, ends the wait, one FREE moves the range to FREE and MIG_STATUS bit 4 is set. A
+   NAK, or an ACK with another image number, is dropped with incoming error 3. If the COMMIT
+   timeout expires first, a COMMIT still on its way is closed as an aborted IMAGE is, the engine
+   passes ABORT and returns to IDLE with error 6, and the range stays RELEASING.
 
 On NAK (error 3), an ACK timeout or a stalled stream (error 4), or MIG_CTRL bit 1 (error 5),
-one ABORT returns the range to ACTIVE. MIG_CTRL bit 1 has no effect from RELEASE on, and an
-ACK in the same cycle as an abort wins.
+one ABORT returns the range to ACTIVE. MIG_CTRL bit 1 and the abort of a power-down have no
+effect once the IMAGE trailer has been queued toward the peer, and an ACK in the same cycle as
+an abort wins.
 
 Incoming
 ~~~~~~~~
@@ -957,17 +984,26 @@ PENDING, or changes nothing when any slot is not FREE. It then INSTALLs the thre
 each slot, one request every three cycles, and answers ACK. It answers NAK on a CRC error
 (reason 1), a target slot that is not FREE (reason 2) or a malformed IMAGE (reason 3), and
 then no slot has changed. After the ACK it waits for a COMMIT with the same image number,
-first slot and count, checks its CRC, applies SQ tail, CQ head and interrupt bits 9:0 to each
-slot with COMMIT_APPLY, and only then moves the slots to ACTIVE with one ACTIVATE and sets
-MIG_STATUS bit 12. A COMMIT timeout, a COMMIT with a CRC error or a COMMIT of the wrong length
-leaves the slots PENDING and sets the incoming error.
+first slot and count.
+
+The receiver also takes a COMMIT whenever its engine is IDLE, with any image number, so a
+COMMIT that arrives after the receiver's COMMIT timeout or after a partition reset is still
+applied. MIG_RX_CTRL does not gate a COMMIT. The header needs a count of 1 to 256 and must not
+be the last beat. The receiver checks the CRC at the trailer, and then one PENDING_CHECK tests
+that every slot of the range is PENDING. If so, it applies SQ tail, CQ head and interrupt bits
+9:0 to each slot with COMMIT_APPLY, moves the slots to ACTIVE with one ACTIVATE, sets
+MIG_STATUS bit 12 and answers with an ACK that carries the image number, first slot and count
+of the COMMIT. A COMMIT whose range is not entirely PENDING is dropped with incoming error 3,
+without an answer and without a change. A COMMIT timeout, a COMMIT with a CRC error or a
+COMMIT of the wrong length leaves the slots PENDING, sends no answer and sets the incoming
+error.
 
 peer_rx_ready is 0 in reset and while the engine works on the access port (CHECK, RESERVE,
-INSTALL, COMMIT_CHECK, APPLY, ACTIVATE). These states wait only on the access port, so two
+INSTALL, COMMIT_CHECK, PENDING_CHECK, APPLY, ACTIVATE). These states wait only on the access port, so two
 ports that migrate toward each other cannot deadlock on the stream. An IMAGE that arrives
-while the engine is busy or disabled, an ACK or NAK that answers no open IMAGE, a COMMIT that
-matches no waiting range, and a message without the start code are dropped with incoming
-error 3.
+while the engine is busy or disabled, an ACK or NAK that answers no open IMAGE or COMMIT, a COMMIT
+that arrives while the engine is busy and matches no waiting range, and a message without the
+start code are dropped with incoming error 3.
 
 Engine states
 ~~~~~~~~~~~~~
@@ -1006,11 +1042,14 @@ Engine states
      - ABORT
      - COMMIT_CHECK: COMMIT CRC
    * - 9
-     - 
+     - WAIT_DONE: waiting for the ACK of COMMIT
      - APPLY
    * - 10
      - 
      - ACTIVATE
+   * - 11
+     - 
+     - PENDING_CHECK: every slot of the range PENDING
 
 While the partition is clamped both states and MIG_IMAGE read 0, and the done and error bits
 keep what they hold.
@@ -1037,11 +1076,11 @@ Error codes
      - ACK timeout, or the stream stalled during the snapshot
      - ACTIVE
    * - 5
-     - Aborted by MIG_CTRL bit 1, or by a power-down while QUIESCE to WAIT_ACK
+     - Aborted by MIG_CTRL bit 1, or by a power-down in QUIESCE, DRAIN or SNAPSHOT
      - ACTIVE
    * - 6
-     - COMMIT stalled past the ACK timeout and given up
-     - FREE
+     - COMMIT timeout: no ACK of COMMIT within MIG_COMMIT_TIMEOUT of the reread
+     - RELEASING
 
 .. list-table::
    :header-rows: 1
@@ -1058,7 +1097,8 @@ Error codes
    * - 3
      - Malformed or unexpected message: an IMAGE count of 0 or above 256, an IMAGE that ends
        early or late, a gap between IMAGE beats past the COMMIT timeout, a COMMIT of the wrong
-       length, a stray ACK, NAK, IMAGE or COMMIT, a missing start code
+       length, a COMMIT whose range is not entirely PENDING, a stray ACK, NAK, IMAGE or
+       COMMIT, a missing start code
      - NAK reason 3 for an IMAGE that ends early or late or has a bad count. Otherwise no
        answer. Slots unchanged, or PENDING after a bad COMMIT.
    * - 4
@@ -1085,9 +1125,13 @@ The counters saturate. The reset value 0x0100 is 4,096 cycles, 4.6 us.
      - ABORT, error 2
    * - Outgoing stall
      - MIG_ACK_TIMEOUT
-     - restarted at each state change and at each beat the peer takes, in SNAPSHOT, WAIT_ACK
-       and COMMIT
-     - SNAPSHOT or WAIT_ACK: ABORT, error 4. COMMIT: FREE, error 6.
+     - restarted at each state change and at each beat the peer takes, in SNAPSHOT and
+       WAIT_ACK
+     - ABORT, error 4
+   * - Outgoing COMMIT
+     - MIG_COMMIT_TIMEOUT
+     - from entering COMMIT (the reread) through WAIT_DONE, not restarted by beats
+     - COMMIT closed if unfinished, ABORT with no change, IDLE, error 6, range RELEASING
    * - COMMIT wait
      - MIG_COMMIT_TIMEOUT
      - from entering WAIT_COMMIT through the end of the COMMIT
@@ -1103,18 +1147,25 @@ Aborts
 An abort returns every QUIESCED and FROZEN queue of the range to ACTIVE. It follows MIG_CTRL
 bit 1, a drain timeout, a NAK, an ACK timeout or a stalled stream, and a power-down. A
 power-down pulses the abort in the cycle before isolation rises, and the top reports error 5
-for an outgoing migration that it cuts in QUIESCE to WAIT_ACK. lmp_qctx also returns QUIESCED
+for an outgoing migration that it cuts in QUIESCE, DRAIN or SNAPSHOT. lmp_qctx also returns QUIESCED
 and FROZEN queues to ACTIVE by itself in every cycle while isolation is on, so a rail switched
 off or lost never strands a queue in those states (finding R6).
 
 An abort during the IMAGE closes the message with a beat that carries peer_tx_last and the CRC
 remainder without its final inversion, so the peer sees a CRC error in any case and answers
 NAK 3. That NAK reaches an engine that no longer waits, and is dropped with incoming error 3.
-An abort after the trailer is queued cannot stop the IMAGE.
+Once the trailer is queued, MIG_CTRL bit 1 and the abort of a power-down are ignored, because
+the IMAGE can no longer be stopped. A power-down never gets that far, because the sender is
+busy from SNAPSHOT on.
 
-A power-down waits while mstat_commit_busy is 1. The sender is busy from the matching ACK until
-the FREE of its range, and the receiver from its ACK decision until the slots are ACTIVE or the
-COMMIT has failed or timed out. rst_n and a lost rail do not wait.
+A power-down waits while mstat_commit_busy is 1. The sender is busy in every state but IDLE,
+QUIESCE and DRAIN, so from SNAPSHOT until the exchange ends with a NAK, an ACK timeout, the ACK
+of COMMIT or the COMMIT timeout. The receiver is busy in every state but IDLE and IMAGE, so from
+the IMAGE trailer until its last answer has left and the COMMIT is applied, failed or timed out.
+Both windows open a few cycles before the step that they protect (the last IMAGE beat at the
+sender, RESERVE at the receiver), because the busy flag takes up to four cycles to reach the
+power control, and the abort and isolation that follow must reach the partition before that
+step. rst_n, a lost rail and the STOP timeout do not wait.
 
 Messages
 ~~~~~~~~
@@ -1170,7 +1221,9 @@ queue. A record holds the SQ tail in bits 11:0, the CQ head in bits 23:12 and th
 word bits 9:0 in bits 33:24, with 0 above. The trailer follows as in an IMAGE.
 
 ACK and NAK are one header beat with peer_tx_last at 1. They carry the image number, first
-target slot and count of the IMAGE that they answer, and a NAK its reason.
+target slot and count of the IMAGE that they answer, and a NAK its reason. The ACK of an
+applied COMMIT has the same form and carries the fields of the COMMIT, which are those of its
+IMAGE. The sender tells the two ACKs apart by its state, WAIT_ACK or WAIT_DONE.
 
 The CRC-32 uses the IEEE 802.3 polynomial, reflected, with initial and final value
 0xFFFFFFFF. It runs over the header and every data beat, each beat taken as 16 bytes with byte
@@ -1231,9 +1284,13 @@ Access operations
      - ACTIVATE
      - range PENDING to ACTIVE
      - 1 when every queue was PENDING
+   * - 11
+     - PENDING_CHECK
+     - no change
+     - 1 when every queue of the range is PENDING
 
 RELEASE, FREE and ACTIVATE change every queue of the range that is in the source state. The
-engine uses mctx_rsp_ok only for QUIESCE, DRAIN_CHECK and RESERVE. The partition's arbiter
+engine uses mctx_rsp_ok only for QUIESCE, DRAIN_CHECK, RESERVE and PENDING_CHECK. The partition's arbiter
 alternates between the outgoing and incoming sides, loads a request only into an empty output
 register, so at most one request leaves every two cycles, and keeps up to eight outstanding.
 
@@ -1281,6 +1338,10 @@ lmp_mig connects to the top through these ports. Every output passes a clamp in 
      - in
      - 16
      - timeouts in units of 16 cycles
+   * - mcfg_image
+     - in
+     - 8
+     - last outgoing image number, kept in the top and loaded during the partition reset
    * - mctx_req_valid
      - out
      - 1
@@ -1354,12 +1415,12 @@ Known protocol faults
 ---------------------
 
 The Murphi model of the migration messages, described in Protocol models, found five faults in
-the protocol as it is built. The current design does not yet implement the fixes below. Each
-fix is part of the model's design configuration, which passes. For P1, P3 and P4 a variant that
-leaves the fix out fails with the counterexample given, as listed in Protocol models, section
-Counterexamples. Each fault is listed as open in the Design review. Until they are fixed, a
-queue can be left only in a PENDING or RELEASING slot, and only rst_n, which frees every queue
-of the port, clears it.
+an earlier version of the protocol. Each fix is part of the model's design configuration, which
+passes, and the design implements each one as the table below states. For P1, P3 and P4 a
+variant that leaves the fix out fails with the counterexample given, as listed in Protocol
+models, section Counterexamples. A queue can still be left in a PENDING or RELEASING copy after
+a fault (an ACK timeout, a COMMIT timeout at the sender, a rail lost without a request, or a
+STOP timeout), and software then clears the copy with the recovery writes of Q_STATE.
 
 .. list-table::
    :header-rows: 1
@@ -1413,6 +1474,30 @@ of the port, clears it.
        Software starts a migration of a queue only after the last migration of that queue has
        ended on both sides and every such copy has been cleared.
 
+The fixes are built as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Design
+   * - P1
+     - The receiver answers with the ACK of COMMIT after ACTIVATE. The sender waits for it in
+       WAIT_DONE with the range RELEASING, then issues FREE. The sender's COMMIT timer runs on
+       MIG_COMMIT_TIMEOUT from entering COMMIT, and its expiry ends in IDLE with error 6 and
+       the range RELEASING.
+   * - P2
+     - An IDLE receiver takes any COMMIT and applies it after a PENDING_CHECK of its range.
+   * - P3
+     - mstat_commit_busy covers every outgoing state from SNAPSHOT on and every incoming state
+       from CHECK on, as given in Aborts. MIG_CTRL bit 1 is ignored once the IMAGE trailer is
+       queued.
+   * - P4
+     - The top keeps the last outgoing image number and drives it on mcfg_image, which the
+       partition loads while its reset is held.
+   * - P5
+     - Q_STATE takes the recovery writes while both engine states read 0.
+
 The model also forced rules that the built design already keeps: the sender takes an ACK or
 NAK only while it waits and only with the matching image number, the receiver never holds the
 peer back for want of answer space, and the fabric engine reissues a rejected doorbell with
@@ -1465,7 +1550,8 @@ synchroniser. lmp_pwr_ctrl steps through these states, which PWR_STATUS[2:0] sho
      - off
      - held
      - yes
-     - synchronised good rises (to RESET), or the request is withdrawn (to OFF)
+     - synchronised good rises (to RESET), the request is withdrawn (to OFF), or the
+       PWR_TIMEOUT expires (to OFF)
    * - 2
      - RESET
      - 1
@@ -1493,7 +1579,8 @@ synchroniser. lmp_pwr_ctrl steps through these states, which PWR_STATUS[2:0] sho
      - on
      - released
      - no
-     - mstat_commit_busy is 0 (to DOWN, with the abort pulse), or the request returns (to ON)
+     - mstat_commit_busy is 0 or the PWR_TIMEOUT expires (to DOWN, with the abort pulse), or
+       the request returns (to ON)
    * - 6
      - DOWN
      - 1, then 0
@@ -1507,9 +1594,19 @@ A fall of synchronised good in RESET, WAKE, ON or STOP is a rail loss. It moves 
 with the clamps on, the reset held, the clock stopped and the request dropped, about three clk
 edges after the pin falls, and sets PWR_STATUS[5]. It sends no abort, because isolation
 returns QUIESCED and FROZEN queues to ACTIVE. The port powers up again only after PWR_CTRL[0]
-has been written 0. rst_n alone also ends in OFF at once, without the hold-off. RAMP has no
-timeout, so software withdraws a request that the board never grants. STOP lasts at most as
-long as the migration timeouts allow a COMMIT to run.
+has been written 0. rst_n alone also ends in OFF at once, without the hold-off.
+
+RAMP and STOP are each timed from their entry by PWR_TIMEOUT, in units of 1,024 cycles, with a
+registered compare as in the migration timeouts. The reset value 0x0100 is 262,144 cycles
+(291 us). When RAMP expires because the board never raises mig_pwr_good, the rail request is
+dropped, the state returns to OFF and PWR_STATUS[6] is set. As after a rail loss, the port
+powers up again only after PWR_CTRL[0] has been written 0. STOP normally lasts no longer than
+the migration timeouts allow an exchange to run, but an incoming answer waits on peer_tx_ready
+without a timeout, so a peer that stops taking beats could hold it for ever. When STOP
+expires, the partition goes DOWN with the abort pulse as if mstat_commit_busy had fallen, and
+PWR_STATUS[7] is set. This is a fault like a rail loss and can leave a PENDING or RELEASING
+copy. PWR_TIMEOUT must therefore exceed an ACK timeout and two COMMIT timeouts plus the streaming
+of one IMAGE, about 13,000 cycles with the reset values.
 
 Test mode
 ~~~~~~~~~
@@ -1573,7 +1670,8 @@ synchronously. The partition's reset comes from lmp_pwr_ctrl.
      - every clk-domain register and all traffic
    * - partition reset
      - 32 clk edges with the clock running, given by lmp_pwr_ctrl at every power-up
-     - every register of lmp_mig, including the image number and both engines
+     - every register of lmp_mig and both engines. The outgoing image number is loaded
+       from the top's copy.
      - the state table and every SRAM
 
 The minimum lengths come from the ring handshake, which must see each reset on both sides. With
