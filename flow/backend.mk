@@ -53,11 +53,14 @@ $(3)/abstract/views.sdc: $(4) constraints/drivers.tcl
 	grep -q "^source constraints/drivers.tcl" $(4)
 	grep -v "^source constraints/drivers.tcl" $(4) > $$@
 
-$(3)/abstract/views.done: $(3)/final.odb $(3)/abstract/views.sdc flow/views.tcl
+$(3)/abstract/views.done: $(3)/final.odb $(3)/abstract/views.sdc flow/views.tcl flow/pin_access.py
 	$(call backend_stage,$(1),$(3),views,$(3)/abstract/views.sdc,CORNER=SS,_SS)
 	$(call backend_stage,$(1),$(3),views,$(3)/abstract/views.sdc,CORNER=TT,_TT)
 	$(call backend_stage,$(1),$(3),views,$(3)/abstract/views.sdc,CORNER=FF,_FF)
 	@grep -h "^views:" $(3)/views_SS.log $(3)/views_TT.log $(3)/views_FF.log
+	LEVEL=$(1) OUT_DIR=$(3) openroad -python -exit flow/pin_access.py > $(3)/pin_access.log 2>&1 \
+		|| { tail -20 $(3)/pin_access.log; exit 1; }
+	@grep "^pin_access:" $(3)/pin_access.log
 	touch $$@
 
 # Sign-off of the final build, into a folder of its own

@@ -9,6 +9,28 @@ initialize_floorplan -site asap7sc7p5t \
                    [expr {$die_x2 - $margin}] [expr {$die_y2 - $margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
+# Lay the partition's tracks from M3 up on the top's grid. Its place in the
+# top is not a multiple of the M6 and M7 pitches, so its pins would stand
+# 16 nm off the top's tracks, and every top wire would jog onto them inside
+# the partition's edge.
+if {[info exists origin]} {
+  lassign $origin origin_x origin_y
+  set handle [open $kit_dir/openRoad/make_tracks.tcl]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^make_tracks (M[3-7]) -x_offset (\S+) -x_pitch (\S+) -y_offset (\S+) -y_pitch (\S+)} $line \
+          -> layer x_offset x_pitch y_offset y_pitch]} {
+      continue
+    }
+    set x_offset [expr {fmod(fmod($x_offset - $origin_x, $x_pitch) + $x_pitch, $x_pitch)}]
+    set y_offset [expr {fmod(fmod($y_offset - $origin_y, $y_pitch) + $y_pitch, $y_pitch)}]
+    odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    make_tracks $layer -x_offset [format %.3f $x_offset] -x_pitch $x_pitch \
+      -y_offset [format %.3f $y_offset] -y_pitch $y_pitch
+    puts [format "floorplan: %s tracks from %.3f, %.3f on the top's grid" $layer $x_offset $y_offset]
+  }
+  close $handle
+}
+
 # Reserve the fabric's M7 stripes. They are set in top coordinates, so the
 # partition shifts them by its place in the top.
 set block [ord::get_db_block]

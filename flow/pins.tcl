@@ -30,6 +30,17 @@ proc ports_of {patterns} {
   return $found
 }
 
+# Offset of a layer's tracks in this level. The partition lays its tracks on
+# the top's grid (floorplan.tcl), so they are shifted by its place.
+proc track_offset {offset pitch edge} {
+  global origin
+  if {![info exists origin]} {
+    return $offset
+  }
+  set shift [lindex $origin [expr {$edge in {west east} ? 1 : 0}]]
+  return [expr {fmod(fmod($offset - $shift, $pitch) + $pitch, $pitch)}]
+}
+
 # Spread ports evenly along one edge between two offsets, alternating layers,
 # each on a routing track of its layer
 proc pin_row {patterns edge from to layers} {
@@ -50,6 +61,7 @@ proc pin_row {patterns edge from to layers} {
   foreach name $names {
     set layer [lindex $layers [expr {$i % [llength $layers]}]]
     lassign [dict get $tracks $layer] offset pitch width
+    set offset [track_offset $offset $pitch $edge]
     set along [expr {$from + ($i + 0.5) * $step}]
     set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
     switch $edge {

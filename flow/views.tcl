@@ -14,7 +14,8 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 puts "views: $views/${level}_$corner.lib written"
 
 # Write the LEF once, with the slow corner. Layers up to M6 are obstructed
-# whole, so the level above draws no wire through the block. From M7 up only
+# whole, so the level above draws no wire through the block; flow/pin_access.py
+# then opens a corridor to each signal pin. From M7 up only
 # the block's own shapes are obstructed, so the fabric's M7 stripes stay open
 # and the grid above can reach the supply pins.
 if {$corner ne "SS"} {
