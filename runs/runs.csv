@@ -40,3 +40,6 @@ lmp_port_place_0311,2026-12-24,f22bf89,lmp_port,place,-0.002,-0.002,-0.006,0,,79
 lmp_port_cts,2026-12-24,f22bf89,lmp_port,cts,0.005,0.000,0.014,,,9163.6
 lmp_port_route,2026-12-24,2fa54e9,lmp_port,route,-0.068,-20.316,-0.012,0,882,9207.7
 lmp_port_final,2026-12-24,2fa54e9,lmp_port,final,-0.059,-8.327,-0.015,,,9207.7
+lmp_port_cts_pin_corridors,2026-12-24,5c16713,lmp_port,cts,-0.068,-0.575,0.008,,,9156.9
+lmp_port_route_pin_corridors,2026-12-24,5c16713,lmp_port,route,-0.160,-2.030,-0.021,0,206,9203.4
+lmp_mig_cts,2026-12-24,5dabcc8,lmp_mig,cts,0.038,0.000,0.015,,,2101.5
