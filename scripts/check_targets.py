@@ -4,6 +4,7 @@
 import argparse
 import csv
 import glob
+import json
 import os
 import re
 import sys
@@ -27,6 +28,10 @@ SRAMS = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64")
 PHYSICAL = ("CORE SPACER", "CORE WELLTAP")
 ROUTE_WORDS = ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD", "NOSHIELD")
 EPSILON = 1e-6
+
+# Static drop at the workload's power, summed over both levels on the rails
+# whose current passes through both: 3% at 1.25 times that power
+IR_SUM_PCT = 2.4
 
 
 def read_settings(path):
@@ -376,12 +381,46 @@ def check_reservation(targets, top, mig, origin):
                        + (f" (e.g. {'; '.join(examples)})" if found else ""))
 
 
+def read_drops(path):
+    """Static drop of each rail, in percent, from a sign-off report."""
+    with open(path) as handle:
+        report = json.load(handle)
+    check = report["checks"].get("ir")
+    if not check or not check.get("items"):
+        sys.exit(f"check_targets: FAIL: {path} holds no ir check")
+    drops = {}
+    for item in check["items"]:
+        match = re.match(r"drop/(\S+)$", item["name"])
+        value = re.match(r"([\d.]+) %", item.get("text", ""))
+        if not match or not value:
+            sys.exit(f"check_targets: FAIL: unread ir item in {path}: {item}")
+        drops[match.group(1)] = float(value.group(1))
+    return drops
+
+
+def check_ir_sum(targets, top_report, partition_report):
+    """Drops of both levels added per rail; VDD feeds only the top."""
+    top = read_drops(top_report)
+    partition = read_drops(partition_report)
+    for net in ("VDD", "VSS", "VDDM"):
+        if net not in top:
+            sys.exit(f"check_targets: FAIL: no drop of {net} in {top_report}")
+        total = top[net] + partition.get(net, 0.0)
+        if net != "VDD" and net not in partition:
+            sys.exit(f"check_targets: FAIL: no drop of {net} in {partition_report}")
+        targets.result(total <= IR_SUM_PCT + EPSILON,
+                       f"IR drop both levels {net} {total:.2f}% (top {top[net]:.2f}%, partition "
+                       f"{partition.get(net, 0.0):.2f}%, at most {IR_SUM_PCT}%)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True, help="final DEF of lmp_port")
     parser.add_argument("--partition", required=True, help="final DEF of lmp_mig")
     parser.add_argument("--registers", nargs="+", required=True, help="clock arrivals from the flat timing")
     parser.add_argument("--settings", default=SETTINGS)
+    parser.add_argument("--top-report", required=True, help="sign-off report.json of lmp_port")
+    parser.add_argument("--partition-report", required=True, help="sign-off report.json of lmp_mig")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -401,6 +440,7 @@ def main():
     check_slvt(targets, top, mig, masters)
     check_skew(targets, args.registers)
     check_reservation(targets, top, mig, origin)
+    check_ir_sum(targets, args.top_report, args.partition_report)
 
     print(f"targets: {targets.failures} failed")
     sys.exit(1 if targets.failures else 0)

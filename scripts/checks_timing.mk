@@ -70,28 +70,32 @@ check-flat-timing-negative:
 	test ! -e $(FLAT_TIMING)/negative_parasitics/shift/FF/summary.txt
 	@echo "check-flat-timing-negative: passed"
 
-# Utilization, SLVT share, port register skew and the M7 reservation
+# Utilization, SLVT share, port register skew, the M7 reservation and the
+# IR drop of both levels per rail
 check-targets:
 	@mkdir -p $(TARGETS_OUT)
 	@echo "check-targets: clock arrivals from $(FLAT_TIMING), layouts from $(MIG_SIGNOFF) and $(PORT_SIGNOFF)"
 	@$(FLAT_MAKE) -j$(FLAT_JOBS) $(FLAT_SESSIONS)
 	python3 scripts/check_targets.py --top $(PORT_SIGNOFF)/layout/final.def \
 		--partition $(MIG_SIGNOFF)/layout/final.def --registers $(FLAT_REGISTERS) \
+		--top-report $(PORT_SIGNOFF)/report.json --partition-report $(MIG_SIGNOFF)/report.json \
 		> $(TARGETS_OUT)/report.txt 2>&1; status=$$?; cat $(TARGETS_OUT)/report.txt; exit $$status
 
 # The check must fail on too many SLVT cells, a wire on a reserved M7 track,
 # a narrowed stripe, a port register far from the mean, and an outline off
-# the frozen one that the cells do not fill
+# the frozen one that the cells do not fill, and a VSS drop over its sum
 check-targets-negative:
 	@mkdir -p $(TARGETS_OUT)
 	@echo "check-targets-negative: tests/cases/targets_bad"
 	! python3 scripts/check_targets.py --top tests/cases/targets_bad/lmp_port.def \
 		--partition tests/cases/targets_bad/lmp_mig.def --registers tests/cases/targets_bad/registers.tsv \
-		> $(TARGETS_OUT)/negative.log 2>&1
+		--top-report tests/cases/targets_bad/lmp_port_report.json \
+		--partition-report tests/cases/targets_bad/lmp_mig_report.json > $(TARGETS_OUT)/negative.log 2>&1
 	grep "^targets: SLVT both levels .*: FAIL" $(TARGETS_OUT)/negative.log
 	grep "^targets: M7 signal wires on reserved tracks .*: FAIL" $(TARGETS_OUT)/negative.log
 	grep "^targets: port register skew .*: FAIL" $(TARGETS_OUT)/negative.log
 	grep "^targets: outline .*: FAIL" $(TARGETS_OUT)/negative.log
 	grep "^targets: utilization flat .*: FAIL" $(TARGETS_OUT)/negative.log
 	grep "^targets: M7 reserved tracks .*: FAIL" $(TARGETS_OUT)/negative.log
+	grep "^targets: IR drop both levels VSS .*: FAIL" $(TARGETS_OUT)/negative.log
 	@echo "check-targets-negative: passed"
