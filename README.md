@@ -16,12 +16,16 @@ runs/lmp_port.png.
 
 ## Targets and results
 
-The design is not signed off. lmp_mig passes its whole sign-off run. The top has been routed,
-streamed to GDS, given its views and hand-off, and run through the whole sign-off; its
-detailed routing leaves 821 markers, every one at the partition's west-edge pins on M6; its
-timing is met after the ECO, while clock skew, one slew and IR drop miss (signoff/pending). RTL freeze is declared at commit
-74e3fbe (see below). Figures are from the runs named. Every figure that rests on an SRAM
-view is an estimate, because the SRAM views are typical only.
+The design is not signed off. lmp_mig passed its whole sign-off run before the limits changed
+(its IR share is now 0.6%, against its 0.39%). The top has been routed, streamed to GDS, given
+its views and hand-off, and run through the whole sign-off on the build of commit 73ee5fd. Its
+timing is met after the ECO, while routing at the partition's pins, clock skew and slew, one
+slew and IR drop miss (signoff/pending). The partition's abstract and tracks have since been
+changed to clear the routing misses (runs/partition_pins.rst), and synthesis now maps register
+arrays to flops one word per element, which the RTL comparison needs; neither change has been
+through a full build yet. RTL freeze is declared at commit 74e3fbe (see below). Figures are
+from the runs named. Every figure that rests on an SRAM view is an estimate, because the SRAM
+views are typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,14 +42,15 @@ view is an estimate, because the SRAM views are typical only.
 | Outline at RTL freeze | 1.6:1 at 53% | 259.200 x 162.000 um, 52.7% of core from the placed area | runs/outline.rst |
 | Sign-off of lmp_mig, every check | SIGNOFF PASS | SIGNOFF PASS, setup +0.033 ns, hold +0.003 ns | signoff run, build/mig_signoff, recorded at 17c7677 |
 | Power, lmp_mig | | 15.26 mW, of which SRAMs 13.0 mW | same |
-| Static IR drop, lmp_mig | 0.8% | 0.39% (VDDM), fed where the top's straps cross its own | signoff ir, build/mig_signoff, recorded at 17c7677 |
+| Static IR drop, lmp_mig | 0.6% | 0.39% (VDDM), fed where the top's straps cross its own | signoff ir, build/mig_signoff, recorded at 17c7677 |
 | Clock tree, lmp_port | | setup +0.005 ns, hold +0.014 ns at placement parasitics, 3,892 hold cells | runs.csv lmp_port_cts, f22bf89 |
 | Timing of lmp_port at global route | met | setup -0.068 ns, hold -0.012 ns, no overflow | runs.csv lmp_port_route, runs/lmp_port_route.rst, 2fa54e9 |
-| Detailed routing of lmp_port | no violation | 821 markers after the ECO, all at the partition's west-edge pins on M5 to M7 | runs/lmp_port_route.rst, build/lmp_port/eco_drc.rpt |
+| Detailed routing of lmp_port | no violation | 821 markers after the ECO, all at the partition's west-edge pins on M5 to M7; 206 in a trial with pin corridors in the partition's abstract, all at M6 pins off the top's tracks | runs/lmp_port_route.rst, build/lmp_port/eco_drc.rpt; runs/partition_pins.rst, build/trial_edge |
 | Timing of lmp_port, extracted | met | met in every mode and corner (signoff slack); the flow's extraction gives setup +0.006 ns (SS), hold +0.005 ns (FF); 1 slew miss | signoff run, build/port_signoff; build/lmp_port/eco.log, 86e3bdd |
 | Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, slack among them; rtl, routing, ir, drc, lvs, clocks, electrical and record open | signoff run, build/port_signoff, runs/lmp_port_signoff.rst |
 | Power, lmp_port with lmp_mig | | 54.9 mW (54.877) | same |
-| Static IR drop, lmp_port | 1.6% | 5.31% VDD, 3.42% VSS, 2.52% VDDM | same |
+| Static IR drop, lmp_port | 1.8% | 5.31% VDD, 3.42% VSS, 2.52% VDDM | same; where it is taken: runs/lmp_port_ir.rst |
+| Static IR drop, both levels per rail | 2.4% | 5.31% VDD, 3.80% VSS, 2.91% VDDM | scripts/check_targets.py on build/port_signoff and build/mig_signoff, 09e0aed |
 | Flat timing, both levels | met in every mode and corner | 21 of 27 checks met; setup met everywhere (+0.006 ns at SS); hold misses only into u_mig from peer_rx_data, -0.028 ns (SS), -0.011 ns (TT), -0.005 ns (FF) | make check-flat-timing, build/flat_timing/eco |
 | Utilization, flat | 53% | 54.3% | make check-targets, build/targets/eco |
 | SLVT share | 35% | 1.8% top, 0.4% partition | same |
@@ -74,24 +79,32 @@ a report, a review or a failing test.
 Open (figures from the whole sign-off run in build/port_signoff and the checks named in the
 table; the flow of commit 2fa54e9 routed the top and that of 86e3bdd made its ECO):
 
-- Routing at the partition's west edge. The partition's abstract puts 204 signal pins on M6,
-  side by side on the track pitch, inside an obstruction over all of M6. Each wire that reaches
-  one ends beside its neighbour and touches the obstruction, so 821 router markers and the
-  sign-off's LVS shorts and DRC markers stand there and no routing pass clears them. The fix lies in the
-  partition's pins and views (pins spread to the end-of-line keep-out on the upper layers, or
-  the obstruction pulled back from them); it needs the partition and the top built again
-  (runs/lmp_port_route.rst). Everywhere else the top routes clean.
+- Routing at the partition's west edge. The partition's abstract put 204 signal pins on M6
+  inside an obstruction over all of M6, so 821 router markers and the sign-off's LVS shorts and
+  DRC markers stood there (runs/lmp_port_route.rst). flow/pin_access.py now opens a corridor to
+  each pin in the abstract; a trial of the top with it left 206 markers, all where top wires jog
+  onto M6 pins that stood 16 nm off the top's tracks. The partition's tracks are now laid on
+  the top's grid, which puts every pin on a top track (runs/partition_pins.rst). Both levels must
+  be built again to show that routing, LVS and DRC pass.
 - One slew miss: wire20403/A at 0.384 ns against 0.32 ns, which the ECO did not mend. The
   ECO mended setup (-0.059 ns before) and hold (-0.015 ns before) with 18 resizes, 7 pin
   swaps and 38 hold buffers.
 - Clock skew at the port registers is 86.0 ps to 95.0 ps against 55.6 ps, at u_cq_path's
   east-side registers on a gated branch; clock slew reaches 143 ps at TT on 99 pins of
   u_cord's gated leaves. The partition's clock pin is 16.1 ps behind its target.
-- Static IR drop is 5.31% on VDD, 3.42% on VSS and 2.52% on VDDM against 1.6%, with the
-  bump map's feed points: the top's grid is not yet sized for its bumps.
-- Sign-off's register comparison with the RTL leaves 400 of 9,711 registers unproved and 145
-  final registers without a partner, in u_cord, u_qctx's migration skid and u_tracker; the
-  cause has not been traced.
+- Static IR drop is 5.31% on VDD, 3.42% on VSS and 2.52% on VDDM against the top's 1.8%, and
+  the sums over both levels are 5.31%, 3.80% and 2.91% against 2.4%. VDD has no bump east of
+  x = 125 um, and the vertical path from M9 to the rails takes about 12 mV on VDD and 18 mV on
+  VSS even beside a bump (runs/lmp_port_ir.rst). The grid and bump assignment have not been
+  changed yet.
+- Sign-off's register comparison with the RTL left 400 of 9,711 registers unproved and 145
+  final registers without a partner. The cause is Yosys's memory step, which widened the
+  ordering window's register arrays into a few wide words, so register names no longer matched
+  their RTL elements. flow/synth.tcl now maps register arrays to flops one word per element:
+  the check then passes on the synthesized netlist (9,668 of 9,710 proved, 42 by random runs
+  only, build/equivD/rtl), and the top's logic cells fall from 43,286 to 41,918. The final
+  netlist has not been rebuilt from it. 108 flops of u_qctx's migration skid buffer (bits 159
+  to 212) are never read.
 - Flat timing finds hold -0.028 ns at SS into the partition (peer_rx_data[98] to
   u_mig/u_rx/beat[98]), where sign-off, through the partition's Liberty view, finds hold met.
 - The design is about 11% over the planned 48,000 cells, although ORDER_WINDOW is at the
