@@ -1658,21 +1658,25 @@ synchronously. The partition's reset comes from lmp_pwr_ctrl.
      - Minimum length
      - Clears
      - Leaves as they were
+     - Run
    * - rst_n
      - 32 clk cycles (35.6 ns)
      - every clk-domain register: queue states (all FREE), tracker valid bits, ordering unit,
        interrupt write buffers, merge buffers, ring registers on the clk side, power control
        (rail off, partition clamped and in reset), and both halves of the ring handshake
      - the ring pass-through, and every SRAM's contents
+     - make check-resets-rtl, cases rst_n, sweep_rst_n, sweep_both and random_1 to random_3
    * - ring_rst_n
      - 8 ring_clk cycles (32 ns)
      - the ring side of the node and both halves of the ring handshake
      - every clk-domain register and all traffic
+     - make check-resets-rtl, cases ring_rst_n, sweep_ring_rst_n and sweep_both
    * - partition reset
      - 32 clk edges with the clock running, given by lmp_pwr_ctrl at every power-up
      - every register of lmp_mig and both engines. The outgoing image number is loaded
        from the top's copy.
      - the state table and every SRAM
+     - make check-resets-rtl, case partition, and the power-up in every other case
 
 The minimum lengths come from the ring handshake, which must see each reset on both sides. With
 Tc = 1.111 ns and Tr = 4 ns, rst_n held for L clears the ring half's toggle 4 Tr = 16 ns after

@@ -97,3 +97,71 @@ control outputs known), MBIST on both levels and the power-off run all pass
 (build/scan_sim/eco, build/reset_sim/eco, build/mbist_sim/eco,
 build/poweroff_sim/eco). Flat timing and the targets on that netlist are in
 build/flat_timing/eco and build/targets/eco, and their figures in the README.
+
+Resets on the RTL
+-----------------
+
+``make check-resets-rtl`` builds tb/lmp_resets_tb.sv on the RTL of lmp_port with
+Verilator and runs nine cases, two at a time, into build/resetsC/rtl. Each case
+checks its traffic against a model of every queue it uses: capsules on be_sq,
+completions on fab_cq with their SQ head, phase and host CID, rejects, strays,
+doorbells and the records that the peer receives or sends in a migration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it does
+     - Result
+   * - rst_n
+     - rst_n alone for 32 cycles with traffic and an outgoing migration running,
+       a valid access held on fab_sq, fab_db, be_cq and peer_rx through the reset,
+       and a ring frame in the first ring_clk cycle after the release
+     - fail, see below
+   * - ring_rst_n
+     - ring_rst_n alone for 8 ring_clk cycles in mid-traffic, an access on every
+       port at the first clk edge and the first ring_clk edge after the release
+     - pass
+   * - partition
+     - PWR_CTRL written 0 during an outgoing migration and then 1, an access on
+       every port at the first edge after the partition's reset is released
+     - fail, see below
+   * - sweep_rst_n, sweep_ring_rst_n, sweep_both
+     - each reset at its minimum length, falling in every clk cycle from 12 before
+       word 0 of a ring frame to 40 after it, for a register write, a register
+       read and a queue create (request and acknowledge crossings), then a write
+       and two reads that must see no stale request or acknowledge
+     - pass, 159 falls each
+   * - random_1 to random_3
+     - both resets together from random contents of every register and SRAM
+       (``+verilator+rand+reset+2``, seeds 1 to 3), then traffic, a migration
+       each way, a power cycle and the same again
+     - pass
+
+The rst_n and partition cases fail on one fault of the design. While the
+partition is out of reset but still clamped (power state WAKE, 8 cycles),
+lmp_mig_rx drives its own peer_rx_ready at 1 and takes every beat that the peer
+holds valid, although the clamp keeps peer_rx_ready at 0 on the pin. The peer
+has sent nothing, so the IMAGE that it offered across the power-up arrives
+misaligned and is dropped with incoming error 3::
+
+  BENCH FAIL: cycle 14444 partition: takes a peer_rx beat while clamped (peer_rx_ready 0 at the pin), power state 3
+  BENCH FAIL: cycle 16223 register 21 (incoming slot 200 ACTIVE after the partition reset): still 0000 after 20 polls, expected 0001 under mask 0007
+  RESULT partition fail, 21 errors
+
+The run was made on the RTL of commit 5dabcc8. On a copy of that RTL in which
+lmp_port feeds the partition ``peer_rx_valid && mig_pass``, both cases pass
+(build/resetsC/trialfixrun). That copy is a trial and not part of the design,
+and the fault stays open until the RTL changes.
+
+``make check-resets-rtl-negative`` runs the rst_n sweep with rst_n held for 12
+cycles (13.3 ns), below the 17.1 ns that the ring handshake needs. The clk half
+then leaves reset before it sees the ring half's toggle cleared, and applies a
+write again after the reset::
+
+  BENCH FAIL: rst_n offset 0: write done before the reset reads back 100c, not the reset value
+  RESULT sweep_rst_n fail, 5 errors
+
+The same sweep with ring_rst_n held for 3 ring_clk cycles (12 ns, also below its
+minimum) passed with seed 15, so the sweep does not show that the ring_rst_n
+minimum is needed. Only rst_n has a negative run.
