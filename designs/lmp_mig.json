@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=review",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=faults"
     ]
   },
   "spec": "doc/spec.rst",

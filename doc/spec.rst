@@ -1134,7 +1134,8 @@ The counters saturate. The reset value 0x0100 is 4,096 cycles, 4.6 us.
      - COMMIT closed if unfinished, ABORT with no change, IDLE, error 6, range RELEASING
    * - COMMIT wait
      - MIG_COMMIT_TIMEOUT
-     - from entering WAIT_COMMIT through the end of the COMMIT
+     - from entering WAIT_COMMIT, or from the header of a COMMIT taken while IDLE, through
+       the end of the COMMIT
      - IDLE, error 4, slots PENDING
    * - IMAGE gap
      - MIG_COMMIT_TIMEOUT

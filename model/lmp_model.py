@@ -32,9 +32,11 @@ TX_RELEASE = 5
 TX_COMMIT = 6
 TX_FREE = 7
 TX_ABORT = 8
+TX_WAIT_DONE = 9
 
 RX_IDLE = 0
 RX_IMAGE = 1
+RX_ANSWER = 5
 RX_WAIT_COMMIT = 6
 
 
@@ -122,6 +124,7 @@ class PortModel:
         self.stray_count = 0
         self.registers = {
             F.REG_PWR_CTRL: 0,
+            F.REG_PWR_TIMEOUT: F.TIMEOUT_RESET,
             F.REG_MIG_BASE: 0,
             F.REG_MIG_COUNT: 1,
             F.REG_MIG_TARGET: 0,
@@ -133,12 +136,13 @@ class PortModel:
             F.REG_Q_CFG: 0,
         }
         self.pwr_lost_seen = 0
+        self.tx_image = 0
         self.partition_reset()
 
     def partition_reset(self):
+        # The last outgoing image number is kept in the top and survives this reset (P4).
         self.tx_state = TX_IDLE
         self.tx_range = None
-        self.tx_image = 0
         self.tx_error = 0
         self.tx_done = 0
         self.rx_state = RX_IDLE
@@ -305,7 +309,8 @@ class PortModel:
             self.registers[address] = data & 0xFF
         elif address == F.REG_MIG_COUNT:
             self.registers[address] = data & 0x1FF
-        elif address in (F.REG_MIG_DRAIN_TIMEOUT, F.REG_MIG_ACK_TIMEOUT, F.REG_MIG_COMMIT_TIMEOUT, F.REG_Q_CFG):
+        elif address in (F.REG_MIG_DRAIN_TIMEOUT, F.REG_MIG_ACK_TIMEOUT, F.REG_MIG_COMMIT_TIMEOUT, F.REG_Q_CFG,
+                         F.REG_PWR_TIMEOUT):
             self.registers[address] = data
         elif address == F.REG_PWR_STATUS:
             if data & 0x20:
@@ -351,6 +356,15 @@ class PortModel:
         if state == FREE and queue.state == ACTIVE and queue.outstanding == 0:
             queue.state = FREE
             return True
+
+        # Recovery writes clear the copies that a fault leaves, only while both engines are idle
+        if self.tx_state == TX_IDLE and self.rx_state == RX_IDLE:
+            if state == FREE and queue.state in (PENDING, RELEASING):
+                queue.state = FREE
+                return True
+            if state == ACTIVE and queue.state == RELEASING:
+                queue.state = ACTIVE
+                return True
         return False
 
     def create(self, qid):
@@ -491,7 +505,8 @@ class PortModel:
 
     @property
     def commit_busy(self):
-        return self.tx_state == TX_COMMIT or self.rx_state == RX_WAIT_COMMIT
+        # The sender is busy from the snapshot and the receiver from the IMAGE trailer (P3).
+        return self.tx_state not in (TX_IDLE, TX_QUIESCE, TX_DRAIN) or self.rx_state != RX_IDLE
 
     def out_finish(self, error):
         self.tx_state = TX_IDLE
@@ -525,7 +540,7 @@ class PortModel:
         return build_image(self.tx_image, target, records)
 
     def out_abort(self, error):
-        if self.tx_state in (TX_DRAIN, TX_WAIT_ACK):
+        if self.tx_state in (TX_DRAIN, TX_WAIT_ACK) and (error != F.OUT_ERR_ABORT or self.tx_state == TX_DRAIN):
             base, count, _ = self.tx_range
             self.access_abort(base, count)
             self.out_finish(error)
@@ -535,11 +550,14 @@ class PortModel:
             self.out_abort(F.OUT_ERR_DRAIN)
         elif self.tx_state == TX_WAIT_ACK:
             self.out_abort(F.OUT_ERR_ACK)
-        elif self.tx_state == TX_COMMIT:
-            self.out_commit_sent(F.OUT_ERR_COMMIT)
+        elif self.tx_state in (TX_COMMIT, TX_WAIT_DONE):
+            self.out_commit_timeout()
 
     def out_answer(self, header):
         """Take an ACK or NAK; return the COMMIT beats after a matching ACK, else None."""
+        if self.tx_state == TX_WAIT_DONE and header.kind == F.MSG_ACK and header.image == self.tx_image:
+            self.out_commit_acked()
+            return None
         if self.tx_state != TX_WAIT_ACK or header.image != self.tx_image:
             self.rx_error = F.IN_ERR_MALFORMED
             return None
@@ -552,11 +570,19 @@ class PortModel:
         records = [self.commit_record(qid) for qid in self.span(base, count)]
         return build_commit(self.tx_image, target, records)
 
-    def out_commit_sent(self, error=0):
+    def out_commit_sent(self):
+        """The peer took the last COMMIT beat: wait for its ACK with the range RELEASING (P1)."""
         if self.tx_state == TX_COMMIT:
-            base, count, _ = self.tx_range
-            self.access_free(base, count)
-            self.out_finish(error)
+            self.tx_state = TX_WAIT_DONE
+
+    def out_commit_acked(self):
+        base, count, _ = self.tx_range
+        self.access_free(base, count)
+        self.out_finish(0)
+
+    def out_commit_timeout(self):
+        # The range stays RELEASING for software to recover.
+        self.out_finish(F.OUT_ERR_COMMIT)
 
     # Incoming migration
 
@@ -584,8 +610,8 @@ class PortModel:
             answer = self.in_image(header, beats)
             return [[answer]] if answer is not None else []
         if header.kind == F.MSG_COMMIT:
-            self.in_commit(header, beats)
-            return []
+            answer = self.in_commit(header, beats)
+            return [[answer]] if answer is not None else []
         self.rx_error = F.IN_ERR_MALFORMED
         return []
 
@@ -611,21 +637,37 @@ class PortModel:
         return self.answer(F.MSG_ACK)
 
     def in_commit(self, header, beats):
+        """Take a COMMIT; return the ACK beat once it is applied, else None.
+
+        An idle receiver takes a COMMIT with any image number, so a COMMIT after the receiver's
+        own timeout or a partition reset is still applied (P2).
+        """
         expected = self.rx_header
-        if (self.rx_state != RX_WAIT_COMMIT or len(beats) == 1 or header.image != expected.image
-                or header.target != expected.target or header.count != expected.count):
+        waiting = self.rx_state == RX_WAIT_COMMIT
+        if waiting and (header.image != expected.image or header.target != expected.target
+                        or header.count != expected.count):
+            waiting = False
+            if self.rx_state != RX_IDLE:
+                self.rx_error = F.IN_ERR_MALFORMED
+                return None
+        if (not waiting and self.rx_state != RX_IDLE) or len(beats) == 1 or not 1 <= header.count <= 256:
             self.rx_error = F.IN_ERR_MALFORMED
-            return
+            return None
         reason = check_message(beats, commit_payload_beats(header.count))
         if reason is not None:
             self.in_fail(reason)
-            return
+            return None
+        slots = self.span(header.target, header.count)
+        if any(self.queues[qid].state != PENDING for qid in slots):
+            self.in_fail(F.IN_ERR_MALFORMED)
+            return None
         records = unpack_commit_payload(beats[1:-1], header.count)
-        for qid, record in zip(self.span(header.target, header.count), records):
+        for qid, record in zip(slots, records):
             self.access_commit_apply(qid, record)
         self.access_activate(header.target, header.count)
         self.rx_state = RX_IDLE
         self.rx_done = 1
+        return header_beat(F.MSG_ACK, header.image, header.target, header.count)
 
     def in_timeout(self):
         if self.rx_state == RX_WAIT_COMMIT:
@@ -634,7 +676,7 @@ class PortModel:
     # Power
 
     def power_down(self):
-        """Take a requested power-down; return False while a COMMIT holds it off."""
+        """Take a requested power-down; return False while an exchange holds it off."""
         if self.commit_busy:
             return False
         self.out_abort(F.OUT_ERR_ABORT)
@@ -647,6 +689,6 @@ class PortModel:
 
     def lose_partition(self):
         # Isolation returns the outgoing range itself; a RELEASING range and PENDING slots stay.
-        if self.tx_range is not None and self.tx_state in (TX_DRAIN, TX_WAIT_ACK):
+        if self.tx_range is not None and self.tx_state in (TX_DRAIN, TX_WAIT_ACK, TX_SNAPSHOT):
             self.access_abort(*self.tx_range[:2])
         self.partition_reset()

@@ -19,6 +19,7 @@ module lmp_mig (
   input  logic [15:0]  mcfg_drain_timeout,
   input  logic [15:0]  mcfg_ack_timeout,
   input  logic [15:0]  mcfg_commit_timeout,
+  input  logic [7:0]   mcfg_image,
 
   // context and interrupt access
   output logic         mctx_req_valid,
@@ -88,6 +89,7 @@ module lmp_mig (
   logic [8:0]   msg_count;
   logic         msg_taken;
   logic         msg_close;
+  logic         msg_sealed;
   logic         msg_done;
   logic         msg_beat;
 
@@ -149,42 +151,45 @@ module lmp_mig (
 
   // Outgoing sequencer
   lmp_mig_ctrl u_ctrl (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .start         (mcfg_start),
-    .abort         (mcfg_abort),
-    .cfg_base      (mcfg_base),
-    .cfg_count     (mcfg_count),
-    .cfg_target    (mcfg_target),
-    .drain_timeout (mcfg_drain_timeout),
-    .ack_timeout   (mcfg_ack_timeout),
-    .req_valid     (tx_req_valid),
-    .req_op        (tx_req_op),
-    .req_qid       (tx_req_qid),
-    .req_count     (tx_req_count),
-    .req_grant     (tx_req_grant),
-    .rsp_valid     (tx_rsp_valid),
-    .rsp_ok        (rsp_ok),
-    .rsp_op        (tx_rsp_op),
-    .msg_valid     (msg_valid),
-    .msg_commit    (msg_commit),
-    .msg_image     (msg_image),
-    .msg_target    (msg_target),
-    .msg_count     (msg_count),
-    .msg_taken     (msg_taken),
-    .msg_close     (msg_close),
-    .msg_done      (msg_done),
-    .msg_beat      (msg_beat),
-    .ack_valid     (ack_valid),
-    .ack_nak       (ack_nak),
-    .ack_image     (ack_image),
-    .ack_stray     (ack_stray),
-    .state         (mstat_tx_state),
-    .done          (mstat_tx_done),
-    .error         (mstat_tx_error),
-    .error_valid   (mstat_tx_error_valid),
-    .commit_busy   (tx_commit_busy),
-    .image         (mstat_tx_image)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (mcfg_start),
+    .abort          (mcfg_abort),
+    .cfg_base       (mcfg_base),
+    .cfg_count      (mcfg_count),
+    .cfg_target     (mcfg_target),
+    .drain_timeout  (mcfg_drain_timeout),
+    .ack_timeout    (mcfg_ack_timeout),
+    .commit_timeout (mcfg_commit_timeout),
+    .image_init     (mcfg_image),
+    .req_valid      (tx_req_valid),
+    .req_op         (tx_req_op),
+    .req_qid        (tx_req_qid),
+    .req_count      (tx_req_count),
+    .req_grant      (tx_req_grant),
+    .rsp_valid      (tx_rsp_valid),
+    .rsp_ok         (rsp_ok),
+    .rsp_op         (tx_rsp_op),
+    .msg_valid      (msg_valid),
+    .msg_commit     (msg_commit),
+    .msg_image      (msg_image),
+    .msg_target     (msg_target),
+    .msg_count      (msg_count),
+    .msg_taken      (msg_taken),
+    .msg_close      (msg_close),
+    .msg_sealed     (msg_sealed),
+    .msg_done       (msg_done),
+    .msg_beat       (msg_beat),
+    .ack_valid      (ack_valid),
+    .ack_nak        (ack_nak),
+    .ack_image      (ack_image),
+    .ack_stray      (ack_stray),
+    .state          (mstat_tx_state),
+    .done           (mstat_tx_done),
+    .error          (mstat_tx_error),
+    .error_valid    (mstat_tx_error_valid),
+    .commit_busy    (tx_commit_busy),
+    .image          (mstat_tx_image)
   );
 
   // Outgoing framer and shadows
@@ -198,6 +203,7 @@ module lmp_mig (
     .msg_count            (msg_count),
     .msg_taken            (msg_taken),
     .msg_close            (msg_close),
+    .msg_sealed           (msg_sealed),
     .msg_done             (msg_done),
     .msg_beat             (msg_beat),
     .wr_valid             (tx_rsp_valid && (tx_rsp_op == OP_SNAPSHOT || tx_rsp_op == OP_READ)),

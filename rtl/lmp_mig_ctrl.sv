@@ -11,6 +11,8 @@ module lmp_mig_ctrl (
   input  logic [7:0]  cfg_target,
   input  logic [15:0] drain_timeout,
   input  logic [15:0] ack_timeout,
+  input  logic [15:0] commit_timeout,
+  input  logic [7:0]  image_init,
 
   // access requests
   output logic        req_valid,
@@ -30,6 +32,7 @@ module lmp_mig_ctrl (
   output logic [8:0]  msg_count,
   input  logic        msg_taken,
   output logic        msg_close,
+  input  logic        msg_sealed,
   input  logic        msg_done,
   input  logic        msg_beat,
 
@@ -67,15 +70,16 @@ module lmp_mig_ctrl (
   localparam logic [2:0] ERR_COMMIT  = 3'd6;
 
   typedef enum logic [3:0] {
-    T_IDLE     = 4'd0,
-    T_QUIESCE  = 4'd1,
-    T_DRAIN    = 4'd2,
-    T_SNAPSHOT = 4'd3,
-    T_WAIT_ACK = 4'd4,
-    T_RELEASE  = 4'd5,
-    T_COMMIT   = 4'd6,
-    T_FREE     = 4'd7,
-    T_ABORT    = 4'd8
+    T_IDLE      = 4'd0,
+    T_QUIESCE   = 4'd1,
+    T_DRAIN     = 4'd2,
+    T_SNAPSHOT  = 4'd3,
+    T_WAIT_ACK  = 4'd4,
+    T_RELEASE   = 4'd5,
+    T_COMMIT    = 4'd6,
+    T_FREE      = 4'd7,
+    T_ABORT     = 4'd8,
+    T_WAIT_DONE = 4'd9
   } tx_state_t;
 
   tx_state_t   state_q;
@@ -91,6 +95,7 @@ module lmp_mig_ctrl (
   logic [3:0]  inflight;
   logic        issued;
   logic        taken;
+  logic        sealed;
   logic        abort_pending;
   logic [2:0]  code;
   logic [2:0]  code_next;
@@ -99,6 +104,9 @@ module lmp_mig_ctrl (
   logic        rsp_drain;
   logic        rsp_single;
   logic        ack_match;
+  logic        done_match;
+  logic        committing;
+  logic        abort_open;
   logic        stopping;
   logic        streaming;
   logic        timer_restart;
@@ -114,10 +122,14 @@ module lmp_mig_ctrl (
   assign rsp_drain = rsp_valid && (rsp_op == OP_DRAIN_CHECK);
   assign rsp_single = rsp_valid && (rsp_op == req_op) && issued;
   assign ack_match = ack_valid && (state_q == T_WAIT_ACK) && (ack_image == image_q);
+  assign done_match = ack_valid && !ack_nak && (state_q == T_WAIT_DONE) && (ack_image == image_q);
 
   // Stop issuing once an abort is decided
-  assign stopping = abort_pending || timer_expired;
+  // Once the IMAGE trailer is queued the IMAGE can no longer be stopped, so an abort is ignored.
+  assign stopping = (abort_pending && !sealed) || timer_expired;
   assign streaming = (state_q == T_SNAPSHOT) || (state_q == T_COMMIT);
+  assign committing = (state_q == T_COMMIT) || (state_q == T_WAIT_DONE);
+  assign abort_open = (state_q == T_QUIESCE) || (state_q == T_DRAIN) || (state_q == T_SNAPSHOT && !sealed);
 
   // Drive the access request from the current state
   always_comb begin
@@ -169,7 +181,7 @@ module lmp_mig_ctrl (
   assign msg_image = (state_q == T_COMMIT) ? image_q : image_q + 8'd1;
   assign msg_target = target;
   assign msg_count = count;
-  assign msg_close = (state_q == T_ABORT) || (state_q == T_FREE);
+  assign msg_close = (state_q == T_ABORT) || (state_q == T_FREE) || (streaming && stopping);
 
   // Choose the next state
   always_comb begin
@@ -211,14 +223,14 @@ module lmp_mig_ctrl (
         end
       end
       T_SNAPSHOT: begin
-        if (abort_pending) begin
+        if (msg_done && taken) begin
+          state_next = T_WAIT_ACK;
+        end else if (abort_pending && !sealed) begin
           state_next = T_ABORT;
           code_next = ERR_ABORT;
         end else if (timer_expired) begin
           state_next = T_ABORT;
           code_next = ERR_ACK;
-        end else if (msg_done && taken) begin
-          state_next = T_WAIT_ACK;
         end
       end
       T_WAIT_ACK: begin
@@ -227,9 +239,6 @@ module lmp_mig_ctrl (
           code_next = ERR_NAK;
         end else if (ack_match) begin
           state_next = T_RELEASE;
-        end else if (abort_pending) begin
-          state_next = T_ABORT;
-          code_next = ERR_ABORT;
         end else if (timer_expired) begin
           state_next = T_ABORT;
           code_next = ERR_ACK;
@@ -241,11 +250,19 @@ module lmp_mig_ctrl (
         end
       end
       T_COMMIT: begin
-        if (msg_done && taken) begin
+        if (timer_expired) begin
+          state_next = T_ABORT;
+          code_next = ERR_COMMIT;
+        end else if (msg_done && taken) begin
+          state_next = T_WAIT_DONE;
+        end
+      end
+      T_WAIT_DONE: begin
+        if (done_match) begin
           state_next = T_FREE;
           code_next = ERR_NONE;
         end else if (timer_expired) begin
-          state_next = T_FREE;
+          state_next = T_ABORT;
           code_next = ERR_COMMIT;
         end
       end
@@ -268,9 +285,20 @@ module lmp_mig_ctrl (
     endcase
   end
 
-  // Restart the timer on each state change and on each beat the peer accepts
-  assign timer_restart = (state_next != state_q) || (msg_beat && streaming) || (msg_beat && state_q == T_WAIT_ACK);
-  assign timer_limit = (state_q == T_DRAIN) ? drain_timeout : ack_timeout;
+  // Restart the timer on each state change and on each IMAGE beat the peer accepts
+  // The COMMIT is timed as a whole, from the reread to the ACK of COMMIT.
+  assign timer_restart = ((state_next != state_q) && !(state_q == T_COMMIT && state_next == T_WAIT_DONE))
+                         || (msg_beat && (state_q == T_SNAPSHOT || state_q == T_WAIT_ACK));
+
+  always_comb begin
+    if (state_q == T_DRAIN) begin
+      timer_limit = drain_timeout;
+    end else if (committing) begin
+      timer_limit = commit_timeout;
+    end else begin
+      timer_limit = ack_timeout;
+    end
+  end
 
   lmp_mig_timer u_timer (
     .clk     (clk),
@@ -300,14 +328,16 @@ module lmp_mig_ctrl (
     end
   end
 
-  // Track single requests and the message hand-over
+  // Track single requests, the message hand-over and the queued IMAGE trailer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued <= 1'b0;
       taken <= 1'b0;
+      sealed <= 1'b0;
     end else if (state_next != state_q) begin
       issued <= 1'b0;
       taken <= 1'b0;
+      sealed <= 1'b0;
     end else begin
       if (req_grant) begin
         issued <= 1'b1;
@@ -315,13 +345,17 @@ module lmp_mig_ctrl (
       if (msg_taken && msg_valid) begin
         taken <= 1'b1;
       end
+      if (msg_sealed && taken) begin
+        sealed <= 1'b1;
+      end
     end
   end
 
   // Count the image number when IMAGE goes to the framer
+  // The reset takes the number kept in the top, so a new IMAGE never reuses one still in flight.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      image_q <= 8'd0;
+      image_q <= image_init;
     end else if (msg_taken && msg_valid && !msg_commit) begin
       image_q <= image_q + 8'd1;
     end
@@ -331,9 +365,9 @@ module lmp_mig_ctrl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       abort_pending <= 1'b0;
-    end else if (state_next == T_IDLE || state_next == T_ABORT || state_next == T_RELEASE) begin
+    end else if (state_next == T_IDLE || state_next == T_ABORT || state_next == T_WAIT_ACK) begin
       abort_pending <= 1'b0;
-    end else if (abort && state_q != T_IDLE && state_q != T_RELEASE && state_q != T_COMMIT && state_q != T_FREE) begin
+    end else if (abort && abort_open) begin
       abort_pending <= 1'b1;
     end
   end
@@ -364,14 +398,14 @@ module lmp_mig_ctrl (
     end
   end
 
-  // Hold off a power-down from ACK until the range is free
+  // Hold off a power-down from SNAPSHOT until the exchange ends
+  // The window opens before the IMAGE trailer, because the flag needs a few cycles to reach
+  // the power control and its abort must arrive before the trailer is queued.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_busy <= 1'b0;
-    end else if (state_q == T_WAIT_ACK && state_next == T_RELEASE) begin
-      commit_busy <= 1'b1;
-    end else if (state_q == T_FREE && state_next == T_IDLE) begin
-      commit_busy <= 1'b0;
+    end else begin
+      commit_busy <= (state_next != T_IDLE) && (state_next != T_QUIESCE) && (state_next != T_DRAIN);
     end
   end
 
@@ -388,7 +422,7 @@ module lmp_mig_ctrl (
       if (finish_error) begin
         error <= code_next;
       end
-      ack_stray <= ack_valid && !ack_match;
+      ack_stray <= ack_valid && !ack_match && !done_match;
     end
   end
 

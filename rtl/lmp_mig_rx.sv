@@ -68,6 +68,7 @@ module lmp_mig_rx (
   localparam logic [3:0] OP_INSTALL      = 4'd8;
   localparam logic [3:0] OP_COMMIT_APPLY = 4'd9;
   localparam logic [3:0] OP_ACTIVATE     = 4'd10;
+  localparam logic [3:0] OP_PENDING_CHECK = 4'd11;
 
   // incoming errors
   localparam logic [2:0] ERR_CRC       = 3'd1;
@@ -76,17 +77,18 @@ module lmp_mig_rx (
   localparam logic [2:0] ERR_TIMEOUT   = 3'd4;
 
   typedef enum logic [3:0] {
-    R_IDLE         = 4'd0,
-    R_IMAGE        = 4'd1,
-    R_CHECK        = 4'd2,
-    R_RESERVE      = 4'd3,
-    R_INSTALL      = 4'd4,
-    R_ANSWER       = 4'd5,
-    R_WAIT_COMMIT  = 4'd6,
-    R_COMMIT       = 4'd7,
-    R_COMMIT_CHECK = 4'd8,
-    R_APPLY        = 4'd9,
-    R_ACTIVATE     = 4'd10
+    R_IDLE          = 4'd0,
+    R_IMAGE         = 4'd1,
+    R_CHECK         = 4'd2,
+    R_RESERVE       = 4'd3,
+    R_INSTALL       = 4'd4,
+    R_ANSWER        = 4'd5,
+    R_WAIT_COMMIT   = 4'd6,
+    R_COMMIT        = 4'd7,
+    R_COMMIT_CHECK  = 4'd8,
+    R_APPLY         = 4'd9,
+    R_ACTIVATE      = 4'd10,
+    R_PENDING_CHECK = 4'd11
   } rx_state_t;
 
   typedef enum logic [1:0] {
@@ -126,6 +128,7 @@ module lmp_mig_rx (
   logic         answer_nak;
   logic [2:0]   answer_reason;
   logic         answer_taken;
+  logic         answer_commit;
 
   logic         code_ok;
   logic [7:0]   head_type;
@@ -135,6 +138,8 @@ module lmp_mig_rx (
   logic         head_count_ok;
   logic         image_open;
   logic         commit_match;
+  logic         commit_idle;
+  logic         commit_open;
   logic         beat_data;
   logic         beat_trailer;
   logic         beat_early;
@@ -193,6 +198,10 @@ module lmp_mig_rx (
   assign commit_match = (state_q == R_WAIT_COMMIT) && (head_image == image_q) && (head_target == target)
                         && (head_count == count) && !beat_last;
 
+  // Take any COMMIT while idle, so that a late one is still applied to a PENDING range
+  assign commit_idle = (state_q == R_IDLE) && head_count_ok && !beat_last;
+  assign commit_open = commit_match || commit_idle;
+
   // Count the data beats of a message from its header
   assign image_beats = head_count + {1'b0, head_count[8:1]} + {8'd0, head_count[0]};
   assign commit_beats = {1'b0, head_count[8:1]} + {8'd0, head_count[0]};
@@ -212,7 +221,7 @@ module lmp_mig_rx (
           if (code_ok && head_type == TYPE_IMAGE && image_open && head_count_ok && !beat_last) begin
             frame_next = F_IMAGE;
           end
-          if (code_ok && head_type == TYPE_COMMIT && commit_match) begin
+          if (code_ok && head_type == TYPE_COMMIT && commit_open) begin
             frame_next = F_COMMIT;
           end
         end
@@ -262,7 +271,7 @@ module lmp_mig_rx (
       end else if (head_type == TYPE_IMAGE) begin
         stray = stray || !image_open;
       end else if (head_type == TYPE_COMMIT) begin
-        stray = stray || !commit_match;
+        stray = stray || !commit_open;
       end else begin
         stray = 1'b1;
       end
@@ -300,6 +309,8 @@ module lmp_mig_rx (
             state_next = R_ANSWER;
             fail = 1'b1;
           end
+        end else if (beat_valid && frame == F_HEADER && code_ok && head_type == TYPE_COMMIT && commit_idle) begin
+          state_next = R_COMMIT;
         end
       end
       R_IMAGE: begin
@@ -340,7 +351,7 @@ module lmp_mig_rx (
         if (answer_nak && (ctl_taken || answer_taken)) begin
           state_next = R_IDLE;
         end else if (!answer_nak && answer_taken && ctl_sent) begin
-          state_next = R_WAIT_COMMIT;
+          state_next = answer_commit ? R_IDLE : R_WAIT_COMMIT;
         end
       end
       R_WAIT_COMMIT: begin
@@ -366,11 +377,19 @@ module lmp_mig_rx (
       end
       R_COMMIT_CHECK: begin
         if (!crc_busy && crc_good) begin
-          state_next = R_APPLY;
+          state_next = R_PENDING_CHECK;
         end else if (!crc_busy) begin
           state_next = R_IDLE;
           fail = 1'b1;
           fail_code = ERR_CRC;
+        end
+      end
+      R_PENDING_CHECK: begin
+        if (rsp_valid && rsp_ok) begin
+          state_next = R_APPLY;
+        end else if (rsp_valid) begin
+          state_next = R_IDLE;
+          fail = 1'b1;
         end
       end
       R_APPLY: begin
@@ -380,7 +399,7 @@ module lmp_mig_rx (
       end
       R_ACTIVATE: begin
         if (rsp_valid) begin
-          state_next = R_IDLE;
+          state_next = R_ANSWER;
           finish = 1'b1;
         end
       end
@@ -568,6 +587,10 @@ module lmp_mig_rx (
       R_RESERVE: begin
         req_valid = !issued;
       end
+      R_PENDING_CHECK: begin
+        req_valid = !issued;
+        req_op = OP_PENDING_CHECK;
+      end
       R_INSTALL: begin
         req_valid = read_q || pending;
         req_op = OP_INSTALL;
@@ -593,6 +616,7 @@ module lmp_mig_rx (
     if (state_next == R_ANSWER && state_q != R_ANSWER) begin
       answer_nak <= fail;
       answer_reason <= fail_code;
+      answer_commit <= (state_q == R_ACTIVATE);
     end
   end
 
@@ -632,14 +656,14 @@ module lmp_mig_rx (
     end
   end
 
-  // Hold off a power-down from the ACK until COMMIT is applied or given up
+  // Hold off a power-down from the IMAGE trailer until the exchange ends
+  // The window opens at CHECK, a few cycles ahead of RESERVE, so that the isolation of a
+  // power-down decided before the flag arrived drops RESERVE in the access port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_busy <= 1'b0;
-    end else if (state_q == R_INSTALL && state_next == R_ANSWER) begin
-      commit_busy <= 1'b1;
-    end else if (state_next == R_IDLE) begin
-      commit_busy <= 1'b0;
+    end else begin
+      commit_busy <= (state_next != R_IDLE) && (state_next != R_IMAGE);
     end
   end
 

@@ -11,6 +11,7 @@ module lmp_mig_tx (
   input  logic [8:0]   msg_count,
   output logic         msg_taken,
   input  logic         msg_close,
+  output logic         msg_sealed,
   output logic         msg_done,
   output logic         msg_beat,
 
@@ -388,6 +389,7 @@ module lmp_mig_tx (
   // Report hand-overs
   // Beats taken by the peer are reported one cycle late, because peer_tx_ready arrives late in the cycle.
   assign msg_taken = take;
+  assign msg_sealed = trailer_go;
   assign ctl_taken = ctl_go;
 
   always_ff @(posedge clk) begin

@@ -78,6 +78,11 @@ module lmp_port #(
 
   // register ring
   logic         pwr_mig_on;
+  logic [15:0]  pwr_timeout;
+  logic         pwr_ramp_timeout;
+  logic         pwr_stop_timeout;
+  logic [7:0]   image_kept;
+  logic         mig_idle;
   logic         mbist_top_start;
   logic         mbist_mig_start;
   logic         ring_mig_start;
@@ -261,7 +266,7 @@ module lmp_port #(
   //------------------------------------------------------------------
   // Report an outgoing migration cut by power-down
   // The partition is clamped in the cycle after the abort pulse, before it can report error 5 itself.
-  assign power_cuts_migration = pwr_mig_abort && mig_tx_state_clamped != 4'd0 && mig_tx_state_clamped < 4'd5;
+  assign power_cuts_migration = pwr_mig_abort && mig_tx_state_clamped != 4'd0 && mig_tx_state_clamped < 4'd4;
   assign status_tx_error = power_cuts_migration ? 3'd5 : mig_tx_error_clamped;
   assign status_tx_error_valid = power_cuts_migration || mig_tx_error_valid_clamped;
 
@@ -285,6 +290,7 @@ module lmp_port #(
     .ring_out_data        (ring_out_data),
     .ring_out_frame       (ring_out_frame),
     .pwr_mig_on           (pwr_mig_on),
+    .pwr_timeout          (pwr_timeout),
     .mbist_top_start      (mbist_top_start),
     .mbist_mig_start      (mbist_mig_start),
     .mig_start            (ring_mig_start),
@@ -300,6 +306,8 @@ module lmp_port #(
     .pwr_good             (pwr_good),
     .pwr_isolate          (mig_isolate),
     .pwr_lost             (pwr_lost),
+    .pwr_ramp_timeout     (pwr_ramp_timeout),
+    .pwr_stop_timeout     (pwr_stop_timeout),
     .mbist_top_done       (mbist_top_done),
     .mbist_top_fail       (mbist_top_fail),
     .mbist_mig_done       (mig_mbist_done_clamped),
@@ -336,6 +344,7 @@ module lmp_port #(
     .mig_on_request (pwr_mig_on),
     .commit_busy    (mig_commit_busy_clamped),
     .mig_pwr_good   (mig_pwr_good),
+    .wait_timeout   (pwr_timeout),
     .mig_pwr_en     (mig_pwr_en),
     .mig_isolate    (mig_isolate),
     .mig_pass       (mig_pass),
@@ -344,8 +353,29 @@ module lmp_port #(
     .mig_abort      (pwr_mig_abort),
     .pwr_state      (pwr_state),
     .pwr_good       (pwr_good),
-    .pwr_lost       (pwr_lost)
+    .pwr_lost       (pwr_lost),
+    .ramp_timeout   (pwr_ramp_timeout),
+    .stop_timeout   (pwr_stop_timeout)
   );
+
+  // Keep the last outgoing image number across a power-down of the partition
+  // It follows the partition only while the clamps pass, when the value is valid.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      image_kept <= 8'd0;
+    end else if (mig_pass) begin
+      image_kept <= mig_tx_image_clamped;
+    end
+  end
+
+  // Register the idle engines for the recovery writes of Q_STATE
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      mig_idle <= 1'b0;
+    end else begin
+      mig_idle <= (mig_tx_state_clamped == 4'd0) && (mig_rx_state_clamped == 4'd0);
+    end
+  end
 
   //------------------------------------------------------------------
   // Migration partition and its clamps
@@ -367,6 +397,7 @@ module lmp_port #(
     .mcfg_drain_timeout   (ring_drain_timeout),
     .mcfg_ack_timeout     (ring_ack_timeout),
     .mcfg_commit_timeout  (ring_commit_timeout),
+    .mcfg_image           (image_kept),
     .mctx_req_valid       (mig_req_valid),
     .mctx_req_ready       (mctx_req_ready),
     .mctx_req_op          (mig_req_op),
@@ -661,6 +692,7 @@ module lmp_port #(
     .query_completion (query_completion),
     .query_order      (query_order),
     .mig_isolate      (mig_isolate),
+    .mig_idle         (mig_idle),
     .mctx_req_valid   (mig_req_valid_clamped),
     .mctx_req_ready   (mctx_req_ready),
     .mctx_req_op      (mig_req_op_clamped),

@@ -53,6 +53,7 @@ module lmp_qctx (
 
   // migration access port
   input  logic         mig_isolate,
+  input  logic         mig_idle,
   input  logic         mctx_req_valid,
   output logic         mctx_req_ready,
   input  logic [3:0]   mctx_req_op,
@@ -106,6 +107,7 @@ module lmp_qctx (
   localparam logic [3:0] OP_INSTALL      = 4'd8;
   localparam logic [3:0] OP_COMMIT_APPLY = 4'd9;
   localparam logic [3:0] OP_ACTIVATE     = 4'd10;
+  localparam logic [3:0] OP_PENDING_CHECK = 4'd11;
 
   // queue register addresses minus 0x20
   localparam logic [3:0] REG_STATE       = 4'd1;
@@ -670,6 +672,13 @@ module lmp_qctx (
           dec_from_b = PENDING;
           dec_to = ACTIVE;
         end
+        OP_PENDING_CHECK: begin
+          dec_range = 1'b1;
+          dec_from_a = PENDING;
+          dec_from_b = PENDING;
+          dec_to = PENDING;
+          dec_all = 1'b1;
+        end
         OP_INSTALL: begin
           dec_ok = req_state == PENDING;
           dec_sw = dec_ok;
@@ -711,6 +720,14 @@ module lmp_qctx (
               dec_sr = 1'b1;
               dec_cr = 1'b1;
               dec_delete = 1'b1;
+            end else if (mig_idle && req_wdata[2:0] == FREE && (req_state == PENDING || req_state == RELEASING)) begin
+              // Free a stale copy left by a fault
+              dec_single = 1'b1;
+              dec_single_to = FREE;
+            end else if (mig_idle && req_wdata[2:0] == ACTIVE && req_state == RELEASING) begin
+              // Return a copy left RELEASING by a fault to ACTIVE
+              dec_single = 1'b1;
+              dec_single_to = ACTIVE;
             end else begin
               dec_ok = 1'b0;
             end

@@ -12,6 +12,7 @@ module lmp_ring_regs (
   output logic [15:0] rsp_rdata,
   // registers
   output logic        pwr_mig_on,
+  output logic [15:0] pwr_timeout,
   output logic        mbist_top_start,
   output logic        mbist_mig_start,
   output logic        mig_start,
@@ -28,6 +29,8 @@ module lmp_ring_regs (
   input  logic        pwr_good,
   input  logic        pwr_isolate,
   input  logic        pwr_lost,
+  input  logic        pwr_ramp_timeout,
+  input  logic        pwr_stop_timeout,
   input  logic        mbist_top_done,
   input  logic        mbist_top_fail,
   input  logic        mbist_mig_done,
@@ -65,6 +68,7 @@ module lmp_ring_regs (
   localparam logic [7:0] ADDR_MBIST_STATUS = 8'h04;
   localparam logic [7:0] ADDR_ERR_STATUS = 8'h05;
   localparam logic [7:0] ADDR_STRAY_COUNT = 8'h06;
+  localparam logic [7:0] ADDR_PWR_TIMEOUT = 8'h07;
   localparam logic [7:0] ADDR_MIG_CTRL = 8'h10;
   localparam logic [7:0] ADDR_MIG_BASE = 8'h11;
   localparam logic [7:0] ADDR_MIG_COUNT = 8'h12;
@@ -108,6 +112,8 @@ module lmp_ring_regs (
   logic [15:0] response_rdata;
 
   logic        pwr_lost_seen;
+  logic        pwr_ramp_seen;
+  logic        pwr_stop_seen;
   logic [3:0]  err_seen;
   logic [15:0] stray_count;
   logic        tx_done_seen;
@@ -228,10 +234,11 @@ module lmp_ring_regs (
     case (exec_addr)
       ADDR_ID: local_rdata = ID_VALUE;
       ADDR_PWR_CTRL: local_rdata = {15'd0, pwr_mig_on};
-      ADDR_PWR_STATUS: local_rdata = {10'd0, pwr_lost_seen, pwr_isolate, pwr_good, pwr_state};
+      ADDR_PWR_STATUS: local_rdata = {8'd0, pwr_stop_seen, pwr_ramp_seen, pwr_lost_seen, pwr_isolate, pwr_good, pwr_state};
       ADDR_MBIST_STATUS: local_rdata = {12'd0, mbist_mig_fail, mbist_mig_done, mbist_top_fail, mbist_top_done};
       ADDR_ERR_STATUS: local_rdata = {12'd0, err_seen};
       ADDR_STRAY_COUNT: local_rdata = stray_count;
+      ADDR_PWR_TIMEOUT: local_rdata = pwr_timeout;
       ADDR_MIG_BASE: local_rdata = {8'd0, mig_base};
       ADDR_MIG_COUNT: local_rdata = {7'd0, mig_count};
       ADDR_MIG_TARGET: local_rdata = {8'd0, mig_target};
@@ -266,6 +273,7 @@ module lmp_ring_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pwr_mig_on <= 1'b0;
+      pwr_timeout <= TIMEOUT_RESET;
       mig_base <= 8'd0;
       mig_count <= 9'd1;
       mig_target <= 8'd0;
@@ -279,6 +287,7 @@ module lmp_ring_regs (
       if (local_write) begin
         case (exec_addr)
           ADDR_PWR_CTRL: pwr_mig_on <= exec_wdata[0];
+          ADDR_PWR_TIMEOUT: pwr_timeout <= exec_wdata;
           ADDR_MIG_BASE: mig_base <= exec_wdata[7:0];
           ADDR_MIG_COUNT: mig_count <= exec_wdata[8:0];
           ADDR_MIG_TARGET: mig_target <= exec_wdata[7:0];
@@ -317,6 +326,8 @@ module lmp_ring_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pwr_lost_seen <= 1'b0;
+      pwr_ramp_seen <= 1'b0;
+      pwr_stop_seen <= 1'b0;
       err_seen <= 4'd0;
       stray_count <= 16'd0;
       tx_done_seen <= 1'b0;
@@ -328,6 +339,18 @@ module lmp_ring_regs (
         pwr_lost_seen <= 1'b1;
       end else if (local_write && exec_addr == ADDR_PWR_STATUS && exec_wdata[5]) begin
         pwr_lost_seen <= 1'b0;
+      end
+
+      if (pwr_ramp_timeout) begin
+        pwr_ramp_seen <= 1'b1;
+      end else if (local_write && exec_addr == ADDR_PWR_STATUS && exec_wdata[6]) begin
+        pwr_ramp_seen <= 1'b0;
+      end
+
+      if (pwr_stop_timeout) begin
+        pwr_stop_seen <= 1'b1;
+      end else if (local_write && exec_addr == ADDR_PWR_STATUS && exec_wdata[7]) begin
+        pwr_stop_seen <= 1'b0;
       end
 
       for (int i = 0; i < 4; i++) begin

@@ -295,7 +295,10 @@ module lmp_port_tb;
   bit           out_image_done = 1'b0;
   bit           out_acked = 1'b0;
   bit           out_naked = 1'b0;
+  bit           out_commit_sent = 1'b0;
   bit           out_commit_done = 1'b0;
+  bit           out_commit_cut_ok = 1'b0;
+  logic [7:0]   out_image_last = '0;
   int unsigned  images_out = 0;
   int unsigned  commits_out = 0;
 
@@ -311,6 +314,13 @@ module lmp_port_tb;
   int unsigned  in_replies = 0;
   logic [7:0]   in_reply_type = '0;
   logic [2:0]   in_reply_reason = '0;
+
+  // ACK owed for a COMMIT that the port applies: {image, slot, count}
+  bit           in_commit_ack_due = 1'b0;
+  logic [24:0]  in_commit_ack_fields = '0;
+  int unsigned  in_commit_acks = 0;
+  int unsigned  in_commits_applied = 0;
+  int unsigned  in_commits_dropped = 0;
 
   // figures
   longint       snapshot_start = -1;
@@ -861,6 +871,10 @@ module lmp_port_tb;
           snapshot_end = -1;
           out_image = header[103:96];
           out_image_seen = 1'b1;
+          if (header[103:96] !== out_image_last + 8'd1)
+            fail($sformatf("cycle %0d peer_tx: IMAGE number %h after image %h; the outgoing image number counts on over a partition reset (P4)",
+                           cyc(), header[103:96], out_image_last));
+          out_image_last = header[103:96];
           if (!out_busy)
             fail($sformatf("cycle %0d peer_tx: IMAGE without a started migration", cyc()));
           if (header[95:88] !== cfg_target || header[87:79] !== cfg_count || header[78:76] != 0)
@@ -884,11 +898,18 @@ module lmp_port_tb;
           end
         end
         MSG_ACK, MSG_NAK: begin
+          if (!last)
+            fail($sformatf("cycle %0d peer_tx: ACK or NAK longer than one beat", cyc()));
+          if (in_commit_ack_due) begin
+            if (header[111:104] != MSG_ACK || header[103:79] !== in_commit_ack_fields)
+              fail($sformatf("cycle %0d peer_tx: %h answers the applied COMMIT {image, slot, count} %h (P1)", cyc(),
+                             header, in_commit_ack_fields));
+            in_commit_ack_due = 1'b0;
+            in_commit_acks++;
+          end else begin
           in_replies++;
           in_reply_type = header[111:104];
           in_reply_reason = header[78:76];
-          if (!last)
-            fail($sformatf("cycle %0d peer_tx: ACK or NAK longer than one beat", cyc()));
           if (!in_image_complete || header[103:96] !== in_image || header[95:88] !== in_slot ||
               int'(header[87:79]) != in_count)
             fail($sformatf("cycle %0d peer_tx: reply %h to no incoming image (last %h, slot %h, count %0d)", cyc(),
@@ -905,6 +926,7 @@ module lmp_port_tb;
             if (!in_expect_any_nak && header[78:76] != 3'(in_expect_reason))
               fail($sformatf("cycle %0d peer_tx: NAK reason %0d, expected %s", cyc(), header[78:76],
                              in_expect_reason == 0 ? "ACK" : $sformatf("NAK reason %0d", in_expect_reason)));
+          end
           end
         end
         default: fail($sformatf("cycle %0d peer_tx: message type %h", cyc(), header[111:104]));
@@ -939,9 +961,14 @@ module lmp_port_tb;
             snapshot_cycles = snapshot_end - snapshot_start + 1;
         end
         MSG_COMMIT: begin
-          if (length != 2 + commit_beats(count))
+          if (out_commit_cut_ok) begin
+            // a COMMIT cut by its timeout ends with the CRC remainder, not inverted
+            if (tx_msg[length - 1][31:0] !== ~crc_of(tx_msg, length - 1))
+              fail($sformatf("cycle %0d peer_tx: cut COMMIT ends with %h, expected the remainder %h", cyc(),
+                             tx_msg[length - 1][31:0], ~crc_of(tx_msg, length - 1)));
+          end else if (length != 2 + commit_beats(count)) begin
             fail($sformatf("cycle %0d peer_tx: COMMIT of %0d queues has %0d beats", cyc(), count, length));
-          else begin
+          end else begin
             if (tx_msg[length - 1][31:0] !== crc_of(tx_msg, length - 1))
               fail($sformatf("cycle %0d peer_tx: COMMIT CRC %h, expected %h", cyc(), tx_msg[length - 1][31:0],
                              crc_of(tx_msg, length - 1)));
@@ -953,10 +980,8 @@ module lmp_port_tb;
             for (int i = 0; i < count; i++)
               check_commit_record(i, commit_record(payload, i));
           end
-          out_commit_done = 1'b1;
-          out_busy = 1'b0;
-          for (int i = 0; i < count; i++)
-            set_certain(queue_of(cfg_base, i), ST_FREE);
+          // the range stays RELEASING until the peer's ACK of the COMMIT (P1)
+          out_commit_sent = 1'b1;
         end
         default: ;
       endcase
@@ -985,13 +1010,22 @@ module lmp_port_tb;
       return;
     header = rx_msg[0];
     count = int'(header[87:79]);
+    if (header[127:112] != START_CODE) begin
+      rx_msg.delete();
+      return;
+    end
     case (header[111:104])
-      MSG_ACK: if (out_busy && header[103:96] == out_image) begin
+      MSG_ACK: if (out_busy && out_commit_sent && header[103:96] == out_image) begin
+        out_commit_done = 1'b1;
+        out_busy = 1'b0;
+        for (int i = 0; i < int'(cfg_count); i++)
+          set_certain(queue_of(cfg_base, i), ST_FREE);
+      end else if (out_busy && !out_acked && header[103:96] == out_image) begin
         out_acked = 1'b1;
         for (int i = 0; i < int'(cfg_count); i++)
           open_window(queue_of(cfg_base, i), ST_RELEASING, 1'b0, 1'b1);
       end
-      MSG_NAK: if (out_busy && header[103:96] == out_image) begin
+      MSG_NAK: if (out_busy && !out_acked && header[103:96] == out_image) begin
         out_naked = 1'b1;
         out_busy = 1'b0;
         for (int i = 0; i < int'(cfg_count); i++) begin
@@ -1012,11 +1046,14 @@ module lmp_port_tb;
             in_records.push_back(image_record(payload, i, count));
         in_image_complete = 1'b1;
       end
-      MSG_COMMIT: if (in_acked && header[103:96] == in_image) begin
+      MSG_COMMIT: if (commit_applies(header)) begin
         for (int i = 1; i < rx_msg.size() - 1; i++)
           payload.push_back(rx_msg[i]);
-        for (int i = 0; i < in_count; i++) begin
-          q = queue_of(in_slot, i);
+        in_commits_applied++;
+        in_commit_ack_due = 1'b1;
+        in_commit_ack_fields = header[103:79];
+        for (int i = 0; i < count; i++) begin
+          q = queue_of(header[95:88], i);
           record = commit_record(payload, i);
           load_context(q, last_serial_before(q, cyc() - 64), record[11:0], record[23:12]);
           q_vector[q] = record[31:24];
@@ -1026,10 +1063,29 @@ module lmp_port_tb;
           open_window(q, ST_ACTIVE, 1'b1, 1'b1);
         end
         in_acked = 1'b0;
+      end else begin
+        in_commits_dropped++;
       end
       default: ;
     endcase
     rx_msg.delete();
+  endfunction
+
+  // A COMMIT is applied when its range is all PENDING and well framed, with any image number unless the
+  // incoming engine still waits for another range
+  function automatic bit commit_applies(logic [127:0] header);
+    int count;
+    count = int'(header[87:79]);
+    if (header[127:112] != START_CODE || count < 1 || count > 256 || rx_msg.size() != 2 + commit_beats(count))
+      return 1'b0;
+    if (rx_msg[rx_msg.size() - 1][31:0] !== crc_of(rx_msg, rx_msg.size() - 1))
+      return 1'b0;
+    if (in_acked && (header[103:96] != in_image || header[95:88] != in_slot || count != in_count))
+      return 1'b0;
+    for (int i = 0; i < count; i++)
+      if (q_state[queue_of(header[95:88], i)] != ST_PENDING || q_cap_unsure[queue_of(header[95:88], i)])
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   // Serial of the last doorbell of a queue accepted before a cycle
@@ -1638,7 +1694,9 @@ module lmp_port_tb;
     out_busy = 1'b1;
     out_acked = 1'b0;
     out_naked = 1'b0;
+    out_commit_sent = 1'b0;
     out_commit_done = 1'b0;
+    out_commit_cut_ok = 1'b0;
     out_image_seen = 1'b0;
     out_image_done = 1'b0;
     for (int i = 0; i < count; i++)
@@ -1706,6 +1764,11 @@ module lmp_port_tb;
     wait_clk(8);
     do_confirm_state(int'(in_slot), in_count, ST_ACTIVE, step);
     do_reg_poll(REG_MIG_STATUS, 16'h1000, 16'h1000, 20, "MIG_STATUS incoming done");
+    for (int i = 0; i < 2000 && in_commit_ack_due; i++)
+      @(posedge clk);
+    if (in_commit_ack_due)
+      fail($sformatf("cycle %0d migration: no ACK for the COMMIT applied to slots %0d..%0d (P1)", clk_edges, in_slot,
+                     int'(in_slot) + in_count - 1));
     reg_write(REG_MIG_STATUS, 16'h1000);
     reg_expect(REG_MIG_IMAGE, {u_peer.own_image, 8'h00}, 16'hFF00, "MIG_IMAGE last incoming image");
     $display("cycle %0d: incoming queues %0d..%0d ACTIVE", clk_edges, in_slot, int'(in_slot) + in_count - 1);
@@ -1941,8 +2004,11 @@ module lmp_port_tb;
     stray_expect = 0;
     out_busy = 1'b0;
     out_acked = 1'b0;
+    out_commit_sent = 1'b0;
+    out_image_last = '0;
     in_acked = 1'b0;
     in_image_complete = 1'b0;
+    in_commit_ack_due = 1'b0;
     tx_msg.delete();
     rx_msg.delete();
     sq_second = 1'b0;
@@ -2073,7 +2139,8 @@ module lmp_port_tb;
     reg_expect(REG_Q_SEL, 16'h0000, 16'hFFFF, "Q_SEL reset value");
     reg_expect(REG_Q_CFG, 16'h0000, 16'hFFFF, "Q_CFG reset value");
     reg_expect(REG_PWR_CTRL, 16'h0000, 16'hFFFF, "PWR_CTRL reset value");
-    reg_expect(REG_PWR_STATUS, 16'h0010, 16'h003F, "PWR_STATUS reset value");
+    reg_expect(REG_PWR_STATUS, 16'h0010, 16'h00FF, "PWR_STATUS reset value");
+    reg_expect(REG_PWR_TIMEOUT, 16'h0100, 16'hFFFF, "PWR_TIMEOUT reset value");
     reg_expect(REG_MBIST_STATUS, 16'h0000, 16'hFFFF, "MBIST_STATUS reset value");
     reg_expect(REG_MIG_COUNT, 16'h0001, 16'hFFFF, "MIG_COUNT reset value");
     reg_expect(REG_MIG_TARGET, 16'h0000, 16'hFFFF, "MIG_TARGET reset value");
@@ -2817,27 +2884,24 @@ module lmp_port_tb;
     wait_out_error(3, 40);
     u_peer.slot_state[60] = 0;
 
-    // Abort while the image waits for its ACK; the late ACK is then ignored
+    // Abort once the IMAGE has left: the abort is ignored and the late ACK completes the move
     $display("cycle %0d: abort while waiting for ACK", clk_edges);
-    u_peer.reply_delay_min = 300;
-    u_peer.reply_delay_max = 300;
+    u_peer.reply_delay_min = 700;
+    u_peer.reply_delay_max = 700;
+    reg_write(REG_MIG_ACK_TIMEOUT, 16'h0100);
+    reg_write(REG_MIG_STATUS, 16'h00E0);
     start_out(8, 4, 64);
     start = clk_edges;
     while (!out_image_done && clk_edges - start < 3000)
       @(posedge clk);
-    window_range(8, 4, ST_ACTIVE, 1'b1, 1'b0);
-    out_busy = 1'b0;
-    reg_write(REG_MIG_STATUS, 16'h2000);
     reg_write(REG_MIG_CTRL, 16'h0002);
-    confirm_state(8, 4, ST_ACTIVE, 1);
-    reg_poll(REG_MIG_STATUS, 16'(5 << 5), 16'h00E0, 20, "MIG_STATUS outgoing error 5 (aborted)");
-    wait_clk(400);
-    reg_poll(REG_MIG_STATUS, 16'(3 << 13), 16'hE000, 20, "MIG_STATUS incoming error 3 (late ACK dropped)");
-    for (int i = 0; i < 4; i++)
-      u_peer.slot_state[64 + i] = 0;
-    u_peer.awaiting_commit = 1'b0;
+    confirm_state(8, 4, ST_FROZEN, 1);
+    reg_expect(REG_MIG_STATUS, 16'h0004, 16'h00FF, "MIG_STATUS WAIT_ACK without error after an abort past the IMAGE");
+    wait_out_done(3000);
+    confirm_state(8, 4, ST_FREE, 1);
     u_peer.reply_delay_min = 2;
     u_peer.reply_delay_max = 40;
+    reg_write(REG_MIG_ACK_TIMEOUT, 16'h0010);
 
     // Abort while the drain waits, with capsules rejected and doorbells applied meanwhile (R3, R4)
     $display("cycle %0d: abort during drain", clk_edges);
@@ -3428,6 +3492,620 @@ module lmp_port_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Protocol fault runs: each shows the fix of one fault of the migration protocol
+  // ---------------------------------------------------------------------
+
+  bit started = 1'b0;
+
+  // Start from reset: the first run brings the port up, a later one resets the clk domain and the peer
+  task automatic start_fault_run(string name);
+    if (!started) begin
+      bring_up();
+      started = 1'b1;
+    end else begin
+      port_reset(32);
+      u_peer.restart();
+      peer_link_reset = 1'b1;
+      rail_fault = 1'b0;
+      tx_hold_exempt = 1'b0;
+      wait_clk(2);
+      peer_link_reset = 1'b0;
+      wait_clk(8);
+      for (int q = 0; q < 256; q++)
+        be_hold[q] = 1'b0;
+    end
+    commits_out = 0;
+    images_out = 0;
+    $display("cycle %0d: fault run %s", clk_edges, name);
+    reg_write(REG_MIG_RX_CTRL, 16'h0001);
+    power_up();
+  endtask
+
+  // Fail if mig_pwr_en falls within a number of cycles
+  task automatic expect_power_held(int cycles, string what);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk);
+      if (mig_pwr_en !== 1'b1) begin
+        fail($sformatf("cycle %0d power: mig_pwr_en fell %0d cycles into the hold-off %s", clk_edges, i, what));
+        return;
+      end
+    end
+  endtask
+
+  // Wait for the rail request to drop after a held power-down ends
+  task automatic expect_power_off(int cycles, string what);
+    for (int i = 0; i < cycles && mig_pwr_en !== 1'b0; i++)
+      @(posedge clk);
+    if (mig_pwr_en !== 1'b0)
+      fail($sformatf("cycle %0d power: mig_pwr_en still 1 %0d cycles after %s", clk_edges, cycles, what));
+    reg_poll(REG_PWR_STATUS, 16'h0010, 16'h0017, 60, "PWR_STATUS OFF and clamped");
+  endtask
+
+  task automatic wait_commit_sent(int max_cycles);
+    longint start;
+    start = clk_edges;
+    while (!out_commit_sent && clk_edges - start < max_cycles)
+      @(posedge clk);
+    if (!out_commit_sent)
+      fail($sformatf("cycle %0d migration: the COMMIT of queues %0d.. did not leave", clk_edges, cfg_base));
+  endtask
+
+  task automatic wait_image_sent(int max_cycles);
+    longint start;
+    start = clk_edges;
+    while (!out_image_done && clk_edges - start < max_cycles)
+      @(posedge clk);
+    if (!out_image_done)
+      fail($sformatf("cycle %0d migration: the IMAGE of queues %0d.. did not leave", clk_edges, cfg_base));
+  endtask
+
+  // Write Q_STATE of one queue and read the state that results
+  task automatic recovery_write(int q, int state, int expect_state, bit refused);
+    select_queue(q);
+    if (refused)
+      err_expect[3] = 1'b1;
+    reg_write(REG_Q_STATE, 16'(state));
+    wait_clk(24);
+    reg_expect(REG_Q_STATE, 16'(expect_state), 16'hFFFF,
+               $sformatf("queue %0d after a Q_STATE write of %0d (P5)", q, state));
+    if (!refused) begin
+      if (expect_state == ST_ACTIVE)
+        open_window(q, ST_ACTIVE, 1'b1, 1'b1);
+      set_certain(q, expect_state);
+    end
+  endtask
+
+  // P1: the sender frees its range only on the ACK of its COMMIT, and the receiver sends that ACK
+  task automatic test_p1();
+    logic [191:0] records[$];
+    logic [63:0]  commits[$];
+    int           applied;
+    start_fault_run("p1");
+    create_range(0, 16, 12, 12, 8'hD0);
+    traffic_mode(20, 90, 90, 90, 4, 40);
+    gen_cap_pct = 50;
+    gen_db_pct = 20;
+    gen_limit = 8;
+    traffic_on(0, 8);
+
+    // Keep the range RELEASING between the last COMMIT beat and the ACK
+    $display("cycle %0d: P1 sender waits for the ACK of its COMMIT", clk_edges);
+    u_peer.commit_ack_mode = ACK_HOLD;
+    start_out(8, 2, 40);
+    wait_commit_sent(4000);
+    wait_clk(200);
+    confirm_state(8, 2, ST_RELEASING, 1);
+    reg_expect(REG_MIG_STATUS, 16'h0009, 16'h00FF, "MIG_STATUS WAIT_DONE and not done before the ACK of COMMIT (P1)");
+    send_capsule(8);
+    send_doorbell(9, 1'b0, 16'h0021);
+    wait_clk(100);
+    if (u_peer.slot_state[40] != 1 || u_peer.slot_state[41] != 1)
+      fail("P1: the peer did not apply the COMMIT");
+    u_peer.release_commit_acks();
+    wait_out_done(2000);
+    confirm_state(8, 2, ST_FREE, 1);
+
+    // Drop a NAK and an ACK of another image in WAIT_DONE
+    $display("cycle %0d: P1 answers that do not end WAIT_DONE", clk_edges);
+    start_out(10, 2, 42);
+    wait_commit_sent(4000);
+    wait_clk(60);
+    reg_write(REG_MIG_STATUS, 16'hE000);
+    u_peer.send_raw(header_beat(MSG_NAK, out_image, 8'd42, 9'd2, 3'd3));
+    u_peer.send_raw(header_beat(MSG_ACK, out_image - 8'd1, 8'd42, 9'd2, 3'd0));
+    u_peer.send_raw(header_beat(MSG_ACK, out_image, 8'd43, 9'd2, 3'd0) ^ {16'hFFFF, 112'd0});
+    wait_clk(100);
+    reg_expect(REG_MIG_STATUS, 16'(3 << 13) | 16'h0009, 16'hE0FF, "MIG_STATUS WAIT_DONE after a NAK and a stray ACK, incoming error 3");
+    confirm_state(10, 2, ST_RELEASING, 1);
+    u_peer.release_commit_acks();
+    wait_out_done(2000);
+    confirm_state(10, 2, ST_FREE, 1);
+    reg_write(REG_MIG_STATUS, 16'hE000);
+
+    // Give up after MIG_COMMIT_TIMEOUT with the range still RELEASING and error 6
+    $display("cycle %0d: P1 COMMIT timeout at the sender", clk_edges);
+    reg_write(REG_MIG_COMMIT_TIMEOUT, 16'h0010);
+    u_peer.commit_ack_mode = ACK_NONE;
+    start_out(12, 2, 44);
+    wait_commit_sent(4000);
+    out_busy = 1'b0;
+    reg_poll(REG_MIG_STATUS, 16'(6 << 5), 16'h00FF, 40, "MIG_STATUS IDLE with outgoing error 6 (COMMIT timeout, P1)");
+    confirm_state(12, 2, ST_RELEASING, 1);
+
+    // A late ACK of that COMMIT no longer counts
+    u_peer.send_raw(header_beat(MSG_ACK, out_image, 8'd44, 9'd2, 3'd0));
+    reg_poll(REG_MIG_STATUS, 16'(3 << 13), 16'hE000, 20, "MIG_STATUS incoming error 3 (ACK after the COMMIT timeout)");
+    confirm_state(12, 2, ST_RELEASING, 1);
+    reg_expect(REG_MIG_STATUS, 16'h00C0, 16'h00FF, "MIG_STATUS still error 6, not done");
+    reg_write(REG_MIG_STATUS, 16'hE0E0);
+    reg_write(REG_MIG_COMMIT_TIMEOUT, 16'h0100);
+    u_peer.commit_ack_mode = ACK_SEND;
+
+    // As receiver, answer the peer's COMMIT with an ACK once the slots are ACTIVE
+    $display("cycle %0d: P1 receiver answers an applied COMMIT", clk_edges);
+    applied = u_peer.own_commit_acks;
+    make_records(3, records, commits);
+    migrate_in(100, records, commits, 1);
+    if (u_peer.own_commit_acks != applied + 1)
+      fail($sformatf("P1: the peer got %0d ACKs for its COMMIT", u_peer.own_commit_acks - applied));
+    traffic_on(100, 3);
+    wait_clk(400);
+    gen_on = 1'b0;
+    settle("p1");
+    check_queue(12);
+    check_queue(100);
+    check_queue(102);
+  endtask
+
+  // P2: a COMMIT that arrives after the receiver's COMMIT timeout or a partition reset is still applied
+  task automatic test_p2();
+    logic [191:0] records[$];
+    logic [63:0]  commits[$];
+    int           replies_before;
+    start_fault_run("p2");
+    create_range(0, 8, 12, 12, 8'hD1);
+    reg_write(REG_MIG_COMMIT_TIMEOUT, 16'h0010);
+
+    // Apply a COMMIT that comes after the COMMIT timeout
+    $display("cycle %0d: P2 COMMIT after the receiver's timeout", clk_edges);
+    make_records(2, records, commits);
+    u_peer.own_commit = commits;
+    u_peer.auto_commit = 1'b1;
+    u_peer.commit_delay = 2000;
+    peer_image(60, records, 0, 1'b0, 1'b0, 1'b0);
+    reg_poll(REG_MIG_STATUS, 16'(4 << 13), 16'hEF00, 40, "MIG_STATUS incoming IDLE with error 4 (COMMIT timeout)");
+    confirm_state(60, 2, ST_PENDING, 1);
+    if (!u_peer.commit_queued)
+      fail("P2: the peer's COMMIT left before the port's COMMIT timeout was seen");
+    in_acked = 1'b0;
+    reg_write(REG_MIG_STATUS, 16'hE000);
+    wait_in_active(1);
+    reg_expect(REG_MIG_STATUS, 16'h0000, 16'hE000, "MIG_STATUS no incoming error for a late COMMIT (P2)");
+    check_queue(60);
+
+    // Apply a COMMIT that comes after a power-down of the partition, with incoming images disabled
+    $display("cycle %0d: P2 COMMIT after a partition reset", clk_edges);
+    make_records(2, records, commits);
+    u_peer.own_commit = commits;
+    u_peer.commit_delay = 4000;
+    peer_image(64, records, 0, 1'b0, 1'b0, 1'b0);
+    reg_poll(REG_MIG_STATUS, 16'(4 << 13), 16'hEF00, 40, "MIG_STATUS incoming IDLE with error 4 (COMMIT timeout)");
+    in_acked = 1'b0;
+    power_down();
+    reg_write(REG_MIG_RX_CTRL, 16'h0000);
+    power_up();
+    confirm_state(64, 2, ST_PENDING, 1);
+    if (!u_peer.commit_queued)
+      fail("P2: the peer's COMMIT left before the partition came back");
+    reg_write(REG_MIG_STATUS, 16'hE000);
+    wait_in_active(1);
+    check_queue(64);
+    check_queue(65);
+    reg_write(REG_MIG_RX_CTRL, 16'h0001);
+
+    // Drop a COMMIT whose slots are not all PENDING, without an answer
+    $display("cycle %0d: P2 COMMIT for slots that are not PENDING", clk_edges);
+    replies_before = in_replies;
+    u_peer.send_commit(8'h44, 8'd70, 2, commits);
+    reg_poll(REG_MIG_STATUS, 16'(3 << 13), 16'hE000, 40, "MIG_STATUS incoming error 3 (COMMIT for FREE slots)");
+    reg_write(REG_MIG_STATUS, 16'hE000);
+    u_peer.send_commit(8'h45, 8'd6, 2, commits);
+    reg_poll(REG_MIG_STATUS, 16'(3 << 13), 16'hE000, 40, "MIG_STATUS incoming error 3 (COMMIT for ACTIVE slots)");
+    wait_clk(100);
+    if (in_replies != replies_before || in_commit_ack_due)
+      fail("P2: the port answered a COMMIT for slots that are not PENDING");
+    confirm_state(70, 2, ST_FREE, 1);
+    confirm_state(6, 2, ST_ACTIVE, 1);
+    check_queue(6);
+    settle("p2");
+  endtask
+
+  // P3: the power-down hold-off starts before the last IMAGE beat and ends with the exchange
+  task automatic test_p3();
+    logic [191:0] records[$];
+    logic [63:0]  commits[$];
+    longint       start;
+    start_fault_run("p3");
+    create_range(0, 16, 12, 12, 8'hD2);
+    traffic_mode(20, 90, 90, 90, 4, 40);
+    gen_cap_pct = 50;
+    gen_db_pct = 20;
+    gen_limit = 8;
+    traffic_on(0, 8);
+
+    // Hold a power-down asked for while the IMAGE waits for its ACK
+    $display("cycle %0d: P3 power-down while the sender waits for ACK", clk_edges);
+    reg_write(REG_MIG_STATUS, 16'h00F0);
+    u_peer.reply_delay_min = 700;
+    u_peer.reply_delay_max = 700;
+    start_out(8, 2, 20);
+    wait_image_sent(3000);
+    reg_write(REG_PWR_CTRL, 16'h0000);
+    expect_power_held(200, "after the IMAGE left (P3)");
+    reg_expect(REG_PWR_STATUS, 16'h000D, 16'h001F, "PWR_STATUS STOP, not isolated, while the sender waits");
+    confirm_state(8, 2, ST_FROZEN, 1);
+    wait_out_done(3000, 1'b0);
+    expect_power_off(400, "the ACK of COMMIT");
+    reg_expect(REG_MIG_STATUS, 16'h0010, 16'h00F0, "MIG_STATUS outgoing done without error after a held power-down");
+    confirm_state(8, 2, ST_FREE, 1);
+    u_peer.reply_delay_min = 2;
+    u_peer.reply_delay_max = 40;
+    power_up();
+
+    // An ACK timeout ends the hold-off and returns the range to ACTIVE
+    $display("cycle %0d: P3 ACK timeout ends the hold-off", clk_edges);
+    reg_write(REG_MIG_ACK_TIMEOUT, 16'h0010);
+    u_peer.reply_mode = 2;
+    start_out(10, 2, 22);
+    wait_image_sent(3000);
+    reg_write(REG_PWR_CTRL, 16'h0000);
+    expect_power_held(150, "before the ACK timeout (P3)");
+    wait_out_error(4, 80);
+    expect_power_off(600, "the ACK timeout");
+    u_peer.reply_mode = 0;
+    reg_write(REG_MIG_ACK_TIMEOUT, 16'h0100);
+    power_up();
+
+    // As receiver, hold a power-down until the ACK of the COMMIT has left
+    $display("cycle %0d: P3 power-down while the receiver works", clk_edges);
+    make_records(2, records, commits);
+    u_peer.own_commit = commits;
+    u_peer.auto_commit = 1'b1;
+    u_peer.commit_delay = 300;
+    peer_image(30, records, 0, 1'b0, 1'b0, 1'b0);
+    u_peer.hold_ready = 1'b1;
+    reg_write(REG_PWR_CTRL, 16'h0000);
+    start = clk_edges;
+    while (!in_commit_ack_due && clk_edges - start < 2000) begin
+      @(posedge clk);
+      if (mig_pwr_en !== 1'b1) begin
+        fail($sformatf("cycle %0d power: mig_pwr_en fell while the receiver waited for COMMIT (P3)", clk_edges));
+        break;
+      end
+    end
+    expect_power_held(300, "while the ACK of the COMMIT waits for the peer (P3)");
+    u_peer.hold_ready = 1'b0;
+    expect_power_off(400, "the receiver's ACK left");
+    if (in_commit_ack_due)
+      fail("P3: the receiver's ACK of the COMMIT did not leave before the power-down");
+    confirm_state(30, 2, ST_ACTIVE, 1);
+    u_peer.commit_delay = 4;
+    power_up();
+    traffic_on(30, 2);
+    wait_clk(300);
+    gen_on = 1'b0;
+    settle("p3");
+    check_queue(30);
+  endtask
+
+  // S4: a power-down between ACK and the end of the exchange waits, and a rail loss leaves a RELEASING copy
+  task automatic test_s4();
+    start_fault_run("s4");
+    create_range(0, 16, 12, 12, 8'hD3);
+    traffic_mode(20, 90, 90, 90, 4, 40);
+    gen_cap_pct = 50;
+    gen_db_pct = 20;
+    gen_limit = 8;
+    traffic_on(0, 8);
+
+    // Hold the power-down from the COMMIT header until the peer's ACK of COMMIT
+    $display("cycle %0d: S4 power-down between ACK and the ACK of COMMIT", clk_edges);
+    u_peer.hold_after_commit_header = 1'b1;
+    u_peer.commit_ack_mode = ACK_HOLD;
+    start_out(8, 2, 30);
+    for (int w = 0; w < 4000 && commits_out == 0; w++)
+      @(posedge clk);
+    u_peer.hold_after_commit_header = 1'b0;
+    reg_write(REG_PWR_CTRL, 16'h0000);
+    expect_power_held(200, "while COMMIT is held (S4)");
+    u_peer.hold_ready = 1'b0;
+    wait_commit_sent(2000);
+    expect_power_held(300, "between the last COMMIT beat and its ACK (S4)");
+    confirm_state(8, 2, ST_RELEASING, 1);
+    u_peer.release_commit_acks();
+    wait_out_done(2000, 1'b0);
+    expect_power_off(400, "the ACK of COMMIT");
+    confirm_state(8, 2, ST_FREE, 1);
+    power_up();
+
+    // Lose the rail between the last COMMIT beat and its ACK: the range stays RELEASING
+    $display("cycle %0d: S4 rail lost while the sender waits for the ACK of COMMIT", clk_edges);
+    start_out(10, 2, 32);
+    wait_commit_sent(4000);
+    wait_clk(20);
+    tx_hold_exempt = 1'b1;
+    rail_fault = 1'b1;
+    wait_clk(40);
+    out_busy = 1'b0;
+    reg_expect(REG_PWR_STATUS, 16'h0030, 16'h0038, "PWR_STATUS isolated after rail loss");
+    confirm_state(10, 2, ST_RELEASING, 1);
+    u_peer.held_acks.delete();
+    reg_write(REG_PWR_STATUS, 16'h0020);
+    rail_fault = 1'b0;
+    reg_write(REG_PWR_CTRL, 16'h0000);
+    wait_clk(50);
+    peer_link_reset = 1'b1;
+    wait_clk(2);
+    peer_link_reset = 1'b0;
+    tx_hold_exempt = 1'b0;
+    power_up();
+    confirm_state(10, 2, ST_RELEASING, 1);
+
+    // The peer holds the queues ACTIVE, so software frees the stale copy
+    recovery_write(10, ST_FREE, ST_FREE, 1'b0);
+    recovery_write(11, ST_FREE, ST_FREE, 1'b0);
+    u_peer.commit_ack_mode = ACK_SEND;
+    start_out(12, 2, 34);
+    wait_out_done(4000);
+    gen_on = 1'b0;
+    settle("s4");
+    check_queue(10);
+    check_queue(3);
+  endtask
+
+  // P4: the outgoing image number survives a partition reset, so a stale ACK is not taken
+  task automatic test_p4();
+    start_fault_run("p4");
+    create_range(0, 16, 12, 12, 8'hD4);
+
+    // Number the first IMAGE 1 and keep the number over a power-down
+    $display("cycle %0d: P4 image number over a power-down", clk_edges);
+    start_out(4, 1, 10);
+    wait_out_done(4000);
+    power_down();
+    power_up();
+    reg_expect(REG_MIG_IMAGE, 16'h0001, 16'h00FF, "MIG_IMAGE last outgoing image kept over a power-down (P4)");
+
+    // Lose the rail once the peer holds IMAGE 2
+    $display("cycle %0d: P4 rail lost while the peer holds IMAGE 2", clk_edges);
+    u_peer.reply_mode = 2;
+    start_out(5, 1, 20);
+    wait_image_sent(3000);
+    tx_hold_exempt = 1'b1;
+    rail_fault = 1'b1;
+    wait_clk(40);
+    out_busy = 1'b0;
+    window_range(5, 1, ST_ACTIVE, 1'b1, 1'b0);
+    confirm_state(5, 1, ST_ACTIVE, 1);
+    reg_write(REG_PWR_STATUS, 16'h0020);
+    rail_fault = 1'b0;
+    reg_write(REG_PWR_CTRL, 16'h0000);
+    wait_clk(50);
+    tx_hold_exempt = 1'b0;
+    power_up();
+
+    // The next IMAGE is number 3, and a late ACK of image 2 is dropped
+    start_out(6, 1, 21);
+    wait_image_sent(3000);
+    reg_write(REG_MIG_STATUS, 16'hE000);
+    u_peer.send_raw(header_beat(MSG_ACK, 8'h02, 8'd20, 9'd1, 3'd0));
+    reg_poll(REG_MIG_STATUS, 16'(3 << 13), 16'hE000, 40, "MIG_STATUS incoming error 3 (ACK of the image before the rail loss, P4)");
+    reg_expect(REG_MIG_STATUS, 16'h0004, 16'h00FF, "MIG_STATUS still WAIT_ACK after a stale ACK (P4)");
+    confirm_state(6, 1, ST_FROZEN, 1);
+    if (commits_out != 1)
+      fail($sformatf("P4: %0d COMMITs sent, the stale ACK was taken", commits_out));
+
+    // The ACK of image 3 completes the move
+    u_peer.slot_state[20] = 0;
+    u_peer.slot_state[21] = 4;
+    u_peer.send_raw(header_beat(MSG_ACK, 8'h03, 8'd21, 9'd1, 3'd0));
+    wait_out_done(3000);
+    u_peer.reply_mode = 0;
+    reg_expect(REG_MIG_IMAGE, 16'h0003, 16'h00FF, "MIG_IMAGE last outgoing image");
+    settle("p4");
+    check_queue(5);
+    check_queue(6);
+  endtask
+
+  // P5: Q_STATE recovery writes clear PENDING and RELEASING copies while both engines are idle
+  task automatic test_p5();
+    logic [191:0] records[$];
+    logic [63:0]  commits[$];
+    start_fault_run("p5");
+    create_range(0, 16, 12, 12, 8'hD5);
+    reg_write(REG_MIG_COMMIT_TIMEOUT, 16'h0010);
+
+    // Leave PENDING slots behind an IMAGE whose COMMIT never comes
+    $display("cycle %0d: P5 copies left by faults", clk_edges);
+    u_peer.auto_commit = 1'b0;
+    make_records(2, records, commits);
+    peer_image(40, records, 0, 1'b0, 1'b0, 1'b0);
+    reg_poll(REG_MIG_STATUS, 16'(4 << 13), 16'hEF00, 40, "MIG_STATUS incoming error 4 (COMMIT timeout)");
+    in_acked = 1'b0;
+    confirm_state(40, 2, ST_PENDING, 1);
+
+    // Leave a RELEASING range behind a COMMIT cut by the COMMIT timeout, which the peer drops
+    u_peer.hold_after_commit_header = 1'b1;
+    start_out(8, 2, 50);
+    for (int w = 0; w < 4000 && commits_out == 0; w++)
+      @(posedge clk);
+    u_peer.hold_after_commit_header = 1'b0;
+    out_commit_cut_ok = 1'b1;
+    tx_hold_exempt = 1'b1;
+    wait_clk(400);
+    u_peer.hold_ready = 1'b0;
+    out_busy = 1'b0;
+    reg_poll(REG_MIG_STATUS, 16'(6 << 5), 16'h00FF, 40, "MIG_STATUS IDLE with outgoing error 6 (COMMIT cut by its timeout)");
+    wait_clk(100);
+    tx_hold_exempt = 1'b0;
+    if (u_peer.slot_state[50] != 4 || u_peer.commits_dropped != 1)
+      fail($sformatf("P5: the cut COMMIT was not dropped by the peer (slot 50 state %0d)", u_peer.slot_state[50]));
+    confirm_state(8, 2, ST_RELEASING, 1);
+
+    // Refuse recovery writes while the outgoing engine drains
+    be_hold[12] = 1'b1;
+    send_capsule(12);
+    wait_clk(150);
+    start_out(12, 1, 60);
+    confirm_state(12, 1, ST_QUIESCED, 1);
+    recovery_write(40, ST_FREE, ST_PENDING, 1'b1);
+    recovery_write(8, ST_ACTIVE, ST_RELEASING, 1'b1);
+    window_range(12, 1, ST_ACTIVE, 1'b1, 1'b0);
+    out_busy = 1'b0;
+    reg_write(REG_MIG_CTRL, 16'h0002);
+    confirm_state(12, 1, ST_ACTIVE, 1);
+    be_hold[12] = 1'b0;
+    reg_write(REG_MIG_STATUS, 16'hFFF0);
+
+    // Refuse the writes that recovery does not allow
+    recovery_write(40, ST_ACTIVE, ST_PENDING, 1'b1);
+    recovery_write(8, ST_FROZEN, ST_RELEASING, 1'b1);
+    recovery_write(9, ST_PENDING, ST_RELEASING, 1'b1);
+    check_errors("refused recovery writes");
+
+    // With both engines idle, return the RELEASING copy to ACTIVE and free the PENDING copies
+    $display("cycle %0d: P5 recovery writes", clk_edges);
+    recovery_write(8, ST_ACTIVE, ST_ACTIVE, 1'b0);
+    recovery_write(9, ST_FREE, ST_FREE, 1'b0);
+    recovery_write(40, ST_FREE, ST_FREE, 1'b0);
+    recovery_write(41, ST_FREE, ST_FREE, 1'b0);
+    u_peer.slot_state[50] = 0;
+    u_peer.slot_state[51] = 0;
+    check_queue(8);
+    check_queue(9);
+    check_queue(40);
+    check_errors("recovery writes");
+
+    // The recovered queue carries traffic and migrates again
+    traffic_mode(20, 90, 90, 90, 4, 40);
+    gen_cap_pct = 60;
+    gen_db_pct = 20;
+    gen_limit = 8;
+    traffic_on(8, 1);
+    wait_clk(400);
+    reg_write(REG_MIG_COMMIT_TIMEOUT, 16'h0100);
+    start_out(8, 1, 52);
+    wait_out_done(4000);
+    traffic_on(0, 8);
+    make_records(2, records, commits);
+    migrate_in(40, records, commits, 1);
+    wait_clk(300);
+    gen_on = 1'b0;
+    settle("p5");
+    check_queue(41);
+  endtask
+
+  // RAMP and STOP of the power control end on PWR_TIMEOUT with their status bits
+  localparam int PWR_TIMEOUT_UNITS = 2;
+
+  task automatic test_pwr_timeouts();
+    logic [191:0] records[$];
+    logic [63:0]  commits[$];
+    longint       rise;
+    longint       fall;
+    longint       expire;
+    start_fault_run("pwr_timeouts");
+    create_range(0, 8, 12, 12, 8'hD6);
+    power_down();
+    reg_write(REG_PWR_TIMEOUT, 16'(PWR_TIMEOUT_UNITS));
+    reg_expect(REG_PWR_TIMEOUT, 16'(PWR_TIMEOUT_UNITS), 16'hFFFF, "PWR_TIMEOUT written");
+    expire = 1024 * PWR_TIMEOUT_UNITS;
+
+    // Leave RAMP when the board never raises mig_pwr_good
+    $display("cycle %0d: RAMP timeout", clk_edges);
+    rail_fault = 1'b1;
+    reg_write(REG_PWR_CTRL, 16'h0001);
+    for (int w = 0; w < 200 && mig_pwr_en !== 1'b1; w++)
+      @(posedge clk);
+    rise = clk_edges;
+    reg_expect(REG_PWR_STATUS, 16'h0011, 16'h00FF, "PWR_STATUS RAMP, clamped, no timeout yet");
+    while (mig_pwr_en === 1'b1 && clk_edges - rise < expire + 200)
+      @(posedge clk);
+    fall = clk_edges;
+    if (fall - rise < expire || fall - rise > expire + 16)
+      fail($sformatf("RAMP: rail request held %0d cycles, PWR_TIMEOUT gives %0d", fall - rise, expire));
+    $display("RAMP: rail request dropped after %0d cycles", fall - rise);
+    reg_expect(REG_PWR_STATUS, 16'h0050, 16'h00FF, "PWR_STATUS OFF with the RAMP timeout bit");
+
+    // Stay off until PWR_CTRL[0] has been written 0
+    rail_fault = 1'b0;
+    wait_clk(200);
+    if (mig_pwr_en !== 1'b0)
+      fail("RAMP: the rail was asked for again before PWR_CTRL[0] was written 0");
+    reg_write(REG_PWR_STATUS, 16'h0040);
+    reg_expect(REG_PWR_STATUS, 16'h0010, 16'h00FF, "PWR_STATUS RAMP timeout bit cleared");
+    reg_write(REG_PWR_CTRL, 16'h0000);
+    power_up();
+    reg_expect(REG_PWR_STATUS, 16'h000C, 16'h00FF, "PWR_STATUS ON without timeout bits");
+
+    // Leave STOP when the receiver's answer cannot leave, and go DOWN with the abort
+    $display("cycle %0d: STOP timeout", clk_edges);
+    u_peer.hold_ready = 1'b1;
+    u_peer.auto_commit = 1'b0;
+    make_records(2, records, commits);
+    in_expect_reason = 0;
+    in_expect_any_nak = 1'b0;
+    in_image_complete = 1'b0;
+    u_peer.send_image(8'd20, 2, records, 1'b0, 1'b0);
+    for (int w = 0; w < 3000 && !peer_tx_valid; w++)
+      @(posedge clk);
+    wait_clk(50);
+    reg_write(REG_PWR_CTRL, 16'h0000);
+    rise = clk_edges;
+    reg_expect(REG_PWR_STATUS, 16'h000D, 16'h00FF, "PWR_STATUS STOP while the receiver's answer waits");
+    tx_hold_exempt = 1'b1;
+    while (mig_pwr_en === 1'b1 && clk_edges - rise < expire + 400)
+      @(posedge clk);
+    fall = clk_edges;
+    if (fall - rise < expire || fall - rise > expire + 64)
+      fail($sformatf("STOP: rail request dropped %0d cycles after the request was withdrawn, PWR_TIMEOUT gives %0d",
+                     fall - rise, expire));
+    $display("STOP: rail request dropped %0d cycles after the write", fall - rise);
+    reg_poll(REG_PWR_STATUS, 16'h0090, 16'h00FF, 20, "PWR_STATUS OFF with the STOP timeout bit");
+    u_peer.hold_ready = 1'b0;
+    peer_link_reset = 1'b1;
+    wait_clk(2);
+    peer_link_reset = 1'b0;
+    tx_hold_exempt = 1'b0;
+    reg_write(REG_PWR_STATUS, 16'h0080);
+    reg_expect(REG_PWR_STATUS, 16'h0010, 16'h00FF, "PWR_STATUS STOP timeout bit cleared");
+
+    // Clear the reserved slots and migrate again
+    confirm_state(20, 2, ST_PENDING, 1);
+    reg_write(REG_PWR_TIMEOUT, 16'h0100);
+    power_up();
+    recovery_write(20, ST_FREE, ST_FREE, 1'b0);
+    recovery_write(21, ST_FREE, ST_FREE, 1'b0);
+    make_records(2, records, commits);
+    migrate_in(20, records, commits, 1);
+    start_out(0, 2, 30);
+    wait_out_done(4000);
+    settle("pwr_timeouts");
+    check_queue(20);
+  endtask
+
+  // Every fault run in turn, for the run list
+  task automatic test_faults();
+    test_p1();
+    test_p2();
+    test_p3();
+    test_s4();
+    test_p4();
+    test_p5();
+    test_pwr_timeouts();
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run selection
   // ---------------------------------------------------------------------
 
@@ -3445,6 +4123,14 @@ module lmp_port_tb;
       "resets":    test_resets();
       "review":    test_review();
       "random":    test_random();
+      "p1":        test_p1();
+      "p2":        test_p2();
+      "p3":        test_p3();
+      "s4":        test_s4();
+      "p4":        test_p4();
+      "p5":        test_p5();
+      "pwr_timeouts": test_pwr_timeouts();
+      "faults":    test_faults();
       default:     fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -32,9 +32,12 @@ module lmp_tb_peer (
   logic [2:0]  forced_reason = 3'd2;
   int unsigned reply_delay_min = 2;
   int unsigned reply_delay_max = 40;
+  int unsigned commit_ack_delay_min = 2;
+  int unsigned commit_ack_delay_max = 40;
   int unsigned gap_pct = 0;
   bit          auto_commit = 1'b1;
   int unsigned commit_delay = 4;
+  int          commit_ack_mode = ACK_SEND;
 
   // slots of the peer, 0 free, 1 owned, 4 pending
   int          slot_state[256];
@@ -55,6 +58,11 @@ module lmp_tb_peer (
   int          own_count = 0;
   bit          own_pending = 1'b0;
   logic [63:0] own_commit[$];
+  bit          own_commit_wait = 1'b0;
+  int unsigned own_commit_acks = 0;
+
+  // ACKs of applied COMMITs kept back under ACK_HOLD
+  logic [127:0] held_acks[$];
 
   // replies seen from the port: {reason, type, image}
   logic [18:0] replies[$];
@@ -64,6 +72,9 @@ module lmp_tb_peer (
   int unsigned commits_in = 0;
   int unsigned acks_sent = 0;
   int unsigned naks_sent = 0;
+  int unsigned commits_applied = 0;
+  int unsigned commits_dropped = 0;
+  int unsigned commit_acks_sent = 0;
   int unsigned beats_in = 0;
   int unsigned beats_out = 0;
 
@@ -121,6 +132,7 @@ module lmp_tb_peer (
       delayed_due.delete();
       delayed_beat.delete();
       commit_queued = 1'b0;
+      held_acks.delete();
       out_valid <= 1'b0;
     end else begin
       while (delayed_due.size() > 0 && delayed_due[0] <= cycle) begin
@@ -169,6 +181,10 @@ module lmp_tb_peer (
       MSG_COMMIT: take_commit(header, count);
       MSG_ACK, MSG_NAK: begin
         replies.push_back({header[78:76], kind, header[103:96]});
+        if (kind == MSG_ACK && own_commit_wait && !own_pending && header[103:96] == own_image) begin
+          own_commit_wait = 1'b0;
+          own_commit_acks++;
+        end
         if (kind == MSG_ACK && own_pending && header[103:96] == own_image && auto_commit)
           queue_own_commit();
         if (header[103:96] == own_image)
@@ -219,28 +235,56 @@ module lmp_tb_peer (
     end
   endfunction
 
+  // Apply a COMMIT whose slots are all PENDING, whatever its image number, and answer it with an ACK
   function automatic void take_commit(logic [127:0] header, int count);
     logic [127:0] payload[$];
+    logic [127:0] answer;
     logic [63:0] record;
     int length;
     int slot;
     commits_in++;
     length = 2 + commit_beats(count);
-    if (!awaiting_commit || header[103:96] != awaiting_image || in_beats.size() != length)
+    if (count < 1 || count > 256 || in_beats.size() != length ||
+        in_beats[length - 1][31:0] != message_crc(in_beats, length - 1)) begin
+      commits_dropped++;
       return;
-    if (in_beats[length - 1][31:0] != message_crc(in_beats, length - 1))
-      return;
+    end
+    for (int i = 0; i < count; i++)
+      if (slot_state[8'(header[95:88] + i)] != 4) begin
+        commits_dropped++;
+        return;
+      end
     for (int i = 1; i < length - 1; i++)
       payload.push_back(in_beats[i]);
     for (int i = 0; i < count; i++) begin
       record = commit_record(payload, i);
-      slot = int'(8'(awaiting_slot + i));
+      slot = int'(8'(header[95:88] + i));
       slot_record[slot][11:0] = record[11:0];
       slot_record[slot][64 + 23:64 + 12] = record[23:12];
       slot_record[slot][128 + 9:128] = record[33:24];
       slot_state[slot] = 1;
     end
-    awaiting_commit = 1'b0;
+    commits_applied++;
+    if (header[103:96] == awaiting_image && header[95:88] == awaiting_slot)
+      awaiting_commit = 1'b0;
+    answer = header_beat(MSG_ACK, header[103:96], header[95:88], 9'(count), 3'd0);
+    case (commit_ack_mode)
+      ACK_SEND: begin
+        delayed_due.push_back(cycle + longint'(rnd_range(commit_ack_delay_min, commit_ack_delay_max)));
+        delayed_beat.push_back(answer);
+        commit_acks_sent++;
+      end
+      ACK_HOLD: held_acks.push_back(answer);
+      default: ;
+    endcase
+  endfunction
+
+  // Send the ACKs of COMMITs kept back
+  function automatic void release_commit_acks();
+    while (held_acks.size() > 0) begin
+      send_fifo.push_back({1'b1, held_acks.pop_front()});
+      commit_acks_sent++;
+    end
   endfunction
 
   // Queue an IMAGE toward the port; corrupt flips a CRC bit, truncate drops a payload beat
@@ -290,11 +334,39 @@ module lmp_tb_peer (
     beats.push_back({96'd0, message_crc(beats, beats.size())});
     foreach (beats[i])
       send_fifo.push_back({i == beats.size() - 1, beats[i]});
+    own_commit_wait = 1'b1;
   endfunction
 
   // Queue a one-beat message as given
   function automatic void send_raw(logic [127:0] beat);
     send_fifo.push_back({1'b1, beat});
+  endfunction
+
+  // Forget every slot, message and setting, as a peer that restarts
+  function automatic void restart();
+    ready_pct = 100;
+    hold_ready = 1'b0;
+    hold_after_commit_header = 1'b0;
+    reply_mode = REPLY_CHECK;
+    forced_reason = 3'd2;
+    reply_delay_min = 2;
+    reply_delay_max = 40;
+    commit_ack_delay_min = 2;
+    commit_ack_delay_max = 40;
+    gap_pct = 0;
+    auto_commit = 1'b1;
+    commit_delay = 4;
+    commit_ack_mode = ACK_SEND;
+    for (int i = 0; i < 256; i++) begin
+      slot_state[i] = 0;
+      slot_record[i] = '0;
+    end
+    awaiting_commit = 1'b0;
+    own_pending = 1'b0;
+    own_commit_wait = 1'b0;
+    own_commit.delete();
+    held_acks.delete();
+    commits_dropped = 0;
   endfunction
 
   function automatic bit idle();

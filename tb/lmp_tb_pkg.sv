@@ -11,6 +11,7 @@ package lmp_tb_pkg;
   localparam logic [7:0] REG_MBIST_STATUS       = 8'h04;
   localparam logic [7:0] REG_ERR_STATUS         = 8'h05;
   localparam logic [7:0] REG_STRAY_COUNT        = 8'h06;
+  localparam logic [7:0] REG_PWR_TIMEOUT        = 8'h07;
   localparam logic [7:0] REG_MIG_CTRL           = 8'h10;
   localparam logic [7:0] REG_MIG_BASE           = 8'h11;
   localparam logic [7:0] REG_MIG_COUNT          = 8'h12;
@@ -52,6 +53,11 @@ package lmp_tb_pkg;
   localparam logic [7:0]  MSG_ACK    = 8'd2;
   localparam logic [7:0]  MSG_NAK    = 8'd3;
   localparam logic [7:0]  MSG_COMMIT = 8'd4;
+
+  // answer of the peer model to an applied COMMIT: sent after its reply delay, never, or held
+  localparam int ACK_SEND = 0;
+  localparam int ACK_NONE = 1;
+  localparam int ACK_HOLD = 2;
 
   // outcome classes of a capsule or doorbell at acceptance
   localparam int ALLOW_PASS        = 0;

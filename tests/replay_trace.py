@@ -398,7 +398,8 @@ class Outgoing:
 
     @property
     def commit_busy(self):
-        return self.phase in ("releasing", "commit")
+        # From the snapshot to the end of the exchange; the replay sees the snapshot start with the IMAGE
+        return self.phase in ("stream", "sent", "releasing", "commit", "wait_done")
 
     def queues(self):
         return [(self.base + index) & 0xFF for index in range(self.count)]
@@ -414,7 +415,7 @@ class Incoming:
 
     @property
     def commit_busy(self):
-        return self.phase == "wait_commit"
+        return self.phase != "idle"
 
 
 # Replay
@@ -598,7 +599,7 @@ class Replay:
         if self.pwr_en and not en:
             busy = self.outgoing.commit_busy or self.incoming.commit_busy
             if busy and self.pwr_good and good:
-                self.error("pwr", "mig_pwr_en fell while a COMMIT was in progress")
+                self.error("pwr", "mig_pwr_en fell while a migration exchange was in progress")
             self.partition_lost("power-down")
         if self.pwr_good and not good and self.pwr_en:
             self.partition_lost("rail lost")
@@ -614,7 +615,6 @@ class Replay:
         if self.incoming.phase != "idle":
             self.note(f"{reason} ended the incoming engine in phase {self.incoming.phase}")
         self.incoming = Incoming()
-        self.outgoing.last_image = None
 
     # Capsules in and out
 
@@ -1023,6 +1023,12 @@ class Replay:
             windows = self.change_state(qid, FREE, "queue deleted")
             self.open_writes.append(windows)
             return
+        idle = self.outgoing.phase == "idle" and self.incoming.phase == "idle"
+        if idle and ((state == FREE and queue.state in (PENDING, RELEASING))
+                     or (state == ACTIVE and queue.state == RELEASING)):
+            windows = self.change_state(qid, state, "recovery write")
+            self.open_writes.append(windows)
+            return
         self.refused_write()
 
     def write_q_irq(self, data):
@@ -1104,14 +1110,14 @@ class Replay:
     def check_pwr_status(self, value):
         if F.field(value, 2, 0) > F.PWR_DOWN:
             return f"power state {F.field(value, 2, 0)} is not a state"
-        if value >> 6:
+        if value >> 8:
             return "unused bits set"
         return True
 
     def check_mig_status(self, value):
         out_state = F.field(value, 3, 0)
         in_state = F.field(value, 11, 8)
-        if out_state > 8 or in_state > 10:
+        if out_state > 9 or in_state > 11:
             return "engine state out of range"
         out = self.outgoing
         if out_state == 0 and out.phase in ("start", "stream", "sent"):
@@ -1213,6 +1219,9 @@ class Replay:
         out.base, out.count, out.target = base, count, registers[F.REG_MIG_TARGET]
         out.drain_timeout = registers[F.REG_MIG_DRAIN_TIMEOUT]
         out.ack_timeout = registers[F.REG_MIG_ACK_TIMEOUT]
+        out.commit_timeout = registers[F.REG_MIG_COMMIT_TIMEOUT]
+        out.commit_start = None
+        out.commit_expiry_open = False
         out.start_time = self.now - REG_EARLY
         out.quiesce_windows = []
         out.abort_window = []
@@ -1230,6 +1239,14 @@ class Replay:
         elif out.phase in ("stream", "sent"):
             if self.now >= out.last_beat + 16 * out.ack_timeout - TIMER_SLACK:
                 self.outgoing_abort_possible("ACK timeout")
+        elif out.phase in ("releasing", "commit", "wait_done") and out.commit_start is not None:
+            # The COMMIT timer runs from the reread, which follows the ACK, to the ACK of COMMIT
+            expiry = out.commit_start + 16 * out.commit_timeout
+            if self.now >= expiry - TIMER_SLACK:
+                out.commit_expiry_open = True
+            if self.now >= expiry + TIMER_SLACK:
+                self.note(f"COMMIT timeout leaves queues {out.base}+{out.count} RELEASING")
+                out.phase = "idle"
 
     def outgoing_abort_possible(self, cause):
         out = self.outgoing
@@ -1245,7 +1262,7 @@ class Replay:
 
     def outgoing_abort_request(self, cause):
         out = self.outgoing
-        if out.phase not in ("start", "stream", "sent"):
+        if out.phase != "start":
             return
         self.outgoing_abort_possible(cause)
         self.abort_outgoing(cause)
@@ -1311,9 +1328,10 @@ class Replay:
             if header.target != out.target or header.count != (out.count & 0x1FF):
                 self.error("peertx", f"IMAGE header for slot {header.target} count {header.count}, configured "
                                      f"slot {out.target} count {out.count}")
-            if out.last_image is not None and header.image == out.last_image:
-                self.error("peertx", f"IMAGE reuses image number {header.image}")
+            if out.last_image is not None and header.image != (out.last_image + 1) & 0xFF:
+                self.error("peertx", f"IMAGE number {header.image} after image {out.last_image}")
             out.image = header.image
+            out.last_image = header.image
             out.phase = "stream"
             out.image_start = self.now
             self.cancel_abort()
@@ -1333,7 +1351,6 @@ class Replay:
             self.image_broken(f"IMAGE trailer {beats[-1]:032x}, CRC {crc:08x}")
             return
         out.phase = "sent"
-        out.last_image = out.image
         self.cancel_abort()
 
     def image_payload_beat(self, payload):
@@ -1425,16 +1442,16 @@ class Replay:
         payload = beats[1:-1]
         crc = F.crc32_beats(beats[:-1])
         if len(payload) != F.commit_payload_beats(out.count) or beats[-1] != crc:
-            if self.now - out.last_beat < 16 * out.ack_timeout - TIMER_SLACK:
+            if not out.commit_expiry_open:
                 self.error("peertx", f"COMMIT of {len(beats)} beats with trailer {beats[-1]:032x} (CRC {crc:08x})")
-        else:
-            records = F.unpack_commit_payload(payload, out.count)
-            for index, record in enumerate(records):
-                self.check_commit_record((out.base + index) & 0xFF, record)
-        for qid in out.queues():
-            self.model.queues[qid].state = FREE
-            self.state_changes[qid].append(StateChange(self.now - 4, [], self.now + SETTLE, RELEASING, FREE))
-        out.phase = "idle"
+            self.note(f"COMMIT cut by its timeout, queues {out.base}+{out.count} stay RELEASING")
+            out.phase = "idle"
+            return
+        records = F.unpack_commit_payload(payload, out.count)
+        for index, record in enumerate(records):
+            self.check_commit_record((out.base + index) & 0xFF, record)
+        # The range stays RELEASING until the peer's ACK of the COMMIT
+        out.phase = "wait_done"
 
     def check_commit_record(self, qid, record):
         if record >> 34:
@@ -1485,6 +1502,14 @@ class Replay:
 
     def answer_received(self, header):
         out = self.outgoing
+        if out.phase == "wait_done" and header.kind == F.MSG_ACK and header.image == out.image:
+            for qid in out.queues():
+                if out.commit_expiry_open:
+                    self.unsure[qid] = True
+                self.model.queues[qid].state = FREE
+                self.state_changes[qid].append(StateChange(self.now - 4, [], self.now + SETTLE, RELEASING, FREE))
+            out.phase = "idle"
+            return
         if out.phase != "sent" or header.image != out.image:
             self.note(f"answer for image {header.image} that the outgoing engine does not wait for, dropped")
             return
@@ -1493,12 +1518,16 @@ class Replay:
             self.abort_outgoing("NAK")
             return
         out.phase = "releasing"
+        out.commit_start = self.now
         out.release_windows = []
         for qid in out.queues():
             out.release_windows += self.change_state(qid, RELEASING, "release")
 
     def image_received(self, header, beats):
         incoming = self.incoming
+        limit = 16 * self.model.registers[F.REG_MIG_COMMIT_TIMEOUT]
+        if incoming.phase == "wait_commit" and self.now - incoming.ack_time > limit + TIMER_SLACK:
+            incoming.phase = "idle"
         if incoming.phase != "idle" or not self.model.registers[F.REG_MIG_RX_CTRL]:
             self.note(f"IMAGE {header.image} arrived while the incoming engine cannot take it, dropped")
             return
@@ -1530,6 +1559,14 @@ class Replay:
                                  f"answers no IMAGE")
             return
         kind, image_header, reason = incoming.expect.popleft()
+        if reason == "commit":
+            if (header.kind, header.image, header.target, header.count, header.reason, header.reserved) != (
+                    F.MSG_ACK, image_header.image, image_header.target, image_header.count, 0, 0):
+                self.error("peertx", f"answer {beat:032x} to the COMMIT of image {image_header.image}, expected its "
+                                     f"ACK")
+            if not incoming.expect:
+                incoming.phase = "idle"
+            return
         if header.image != image_header.image:
             self.error("peertx", f"answer carries image {header.image}, expected {image_header.image}")
         if header.reserved:
@@ -1575,25 +1612,34 @@ class Replay:
     def commit_received(self, header, beats):
         incoming = self.incoming
         expected = incoming.header
-        if incoming.phase != "wait_commit" or (header.image, header.target, header.count) != (
-                expected.image, expected.target, expected.count):
-            self.note(f"COMMIT for image {header.image} that the incoming engine does not wait for, dropped")
-            return
-        waited = self.now - incoming.ack_time
         limit = 16 * self.model.registers[F.REG_MIG_COMMIT_TIMEOUT]
         slots = [(header.target + index) & 0xFF for index in range(header.count)]
-        if waited > limit + TIMER_SLACK:
-            self.note(f"COMMIT for image {header.image} after the COMMIT timeout, slots stay PENDING")
+        if incoming.phase == "wait_commit" and (header.image, header.target, header.count) != (
+                expected.image, expected.target, expected.count):
+            waited = self.now - incoming.ack_time
+            if waited < limit - TIMER_SLACK:
+                self.note(f"COMMIT for image {header.image} while the incoming engine waits for another, dropped")
+                return
+            if waited < limit + TIMER_SLACK:
+                for qid in slots:
+                    self.unsure[qid] = True
+                incoming.phase = "idle"
+                return
             incoming.phase = "idle"
+        if incoming.phase not in ("idle", "wait_commit"):
+            self.note(f"COMMIT for image {header.image} while the incoming engine is busy, dropped")
             return
-        if waited > limit - TIMER_SLACK:
+        # An idle receiver applies any COMMIT whose slots are all PENDING, also after its timeout
+        incoming.phase = "idle"
+        if not 1 <= header.count <= 256 or F.check_message(beats, F.commit_payload_beats(header.count)) is not None:
+            self.note(f"COMMIT for image {header.image} fails its check, slots stay PENDING")
+            return
+        if any(self.unsure[qid] or len(self.states_possible(qid, self.now)) > 1 for qid in slots):
             for qid in slots:
                 self.unsure[qid] = True
-            incoming.phase = "idle"
             return
-        incoming.phase = "idle"
-        if F.check_message(beats, F.commit_payload_beats(header.count)) is not None:
-            self.note(f"COMMIT for image {header.image} fails its check, slots stay PENDING")
+        if any(self.model.queues[qid].state != PENDING for qid in slots):
+            self.note(f"COMMIT for image {header.image} over slots that are not all PENDING, dropped")
             return
         records = F.unpack_commit_payload(beats[1:-1], header.count)
         closes = self.now + SETTLE + 8 * header.count
@@ -1605,6 +1651,8 @@ class Replay:
             self.doorbell_base[qid] = [self.now, queue.word_s.sq_tail, queue.word_c.cq_head]
             self.doorbells[qid] = [doorbell for doorbell in self.doorbells[qid] if doorbell.outcome is None]
             self.change_state(qid, ACTIVE, "COMMIT applied", closes=closes)
+        incoming.phase = "answer"
+        incoming.expect.append((F.MSG_ACK, header, "commit"))
 
     # End of trace
 
@@ -1650,8 +1698,8 @@ class Replay:
             if final and all(world.owed for world in final):
                 vectors = sorted({vector for world in final for vector in world.owed})
                 self.error("end", f"queue {qid} owes interrupt-only beats for vectors {vectors}")
-        for kind, header, _ in self.incoming.expect:
-            self.error("end", f"no answer to IMAGE {header.image}")
+        for kind, header, reason in self.incoming.expect:
+            self.error("end", f"no answer to {'COMMIT' if reason == 'commit' else 'IMAGE'} {header.image}")
         if late:
             self.note(f"{late} capsules, doorbells and completions were still inside the port when the trace ended")
 

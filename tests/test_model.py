@@ -386,9 +386,17 @@ def test_outgoing_migration_and_commit():
     assert F.commit_record_unpack(record) == (12, 0, 0x1AB)
     step("COMMIT carries the last doorbell and the interrupt bits 9:0")
     model.out_commit_sent()
+    assert model.queues[251].state == F.RELEASING and not model.tx_done and model.commit_busy
+    assert not model.power_down()
+    step("COMMIT taken, range still RELEASING until the ACK of COMMIT, power-down held (P1)")
+    model.in_message([F.header_beat(F.MSG_NAK, header.image, 0x80, 10, F.IN_ERR_CRC)])
+    model.in_message([F.header_beat(F.MSG_ACK, header.image - 1, 0x80, 10)])
+    assert model.queues[251].state == F.RELEASING and model.rx_error == F.IN_ERR_MALFORMED
+    step("NAK and an ACK of another image dropped with incoming error 3")
+    model.in_message([F.header_beat(F.MSG_ACK, header.image, 0x80, 10)])
     assert model.queues[251].state == F.FREE and model.tx_done and not model.commit_busy
     assert model.power_down()
-    step("COMMIT accepted, range FREE, power-down allowed")
+    step("ACK of COMMIT frees the range, power-down allowed")
 
 
 def test_outgoing_failures_return_the_range():
@@ -422,6 +430,25 @@ def test_outgoing_failures_return_the_range():
     assert model.power_down()
     assert model.queues[0].state == F.ACTIVE
     step("power-down during the drain returns the range")
+    model = PortModel()
+    migrate_setup(model, 0, 4)
+    model.write_register(F.REG_MIG_CTRL, 1)
+    image = model.out_image()
+    assert not model.power_down()
+    model.write_register(F.REG_MIG_CTRL, 2)
+    assert model.queues[0].state == F.FROZEN and model.commit_busy
+    step("power-down held and MIG_CTRL abort ignored once the IMAGE has left (P3)")
+    commit = model.in_message([F.header_beat(F.MSG_ACK, F.Header.parse(image[0]).image, 0, 4)])[0]
+    model.out_commit_sent()
+    model.out_timeout()
+    assert model.tx_error == F.OUT_ERR_COMMIT and model.queues[0].state == F.RELEASING and not model.commit_busy
+    step("COMMIT timeout leaves the range RELEASING with error 6 (P1)")
+    model.write_register(F.REG_Q_SEL, 0)
+    assert model.write_register(F.REG_Q_STATE, F.ACTIVE) and model.queues[0].state == F.ACTIVE
+    model.write_register(F.REG_Q_SEL, 1)
+    assert not model.write_register(F.REG_Q_STATE, F.PENDING)
+    assert model.write_register(F.REG_Q_STATE, F.FREE) and model.queues[1].state == F.FREE
+    step("recovery writes return one RELEASING queue to ACTIVE and free another (P5)")
 
 
 def test_incoming_checks_and_install():
@@ -453,10 +480,42 @@ def test_incoming_checks_and_install():
     assert isinstance(send(model, 0x80, 1), Reject) and model.doorbell(F.doorbell_word(0x80, 0, 1))
     step("good IMAGE installed PENDING and answered with ACK, traffic rejected")
     commit = source.in_message([answer])[0]
-    model.in_message(commit)
+    ack = model.in_message(commit)[0][0]
     assert model.queues[0x80].state == F.ACTIVE and model.rx_done and not model.commit_busy
     assert model.queues[0x81].record() == source.queues[61].record()
-    step("COMMIT applied, slots ACTIVE with the source's context")
+    assert F.Header.parse(ack).kind == F.MSG_ACK and F.Header.parse(ack).image == header.image
+    step("COMMIT applied, slots ACTIVE with the source's context, answered with an ACK")
+    source.out_commit_sent()
+    source.in_message([ack])
+    assert source.queues[61].state == F.FREE and source.tx_done
+    step("the source frees its range on that ACK")
+
+
+def test_late_commit_and_image_number():
+    print("late COMMIT and image numbers")
+    model = PortModel()
+    model.write_register(F.REG_MIG_RX_CTRL, 1)
+    source = PortModel()
+    migrate_setup(source, 10, 2)
+    source.write_register(F.REG_MIG_CTRL, 1)
+    image = source.out_image()
+    answer = model.in_message(image)[0][0]
+    commit = source.in_message([answer])[0]
+    model.in_timeout()
+    model.partition_reset()
+    model.write_register(F.REG_MIG_RX_CTRL, 0)
+    assert model.queues[0x80].state == F.PENDING and model.rx_state == 0
+    ack = model.in_message(commit)[0][0]
+    assert model.queues[0x81].state == F.ACTIVE and F.Header.parse(ack).kind == F.MSG_ACK
+    step("COMMIT after the receiver's timeout and a partition reset still applied (P2)")
+    assert model.in_message(commit) == [] and model.rx_error == F.IN_ERR_MALFORMED
+    step("COMMIT for slots that are not PENDING dropped with error 3")
+    last = source.tx_image
+    source.partition_reset()
+    migrate_setup(source, 20, 1)
+    source.write_register(F.REG_MIG_CTRL, 1)
+    assert F.Header.parse(source.out_image()[0]).image == last + 1
+    step("image number counts on over a partition reset (P4)")
 
 
 def test_queue_keeps_its_place_across_two_ports():
@@ -474,8 +533,9 @@ def test_queue_keeps_its_place_across_two_ports():
     first.doorbell(F.doorbell_word(5, 1, 2))
     first.write_register(F.REG_MIG_CTRL, 1)
     answer = second.in_message(first.out_image())[0][0]
-    second.in_message(first.in_message([answer])[0])
+    ack = second.in_message(first.in_message([answer])[0])[0][0]
     first.out_commit_sent()
+    first.in_message([ack])
     for index in range(3, 6):
         forward = send(second, 0x80, 0x10 + index, index)
         completion = second.completion(backend_completion(F.backend_cid(forward.generation, forward.tag)))
