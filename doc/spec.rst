@@ -1837,6 +1837,14 @@ The partition has its access port on its west edge (409 pins on M4 and M6), conf
 status, BIST, clock, reset and test on its south edge (M5 and M3), and the peer stream on its
 north edge (M5 and M3).
 
+The partition lays its M3 to M7 tracks on the top's grid, with each layer's offset shifted by its
+place, so that every pin stands on a top track. Its place (134.352, 49.680) is a multiple of the
+M3 and M5 pitches in x and of the M4 pitch in y, but not of the M6 pitch, so unshifted M6 pins
+would stand 16 nm off the top's tracks. Its abstract obstructs M1 to M6 whole except a corridor
+around each signal pin on the pin's layer, from the edge to 0.20 um beyond the pin's inner end
+and 0.10 um beside it, in which only the partition's real shapes are drawn (the pin net's own
+wires as pin shapes). The run record on partition pins gives the trial that found both needs.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -2182,12 +2190,24 @@ Supply and IR drop
 
 Static IR drop is held to 3% on each rail at 1.25 times the power of a live migration under
 full traffic. Static drop is linear in current, so that is 2.4% at the workload's power. The
-drops of the two levels add on VDDM, so the 2.4% is shared as 1.6% for the top and 0.8% for the
-partition, and the top's limit applies on VDD too, whose current never enters the partition
-(finding R10). Each SRAM counts with exactly the specified power, 4.0 mW per 256x128, 2.5 mW
-per 256x64 and 2.0 mW per 128x64, which is 24.5 mW at the top and 13.0 mW in the partition. The
-cells' power comes from the sustained workload run of the testbench. No IR figure exists yet,
-because the flow does not yet feed its bump map to the drop analysis.
+drops of the two levels add on VDDM and VSS. The 2.4% was first shared as 1.6% for the top and
+0.8% for the partition. It is now shared by the levels' measured power, 1.8% for the top and
+0.6% for the partition, because the partition measured 0.39% and the top carries about 40 of
+the 55 mW (finding R10). The top's limit applies on VDD too, whose current never enters the
+partition. Each SRAM counts with exactly the specified power, 4.0 mW per 256x128, 2.5 mW per
+256x64 and 2.0 mW per 128x64, which is 24.5 mW at the top and 13.0 mW in the partition. The
+cells' power comes from the sustained workload run of the testbench. The targets check adds the
+two levels' drops per rail and holds each sum to 2.4%.
+
+At the workload's power of 54.9 mW (whole sign-off run of the top, build of commit 73ee5fd) the
+rails carry about 57 mA on VDD, 21 mA on VDDM and 78 mA on VSS at 0.7 V. The 1.8% share is
+12.6 mV at the top. That run measured 5.31% on VDD, 3.42% on VSS and 2.52% on VDDM, and the map
+of the drop in the run record on the top's IR drop shows two parts. VDD has no bump east of
+x = 125 um, so the always-on area south and east of the partition takes 27 to 37 mV. Beside a
+bump the path from M9 down to the M1 rails alone takes about 12 mV on VDD and 18 mV on VSS, which
+is the whole share. The grid must therefore give the always-on area south of the partition VDD
+straps and bumps, assign bump sites by current, and add parallel paths from M9 to the rails.
+This has not been done yet.
 
 SLVT cells are capped at 35% of the cells, and LVT is free. The flow keeps SLVT out of
 placement and lets it serve only timing repair.
