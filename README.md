@@ -33,11 +33,11 @@ views are typical only.
 | Completion rate | 2.0 cycles | 2.00 | same |
 | Completion latency | 6 cycles | 6 | same |
 | Full snapshot | under 600 cycles | 525 | same |
-| Bench runs | all pass | 11 of 11 | same |
+| Bench runs | all pass | 11 of 11; with the protocol fixes 12 of 12, the faults run among them | same; signoff bench on the RTL of 5eefb83 |
 | Coverage | 90% lines and branches | 96.2% and 95.9% | signoff coverage, build/mutC, bench of 6c4d3c6 |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants, build/lead/mut2, a82db7b |
 | Protocol models | pass | 18 passed, 0 failed | make model, c779e09 |
-| Size, both levels | 48,000 cells | 53,113 logic cells (43,286 + 9,827) | runs/cells.csv, 74e3fbe |
+| Size, both levels | 48,000 cells | 53,113 logic cells (43,286 + 9,827) at freeze; 52,290 (42,438 + 9,852) with the protocol fixes and arrays mapped to flops | runs/cells.csv, 74e3fbe and 9125ff6 |
 | ORDER_WINDOW | 32 to 96 | 32 | runs/synthesis_counts.rst |
 | Outline at RTL freeze | 1.6:1 at 53% | 259.200 x 162.000 um, 52.7% of core from the placed area | runs/outline.rst |
 | Sign-off of lmp_mig, every check | SIGNOFF PASS | SIGNOFF PASS, setup +0.033 ns, hold +0.003 ns | signoff run, build/mig_signoff, recorded at 17c7677 |
@@ -73,8 +73,13 @@ from the bump map; the project's own checks, each seen to fail on a bad input, a
 simulations among them passing on both levels' final netlists (runs/own_checks.rst); CI with
 coverage.
 
-RTL freeze: the RTL is frozen at commit 74e3fbe. After freeze an RTL change needs a reason from
-a report, a review or a failing test.
+RTL freeze: the RTL was frozen at commit 74e3fbe. After freeze an RTL change needs a reason from
+a report, a review or a failing test. One such change has landed since: commit 5eefb83 fixes
+the protocol faults P1 to P5 that the migration model found (rows P1 to P5 and S4 of the
+review table) and gives the power controller's RAMP and STOP states a timeout (register
+PWR_TIMEOUT, status bits PWR_STATUS[7:6]). The partition gains one input, mcfg_image[7:0].
+The bench's faults run covers each fix and fails on the RTL of 74e3fbe. Every layout figure in
+the table comes from RTL before that change.
 
 Open (figures from the whole sign-off run in build/port_signoff and the checks named in the
 table; the flow of commit 2fa54e9 routed the top and that of 86e3bdd made its ECO):
@@ -107,11 +112,11 @@ table; the flow of commit 2fa54e9 routed the top and that of 86e3bdd made its EC
   to 212) are never read.
 - Flat timing finds hold -0.028 ns at SS into the partition (peer_rx_data[98] to
   u_mig/u_rx/beat[98]), where sign-off, through the partition's Liberty view, finds hold met.
-- The design is about 11% over the planned 48,000 cells, although ORDER_WINDOW is at the
-  smallest accepted depth. The specification's section on sizes gives the breakdown.
-- The protocol models found faults in the migration protocol as built (the specification's
-  section Known protocol faults, rows P1 to P5 of the review table). The RTL does not
-  implement their fixes.
+- The design is about 9% over the planned 48,000 cells (52,290 logic cells at 9125ff6, with
+  the protocol fixes and the new synthesis), although ORDER_WINDOW is at the smallest accepted
+  depth. The specification's section on sizes gives the breakdown.
+- Both levels must be built again from the RTL of 5eefb83 and the flow of today, and signed off
+  on that one build; that build has not been run.
 - The board must hold VDDM for three clk cycles after it lowers mig_pwr_good; a rail lost
   sooner leaks unknowns into the always-on side (interface document, section Power).
 - Sign-off reads each SRAM's timing from the kit's typical view at every corner, so SRAM
