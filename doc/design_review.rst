@@ -5,13 +5,16 @@ The plan of the port was reviewed before any design work by working concrete cas
 Each fault that could be shown is listed below with the case that failed, its severity, the
 change made, and the test or run that shows the change holds. R1 to R17 come from the review of
 the plan. S1 to S5 come from the review of the changes that the first review caused, chiefly the
-migration hand-over. P1 to P5 come from the protocol models, run against the protocol as built.
-They are open, because the current design does not implement their fixes.
+migration hand-over. P1 to P5 come from the protocol models, run against an earlier version of
+the protocol, and the design implements their fixes.
 
-Testbench runs are named by their ``+test=`` plusarg. The replay script feeds the trace of any run
-through the reference model. The protocol models are the Murphi model of the migration messages
-(the migration model) and that of the context read-modify-write pipeline (the pipeline model),
-each with variants that must fail.
+Testbench runs are named by their ``+test=`` plusarg. The runs p1, p2, p3, s4, p4, p5 and
+pwr_timeouts also run one after another as the faults run, which is the one in the sign-off list,
+because the bench may have twelve runs at most. Each of them fails on the RTL before the fixes
+and passes with them. The replay script feeds the traces of the workload, one_queue and migfail
+runs through the reference model. The protocol models are the Murphi model of the migration
+messages (the migration model) and that of the context read-modify-write pipeline (the pipeline
+model), each with variants that must fail.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +68,8 @@ each with variants that must fail.
      - serious
      - Header with start code and image number, NAK, ACK timeout, and aborts from the always-on
        side on drain timeout, NAK, ACK timeout, power-down and rail loss.
-     - migfail and power runs; the migration model
+     - migfail and power runs; pwr_timeouts run (RAMP and STOP end on PWR_TIMEOUT); the
+       migration model
    * - R7
      - Two peers migrating queue 5 to each other both overwrite slot 5 and both lose the queue.
      - serious
@@ -110,7 +114,8 @@ each with variants that must fail.
      - moderate
      - Each reset is synchronised into both domains and clears both halves of the handshake.
        Frames pass not taken while either side is in reset.
-     - resets run (a reset in each cycle of a write's transfer)
+     - resets run (a reset in each cycle of a write's transfer); make check-resets-rtl (cases
+       sweep_rst_n, sweep_ring_rst_n and sweep_both)
    * - R13
      - After 40 cycles of fab_cq back-pressure the single-port park buffer clears a queue's
        backlog only as fast as completions arrive.
@@ -146,8 +151,7 @@ each with variants that must fail.
        software create has already taken over.
      - serious
      - A RELEASING state between FROZEN and FREE rejects capsules, doorbells, Q_IRQ writes and
-       images for the slot. The range goes to FREE when the peer takes COMMIT's last beat, which
-       P1 shows to be too early.
+       images for the slot. The range goes to FREE on the ACK of its COMMIT (P1).
      - the migration model (variant freeing the range at ACK must fail); review run; model unit tests
    * - S2
      - An unmask or vector change written after the snapshot is lost at rebind, and the new
@@ -167,11 +171,14 @@ each with variants that must fail.
      - A power-down or partition reset between ACK and the end of COMMIT leaves the sender FREE
        and the receiver PENDING, so the queue lives nowhere.
      - serious
-     - The power control holds a requested power-down while a COMMIT is in progress on either
-       side. A rail lost without a request still leaves the case for software. P3 shows that the
-       hold-off starts too late, and P5 that software cannot yet clear the case.
-     - the migration model (variant powering down in COMMIT must fail); power and review runs; replay
-       flags mig_pwr_en falling during a COMMIT
+     - The power control holds a requested power-down while an exchange is in progress on
+       either side, from SNAPSHOT at the sender and from the IMAGE trailer at the receiver (P3).
+       A rail lost without a request still leaves a RELEASING or PENDING copy, which software
+       clears with the recovery writes of Q_STATE (P5).
+     - the migration model (variant powering down in COMMIT must fail); s4 run (power-down held
+       from the COMMIT header to the ACK of COMMIT, rail lost in WAIT_DONE leaves the range
+       RELEASING and a recovery write frees it); power and review runs; replay flags
+       mig_pwr_en falling during a COMMIT
    * - S5
      - The fabric engine reissues a rejected doorbell word to the new owner after newer ones, so
        a pointer moves backward.
@@ -185,46 +192,53 @@ each with variants that must fail.
        stall with error 6. When the receiver's rail drops before it applies the COMMIT, the queue
        is left only in a PENDING slot at the receiver.
      - serious
-     - Open. The receiver answers an applied COMMIT with an ACK that carries the image number,
-       and the sender keeps the range RELEASING until that ACK. A COMMIT timeout at the sender,
-       on MIG_COMMIT_TIMEOUT, leaves the range RELEASING and reports an outgoing error.
-     - the migration model (variant free_at_commit_sent must fail). No testbench run, because
-       the RTL lacks the fix.
+     - The receiver answers an applied COMMIT with an ACK that carries the image number, and
+       the sender waits for it in WAIT_DONE with the range RELEASING. A COMMIT timeout at the
+       sender, on MIG_COMMIT_TIMEOUT, leaves the range RELEASING with error 6.
+     - the migration model (variant free_at_commit_sent must fail); p1 run (range RELEASING
+       until the ACK of COMMIT, a NAK or another image's ACK dropped, COMMIT timeout with
+       error 6, the port's own ACK of an applied COMMIT)
    * - P2
      - The receiver's COMMIT timeout expires while the COMMIT is still on its way, and the sender
        frees its range when the last beat is taken. The receiver drops the late COMMIT, so the
        queue is PENDING there and FREE at the sender.
      - serious
-     - Open. The receiver applies a COMMIT whenever every slot of its range is PENDING, also
-       after its own COMMIT timeout or a partition reset.
+     - An IDLE receiver takes any COMMIT and applies it when a PENDING_CHECK finds every slot
+       of its range PENDING, also after its own COMMIT timeout or a partition reset.
      - the migration model (its design configuration applies a late COMMIT; no variant of its
-       own). No testbench run, because the RTL lacks the fix.
+       own); p2 run (COMMIT after the receiver's timeout, after a power-down with incoming
+       images off, and COMMITs for FREE and ACTIVE slots dropped without an answer)
    * - P3
      - The receiver reserves the slots and sends the ACK, and its COMMIT timeout ends its wait.
        A power-down at the sender before the ACK arrives is not held off, aborts the queue to
        ACTIVE there and leaves the receiver's slot PENDING, with no fault reported.
      - serious
-     - Open. The sender is busy from the last IMAGE beat accepted until the exchange ends, and
-       the receiver from RESERVE until its last answer has left and the COMMIT is applied or
-       timed out. mstat_commit_busy covers both windows.
-     - the migration model (variants hold_off_from_ack and power_down_in_commit must fail). No
-       testbench run, because the RTL lacks the fix.
+     - mstat_commit_busy covers every outgoing state from SNAPSHOT on and every incoming state
+       from the IMAGE trailer on, a few cycles ahead of the last IMAGE beat and of RESERVE, until
+       the exchange ends and the last answer has left.
+     - the migration model (variants hold_off_from_ack and power_down_in_commit must fail); p3
+       run (power-down held while the sender waits for ACK, ended by an ACK timeout, and held at
+       the receiver until its ACK of COMMIT has left)
    * - P4
      - The sender's rail drops once the receiver holds IMAGE 1. After power-up the sender numbers
        its next IMAGE 1 again, takes the ACK of the old image as its answer, and sends a COMMIT
        into a slot that holds another queue.
      - serious
-     - Open. The outgoing image number lives in always-on logic and survives a partition reset.
-     - the migration model (variant image_number_reset must fail). No testbench run, because
-       the RTL lacks the fix.
+     - The top keeps the last outgoing image number and loads it into the partition during the
+       partition reset.
+     - the migration model (variant image_number_reset must fail); p4 run (MIG_IMAGE kept over a
+       power-down, rail lost while the peer holds an IMAGE, the next IMAGE numbered on and the
+       stale ACK dropped); every run checks that each IMAGE number is one more than the last
    * - P5
      - After a rail is lost during a COMMIT, a RELEASING range and PENDING slots remain, and
        Q_STATE refuses every write to them, so only rst_n, which frees every queue, clears them.
        After two faults on one queue, two RELEASING copies can exist.
      - moderate
-     - Open. Q_STATE accepts recovery writes while both engines are idle. A stale PENDING or
+     - Q_STATE accepts recovery writes while both engines are idle. A stale PENDING or
        RELEASING copy is freed when the queue is ACTIVE elsewhere, and with no ACTIVE copy a
        RELEASING copy returns to ACTIVE and every PENDING copy is freed. Software migrates a
        queue only after its last migration has ended on both sides and its copies are cleared.
-     - the migration model (its design configuration includes the recovery writes). No
-       testbench run, because the RTL lacks the fix.
+     - the migration model (its design configuration includes the recovery writes); p5 run
+       (PENDING slots after a COMMIT timeout, a RELEASING range after a COMMIT cut by its
+       timeout, writes refused while the outgoing engine drains and for other states, then
+       freed and returned to ACTIVE, and the recovered queue carries traffic and migrates)

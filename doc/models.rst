@@ -286,7 +286,7 @@ takes doorbells.
        so A rejects it. The host writes 2, which B applies once X is ACTIVE there. The
        fabric engine then reissues the returned word 1.
      - doorbell moves the SQ tail backward
-   * - hold_off_from_ack (the specification's window)
+   * - hold_off_from_ack (the earlier hold-off)
      - B reserves slot 1 for X and sends the ACK, and B's COMMIT timeout ends its wait. A
        power-down at A before the ACK arrives aborts X to ACTIVE at A and leaves B slot 1
        PENDING, with no fault.
@@ -301,7 +301,7 @@ takes doorbells.
      - A and B migrate toward each other, both ACK timeouts fire, and each starts a new IMAGE.
        Each link then holds a new IMAGE while each receiver holds an answer it cannot send.
      - deadlock
-   * - free_at_commit_sent (the specification's rebind)
+   * - free_at_commit_sent (the earlier rebind)
      - X moves from A to B slot 1. A frees slot 0 when B takes the last COMMIT beat. B's rail
        drops before the COMMIT is applied, leaving only the PENDING copy in B slot 1.
      - quiet ports leave one owner or a listed error
