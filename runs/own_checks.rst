@@ -101,8 +101,12 @@ build/flat_timing/eco and build/targets/eco, and their figures in the README.
 Resets on the RTL
 -----------------
 
-``make check-resets-rtl`` builds tb/lmp_resets_tb.sv on the RTL of lmp_port with
-Verilator and runs nine cases, two at a time, into build/resetsC/rtl. Each case
+``make check-resets-rtl`` (scripts/sims_resets.mk) builds tb/lmp_resets_tb.sv on the
+RTL of lmp_port with Verilator and runs nine cases, two at a time, into
+build/resetsC/rtl. The results below are those of the RTL of commit 5eefb83,
+which fixes the protocol faults P1 to P5, with its peer model. The RTL of commit
+5dabcc8 before it gave the same nine results (taken from git into
+build/resetsC/head, output in build/resetsC/headrun). Each case
 checks its traffic against a model of every queue it uses: capsules on be_sq,
 completions on fab_cq with their SQ head, phase and host CID, rejects, strays,
 doorbells and the records that the peer receives or sends in a migration.
@@ -124,7 +128,10 @@ doorbells and the records that the peer receives or sends in a migration.
      - pass
    * - partition
      - PWR_CTRL written 0 during an outgoing migration and then 1, an access on
-       every port at the first edge after the partition's reset is released
+       every port at the first edge after the partition's reset is released; the
+       migration must end with error 5 (cut) or 4 (the power-down waited for
+       the ACK timeout, as the hold-off of commit 5eefb83 does) and its range
+       ACTIVE
      - fail, see below
    * - sweep_rst_n, sweep_ring_rst_n, sweep_both
      - each reset at its minimum length, falling in every clk cycle from 12 before
@@ -145,11 +152,11 @@ holds valid, although the clamp keeps peer_rx_ready at 0 on the pin. The peer
 has sent nothing, so the IMAGE that it offered across the power-up arrives
 misaligned and is dropped with incoming error 3::
 
-  BENCH FAIL: cycle 14444 partition: takes a peer_rx beat while clamped (peer_rx_ready 0 at the pin), power state 3
-  BENCH FAIL: cycle 16223 register 21 (incoming slot 200 ACTIVE after the partition reset): still 0000 after 20 polls, expected 0001 under mask 0007
+  BENCH FAIL: cycle 14876 partition: takes a peer_rx beat while clamped (peer_rx_ready 0 at the pin), power state 3
+  BENCH FAIL: cycle 16655 register 21 (incoming slot 200 ACTIVE after the partition reset): still 0000 after 20 polls, expected 0001 under mask 0007
   RESULT partition fail, 21 errors
 
-The run was made on the RTL of commit 5dabcc8. On a copy of that RTL in which
+On a copy of the RTL of commit 5dabcc8 in which
 lmp_port feeds the partition ``peer_rx_valid && mig_pass``, both cases pass
 (build/resetsC/trialfixrun). That copy is a trial and not part of the design,
 and the fault stays open until the RTL changes.
@@ -165,3 +172,45 @@ write again after the reset::
 The same sweep with ring_rst_n held for 3 ring_clk cycles (12 ns, also below its
 minimum) passed with seed 15, so the sweep does not show that the ring_rst_n
 minimum is needed. Only rst_n has a negative run.
+
+Power-off on the final netlists
+-------------------------------
+
+The power-off bench (tb/lmp_poweroff_tb.sv) gained three checks, and
+scripts/sims_power.mk two targets. After the rail returns and the partition's
+reset, the range that migrated out now comes back in: the peer sends an IMAGE
+of the records that the bench's model holds for those queues and, after the
+port's ACK, their COMMIT. The queues must be ACTIVE, MIG_STATUS must show the
+incoming side done without error, and every moved queue must then complete
+traffic, checked in order with its data like every other queue. While the rail
+is down, every output of u_mig (not only three of them) must be seen unknown.
+``make check-poweroff-loss`` loses the rail without a request under traffic,
+with VDDM held exactly the board's three clk cycles after mig_pwr_good falls
+(interface document, section Power), and ``make check-poweroff-loss-negative``
+holds it one cycle less and passes only when the check fails.
+
+The runs used build/lmp_port/final.v and build/lmp_mig/final.v as they were at
+15:00 UTC, with output under build/resetsC/poweroff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - make check-poweroff
+     - pass: 581 capsules and 600 completions while the partition was off, the
+       outgoing migration and the migration back in after power-up done, 2,217
+       capsules and 2,216 completions in the run, no unknown from the partition
+       in an always-on flop or port output (21,198 changes into or out of
+       unknown alike in both runs)
+   * - make check-poweroff-loss (VDDM held 3 cycles)
+     - pass: no unknown from the partition (28,990 changes alike in both runs)
+   * - make check-poweroff-loss-negative (VDDM held 2 cycles)
+     - the check fails as required: ``poweroff: FAIL, 224 always-on flop and 132
+       port output changes differ from the reference run``, and the run itself
+       reports ``port: a valid, ready or request output is unknown``
+
+The bench does not yet request a power-down in the windows of the new hold-off
+(from the last IMAGE beat to the COMMIT's acknowledge at the sender, from
+RESERVE to the applied COMMIT at the receiver). Neither the RTL of that rule
+nor a netlist built from it existed when these runs were made.

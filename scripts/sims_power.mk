@@ -26,7 +26,8 @@ POWEROFF_ARGS ?=
 # Iverilog cannot model the kit's ifnone edge paths, which carry no function
 IVERILOG_NOISE := sorry: ifnone with an edge-sensitive path is not supported
 
-.PHONY: check-mbist check-mbist-negative check-poweroff check-poweroff-negative
+.PHONY: check-mbist check-mbist-negative check-poweroff check-poweroff-negative check-poweroff-loss \
+	check-poweroff-loss-negative
 
 # Copy the kit's cell models, once for each threshold voltage flavour. For
 # the power-off run, put the rail hook after the notifier of every sequential
@@ -137,7 +138,7 @@ check-poweroff:
 	  traffic=$$(grep -h "capsules and .* completions while the partition was off" $(POWEROFF_OUT)/unknown.log | \
 	    sed 's/^cycle [0-9]*: //'); \
 	  if [ "$$run" = "pass" ] && [ "$$base" = "pass" ] && [ "$$leaks" -eq 0 ]; then \
-	    echo "poweroff: pass, $$traffic, migration after power-up done, no unknown from the partition in an always-on flop or port output ($$reference changes into or out of unknown alike in both runs)"; \
+	    echo "poweroff: pass, $$traffic, migrations out and back in after power-up done, no unknown from the partition in an always-on flop or port output ($$reference changes into or out of unknown alike in both runs)"; \
 	  elif [ "$$leaks" -gt 0 ]; then \
 	    echo "poweroff: FAIL, $$flops always-on flop and $$outputs port output changes differ from the reference run, so unknowns came from the partition; run $${run:-without result}, reference $${base:-without result}"; exit 1; \
 	  else \
@@ -160,3 +161,23 @@ check-poweroff-negative:
 	@grep -q "^poweroff: FAIL, [1-9][0-9]* always-on flop and [0-9]* port output changes differ from the reference run" \
 	  $(POWEROFF_OUT)/negative/run.log || { echo "poweroff: negative FAIL, not the expected message"; exit 1; }
 	@echo "poweroff: negative pass, the bypassed clamp let unknowns into always-on flops"
+
+# The rail lost without a request under traffic: mig_pwr_good falls and VDDM collapses exactly
+# the board's hold time of three clk cycles later
+check-poweroff-loss:
+	@echo "poweroff: rail lost without a request, VDDM held three cycles after mig_pwr_good falls"
+	@$(MAKE) --no-print-directory -f $(SIMS_POWER_MK) check-poweroff POWEROFF_OUT=$(POWEROFF_OUT)/loss_hold3 \
+	  POWEROFF_ARGS="+rail_loss +rail_lead=3"
+
+# One cycle short of the hold time, the collapse reaches the always-on side before the clamps
+# close, so the check must fail on unknowns from the partition
+check-poweroff-loss-negative:
+	@mkdir -p $(POWEROFF_OUT)/negative
+	@echo "poweroff: negative run, VDDM held two cycles after mig_pwr_good falls"
+	@! $(MAKE) --no-print-directory -f $(SIMS_POWER_MK) check-poweroff POWEROFF_OUT=$(POWEROFF_OUT)/negative/loss_hold2 \
+	  POWEROFF_ARGS="+rail_loss +rail_lead=2" > $(POWEROFF_OUT)/negative/loss_hold2.log 2>&1 || \
+	  { tail -5 $(POWEROFF_OUT)/negative/loss_hold2.log; echo "poweroff: negative FAIL, the short hold was not caught"; exit 1; }
+	@grep "^poweroff:" $(POWEROFF_OUT)/negative/loss_hold2.log
+	@grep -q "^poweroff: FAIL, [0-9]* always-on flop and [0-9]* port output changes differ from the reference run" \
+	  $(POWEROFF_OUT)/negative/loss_hold2.log || { echo "poweroff: negative FAIL, not the expected message"; exit 1; }
+	@echo "poweroff: negative pass, a rail held one cycle short of the board's hold time let unknowns through"

@@ -36,23 +36,19 @@ $(RESETS_OUT)/obj/lmp_resets_tb: $(RESETS_RTL) rtl/macros/*.v $(RESETS_BENCH) $(
 # Run every case, two at a time, and pass only if each printed its pass line
 check-resets-rtl: $(RESETS_OUT)/obj/lmp_resets_tb
 	@rm -f $(RESETS_OUT)/*.result
-	@for name in $(RESETS_CASES); do echo $$name; done | xargs -P 2 -I {} sh -c \
-	  'echo "resets: running {}"; \
-	   timeout $(RESETS_TIMEOUT) $(RESETS_OUT)/obj/lmp_resets_tb $$(make -s --no-print-directory -f $(SIMS_RESETS_MK) resets-args-{}) $(RESETS_ARGS) \
-	     > $(RESETS_OUT)/{}.log 2>&1; \
-	   result=$$(grep "^RESULT" $(RESETS_OUT)/{}.log | tail -1); \
-	   echo "{} $${result:-RESULT none, the run ended without a verdict}" > $(RESETS_OUT)/{}.result; \
-	   grep -h "^BENCH FAIL" $(RESETS_OUT)/{}.log | head -3; \
-	   echo "resets: {} $${result:-ended without a verdict}"'
+	@( $(foreach case,$(RESETS_CASES),echo "$(case) $(resets_args_$(case))";) ) | xargs -P 2 -L 1 sh -c \
+	  'name=$$0; echo "resets: running $$name"; \
+	   timeout $(RESETS_TIMEOUT) $(RESETS_OUT)/obj/lmp_resets_tb "$$@" $(RESETS_ARGS) > $(RESETS_OUT)/$$name.log 2>&1; \
+	   result=$$(grep "^RESULT" $(RESETS_OUT)/$$name.log | tail -1); \
+	   echo "$$name $${result:-RESULT none}" > $(RESETS_OUT)/$$name.result; \
+	   grep -h "^BENCH FAIL" $(RESETS_OUT)/$$name.log | head -3; \
+	   echo "resets: $$name $${result:-ended without a verdict}"'
 	@status=0; passed=0; \
 	for name in $(RESETS_CASES); do \
 	  grep -q "^$$name RESULT .* pass$$" $(RESETS_OUT)/$$name.result 2>/dev/null && passed=$$((passed + 1)) || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "resets: PASS, $$passed of $(words $(RESETS_CASES)) cases ($(RESETS_OUT))"; \
 	else echo "resets: FAIL, $$passed of $(words $(RESETS_CASES)) cases passed ($(RESETS_OUT))"; exit 1; fi
-
-resets-args-%:
-	@echo '$(resets_args_$*)'
 
 # rst_n held 12 clk cycles (13.3 ns), below the 17.1 ns that the ring handshake needs, must
 # let a stale request through somewhere in the rst_n sweep

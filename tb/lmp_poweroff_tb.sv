@@ -13,6 +13,7 @@ module lmp_poweroff_tb;
   localparam logic [7:0] REG_MIG_COUNT = 8'h12;
   localparam logic [7:0] REG_MIG_TARGET = 8'h13;
   localparam logic [7:0] REG_MIG_STATUS = 8'h14;
+  localparam logic [7:0] REG_MIG_RX_CTRL = 8'h18;
   localparam logic [7:0] REG_MIG_IMAGE = 8'h19;
   localparam logic [7:0] REG_Q_SEL = 8'h20;
   localparam logic [7:0] REG_Q_STATE = 8'h21;
@@ -26,6 +27,7 @@ module lmp_poweroff_tb;
   localparam logic [15:0] START_CODE = 16'h4C4D;
   localparam logic [7:0] MSG_IMAGE = 8'd1;
   localparam logic [7:0] MSG_ACK = 8'd2;
+  localparam logic [7:0] MSG_NAK = 8'd3;
   localparam logic [7:0] MSG_COMMIT = 8'd4;
 
   // Sixteen queues of 4,096 entries, so no pointer wraps in a run
@@ -608,7 +610,7 @@ module lmp_poweroff_tb;
   // ---------------------------------------------------------------------
 
   logic [127:0] peer_beats[$];
-  logic [127:0] peer_replies[$];
+  logic [128:0] peer_replies[$];
   integer       reply_due = 0;
   integer       images_taken = 0;
   integer       commits_taken = 0;
@@ -617,6 +619,114 @@ module lmp_poweroff_tb;
   integer       expect_slot = 0;
   logic [7:0]   expect_image = 8'd1;
   bit           peer_acked = 1'b0;
+
+  // image that the peer sends back, and the answers it gets
+  logic [7:0]   back_image = 8'h90;
+  integer       back_base = 0;
+  integer       back_count = 0;
+  bit           back_waiting = 1'b0;
+  bit           back_committed = 1'b0;
+  integer       back_acks = 0;
+  integer       commit_acks = 0;
+
+  // message being built toward the port
+  logic [127:0] back_beats[$];
+
+  function automatic logic [31:0] back_crc();
+    logic [31:0] crc;
+    logic [127:0] beat;
+    logic feedback;
+    crc = 32'hFFFFFFFF;
+    for (int b = 0; b < back_beats.size(); b++) begin
+      beat = back_beats[b];
+      for (int i = 0; i < 128; i++) begin
+        feedback = crc[0] ^ beat[i];
+        crc = crc >> 1;
+        if (feedback)
+          crc = crc ^ 32'hEDB88320;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  // Queue a message toward the port, with its CRC trailer
+  function automatic void send_message();
+    logic [31:0] crc;
+    crc = back_crc();
+    back_beats.push_back({96'd0, crc});
+    for (int i = 0; i < back_beats.size(); i++)
+      peer_replies.push_back({i == back_beats.size() - 1, back_beats[i]});
+    back_beats.delete();
+  endfunction
+
+  // Send the model's records of a range back to the port's slots of the same numbers
+  function automatic void send_image_back(input integer base, input integer count);
+    logic [191:0] even;
+    logic [191:0] odd;
+    back_image = back_image + 8'd1;
+    back_base = base;
+    back_count = count;
+    back_waiting = 1'b1;
+    back_committed = 1'b0;
+    back_beats.push_back({START_CODE, MSG_IMAGE, back_image, 8'(base), 9'(count), 79'd0});
+    for (int i = 0; i < count; i += 2) begin
+      even = expected_record(base + i);
+      back_beats.push_back(even[127:0]);
+      if (i + 1 < count) begin
+        odd = expected_record(base + i + 1);
+        back_beats.push_back(odd[127:0]);
+        back_beats.push_back({odd[191:128], even[191:128]});
+      end else begin
+        back_beats.push_back({64'd0, even[191:128]});
+      end
+    end
+    send_message();
+    reply_due = cycle;
+  endfunction
+
+  function automatic void send_commit_back();
+    logic [127:0] beat;
+    logic [63:0] record;
+    back_beats.push_back({START_CODE, MSG_COMMIT, back_image, 8'(back_base), 9'(back_count), 79'd0});
+    for (int i = 0; i < back_count; i += 2) begin
+      beat = '0;
+      for (int k = 0; k < 2 && i + k < back_count; k++) begin
+        record = {30'd0, 2'b00, vector_of(back_base + i + k), cq_head_model[back_base + i + k],
+                  sq_tail_model[back_base + i + k]};
+        if (k == 0)
+          beat[63:0] = record;
+        else
+          beat[127:64] = record;
+      end
+      back_beats.push_back(beat);
+    end
+    send_message();
+    back_committed = 1'b1;
+  endfunction
+
+  // Take the port's answer to the image sent back: ACK of the IMAGE, then the ACK of the COMMIT
+  // that the fixed protocol adds
+  function automatic void take_answer(input logic [127:0] header);
+    if (header[127:112] !== START_CODE || header[103:96] !== back_image || header[95:88] !== 8'(back_base) ||
+        header[87:79] !== 9'(back_count)) begin
+      error($sformatf("peer: answer %h matches no image sent to the port", header));
+      return;
+    end
+    if (header[111:104] == MSG_NAK) begin
+      error($sformatf("peer: the port answered NAK, reason %0d, to the image of queues %0d to %0d", header[78:76],
+                      back_base, back_base + back_count - 1));
+      back_waiting = 1'b0;
+    end else if (back_waiting && !back_committed) begin
+      back_acks = back_acks + 1;
+      send_commit_back();
+      reply_due = cycle + 4;
+    end else if (back_committed) begin
+      commit_acks = commit_acks + 1;
+      back_waiting = 1'b0;
+    end else begin
+      error($sformatf("peer: ACK %h while no image waits", header));
+    end
+  endfunction
 
   function automatic logic [31:0] message_crc(input integer beats);
     logic [31:0] crc;
@@ -690,7 +800,7 @@ module lmp_poweroff_tb;
       if (record !== expected_record(q))
         error($sformatf("peer: IMAGE record of queue %0d is %h, expected %h", q, record, expected_record(q)));
     end
-    peer_replies.push_back({START_CODE, MSG_ACK, expect_image, 8'(expect_slot), 9'(expect_count), 79'd0});
+    peer_replies.push_back({1'b1, START_CODE, MSG_ACK, expect_image, 8'(expect_slot), 9'(expect_count), 79'd0});
     reply_due = cycle + 10 + rnd() % 20;
     peer_acked = 1'b1;
   endfunction
@@ -732,6 +842,7 @@ module lmp_poweroff_tb;
 
   always @(posedge clk) begin
     logic [127:0] header;
+    logic [128:0] next_beat;
     if (rst_n && peer_tx_valid === 1'b1 && peer_tx_ready) begin
       peer_beats.push_back(peer_tx_data);
       if (peer_tx_last) begin
@@ -740,19 +851,22 @@ module lmp_poweroff_tb;
           take_image();
         else if (header[111:104] == MSG_COMMIT)
           take_commit();
+        else if ((header[111:104] == MSG_ACK || header[111:104] == MSG_NAK) && peer_beats.size() == 1)
+          take_answer(header);
         else
           error($sformatf("peer: message with header %h", header));
         peer_beats.delete();
       end
     end
     if (peer_rx_valid && peer_rx_ready === 1'b1)
-      header = peer_replies.pop_front();
+      void'(peer_replies.pop_front());
     if (peer_rx_valid && peer_rx_ready !== 1'b1) begin
       peer_rx_valid <= 1'b1;
     end else if (peer_replies.size() > 0 && cycle >= reply_due) begin
+      next_beat = peer_replies[0];
       peer_rx_valid <= 1'b1;
-      peer_rx_data <= peer_replies[0];
-      peer_rx_last <= 1'b1;
+      peer_rx_data <= next_beat[127:0];
+      peer_rx_last <= next_beat[128];
     end else begin
       peer_rx_valid <= 1'b0;
     end
@@ -848,8 +962,17 @@ module lmp_poweroff_tb;
 
     // See the partition's outputs held and the clamps closed while the rail is down
     if (watching && !rail_up) begin
-      if (dut.u_mig.peer_tx_valid === u_rail.fill[0] && dut.u_mig.mctx_req_valid === u_rail.fill[0] &&
-          dut.u_mig.mctx_req_wdata === u_rail.fill)
+      if ({dut.u_mig.scan_out, dut.u_mig.mctx_req_valid, dut.u_mig.mctx_req_op, dut.u_mig.mctx_req_qid,
+           dut.u_mig.mctx_req_count, dut.u_mig.mctx_req_wdata, dut.u_mig.mstat_tx_state, dut.u_mig.mstat_rx_state,
+           dut.u_mig.mstat_tx_done, dut.u_mig.mstat_rx_done, dut.u_mig.mstat_tx_error,
+           dut.u_mig.mstat_tx_error_valid, dut.u_mig.mstat_rx_error, dut.u_mig.mstat_rx_error_valid,
+           dut.u_mig.mstat_commit_busy, dut.u_mig.mstat_tx_image, dut.u_mig.mstat_rx_image,
+           dut.u_mig.mbist_done, dut.u_mig.mbist_fail, dut.u_mig.peer_tx_valid, dut.u_mig.peer_tx_data,
+           dut.u_mig.peer_tx_last, dut.u_mig.peer_rx_ready} ===
+          {u_rail.fill[0], u_rail.fill[0], u_rail.fill[3:0], u_rail.fill[7:0], u_rail.fill[8:0], u_rail.fill,
+           u_rail.fill[3:0], u_rail.fill[3:0], u_rail.fill[0], u_rail.fill[0], u_rail.fill[2:0], u_rail.fill[0],
+           u_rail.fill[2:0], u_rail.fill[0], u_rail.fill[0], u_rail.fill[7:0], u_rail.fill[7:0], u_rail.fill[0],
+           u_rail.fill[0], u_rail.fill[0], u_rail.fill[127:0], u_rail.fill[0], u_rail.fill[0]})
         partition_seen_held = partition_seen_held + 1;
       if (peer_tx_valid === 1'b0 && peer_rx_ready === 1'b0)
         partition_seen_clamped = partition_seen_clamped + 1;
@@ -972,6 +1095,7 @@ module lmp_poweroff_tb;
   // ---------------------------------------------------------------------
 
   integer off_issued;
+  integer moved_before[0:255];
   integer off_completed;
   logic [15:0] data;
 
@@ -1074,6 +1198,29 @@ module lmp_poweroff_tb;
     repeat (300) @(posedge clk);
     gen_on = 1'b0;
     settle("after the migration");
+
+    // Migrate the range back in from the peer, then run traffic on every queue, the moved ones too
+    reg_write(REG_MIG_RX_CTRL, 16'h0001);
+    reg_write(REG_MIG_STATUS, 16'hF0F0);
+    $display("cycle %0d: peer migrates queues %0d to %0d back in", cycle, MOVE_BASE, MOVE_BASE + MOVE_COUNT - 1);
+    send_image_back(MOVE_BASE, MOVE_COUNT);
+    traffic = (256'd1 << MOVE_BASE) - 1;
+    gen_on = 1'b1;
+    expect_states(MOVE_BASE, MOVE_COUNT, ST_ACTIVE, "ACTIVE after the migration back in");
+    poll_reg(REG_MIG_STATUS, 16'h1000, 16'hF000, 40, "MIG_STATUS incoming done, no error");
+    if (back_acks != 1)
+      error($sformatf("peer: %0d ACK of the image sent back, expected one", back_acks));
+    $display("cycle %0d: queues %0d to %0d back, %0d ACK of the image and %0d of its COMMIT", cycle, MOVE_BASE,
+             MOVE_BASE + MOVE_COUNT - 1, back_acks, commit_acks);
+    for (int q = MOVE_BASE; q < MOVE_BASE + MOVE_COUNT; q++)
+      moved_before[q] = completed[q];
+    traffic = (256'd1 << QUEUES) - 1;
+    repeat (800) @(posedge clk);
+    gen_on = 1'b0;
+    settle("moved queues back");
+    for (int q = MOVE_BASE; q < MOVE_BASE + MOVE_COUNT; q++)
+      if (completed[q] == moved_before[q])
+        error($sformatf("queue %0d carried no traffic after it moved back", q));
 
     // Lose the rail without a request under traffic, then power up again
     if ($test$plusargs("rail_loss")) begin
