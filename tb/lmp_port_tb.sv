@@ -3912,6 +3912,45 @@ module lmp_port_tb;
     wait_out_done(3000);
     u_peer.reply_mode = 0;
     reg_expect(REG_MIG_IMAGE, 16'h0003, 16'h00FF, "MIG_IMAGE last outgoing image");
+
+    // Count past 0x80 with IMAGEs that the peer refuses, then keep the number over a power-down
+    $display("cycle %0d: P4 image numbers past 0x80", clk_edges);
+    u_peer.reply_mode = 1;
+    u_peer.reply_delay_min = 2;
+    u_peer.reply_delay_max = 4;
+    reg_write(REG_MIG_BASE, 16'd7);
+    reg_write(REG_MIG_COUNT, 16'd1);
+    reg_write(REG_MIG_TARGET, 16'd90);
+    while (out_image_last < 8'h82 && errors == 0) begin
+      out_busy = 1'b1;
+      out_acked = 1'b0;
+      out_naked = 1'b0;
+      out_commit_sent = 1'b0;
+      out_image_done = 1'b0;
+      open_window(7, ST_QUIESCED, 1'b1, 1'b0);
+      reg_write(REG_MIG_CTRL, 16'h0001);
+      for (int w = 0; w < 2000 && !out_naked; w++)
+        @(posedge clk);
+      if (!out_naked)
+        fail($sformatf("cycle %0d P4: no NAK for IMAGE %h", clk_edges, out_image_last));
+      wait_clk(60);
+    end
+    confirm_state(7, 1, ST_ACTIVE, 1);
+    power_down();
+    power_up();
+    reg_expect(REG_MIG_IMAGE, 16'h0082, 16'h00FF, "MIG_IMAGE 0x82 kept over a power-down (P4)");
+    out_busy = 1'b1;
+    out_naked = 1'b0;
+    open_window(7, ST_QUIESCED, 1'b1, 1'b0);
+    reg_write(REG_MIG_CTRL, 16'h0001);
+    for (int w = 0; w < 2000 && !out_naked; w++)
+      @(posedge clk);
+    if (out_image_last != 8'h83)
+      fail($sformatf("cycle %0d P4: last IMAGE %h after image 0x82 and a power-down", clk_edges, out_image_last));
+    wait_clk(60);
+    confirm_state(7, 1, ST_ACTIVE, 1);
+    u_peer.reply_mode = 0;
+    reg_write(REG_MIG_STATUS, 16'hE0E0);
     settle("p4");
     check_queue(5);
     check_queue(6);
