@@ -102,10 +102,10 @@ Resets on the RTL
 -----------------
 
 ``make check-resets-rtl`` (scripts/sims_resets.mk) builds tb/lmp_resets_tb.sv on the
-RTL of lmp_port with Verilator and runs nine cases, two at a time, into
+RTL of lmp_port with Verilator and runs ten cases, two at a time, into
 build/resetsC/rtl. The results below are those of the RTL of commit 5eefb83,
 which fixes the protocol faults P1 to P5, with its peer model. The RTL of commit
-5dabcc8 before it gave the same nine results (taken from git into
+5dabcc8 before it gave the same results in the nine cases other than holdoff (taken from git into
 build/resetsC/head, output in build/resetsC/headrun). Each case
 checks its traffic against a model of every queue it uses: capsules on be_sq,
 completions on fab_cq with their SQ head, phase and host CID, rejects, strays,
@@ -133,6 +133,12 @@ doorbells and the records that the peer receives or sends in a migration.
        the ACK timeout, as the hold-off of commit 5eefb83 does) and its range
        ACTIVE
      - fail, see below
+   * - holdoff
+     - PWR_CTRL written 0 at 50 points, 4 cycles apart, of an outgoing migration
+       of four queues, then the partition powered up again; each queue must be
+       ACTIVE here or owned by the peer, never both, and never PENDING at the
+       peer. The requests fell in outgoing states 0, 3, 4, 5, 6, 7 and 9
+     - pass: 40 queues stayed and 160 moved
    * - sweep_rst_n, sweep_ring_rst_n, sweep_both
      - each reset at its minimum length, falling in every clk cycle from 12 before
        word 0 of a ring frame to 40 after it, for a register write, a register
@@ -168,6 +174,15 @@ write again after the reset::
 
   BENCH FAIL: rst_n offset 0: write done before the reset reads back 100c, not the reset value
   RESULT sweep_rst_n fail, 5 errors
+
+``make check-resets-holdoff-negative`` runs the holdoff case on the RTL of
+commit 5dabcc8, which has no hold-off before the ACK, and passes only when it
+fails there::
+
+  BENCH FAIL: cycle 32966 holdoff: power-down 64 cycles after the start left queue 80 ACTIVE here and 4 at the peer
+
+The holdoff case covers the sender's windows only. A power-down during the
+receiver's window, from RESERVE to the applied COMMIT, is not tested.
 
 The same sweep with ring_rst_n held for 3 ring_clk cycles (12 ns, also below its
 minimum) passed with seed 15, so the sweep does not show that the ring_rst_n
@@ -210,7 +225,7 @@ The runs used build/lmp_port/final.v and build/lmp_mig/final.v as they were at
        port output changes differ from the reference run``, and the run itself
        reports ``port: a valid, ready or request output is unknown``
 
-The bench does not yet request a power-down in the windows of the new hold-off
-(from the last IMAGE beat to the COMMIT's acknowledge at the sender, from
-RESERVE to the applied COMMIT at the receiver). Neither the RTL of that rule
-nor a netlist built from it existed when these runs were made.
+These netlists were built before the protocol fixes of commit 5eefb83, so the
+power-off bench does not test the new hold-off. The hold-off is tested on the
+RTL by the holdoff case of ``make check-resets-rtl`` (sender's windows only).
+The power-off runs should be repeated on netlists built from that RTL.

@@ -10,10 +10,11 @@ RESETS_BENCH := tb/lmp_tb_cells.v tb/lmp_tb_pkg.sv tb/lmp_tb_ring.sv tb/lmp_tb_p
 
 # Cases, each a run of its own: name and plusargs. The random cases start every register and
 # SRAM word of Verilator's model at a value from the seed.
-RESETS_CASES := rst_n ring_rst_n partition sweep_rst_n sweep_ring_rst_n sweep_both random_1 random_2 random_3
+RESETS_CASES := rst_n ring_rst_n partition holdoff sweep_rst_n sweep_ring_rst_n sweep_both random_1 random_2 random_3
 resets_args_rst_n := +case=rst_n +seed=11
 resets_args_ring_rst_n := +case=ring_rst_n +seed=12
 resets_args_partition := +case=partition +seed=13
+resets_args_holdoff := +case=holdoff +seed=17
 resets_args_sweep_rst_n := +case=sweep_rst_n +seed=14
 resets_args_sweep_ring_rst_n := +case=sweep_ring_rst_n +seed=15
 resets_args_sweep_both := +case=sweep_both +seed=16
@@ -21,7 +22,7 @@ resets_args_random_1 := +case=random +seed=1 +random_start +verilator+rand+reset
 resets_args_random_2 := +case=random +seed=2 +random_start +verilator+rand+reset+2 +verilator+seed+2
 resets_args_random_3 := +case=random +seed=3 +random_start +verilator+rand+reset+2 +verilator+seed+3
 
-.PHONY: check-resets-rtl check-resets-rtl-negative resets-bench
+.PHONY: check-resets-rtl check-resets-rtl-negative check-resets-holdoff-negative resets-bench
 
 resets-bench: $(RESETS_OUT)/obj/lmp_resets_tb
 
@@ -62,3 +63,21 @@ check-resets-rtl-negative: $(RESETS_OUT)/obj/lmp_resets_tb
 	  grep -q "write done before the reset reads back" $(RESETS_OUT)/negative/short_rst_n.log || \
 	  { echo "resets: negative FAIL, the short rst_n was not caught"; exit 1; }
 	@echo "resets: negative pass, the short rst_n let a write through the reset and the bench failed"
+
+# The RTL before the hold-off (commit 5dabcc8) must fail the holdoff case: a power-down while the
+# sender waits for the ACK aborts the range here while the peer holds it PENDING
+RESETS_BEFORE_HOLDOFF := 5dabcc8
+
+check-resets-holdoff-negative:
+	@rm -rf $(RESETS_OUT)/negative/before && mkdir -p $(RESETS_OUT)/negative/before
+	@echo "resets: negative run, the holdoff case on the RTL of commit $(RESETS_BEFORE_HOLDOFF)"
+	@git archive $(RESETS_BEFORE_HOLDOFF) rtl | tar -x -C $(RESETS_OUT)/negative/before || \
+	  { echo "resets: negative FAIL, commit $(RESETS_BEFORE_HOLDOFF) cannot be read"; exit 1; }
+	@$(MAKE) --no-print-directory -f $(SIMS_RESETS_MK) resets-bench RESETS_OUT=$(RESETS_OUT)/negative/before \
+	  RESETS_RTL="$$(ls $(RESETS_OUT)/negative/before/rtl/*.sv | tr '\n' ' ')" > /dev/null
+	@timeout $(RESETS_TIMEOUT) $(RESETS_OUT)/negative/before/obj/lmp_resets_tb +case=holdoff +seed=17 \
+	  > $(RESETS_OUT)/negative/before/holdoff.log 2>&1 || true
+	@grep -h "^BENCH FAIL.*holdoff\|^RESULT" $(RESETS_OUT)/negative/before/holdoff.log | head -4
+	@grep -q "^BENCH FAIL: .*holdoff: .* ACTIVE here and 4 at the peer" $(RESETS_OUT)/negative/before/holdoff.log || \
+	  { echo "resets: negative FAIL, the missing hold-off was not caught"; exit 1; }
+	@echo "resets: negative pass, without the hold-off a range was left ACTIVE here and PENDING at the peer"

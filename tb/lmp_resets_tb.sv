@@ -1362,6 +1362,64 @@ module lmp_resets_tb;
       check_queue(q);
   endtask
 
+  // A power-down requested at stepped points of an outgoing migration, through every window of the
+  // hold-off; afterwards each queue of the range must have exactly one owner, this port or the peer
+  task automatic case_holdoff();
+    logic [15:0] data;
+    int base;
+    int moved;
+    int stayed;
+    int seen[16];
+    string windows;
+    longint start;
+    for (int i = 0; i < 16; i++)
+      seen[i] = 0;
+    bring_up();
+    power_up();
+    reg_write(REG_MIG_RX_CTRL, 16'h0001);
+    moved = 0;
+    stayed = 0;
+    for (int k = 0; k < 50; k++) begin
+      base = 16 + 4 * k;
+      for (int q = base; q < base + 4; q++)
+        create_queue(q, 8'h40);
+      reg_write(REG_MIG_BASE, 16'(base));
+      reg_write(REG_MIG_COUNT, 16'd4);
+      reg_write(REG_MIG_TARGET, 16'(base));
+      reg_write(REG_MIG_STATUS, 16'h00F0);
+      reg_write(REG_MIG_CTRL, 16'h0001);
+      wait_clk(k * 4);
+      start = clk_edges;
+      reg_write(REG_PWR_CTRL, 16'h0000);
+      seen[dut.mig_tx_state_clamped]++;
+      reg_poll(REG_PWR_STATUS, 16'h0010, 16'h0017, 200, "OFF after a power-down during a migration");
+      note($sformatf("power-down requested %0d cycles after the start in outgoing state %0d, partition off %0d cycles later",
+                     k * 4, dut.mig_tx_state_clamped, clk_edges - start));
+      power_up();
+      start = clk_edges;
+      while (!u_peer.idle() && clk_edges - start < 3000)
+        step();
+      wait_clk(50);
+      for (int i = 0; i < 4; i++) begin
+        reg_write(REG_Q_SEL, 16'(base + i));
+        u_ring.read(REG_Q_STATE, data);
+        if ((data == 16'(ST_ACTIVE)) == (u_peer.slot_state[base + i] == 1) ||
+            (data != 16'(ST_ACTIVE) && data != 16'(ST_FREE)) || u_peer.slot_state[base + i] > 1)
+          fail($sformatf("cycle %0d holdoff: power-down %0d cycles after the start left queue %0d %s here and %0d at the peer",
+                         clk_edges, k * 4, base + i, state_name(int'(data)), u_peer.slot_state[base + i]));
+        if (data == 16'(ST_ACTIVE))
+          stayed++;
+        else
+          moved++;
+      end
+    end
+    windows = "";
+    for (int i = 0; i < 16; i++)
+      if (seen[i] > 0)
+        windows = {windows, $sformatf(" %0d:%0d", i, seen[i])};
+    note($sformatf("%0d queues stayed and %0d moved; requests by outgoing state:%s", stayed, moved, windows));
+  endtask
+
   // Both resets together from a random state, then a full traffic sequence
   task automatic case_random();
     bring_up();
@@ -1540,6 +1598,7 @@ module lmp_resets_tb;
       "ring_rst_n":       case_ring_rst_n();
       "partition":        case_partition();
       "random":           case_random();
+      "holdoff":          case_holdoff();
       "sweep_rst_n":      case_sweep(1'b1, 1'b0);
       "sweep_ring_rst_n": case_sweep(1'b0, 1'b1);
       "sweep_both":       case_sweep(1'b1, 1'b1);
