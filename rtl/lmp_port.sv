@@ -113,6 +113,14 @@ module lmp_port #(
   logic         pwr_mig_abort;
   logic [2:0]   pwr_state;
   logic         pwr_good;
+
+  // Hide the peer's handshakes from the partition while its outputs are
+  // clamped. The pins then show no ready and no valid, so a beat that the
+  // partition saw taken would never have crossed.
+  logic         mig_peer_rx_valid;
+  logic         mig_peer_tx_ready;
+  assign mig_peer_rx_valid = peer_rx_valid & mig_pass;
+  assign mig_peer_tx_ready = peer_tx_ready & mig_pass;
   logic         pwr_lost;
 
   // partition outputs before and after their clamps
@@ -422,10 +430,10 @@ module lmp_port #(
     .mbist_done           (mig_mbist_done),
     .mbist_fail           (mig_mbist_fail),
     .peer_tx_valid        (mig_peer_tx_valid),
-    .peer_tx_ready        (peer_tx_ready),
+    .peer_tx_ready        (mig_peer_tx_ready),
     .peer_tx_data         (mig_peer_tx_data),
     .peer_tx_last         (mig_peer_tx_last),
-    .peer_rx_valid        (peer_rx_valid),
+    .peer_rx_valid        (mig_peer_rx_valid),
     .peer_rx_ready        (mig_peer_rx_ready),
     .peer_rx_data         (peer_rx_data),
     .peer_rx_last         (peer_rx_last)

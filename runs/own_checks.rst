@@ -103,8 +103,8 @@ Resets on the RTL
 
 ``make check-resets-rtl`` (scripts/sims_resets.mk) builds tb/lmp_resets_tb.sv on the
 RTL of lmp_port with Verilator and runs ten cases, two at a time, into
-build/resetsC/rtl. The results below are those of the RTL of commit 5eefb83,
-which fixes the protocol faults P1 to P5, with its peer model. The RTL of commit
+build/resets_rtl. The results in the table were first those of the RTL of commit 5eefb83,
+which fixes the protocol faults P1 to P5, with its peer model (build/resetsC/rtl). The RTL of commit
 5dabcc8 before it gave the same results in the nine cases other than holdoff (taken from git into
 build/resetsC/head, output in build/resetsC/headrun). Each case
 checks its traffic against a model of every queue it uses: capsules on be_sq,
@@ -121,7 +121,7 @@ doorbells and the records that the peer receives or sends in a migration.
      - rst_n alone for 32 cycles with traffic and an outgoing migration running,
        a valid access held on fab_sq, fab_db, be_cq and peer_rx through the reset,
        and a ring frame in the first ring_clk cycle after the release
-     - fail, see below
+     - fail on 5eefb83, pass once the partition's peer handshakes are gated (below)
    * - ring_rst_n
      - ring_rst_n alone for 8 ring_clk cycles in mid-traffic, an access on every
        port at the first clk edge and the first ring_clk edge after the release
@@ -132,7 +132,7 @@ doorbells and the records that the peer receives or sends in a migration.
        migration must end with error 5 (cut) or 4 (the power-down waited for
        the ACK timeout, as the hold-off of commit 5eefb83 does) and its range
        ACTIVE
-     - fail, see below
+     - fail on 5eefb83, pass once the partition's peer handshakes are gated (below)
    * - holdoff
      - PWR_CTRL written 0 at 50 points, 4 cycles apart, of an outgoing migration
        of four queues, then the partition powered up again; each queue must be
@@ -164,8 +164,12 @@ misaligned and is dropped with incoming error 3::
 
 On a copy of the RTL of commit 5dabcc8 in which
 lmp_port feeds the partition ``peer_rx_valid && mig_pass``, both cases pass
-(build/resetsC/trialfixrun). That copy is a trial and not part of the design,
-and the fault stays open until the RTL changes.
+(build/resetsC/trialfixrun). The design now does the same: lmp_port feeds the partition
+``peer_rx_valid & mig_pass`` and ``peer_tx_ready & mig_pass``, so that while its outputs
+are clamped the partition sees neither a valid nor a ready that the pins do not show. With
+that change all ten cases pass (``resets: PASS, 10 of 10 cases (build/resets_rtl)``), the
+negative run below still fails as it must, and sign-off's bench passes on both levels
+(build/lead_bench, build/lead_bench_mig).
 
 ``make check-resets-rtl-negative`` runs the rst_n sweep with rst_n held for 12
 cycles (13.3 ns), below the 17.1 ns that the ring handshake needs. The clk half

@@ -2,7 +2,7 @@
 
 SIMS_RESETS_MK := $(lastword $(MAKEFILE_LIST))
 
-RESETS_OUT ?= build/resetsC/rtl
+RESETS_OUT ?= build/resets_rtl
 RESETS_RTL ?= $(wildcard rtl/*.sv)
 RESETS_ARGS ?=
 RESETS_TIMEOUT := 900
