@@ -34,8 +34,8 @@ views are typical only.
 | Completion latency | 6 cycles | 6 | same |
 | Full snapshot | under 600 cycles | 525 | same |
 | Bench runs | all pass | 11 of 11; with the protocol fixes 12 of 12, the faults run among them | same; signoff bench on the RTL of 5eefb83 |
-| Coverage | 90% lines and branches | 96.2% and 95.9% | signoff coverage, build/mutC, bench of 6c4d3c6 |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants, build/lead/mut2, a82db7b |
+| Coverage | 90% lines and branches | 96.2% and 95.9%; 96.9% and 96.6% with the protocol fixes | signoff coverage, build/mutC, bench of 6c4d3c6; build/benchB/coverage, 11a4928 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20; the 2 survivors (clamp of mctx_req_wdata[167], bit 3 of tx_rsp_op) cannot change an output | signoff mutants, build/lead/mut2, a82db7b; build/benchB/mutants2, 11a4928 |
 | Protocol models | pass | 18 passed, 0 failed | make model, c779e09 |
 | Size, both levels | 48,000 cells | 53,113 logic cells (43,286 + 9,827) at freeze; 52,290 (42,438 + 9,852) with the protocol fixes and arrays mapped to flops | runs/cells.csv, 74e3fbe and 9125ff6 |
 | ORDER_WINDOW | 32 to 96 | 32 | runs/synthesis_counts.rst |
@@ -59,12 +59,14 @@ views are typical only.
 | Scan shift through every chain | pass on final netlists | pass, 8 chains, 11,465 flops, mig_pwr_en 1 throughout | make check-scan, build/scan_sim/eco |
 | Four-state reset | no unknown control output | pass, 13 of 13 control outputs known | make check-reset, build/reset_sim/eco |
 | MBIST | pass, and fail on a faulty memory | pass on both levels | make check-mbist, build/mbist_sim/eco |
-| Power-off | no unknown on the always-on side | pass | make check-poweroff, build/poweroff_sim/eco |
+| Power-off | no unknown on the always-on side | pass; with the range migrated back in after power-up, 581 capsules and 600 completions while off | make check-poweroff, build/poweroff_sim/eco; build/resetsC/poweroff, 9335e09 |
+| Rail lost at the board's hold time | no unknown on the always-on side | pass at three clk cycles; two cycles fails as it must | make check-poweroff-loss, build/resetsC/poweroff, 9335e09 (netlists of 73ee5fd) |
+| Resets on the RTL, alone, swept across the ring crossing, from a random state | pass | 10 of 10 cases | make check-resets-rtl, build/resets_rtl, 3393ac4 |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface document and the review table (doc/); both protocol
-models; the reference model with its replay of traced bench runs; the full RTL at its planned
+Closed: the specification, the interface document, the review table and the integration notes
+(doc/); both protocol models; the reference model with its replay of traced bench runs; the full RTL at its planned
 sizes (256 queue pairs, 1,024 tracker entries, fourteen SRAMs); the testbench with all runs
 passing; the constraints of all three modes at both levels; the flow of both levels to GDS
 with views (the top's hand-off by make handoff); the partition's sign-off; the power intent
@@ -151,7 +153,8 @@ Other targets:
 | `make signoff-mig`, `make signoff-port` | a level built to GDS and signed off |
 | `make signoff` | every level to GDS, sign-off of each, the hand-off and the project's own checks (hours) |
 | `make check-scan`, `check-reset`, `check-mbist`, `check-poweroff` | simulations of the final netlists (`check-reset-rtl` runs the partition's RTL; Icarus cannot read the top's) |
-| `make check-flat-timing`, `check-targets` | flat timing across both levels; utilization, SLVT share, port skew, M7 reservation |
+| `make check-flat-timing`, `check-targets` | flat timing across both levels; utilization, SLVT share, port skew, M7 reservation, IR drop of both levels per rail |
+| `make check-resets-rtl`, `check-poweroff-loss` | the reset testbench on the RTL; the rail lost at the board's hold time on the final netlists |
 | `make bumps-check`, `upf-check`, `sram-views` | feed points from the bump map, the power intent, SRAM views without internal power |
 
 The back-end stages take a few switches from the environment: `ROUTE_STOP_GR=1` ends the
