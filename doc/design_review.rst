@@ -94,11 +94,12 @@ model), each with variants that must fail.
        left the partition a budget that top current never uses.
      - serious
      - Sign-off reads SRAM views without internal power and the limits state each SRAM's power.
-       The budget is 1.6% for the top and 0.8% for the partition.
+       The budget was 1.6% for the top and 0.8% for the partition, and is now 1.8% and 0.6%,
+       shared by the levels' measured power; the targets check holds the sum per rail to 2.4%.
      - make sram-views (views without internal power, seen to fail on a view without it); sign-off
        power and IR of lmp_mig (15.26 mW with 13.0 mW of SRAMs, 0.39% on VDDM, fed from the bump
-       map) and of the top (54.9 mW for both levels, drop 5.31% on VDD against 1.6%, open in
-       signoff/pending; build/port_signoff)
+       map) and of the top (54.9 mW for both levels, drop 5.31% on VDD against 1.8%, open in
+       signoff/pending; build/port_signoff; where the drop is taken in runs/lmp_port_ir.rst)
    * - R11
      - An abstract with the reserved M7 stripes as obstructions keeps the chip router off its
        own tracks.
