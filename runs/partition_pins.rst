@@ -68,10 +68,25 @@ top's track grid.
      - corridors to each pin
      - 206
      - all on M6 at the west edge, at pins 16 nm off the top's tracks
-   * - none yet
+   * - lmp_port_route_top_tracks, 7904df0 (stopped after the first pass)
      - corridors, tracks on the top's grid
-     - not run
-     -
+     - 1,383 after the first pass (1,812 in the run before)
+     - 7 touch the partition (183 before), 1 at the west edge (383 before)
 
-Not run yet: the partition routed with the shifted tracks, its abstract written from that, and a
-top routed on it. Until then routing, LVS and DRC at the top stay open.
+The partition built with its tracks on the top's grid (build/trial_mig, flow of commit 7904df0
+on the partition's netlist of the last build, six threads) routed with no marker, and met timing
+after its finishing stage:
+
+.. code-block:: text
+
+   report: lmp_mig route 0 congested edges, 0 router violations
+   report: lmp_mig final SS setup 0.040 ns, tns 0.000 ns, hold 0.025 ns
+   report: lmp_mig final FF setup 0.235 ns, tns 0.000 ns, hold 0.010 ns
+
+Its abstract opened the same 791 corridors and kept 182 other shapes in them. Seven pins have a
+partition wire on the next track beside them, at the spacing that the partition's router met.
+A second top trial on that abstract (build/trial_edge2, ten threads, same netlist) gave at global
+route setup -0.050 ns at SS and hold -0.009 ns at FF. After the first detailed-routing pass the
+markers that name ``u_mig`` fell from 183 to 7, none of them a short on M6, and the partition's
+west edge held 1 marker against 383. The run was stopped there, so its final count, LVS and DRC
+have not been seen. The top's routing, LVS and DRC stay open until both levels are built again.

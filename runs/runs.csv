@@ -43,3 +43,7 @@ lmp_port_final,2026-12-24,2fa54e9,lmp_port,final,-0.059,-8.327,-0.015,,,9207.7
 lmp_port_cts_pin_corridors,2026-12-24,5c16713,lmp_port,cts,-0.068,-0.575,0.008,,,9156.9
 lmp_port_route_pin_corridors,2026-12-24,5c16713,lmp_port,route,-0.160,-2.030,-0.021,0,206,9203.4
 lmp_mig_cts,2026-12-24,5dabcc8,lmp_mig,cts,0.038,0.000,0.015,,,2101.5
+lmp_mig_route_top_tracks,2026-12-24,7904df0,lmp_mig,route,0.011,0.000,0.015,0,0,2105.1
+lmp_mig_final_top_tracks,2026-12-24,7904df0,lmp_mig,final,0.040,0.000,0.010,,,2105.1
+lmp_port_cts_top_tracks,2026-12-24,7904df0,lmp_port,cts,-0.023,-0.036,0.014,,,9183.4
+lmp_port_route_top_tracks_gr,2026-12-24,7904df0,lmp_port,route,-0.050,-2.208,-0.009,0,,
