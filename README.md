@@ -45,7 +45,7 @@ views are typical only.
 | Static IR drop, lmp_mig | 0.6% | 0.39% (VDDM), fed where the top's straps cross its own | signoff ir, build/mig_signoff, recorded at 17c7677 |
 | Clock tree, lmp_port | | setup +0.005 ns, hold +0.014 ns at placement parasitics, 3,892 hold cells | runs.csv lmp_port_cts, f22bf89 |
 | Timing of lmp_port at global route | met | setup -0.068 ns, hold -0.012 ns, no overflow | runs.csv lmp_port_route, runs/lmp_port_route.rst, 2fa54e9 |
-| Detailed routing of lmp_port | no violation | 821 markers after the ECO, all at the partition's west-edge pins on M5 to M7; 206 in a trial with pin corridors in the partition's abstract, all at M6 pins off the top's tracks | runs/lmp_port_route.rst, build/lmp_port/eco_drc.rpt; runs/partition_pins.rst, build/trial_edge |
+| Detailed routing of lmp_port | no violation | 821 markers after the ECO, all at the partition's west-edge pins on M5 to M7; 206 in a trial with pin corridors in the partition's abstract, all at M6 pins off the top's tracks; with the partition's tracks on the top's grid, 7 at the partition after the first pass (183 before) | runs/lmp_port_route.rst, build/lmp_port/eco_drc.rpt; runs/partition_pins.rst, build/trial_edge |
 | Timing of lmp_port, extracted | met | met in every mode and corner (signoff slack); the flow's extraction gives setup +0.006 ns (SS), hold +0.005 ns (FF); 1 slew miss | signoff run, build/port_signoff; build/lmp_port/eco.log, 86e3bdd |
 | Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass, slack among them; rtl, routing, ir, drc, lvs, clocks, electrical and record open | signoff run, build/port_signoff, runs/lmp_port_signoff.rst |
 | Power, lmp_port with lmp_mig | | 54.9 mW (54.877) | same |
@@ -91,8 +91,10 @@ table; the flow of commit 2fa54e9 routed the top and that of 86e3bdd made its EC
   DRC markers stood there (runs/lmp_port_route.rst). flow/pin_access.py now opens a corridor to
   each pin in the abstract; a trial of the top with it left 206 markers, all where top wires jog
   onto M6 pins that stood 16 nm off the top's tracks. The partition's tracks are now laid on
-  the top's grid, which puts every pin on a top track (runs/partition_pins.rst). Both levels must
-  be built again to show that routing, LVS and DRC pass.
+  the top's grid, which puts every pin on a top track. A partition built so routed with no
+  marker, and a top routed on its abstract had 7 markers at the partition after the first pass,
+  against 183 (runs/partition_pins.rst; that run was stopped there). Both levels must be built
+  again to show that routing, LVS and DRC pass.
 - One slew miss: wire20403/A at 0.384 ns against 0.32 ns, which the ECO did not mend. The
   ECO mended setup (-0.059 ns before) and hold (-0.015 ns before) with 18 resizes, 7 pin
   swaps and 38 hold buffers.
