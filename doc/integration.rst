@@ -77,11 +77,11 @@ Bumps
 The flow assumes bumps at a 50 um pitch with the first site 25 um from the block's origin in x and
 y. On this die that gives five columns (x = 25 to 225 um) and three rows (y = 25, 75 and 125 um),
 15 sites. Sites alternate between power and VSS in a checkerboard, and a site whose column and row
-numbers add up to an even number is a power site. A power site over the partition carries VDDM.
-A power site in the partition's columns (x = 134.352 to 250.560 um) but outside the partition
-carries VSS, because the block's M9 straps in those columns carry VDDM and VSS over the whole die
-height. Any other power site carries VDD. The switched rail's bumps therefore lie only over its
-region. Each bump needs a strap of its net under its 16 um pad.
+numbers add up to an even number is a power site. A power site whose whole 16 um pad lies over the
+partition carries VDDM; any other power site carries VDD, those south of the partition too, where
+the block's M9 straps in the partition's columns carry VDD. The switched rail's bumps therefore lie
+only over its region: 6 VDD, 2 VDDM and 7 VSS. Each pad covers two or three 2 um M9 straps of its
+net.
 
 The table gives each site, and the M9 straps under its pad at which sign-off feeds the rail, as
 written by the bump map step of the flow (signoff/lmp_port.sources.toml, ``make bump-sources``).
@@ -101,91 +101,91 @@ Site Bj_i stands in row j and column i.
      - 25
      - VDD
      - power site
-     - 28.160
+     - 22.160, 28.160
    * - B0_1
      - 75
      - 25
      - VSS
      - ground site
-     - 70.160, 82.160
+     - 67.160, 73.160, 79.160
    * - B0_2
      - 125
      - 25
      - VDD
      - power site
-     - 124.160
+     - 118.160, 124.160, 130.160
    * - B0_3
      - 175
      - 25
      - VSS
      - ground site
-     - 178.352
+     - 169.160, 175.160, 181.160
    * - B0_4
      - 225
      - 25
-     - VSS
-     - power site in the partition's columns, south of it
-     - 226.352
+     - VDD
+     - power site south of the partition
+     - 220.160, 226.160, 232.160
    * - B1_0
      - 25
      - 75
      - VSS
      - ground site
-     - 22.160
+     - 19.160, 25.160, 31.160
    * - B1_1
      - 75
      - 75
      - VDD
      - power site
-     - 76.160
+     - 70.160, 76.160, 82.160
    * - B1_2
      - 125
      - 75
      - VSS
      - ground site
-     - 118.160, 130.160
+     - 121.160, 127.160
    * - B1_3
      - 175
      - 75
      - VDDM
      - power site over the partition
-     - 172.352
+     - 172.160, 178.160
    * - B1_4
      - 225
      - 75
      - VSS
      - ground site
-     - 226.352
+     - 217.160, 223.160, 229.160
    * - B2_0
      - 25
      - 125
      - VDD
      - power site
-     - 28.160
+     - 22.160, 28.160
    * - B2_1
      - 75
      - 125
      - VSS
      - ground site
-     - 70.160, 82.160
+     - 67.160, 73.160, 79.160
    * - B2_2
      - 125
      - 125
      - VDD
      - power site
-     - 124.160
+     - 118.160, 124.160, 130.160
    * - B2_3
      - 175
      - 125
      - VSS
      - ground site
-     - 178.352
+     - 169.160, 175.160, 181.160
    * - B2_4
      - 225
      - 125
      - VDDM
      - power site over the partition
-     - 220.352, 232.352
+     - 220.160, 226.160, 232.160
 
 That is 5 VDD, 2 VDDM and 8 VSS sites. The assignment is under rework, because the top's static
 drop misses its share of the IR limit (see Supplies). All five VDD sites stand at x = 125 um or
@@ -226,7 +226,8 @@ block the stripes for signal and power wires, and the LEF leaves them open. On t
 
 Outside the stripes M7 carries the block's long buses and its M7 power straps, which the LEF
 obstructs shape by shape. Keep your M7 wiring inside the stripes. M8 and M9 carry the block's
-power mesh (1.6 um straps at a 12 um pitch on each), and the M9 straps are the block's supply pins.
+power mesh (2.0 um straps, VDD or VDDM and VSS in turn on a 3 um step on each), and the M9 straps
+are the block's supply pins.
 Route no signal on M8 or M9 over the block. Your bumps connect to those M9 straps. Below M7 the LEF
 obstructs the whole block apart from the pin corridors described under Hand-off views.
 

@@ -1884,26 +1884,32 @@ Power grid and bumps
      - straps between the reserved stripes only
      - 0.544 um
      - 8.0 um
-   * - M8
+   * - M8, partition
      - mesh, the partition's top layer and supply pins
      - 1.6 um
      - 12 um
+   * - M8, top
+     - mesh, VDD and VSS in turn on a 3 um step
+     - 2.0 um
+     - 6 um
    * - M9
-     - mesh at the top only. Straps over the partition's columns carry VDDM, the others VDD,
-       and VSS runs across both.
-     - 1.6 um
-     - 12 um
+     - mesh at the top only, VDD or VDDM and VSS in turn on a 3 um step. Straps over the
+       partition's supply pins carry VDDM north of its south edge and VDD south of it; the
+       others carry VDD.
+     - 2.0 um
+     - 6 um
 
 The SRAMs' M4 supply pins join the M5 straps, and the partition's M8 pins join the top's M9
 straps. The vias from M6 to M7 and from M8 to M9 use a wider cut pitch, because the default arrays
 break the kit's cut spacing. The stacks from M6 to M8 land between the stripes.
 
 Bumps sit on a 50 um grid offset 25 um from the die corner, alternating power and VSS in a
-checkerboard. A power bump over the partition carries VDDM and any other carries VDD, so the
-switched rail's bumps lie only over its region. The top's M9 straps in the partition's columns
-carry VDDM and VSS over the whole die height, so a power bump in those columns outside the
-partition carries VSS. Each bump needs a strap of its net under its 16 um pad. On this outline
-the rule gives 15 sites: 5 VDD, 2 VDDM and 8 VSS. Sign-off feeds each rail at the points where a
+checkerboard. A power site whose whole 16 um pad lies over the partition carries VDDM and any
+other carries VDD, so the switched rail's bumps lie only over its region. The VDDM straps end
+one strap space short of the partition's south edge, and their length south of it carries VDD
+and joins the VDD straps on M8, so the power sites south of the partition serve the always-on
+logic there. Each pad covers two or three straps of its net. On this outline the rule gives 15 sites:
+6 VDD, 2 VDDM and 7 VSS (derivation under Supply and IR drop). Sign-off feeds each rail at the points where a
 bump's pad covers a strap of its net, and the partition at the points where the top's M9 straps
 cross its own M8 straps, so that the drops of the two levels add. flow/bumps.py writes both lists
 (make bump-sources), and make bumps-check compares them with the committed ones.
@@ -2259,8 +2265,8 @@ it VDD and VSS, so the checkerboard's power sites south of the partition carry V
 study measured 1.14% on VDD, 1.46% on VSS and 1.45% on VDDM with it, and the sign-off command
 gave the same figures on the trial database. The partition's own drop at its new feed points
 is 0.39% on VDDM and 0.35% on VSS, so the sums over both levels are 1.84% and 1.81%. M1 to M7
-are unchanged, so no signal track is lost. The grid is not yet in the flow, and the figures stand until a rebuilt
-top is signed off.
+are unchanged, so no signal track is lost. This grid is the flow's (Power grid and bumps); the
+figures of the built top are in the README.
 
 SLVT cells are capped at 35% of the cells, and LVT is free. The flow keeps SLVT out of
 placement and lets it serve only timing repair.

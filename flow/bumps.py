@@ -74,13 +74,13 @@ def main():
         y = OFFSET + j * PITCH
         while OFFSET + i * PITCH < die[2]:
             x = OFFSET + i * PITCH
-            over = mig_box[0] <= x <= mig_box[2] and mig_box[1] <= y <= mig_box[3]
-            beside = mig_box[0] <= x <= mig_box[2] and not over
+            over = mig_box[0] + PAD / 2 <= x <= mig_box[2] - PAD / 2 and mig_box[1] + PAD / 2 <= y <= mig_box[3] - PAD / 2
             power = (i + j) % 2 == 0
 
-            # The partition's M9 columns carry VDDM and VSS over the whole die
-            # height, so a bump in those columns outside the partition is VSS
-            net = ("VDDM" if over else "VSS" if beside else "VDD") if power else "VSS"
+            # A power site whose whole pad lies over the partition carries
+            # VDDM. Every other power site carries VDD, also those south of
+            # the partition, where the grid hands the M9 straps to VDD.
+            net = ("VDDM" if over else "VDD") if power else "VSS"
 
             # Feed the bump's net on every M9 strap of that net under its pad
             points = [("M9", (strap[3] + strap[5]) / 2, y) for strap in top_straps

@@ -35,19 +35,33 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # them, so the M6 to M8 stacks land between the stripes
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.456 -pitch 8.0 -offset 1.0 -nets $core_nets
 
-# Mesh on M8 and M9 under the bumps. At the top, the M9 straps over the
-# partition's columns carry VDDM instead of VDD, and its VSS straps run on
-# across the partition, which joins the two levels' VSS in metal.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0 -nets $core_nets
+# Mesh on M8 and M9 under the bumps, in straps of the kit's widest M8 and M9
+# (2 um) at the smallest spacing, so that VDD and VSS each cover a third of
+# both layers. The partition keeps its own M8 mesh and pins.
+if {$top_layer eq "M9"} {
+  set mesh_width 2.0
+  set mesh_spacing 1.0
+} else {
+  set mesh_width 1.6
+  set mesh_spacing 4.4
+}
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0 -nets $core_nets
+
+# M9 at the top: VDD and VSS west and east of the partition, and VDDM and VSS
+# over its pins, all on one 3 um step
 if {$top_layer eq "M9"} {
   set core_x [expr {$die_x1 + $margin}]
-  set west_straps [expr {int(($mig_x - $core_x - 2.0 - 8.0) / 12.0) + 1}]
-  set east_offset [expr {$mig_x - $core_x + 2.0}]
-  set east_straps [expr {int(($mig_width - 4.0) / 12.0) + 1}]
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0 \
-    -number_of_straps $west_straps -nets {VDD VSS}
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset $east_offset \
-    -number_of_straps $east_straps -nets {VDDM VSS}
+  set pins_west [expr {$mig_x + $mig_core_margin - $core_x - 2.0 + $mesh_width / 2}]
+  set pins_east [expr {$mig_x + $mig_width - $mig_core_margin - $core_x - 2.0 - $mesh_width / 2}]
+  set first [expr {int(ceil($pins_west / $mesh_pitch))}]
+  set last [expr {int(floor(($pins_east - $mesh_width - $mesh_spacing) / $mesh_pitch))}]
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0 \
+    -number_of_straps $first -nets {VDD VSS}
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [expr {2.0 + $first * $mesh_pitch}] -number_of_straps [expr {$last - $first + 1}] -nets {VDDM VSS}
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+    -offset [expr {2.0 + ($last + 1) * $mesh_pitch}] -nets {VDD VSS}
 }
 
 # Vias. The default arrays between M6 and M7 and between M8 and M9 break the
@@ -72,6 +86,82 @@ if {$level eq "lmp_port"} {
 }
 
 pdngen
+
+# Hand the VDDM straps' length south of the partition to VDD, and join it to
+# the VDD straps on M8 with the vias that pdngen used for VDD. pdngen cannot
+# end a core strap at the partition, and a macro grid's straps end at its
+# pins, which leaves the partition's VSS apart from the top's.
+if {$level eq "lmp_port"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set m9 [[ord::get_db_tech] findLayer M9]
+  set vdd_wire [lindex [[$block findNet VDD] getSWires] 0]
+  set vddm_wire [lindex [[$block findNet VDDM] getSWires] 0]
+  set mesh_dbu [expr {round($mesh_width * $dbu)}]
+
+  # Find the VDD straps on M8 and the via between two VDD mesh straps
+  set vdd_m8 {}
+  set mesh_via ""
+  foreach box [$vdd_wire getWires] {
+    if {[$box isVia]} {
+      set via [$box getBlockVia]
+      if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8" && [$box getDX] == $mesh_dbu && [$box getDY] == $mesh_dbu} {
+        set mesh_via $via
+      }
+    } elseif {[[$box getTechLayer] getName] eq "M8" && [$box getDY] == $mesh_dbu} {
+      lappend vdd_m8 [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {$mesh_via eq ""} {
+    error "pdn: no VDD via between M8 and M9 straps to copy"
+  }
+
+  # Split each VDDM strap at the partition's south edge and via its VDD part down to M8
+  set south_edge [expr {round($mig_y * $dbu)}]
+  set south_end [expr {round(($mig_y - $mesh_spacing) * $dbu)}]
+  set handed 0
+  foreach box [$vddm_wire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box yMin] >= $south_edge} { continue }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $vddm_wire $m9 $x1 $south_edge $x2 $y2 STRIPE
+    odb::dbSBox_create $vdd_wire $m9 $x1 $y1 $x2 $south_end STRIPE
+    set center [expr {($x1 + $x2) / 2}]
+    foreach strap $vdd_m8 {
+      lassign $strap left right y
+      if {$left <= $x1 && $x2 <= $right && $y1 + $mesh_dbu / 2 <= $y && $y <= $south_end - $mesh_dbu / 2} {
+        odb::dbSBox_create $vdd_wire $mesh_via $center $y STRIPE
+      }
+    }
+    incr handed
+  }
+
+  # Move the pins that pdngen put on those straps in the same way
+  set vdd_port [lindex [[$block findNet VDD] getBTerms] 0]
+  foreach port [[$block findNet VDDM] getBTerms] {
+    foreach pin [$port getBPins] {
+      set boxes {}
+      foreach box [$pin getBoxes] {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $pin
+      foreach box $boxes {
+        lassign $box layer x1 y1 x2 y2
+        set parts [list [list $port $y1 $y2]]
+        if {$layer eq $m9 && $y1 < $south_edge} {
+          set parts [list [list $port $south_edge $y2] [list $vdd_port $y1 $south_end]]
+        }
+        foreach part $parts {
+          lassign $part owner bottom top
+          set new_pin [odb::dbBPin_create $owner]
+          odb::dbBox_create $new_pin $layer $x1 $bottom $x2 $top
+          $new_pin setPlacementStatus FIRM
+        }
+      }
+    }
+  }
+  puts "pdn: $handed VDDM straps handed to VDD south of the partition"
+}
 
 # Give M8 and M9 the extraction rules' resistance for drop analysis
 set_layer_rc -layer M8 -resistance 8.4e-3
