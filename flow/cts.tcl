@@ -29,6 +29,9 @@ foreach corner {SS FF} {
   }
 }
 read_db $out_dir/3_place.odb
+if {[info procs level_after_read] ne ""} {
+  level_after_read
+}
 foreach cell $dont_use_cells {
   set_dont_use [get_lib_cells */$cell]
 }

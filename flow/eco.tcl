@@ -24,6 +24,9 @@ foreach corner {SS FF} {
   }
 }
 read_db $out_dir/6_final.odb
+if {[info procs level_after_read] ne ""} {
+  level_after_read
+}
 foreach cell $dont_use_cells {
   set_dont_use [get_lib_cells */$cell]
 }

@@ -28,6 +28,9 @@ if {![info exists stage_input]} {
   read_verilog $out_dir/synth.v
   link_design $level
 }
+if {[info procs level_after_read] ne ""} {
+  level_after_read
+}
 foreach cell $dont_use_cells {
   set_dont_use [get_lib_cells */$cell]
 }

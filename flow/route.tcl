@@ -18,6 +18,9 @@ foreach corner {SS FF} {
 # A run may start again from the saved global route (ROUTE_FROM_GRT=1)
 set from_grt [info exists ::env(ROUTE_FROM_GRT)]
 read_db [expr {$from_grt ? "$out_dir/5_1_grt.odb" : "$out_dir/4_cts.odb"}]
+if {[info procs level_after_read] ne ""} {
+  level_after_read
+}
 foreach cell $dont_use_cells {
   set_dont_use [get_lib_cells */$cell]
 }

@@ -39,3 +39,44 @@ set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 # all on M6, V6 and M7, from its fifth pass to its 43rd, each pass taking up
 # to four minutes, and was stopped; later passes clear nothing more.
 set route_end_iter 10
+
+# Partition outputs: every net from an output pin of u_mig to its clamp is
+# kept from repair. A buffer or delay cell there would stand in the always-on
+# domain with its input from the switched one, ahead of the isolation (the
+# hand-off's power-intent check found 12 hold cells there). Hold delay then
+# goes after the clamp. Called by each stage once the design is read.
+proc level_after_read {} {
+  set block [ord::get_db_block]
+  set mig [$block findInst u_mig]
+  if {$mig eq "NULL"} {
+    error "settings: no instance u_mig"
+  }
+  set kept 0
+  set other 0
+  foreach iterm [$mig getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr kept
+    foreach load [$net getITerms] {
+      # Repair names its cells after the hierarchy of the pin that it
+      # drives, so a cell inside u_clamp_* is not yet a clamp
+      set inst [$load getInst]
+      if {$inst ne $mig && !([string match u_clamp_* [$inst getName]] && [string match AND2* [[$inst getMaster] getName]])} {
+        incr other
+        if {$other <= 5} {
+          puts "settings: [$net getName] from the partition also reaches [[$load getInst] getName]"
+        }
+      }
+    }
+  }
+  puts "settings: $kept nets from the partition's outputs to their clamps kept from repair, $other other loads"
+  if {$other} {
+    error "settings: $other cells stand between the partition's outputs and their clamps"
+  }
+}
