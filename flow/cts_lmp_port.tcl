@@ -149,13 +149,10 @@ proc port_registers {} {
   return [dict values $registers]
 }
 
-# With routed = 1 (the ECO), the extracted parasitics stand and the wires
-# of every net that changes are removed for routing
-proc cts_balance_ports {{routed 0}} {
-  global block port_window port_group_span port_feed_reach
-  if {!$routed} {
-    estimate_parasitics -placement
-  }
+# Mean clock arrival of the clk registers, gated ones read with the gate's
+# enable arc cut
+proc clk_mean {} {
+  global block
   set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
   set sum 0.0
   set count 0
@@ -165,9 +162,22 @@ proc cts_balance_ports {{routed 0}} {
       incr count
     }
   }
-  set mean [expr {$sum / $count}]
+  unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+  return [expr {$sum / $count}]
+}
+
+# One pass: port registers more than window ps from the mean, grouped by
+# place, each group hung behind a new buffer of the given master on the tree
+# net of its branch within reach um whose arrival brings it nearest the mean.
+# A buffer and its short wire add about buffer_delay ps, and each um of wire
+# to the feed about 0.15 ps. With routed = 1 (the ECO), the extracted
+# parasitics stand and the wires of every net that changes are removed for
+# routing. Returns the number of registers hung.
+proc hang_port_registers {mean window reach master_name buffer_delay tag routed} {
+  global block port_group_span
 
   # Feeds: every tree net with its driver's arrival, by branch
+  set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
   set feeds {}
   foreach inst [$block getInsts] {
     if {[regexp {^(clkbuf_|delaybuf_)} [$inst getName]] && [$inst findITerm Y] ne "NULL"} {
@@ -187,17 +197,15 @@ proc cts_balance_ports {{routed 0}} {
     set branch [clock_branch [$inst findITerm CLK]]
     incr total
     set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    if {abs($arrival - $mean) > $port_window} {
+    if {abs($arrival - $mean) > $window} {
       dict lappend off $branch [list "[$inst getName]/CLK" [centre_of [$inst getBBox]] $arrival]
     }
   }
   unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
   set moving [tcl::mathop::+ 0 {*}[lmap {branch list} $off {llength $list}]]
-  puts [format "cts: %d of %d port registers more than %.0f ps from the mean of %.1f ps" $moving $total $port_window $mean]
+  puts [format "cts: %s, %d of %d port registers more than %.0f ps from the mean of %.1f ps" $tag $moving $total $window $mean]
 
-  # A buffer and its short wire add about buffer_delay ps
-  set buffer_delay 22.0
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster $master_name]
   set dbu [$block getDbUnitsPerMicron]
   set index 0
   set hung 0
@@ -213,7 +221,7 @@ proc cts_balance_ports {{routed 0}} {
       foreach feed [dict get $feeds $branch] {
         lassign $feed arrival feed_x feed_y net
         set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
-        if {$distance > $port_feed_reach} {
+        if {$distance > $reach} {
           continue
         }
         set error [expr {abs($arrival + $buffer_delay + $distance * 0.15 - $mean)}]
@@ -221,16 +229,16 @@ proc cts_balance_ports {{routed 0}} {
           set best [list $error $net $distance]
         }
       }
-      if {$best eq "" || [lindex $best 0] > $port_window} {
+      if {$best eq "" || [lindex $best 0] > $window} {
         continue
       }
       # The buffer is made in the database, since the placement parasitics
       # are already estimated and insert_buffer then stops (EST-0104)
       set feed [lindex $best 1]
-      set buffer [odb::dbInst_create $block $master clkbuf_port_${routed}_$index]
+      set buffer [odb::dbInst_create $block $master clkbuf_port_${tag}_$index]
       $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
       $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clknet_port_${routed}_$index]
+      set net [odb::dbNet_create $block clknet_port_${tag}_$index]
       $net setSigType [$feed getSigType]
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $net
@@ -250,10 +258,33 @@ proc cts_balance_ports {{routed 0}} {
       incr hung [llength $group]
     }
   }
-  puts "cts: $hung port registers hung behind $index buffers"
-  if {$routed} {
-    return $hung
+  puts "cts: $tag, $hung port registers hung behind $index buffers"
+  return $hung
+}
+
+# Balance the port registers. The first pass takes near feeds and small
+# buffers. In the final build of ef1dad8 it left u_cq_path/east_data[93] and
+# [83], in the strip north of the partition at x 233 um, 68 ps late on
+# placement estimates with no feed within 60 um early enough; sign-off read
+# those two 62 ps late. The second pass takes the registers still more than
+# port_late_window ps off and reaches up to port_far_reach um for a feed,
+# behind a buffer strong enough for the longer wire.
+set port_late_window 40.0
+set port_far_reach 150.0
+
+proc cts_balance_ports {{routed 0}} {
+  global port_window port_feed_reach port_late_window port_far_reach
+  if {!$routed} {
+    estimate_parasitics -placement
   }
+  set mean [clk_mean]
+  if {$routed} {
+    return [hang_port_registers $mean $port_window $port_feed_reach BUFx4_ASAP7_75t_L 22.0 $routed $routed]
+  }
+  hang_port_registers $mean $port_window $port_feed_reach BUFx4_ASAP7_75t_L 22.0 0 0
+  detailed_placement
+  estimate_parasitics -placement
+  hang_port_registers $mean $port_late_window $port_far_reach BUFx12_ASAP7_75t_L 25.0 far 0
   detailed_placement
   estimate_parasitics -placement
 
