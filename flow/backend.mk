@@ -80,8 +80,9 @@ $(MIG)/abstract/insertion_SS.txt: $(MIG)/final.odb $(MIG)/abstract/views.sdc flo
 
 $(PORT)/4_cts.odb: $(MIG)/abstract/insertion_SS.txt
 
-# The top's own steps of the tree and ECO stages
+# The top's own steps of the tree, routing and ECO stages
 $(PORT)/4_cts.odb: flow/cts_lmp_port.tcl
+$(PORT)/5_route.odb: flow/route_lmp_port.tcl flow/eco_lmp_port.tcl flow/cts_lmp_port.tcl
 $(PORT)/final.odb: flow/eco_lmp_port.tcl
 
 # The top is streamed with the partition's layout, and signed off after it

@@ -138,6 +138,29 @@ proc ports_off {} {
   return $off
 }
 
+# The port registers' largest distance from the mean clock arrival, in ps,
+# and the register at it
+proc ports_spread {{registers {}}} {
+  global block
+  if {![llength $registers]} {
+    set registers [port_registers]
+  }
+  set mean [clk_mean]
+  set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+  set worst [list 0.0 ""]
+  foreach inst $registers {
+    if {[clock_root [$inst findITerm CLK]] ne "clk"} {
+      continue
+    }
+    set distance [expr {abs([get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean)}]
+    if {$distance > [lindex $worst 0]} {
+      set worst [list $distance [$inst getName]]
+    }
+  }
+  unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+  return $worst
+}
+
 # Upsize the driver of each pin left over the slew limit
 set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 

@@ -3,6 +3,12 @@ set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 source flow/settings/kit.tcl
 source flow/settings/$level.tcl
+# A level's own steps of this stage, as procedures that the stage calls
+# where they exist: route_after_global runs on the first global route,
+# before the repairs
+if {[file exists flow/route_$level.tcl]} {
+  source flow/route_$level.tcl
+}
 set_thread_count $::env(THREADS)
 
 # Read the slow and fast views and the constraints on the built tree
@@ -53,6 +59,10 @@ if {!$from_grt} {
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
+  if {[info procs route_after_global] ne ""} {
+    puts "route: level step route_after_global"
+    route_after_global
+  }
 
   # Repair slew and load on global route parasitics
   repair_design
