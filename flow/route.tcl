@@ -61,7 +61,16 @@ if {!$from_grt} {
   report_worst_slack -min -digits 3
   if {[info procs route_after_global] ne ""} {
     puts "route: level step route_after_global"
-    route_after_global
+    # A step that changed the design leaves the incremental router's
+    # parasitics in a state that repair_design refuses (EST-0104), so the
+    # design is routed globally again from scratch
+    if {[route_after_global]} {
+      grt::clear_route_guides
+      global_route -congestion_iterations 100 -congestion_report_file $out_dir/route_congestion_level.rpt -verbose
+      estimate_parasitics -global_routing
+      report_worst_slack -max -digits 3
+      report_worst_slack -min -digits 3
+    }
   }
 
   # Repair slew and load on global route parasitics

@@ -19,7 +19,8 @@ source flow/eco_lmp_port.tcl
 # the nets up to port_feed_levels levels above it, each time in the middle
 # between that feed and its sinks and timed on a new global route. The
 # buffer stays where the port registers' largest distance from the mean is
-# smallest. The repairs after it time the moved nets on their routes.
+# smallest. The design is then routed globally again, and the repairs after it time
+# the moved nets on their routes.
 set port_wire_limit 40.0
 set port_feed_levels 2
 
@@ -90,6 +91,9 @@ proc route_after_global {} {
   unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
   puts [format "route: %d port registers more than %.0f ps after the mean of %.1f ps, %d clock buffers more than %.0f um from their driver" \
     $late $port_limit $mean [dict size $buffers] $port_wire_limit]
+  if {![dict size $buffers]} {
+    return 0
+  }
 
   dict for {name item} $buffers {
     lassign $item buffer distance arrival
@@ -130,4 +134,5 @@ proc route_after_global {} {
     puts [format "route: %s kept on %s: port registers within %.1f ps of the mean (%s)" $name [$feed getName] {*}[ports_spread $registers]]
   }
   ports_off
+  return [dict size $buffers]
 }
