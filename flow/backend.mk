@@ -5,6 +5,11 @@
 BACKEND_THREADS_lmp_mig := 6
 BACKEND_THREADS_lmp_port := 8
 
+# The database that routing starts from: the tree stage's, or the top's
+# clock step after it
+ROUTE_INPUT_lmp_mig := 4_cts
+ROUTE_INPUT_lmp_port := 4_1_clock
+
 # Run one back-end stage: $(call backend_stage,level,build folder,script,sdc,extra environment,log suffix)
 backend_stage = LEVEL=$(1) OUT_DIR=$(2) THREADS=$(BACKEND_THREADS_$(1)) SDC=$(4) $(5) $(OPENROAD) flow/$(3).tcl \
 	> $(2)/$(3)$(6).log 2>&1 || { tail -20 $(2)/$(3)$(6).log; exit 1; }
@@ -21,8 +26,8 @@ $(3)/4_cts.odb: $(3)/3_place.odb $(4) flow/cts.tcl flow/scan_stitch.tcl
 
 route-$(2): $(3)/5_route.odb
 
-$(3)/5_route.odb: $(3)/4_cts.odb flow/route.tcl
-	$(call backend_stage,$(1),$(3),route,$(4))
+$(3)/5_route.odb: $(3)/$(ROUTE_INPUT_$(1)).odb flow/route.tcl
+	$(call backend_stage,$(1),$(3),route,$(4),ROUTE_INPUT=$(ROUTE_INPUT_$(1)))
 	@grep "^route:\|^report:" $(3)/route.log
 
 finish-$(2): $(3)/final.odb
@@ -82,7 +87,9 @@ $(PORT)/4_cts.odb: $(MIG)/abstract/insertion_SS.txt
 
 # The top's own steps of the tree, routing and ECO stages
 $(PORT)/4_cts.odb: flow/cts_lmp_port.tcl
-$(PORT)/5_route.odb: flow/route_lmp_port.tcl flow/eco_lmp_port.tcl flow/cts_lmp_port.tcl
+$(PORT)/4_1_clock.odb: $(PORT)/4_cts.odb flow/clock.tcl flow/route_lmp_port.tcl flow/eco_lmp_port.tcl flow/cts_lmp_port.tcl
+	$(call backend_stage,lmp_port,$(PORT),clock,$(SDC_PORT))
+	@grep "^clock:\|^eco:" $(PORT)/clock.log
 $(PORT)/final.odb: flow/eco_lmp_port.tcl
 
 # The top is streamed with the partition's layout, and signed off after it

@@ -3,12 +3,6 @@ set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 source flow/settings/kit.tcl
 source flow/settings/$level.tcl
-# A level's own steps of this stage, as procedures that the stage calls
-# where they exist: route_after_global runs on the first global route,
-# before the repairs
-if {[file exists flow/route_$level.tcl]} {
-  source flow/route_$level.tcl
-}
 set_thread_count $::env(THREADS)
 
 # Read the slow and fast views and the constraints on the built tree
@@ -23,7 +17,10 @@ foreach corner {SS FF} {
 }
 # A run may start again from the saved global route (ROUTE_FROM_GRT=1)
 set from_grt [info exists ::env(ROUTE_FROM_GRT)]
-read_db [expr {$from_grt ? "$out_dir/5_1_grt.odb" : "$out_dir/4_cts.odb"}]
+# The tree stage's database, or the database of a level's own step after it
+# (ROUTE_INPUT, without its extension)
+set route_input [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "4_cts"}]
+read_db [expr {$from_grt ? "$out_dir/5_1_grt.odb" : "$out_dir/$route_input.odb"}]
 if {[info procs level_after_read] ne ""} {
   level_after_read
 }
@@ -59,19 +56,6 @@ if {!$from_grt} {
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  if {[info procs route_after_global] ne ""} {
-    puts "route: level step route_after_global"
-    # A step that changed the design leaves the incremental router's
-    # parasitics in a state that repair_design refuses (EST-0104), so the
-    # design is routed globally again from scratch
-    if {[route_after_global]} {
-      grt::clear_route_guides
-      global_route -congestion_iterations 100 -congestion_report_file $out_dir/route_congestion_level.rpt -verbose
-      estimate_parasitics -global_routing
-      report_worst_slack -max -digits 3
-      report_worst_slack -min -digits 3
-    }
-  }
 
   # Repair slew and load on global route parasitics
   repair_design

@@ -1,4 +1,5 @@
-# Top routing steps
+# Top clock step on the first global route (flow/clock.tcl), between the
+# tree and routing
 
 # Port registers are found by the tree stage's procedures, and the ECO's
 # reading of branches and places serves here too
@@ -19,8 +20,8 @@ source flow/eco_lmp_port.tcl
 # the nets up to port_feed_levels levels above it, each time in the middle
 # between that feed and its sinks and timed on a new global route. The
 # buffer stays where the port registers' largest distance from the mean is
-# smallest. The design is then routed globally again, and the repairs after it time
-# the moved nets on their routes.
+# smallest. The routing stage then starts afresh from the step's database,
+# and its repairs time the moved nets on their routes.
 set port_wire_limit 40.0
 set port_feed_levels 2
 
@@ -50,7 +51,7 @@ proc try_feed {buffer feed_net registers} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   set spread [ports_spread $registers]
-  puts [format "route: %s on %s at (%.1f, %.1f): port registers within %.1f ps of the mean (%s)" \
+  puts [format "clock: %s on %s at (%.1f, %.1f): port registers within %.1f ps of the mean (%s)" \
     [$buffer getName] [$feed_net getName] $x $y {*}$spread]
   return [lindex $spread 0]
 }
@@ -89,7 +90,7 @@ proc route_after_global {} {
     }
   }
   unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
-  puts [format "route: %d port registers more than %.0f ps after the mean of %.1f ps, %d clock buffers more than %.0f um from their driver" \
+  puts [format "clock: %d port registers more than %.0f ps after the mean of %.1f ps, %d clock buffers more than %.0f um from their driver" \
     $late $port_limit $mean [dict size $buffers] $port_wire_limit]
   if {![dict size $buffers]} {
     return 0
@@ -98,7 +99,7 @@ proc route_after_global {} {
   dict for {name item} $buffers {
     lassign $item buffer distance arrival
     set spread [ports_spread $registers]
-    puts [format "route: %s, %.1f um from its driver, its register at %.1f ps; port registers within %.1f ps of the mean (%s)" \
+    puts [format "clock: %s, %.1f um from its driver, its register at %.1f ps; port registers within %.1f ps of the mean (%s)" \
       $name $distance $arrival {*}$spread]
     # The feeds: the buffer's own input net and the nets above it, through
     # buffers only, so that no clock gate is passed
@@ -131,7 +132,7 @@ proc route_after_global {} {
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
-    puts [format "route: %s kept on %s: port registers within %.1f ps of the mean (%s)" $name [$feed getName] {*}[ports_spread $registers]]
+    puts [format "clock: %s kept on %s: port registers within %.1f ps of the mean (%s)" $name [$feed getName] {*}[ports_spread $registers]]
   }
   ports_off
   return [dict size $buffers]
