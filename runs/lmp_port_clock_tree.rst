@@ -174,3 +174,71 @@ since the tree stage sets it on placement estimates, which at SS read about
 for a target of 215.0 ps. Its feed, delaynet_45_clk at 106.8 ps, was the
 earliest delay buffer, and no other feed, the clock port's own net included,
 was predicted nearer the target, so the pin was left where it was.
+
+Late port registers in the strip north of the partition
+-------------------------------------------------------
+
+The final build of ef1dad8 left two port registers over the limit at
+sign-off: u_cq_path/east_data[93] and [83], 62.2 ps late at SS. They stand
+in the strip north of the partition (x 233 to 237 um, y 156 um), and the tree
+stage had already named them on placement estimates (68 ps late, no feed
+within 60 um early enough). Their leaf buffer hung at the end of a long wire
+from its driver: on that build's extracted database the wire took 29.3 ps
+and the leaf buffer, on a 101 ps input edge, 42.2 ps.
+
+Trials ran in a clone at cc92bfe on the placement of that build (the
+placement of the build below is the same to the cell), with the tree stage
+and the first global route of the routing stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Parasitics
+     - Port registers about the mean
+     - Worst
+   * - Tree stage, second balancing pass: registers still more than 40 ps off
+       hung on feeds up to 150 um away behind BUFx12 (130 registers, 12
+       buffers; runs.csv row trial_cts_far)
+     - placement
+     - 462.9 to 536.4 ps about 487.7 ps, none over 55.6 ps
+     - +48.7 ps
+   * - The same tree, first global route
+     - global route
+     - -48.9 to +83.6 ps about 490.6 ps, 2 over 55.6 ps
+     - east_data[93], +83.6 ps
+   * - Its buffer clkbuf_port_far_2 moved to the middle between its driver
+       and its sinks
+     - global route
+     - 
+     - east_data[93], +62.6 ps
+   * - The same buffer on the net one level up (clknet_5_30_0_clk_regs)
+     - global route
+     - 
+     - u_qctx/u_db_skid/spare_data[24], -49.0 ps
+   * - The same buffer two levels up (clknet_3_7_0_clk_regs)
+     - global route
+     - 
+     - east_data[16], +59.7 ps: the feed's own sinks came later
+
+The far pass did not do what the placement estimates said. Its buffer for
+the two registers stood 138.6 um from its driver, clkbuf_6_60__f_clk_regs,
+and on the global route that wire took 51 ps and the buffer 51 ps: a clock
+wire's delay grows with the square of its length, which the estimate per
+micron does not show. The top therefore has a clock step of its own between
+the tree and routing (flow/clock.tcl with flow/route_lmp_port.tcl), on a
+first global route: each clock buffer that drives a port register more than 45 ps late
+and stands over 40 um from its driver is tried on its driver's net and on
+the nets up to two levels above, each time in the middle between feed and
+sinks and timed on a new global route, and it stays where the port
+registers' largest distance from the mean is least. In the trial it kept
+clkbuf_port_far_2 on clknet_5_30_0_clk_regs. Hold from east_data[83] at FF
+then read -15.2 ps on global-route parasitics; the routing stage's hold
+repair, which comes after the step, sees the moved nets on their routes.
+
+The step first ran inside the routing stage (c3106e6). Its edits left the
+parasitic estimator with nets marked invalid, and the stage's repair_design
+stopped with EST-0104 (inconsistent parasitics state), also after a fresh
+global route of the whole design (61fede5). The step therefore runs in a
+session of its own and writes 4_1_clock.odb, from which routing starts
+afresh (0b4db4b).

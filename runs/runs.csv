@@ -55,3 +55,4 @@ lmp_port_cts,2026-12-24,0d87886,lmp_port,cts,-0.040,-0.927,0.011,,,9119.9
 lmp_port_route,2026-12-24,d58328b,lmp_port,route,-0.022,-0.034,-0.001,0,0,9186.9
 lmp_port_final_eco_balance,2026-12-24,d58328b,lmp_port,final,0.005,0.000,-0.059,,,9200.9
 lmp_port_final,2026-12-24,ef1dad8,lmp_port,final,0.005,0.000,0.007,,,9189.4
+trial_cts_far,2026-12-24,cc92bfe,lmp_port,cts,-0.040,-0.927,0.011,,,9117.7
