@@ -35,11 +35,14 @@ endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
 # Flat timing of both levels in every mode and corner. Every session runs
-# even when one fails, and the report is written before the verdict.
+# even when one fails, and the report is written before the verdict. The
+# targets read the same sessions, and make signoff may run both checks at
+# once, so the sessions are built under a lock: two makes writing the same
+# session had left a broken report.
 check-flat-timing:
 	@mkdir -p $(FLAT_TIMING)
 	@echo "check-flat-timing: $(words $(FLAT_SESSIONS)) sessions on $(MIG_SIGNOFF) and $(PORT_SIGNOFF)"
-	@$(FLAT_MAKE) -k -j$(FLAT_JOBS) $(FLAT_SESSIONS); status=$$?; \
+	@flock $(FLAT_TIMING)/.lock $(FLAT_MAKE) -k -j$(FLAT_JOBS) $(FLAT_SESSIONS); status=$$?; \
 	{ echo "Flat timing of lmp_port with lmp_mig's netlist at u_mig"; \
 	  echo "partition: $(MIG_SIGNOFF)/layout/final.v, $(MIG_SIGNOFF)/parasitics/CORNER.spef"; \
 	  echo "top: $(PORT_SIGNOFF)/layout/final.v, $(PORT_SIGNOFF)/parasitics/CORNER.spef"; \
@@ -75,7 +78,8 @@ check-flat-timing-negative:
 check-targets:
 	@mkdir -p $(TARGETS_OUT)
 	@echo "check-targets: clock arrivals from $(FLAT_TIMING), layouts from $(MIG_SIGNOFF) and $(PORT_SIGNOFF)"
-	@$(FLAT_MAKE) -j$(FLAT_JOBS) $(FLAT_SESSIONS)
+	@mkdir -p $(FLAT_TIMING)
+	@flock $(FLAT_TIMING)/.lock $(FLAT_MAKE) -j$(FLAT_JOBS) $(FLAT_SESSIONS)
 	python3 scripts/check_targets.py --top $(PORT_SIGNOFF)/layout/final.def \
 		--partition $(MIG_SIGNOFF)/layout/final.def --registers $(FLAT_REGISTERS) \
 		--top-report $(PORT_SIGNOFF)/report.json --partition-report $(MIG_SIGNOFF)/report.json \
