@@ -10,6 +10,13 @@ BACKEND_THREADS_lmp_port := 8
 ROUTE_INPUT_lmp_mig := 4_cts
 ROUTE_INPUT_lmp_port := 4_1_clock
 
+# The database that the last ECO round starts from. The top's first round on
+# the build of 0b4db4b left 4 setup endpoints (-33 ps), one hold endpoint
+# (-2.8 ps at FF) and 14 pins over the slew limit, all new after its own
+# reroute, so the top has a second round on the first round's extraction.
+ECO_INPUT_lmp_mig := 6_final
+ECO_INPUT_lmp_port := 7_eco1
+
 # Run one back-end stage: $(call backend_stage,level,build folder,script,sdc,extra environment,log suffix)
 backend_stage = LEVEL=$(1) OUT_DIR=$(2) THREADS=$(BACKEND_THREADS_$(1)) SDC=$(4) $(5) $(OPENROAD) flow/$(3).tcl \
 	> $(2)/$(3)$(6).log 2>&1 || { tail -20 $(2)/$(3)$(6).log; exit 1; }
@@ -36,8 +43,8 @@ $(3)/6_final.odb: $(3)/5_route.odb flow/finish.tcl
 	$(call backend_stage,$(1),$(3),finish,$(4))
 	@grep "^finish:" $(3)/finish.log
 
-$(3)/final.odb: $(3)/6_final.odb flow/eco.tcl
-	$(call backend_stage,$(1),$(3),eco,$(4))
+$(3)/final.odb: $(3)/$(ECO_INPUT_$(1)).odb flow/eco.tcl
+	$(call backend_stage,$(1),$(3),eco,$(4),ECO_INPUT=$(ECO_INPUT_$(1)))
 	@grep "^eco:\|^report:" $(3)/eco.log
 
 gds-$(2): $(3)/final.gds
@@ -90,6 +97,9 @@ $(PORT)/4_cts.odb: flow/cts_lmp_port.tcl
 $(PORT)/4_1_clock.odb: $(PORT)/4_cts.odb flow/clock.tcl flow/route_lmp_port.tcl flow/eco_lmp_port.tcl flow/cts_lmp_port.tcl
 	$(call backend_stage,lmp_port,$(PORT),clock,$(SDC_PORT))
 	@grep "^clock:\|^eco:" $(PORT)/clock.log
+$(PORT)/7_eco1.odb: $(PORT)/6_final.odb flow/eco.tcl flow/eco_lmp_port.tcl
+	$(call backend_stage,lmp_port,$(PORT),eco,$(SDC_PORT),ECO_OUTPUT=7_eco1,_1)
+	@grep "^eco:\|^report:" $(PORT)/eco_1.log
 $(PORT)/final.odb: flow/eco_lmp_port.tcl
 
 # The top is streamed with the partition's layout, and signed off after it

@@ -23,7 +23,12 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $out_dir/6_final.odb
+# The routed database and its parasitics, and the name of the result: a
+# level with two rounds runs the stage twice (ECO_INPUT, ECO_OUTPUT)
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
+puts "eco: $eco_input to $eco_output"
+read_db $out_dir/$eco_input.odb
 if {[info procs level_after_read] ne ""} {
   level_after_read
 }
@@ -35,7 +40,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $kit_dir/setRC.tcl
 foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/6_final.spef
+  read_spef -corner $corner $out_dir/$eco_input.spef
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
@@ -197,16 +202,16 @@ if {$failing} {
 }
 
 # Write the final database, its DEF and its netlist without fill and taps
-write_db $out_dir/final.odb
-write_def $out_dir/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/final.v
+write_db $out_dir/$eco_output.odb
+write_def $out_dir/$eco_output.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out_dir/$eco_output.v
 
 # Extract the final parasitics after writing, and report on them
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
+write_spef $out_dir/$eco_output.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/final.spef
+  read_spef -corner $corner $out_dir/$eco_output.spef
 }
 set after [figures]
 foreach corner {SS FF} {
@@ -223,7 +228,7 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-set run [expr {[info exists ::env(RUN)] ? $::env(RUN) : "${level}_final"}]
+set run [expr {[info exists ::env(RUN)] ? $::env(RUN) : "${level}_$eco_output"}]
 set handle [open [expr {[info exists ::env(RECORD)] ? $::env(RECORD) : "runs/runs.csv"}] a]
 puts $handle [format "%s,%s,%s,%s,final,%.3f,%.3f,%.3f,,,%.1f" $run [clock format [clock seconds] -format %Y-%m-%d] \
   [string trim [exec git rev-parse --short HEAD]] $level [dict get $after setup SS] [dict get $after tns SS] \
