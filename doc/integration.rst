@@ -11,8 +11,8 @@ in ASAP7. Its migration engine and four shadow SRAMs form the hardened partition
 always on. What you see at the pins and registers is defined in the Port interface.
 
 The block is not signed off. On the final build (runs/final_build.rst, sign-off run
-build/port_signoff) every check passes but two: the skew of the port registers (62.2 ps against
-55.6 ps) and static IR drop (signoff/pending). The partition lmp_mig is signed off. Figures of
+build/port_signoff_final) every check passes but one: setup at the slow corner misses by 50 ps on
+4 endpoints inside the block, into one clock gate's enable (signoff/pending). The partition lmp_mig is signed off. Figures of
 older builds are marked as such, and each figure below names its run. Figures that rest on an SRAM view are
 estimates, because the kit's SRAM views are typical only.
 
@@ -256,22 +256,20 @@ enable from the power control, which lets VDDM be off while VDD is on.
      - 57 mA on VDD, 21 mA on VDDM, 78 mA on VSS
      - runs/lmp_port_ir.rst
    * - Static IR drop, top (share 1.8%)
-     - 5.35% on VDD, 3.42% on VSS, 2.52% on VDDM
-     - final build, build/port_signoff, open; a trial grid reads 1.14%, 1.46% and 1.45%
-       (runs/lmp_port_ir_grid.rst)
+     - 1.16% on VDD, 1.46% on VSS, 1.45% on VDDM
+     - final build, build/port_signoff (grid of runs/lmp_port_ir_grid.rst)
    * - Static IR drop, partition (share 0.6%)
-     - 0.39% on VDDM
-     - build/mig_signoff
+     - 0.39% on VDDM, 0.35% on VSS
+     - final build, build/mig_signoff
    * - Static IR drop, both levels per rail (2.4%)
-     - 5.35% on VDD, 3.81% on VSS, 2.91% on VDDM
-     - ``make check-targets`` on the final build, open
+     - 1.16% on VDD, 1.80% on VSS, 1.84% on VDDM
+     - ``make check-targets`` on the final build
 
 The specification's limit is 3% on each rail at 1.25 times the power of a live migration under
 full traffic, which is 2.4% at the workload's power. The drops of the two levels add, so the limit
 is shared as 1.8% for the top and 0.6% for the partition. The two levels take the whole limit
 between them. The analysis feeds each rail at the straps under the bump pads, and the drop in
-your bumps and package is not part of these figures. The top's drop is not yet within its share,
-and its grid and bump sites are still to change.
+your bumps and package is not part of these figures.
 
 VDDM sequence
 ~~~~~~~~~~~~~
@@ -328,13 +326,11 @@ Clocks
 
 The arrivals in the table come from the second clock tree of the top (flow of commit f22bf89,
 runs/lmp_port_clock_tree.rst), on placement parasitics. On the final build's extracted database the
-mean arrival of the clk registers is 415.5 ps at SS (sign-off figure clock_latency_ns,
-build/port_signoff), and the partition's clock pin stands at 240.0 ps for a target of 215.0 ps
-(flow/eco_lmp_port.tcl's report). In that tree the partition's clock pin
+mean arrival of the clk registers is 416.7 ps at SS (sign-off figure clock_latency_ns,
+build/port_signoff), and the partition's clock pin stands at 242.8 ps for a target of 216.3 ps
+(flow/eco_lmp_port.tcl's report in the last ECO round). In that tree the partition's clock pin
 is reached at 294.0 ps, 16.1 ps behind its target of 277.9 ps, and the partition's registers sit a
-mean 218.7 ps behind that pin. No record measures the arrivals again after routing and the ECO,
-and the clock check of the whole sign-off run is open (signoff/pending). These figures will
-change. The Liberty views carry the block's insertion delay in their clock-tree arcs
+mean 218.7 ps behind that pin. The clock check of the final build's sign-off passes. The Liberty views carry the block's insertion delay in their clock-tree arcs
 (runs/partition_clock_model.rst), and your timer should take it from there.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clk
@@ -345,8 +341,8 @@ for its partition (Timing constraints, section Partition budgets). The block is 
 of setup and 8 ps of hold uncertainty on both clocks in all three modes (Timing constraints,
 section Clocks), and its constraints hold no other allowance for your clock. Inside the block,
 sign-off allows the registers on port paths 55.6 ps from the mean arrival. In the final build they
-stand at up to 62.2 ps at u_cq_path/east_data[93] at SS (sign-off clocks, build/port_signoff), and
-at up to 62.1 ps across both levels (``make check-targets``), which is open.
+stand within 48.4 ps at SS (u_qctx/s_wdata[36], sign-off clocks, build/port_signoff), and within
+51.4 ps (u_mig/u_rx/beat[126], func_on SS) across both levels (``make check-targets``).
 
 ring_clk and clk are asynchronous. The ring node is the only place where they meet, through a
 toggle handshake with two-stage synchronisers, and its crossings are bounded to one clk period.
@@ -799,10 +795,9 @@ project builds such views of its own and the hand-off reads them.
 The power intent names the top's net ``mig_pass`` as the isolation signal. Placement buffers that
 net to reach every clamp, so ``make upf-check`` follows it through buffers before it matches each
 clamp to its partition output. The check rejects a power intent whose clamps are said to be gated by
-rst_n. On the final build it fails: hold repair put 12 delay cells (HB4xp67) between the
-partition's outputs mctx_req_wdata[31], [33], [35], [72], [90], [91], [93], [96], [101], [103],
-[118] and [121] and their clamps, so those always-on cells take their input from the switched
-domain. Until the flow keeps repair off those nets, treat these 12 nets as an isolation fault.
+rst_n. The flow keeps repair off the nets from the partition's outputs to their clamps, and each
+back-end stage fails if a cell stands there; on the final build the check passes with 383 clamps
+for 383 outputs. The build before it had 12 hold cells (HB4xp67) on such nets.
 
 The LEF of this hand-off covers M1 to M6 over the whole block, pins included, and a router that
 reaches a pin touches the obstruction. The views stage now opens a corridor to each signal pin on

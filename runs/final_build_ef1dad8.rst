@@ -1,5 +1,5 @@
-Final build of both levels
-==========================
+Final build of both levels at ef1dad8 (superseded)
+==================================================
 
 Both levels were built from an empty build folder in a fresh clone of the
 repository (/var/cache/lmp_final), by ``make -j2 -k signoff`` started at

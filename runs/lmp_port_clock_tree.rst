@@ -242,3 +242,10 @@ stopped with EST-0104 (inconsistent parasitics state), also after a fresh
 global route of the whole design (61fede5). The step therefore runs in a
 session of its own and writes 4_1_clock.odb, from which routing starts
 afresh (0b4db4b).
+
+In the final build (runs/final_build.rst) the clock step refed
+clkbuf_port_far_2 from clknet_5_30_0_clk_regs as in the trial (clock.log:
+82.3 ps before, 48.3 ps after, on the global route). Sign-off of that build
+(build/port_signoff) reads the port registers within 48.4 ps of the mean at
+SS (u_qctx/s_wdata[36], early), 32.8 ps at TT and 26.0 ps at FF, against
+55.6 ps, with no register over; clock slew is 56.9 ps at TT against 60.

@@ -4,8 +4,8 @@ Power grid and bumps of the top, derived from the current
 The whole sign-off run of the top (build/port_signoff) measured static drop of 5.31% on VDD,
 3.42% on VSS and 2.52% on VDDM, against the specification's share of 1.8% (12.6 mV at 0.7 V)
 for lmp_port. This study finds where that drop is taken, derives a grid and bump assignment
-from the current, and measures candidates on trial databases. None of it is in the flow yet.
-The grid that meets the share is given as a patch at the end, and it needs a rebuild of the
+from the current, and measures candidates on trial databases. The grid that met the share is
+in the flow since commit aa6765b (section The grid); it needed a rebuild of the
 top from its floorplan.
 
 How the trials were run
@@ -324,712 +324,9 @@ What was not run or stays open
 - The sections Power grid and bumps of the specification and Bumps of the integration notes
   describe the present grid and must follow the patch when it lands.
 
-Patch
------
+The grid
+--------
 
-The patch below (also build/irG/grid.patch) changes flow/pdn.tcl and flow/bumps.py, and
-carries the feed points that ``make bump-sources`` writes from c4's DEF. It applies to commit
-00c93c3, and applies unchanged at d58328b.
-
-.. code-block:: diff
-
-   diff --git a/flow/bumps.py b/flow/bumps.py
-   index bc64421..9ab76c2 100644
-   --- a/flow/bumps.py
-   +++ b/flow/bumps.py
-   @@ -74,13 +74,13 @@ def main():
-            y = OFFSET + j * PITCH
-            while OFFSET + i * PITCH < die[2]:
-                x = OFFSET + i * PITCH
-   -            over = mig_box[0] <= x <= mig_box[2] and mig_box[1] <= y <= mig_box[3]
-   -            beside = mig_box[0] <= x <= mig_box[2] and not over
-   +            over = mig_box[0] + PAD / 2 <= x <= mig_box[2] - PAD / 2 and mig_box[1] + PAD / 2 <= y <= mig_box[3] - PAD / 2
-                power = (i + j) % 2 == 0
-    
-   -            # The partition's M9 columns carry VDDM and VSS over the whole die
-   -            # height, so a bump in those columns outside the partition is VSS
-   -            net = ("VDDM" if over else "VSS" if beside else "VDD") if power else "VSS"
-   +            # A power site whose whole pad lies over the partition carries
-   +            # VDDM. Every other power site carries VDD, also those south of
-   +            # the partition, where the grid hands the M9 straps to VDD.
-   +            net = ("VDDM" if over else "VDD") if power else "VSS"
-    
-                # Feed the bump's net on every M9 strap of that net under its pad
-                points = [("M9", (strap[3] + strap[5]) / 2, y) for strap in top_straps
-   diff --git a/flow/pdn.tcl b/flow/pdn.tcl
-   index 83f0eeb..695fe32 100644
-   --- a/flow/pdn.tcl
-   +++ b/flow/pdn.tcl
-   @@ -35,19 +35,33 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
-    # them, so the M6 to M8 stacks land between the stripes
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.456 -pitch 8.0 -offset 1.0 -nets $core_nets
-    
-   -# Mesh on M8 and M9 under the bumps. At the top, the M9 straps over the
-   -# partition's columns carry VDDM instead of VDD, and its VSS straps run on
-   -# across the partition, which joins the two levels' VSS in metal.
-   -add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0 -nets $core_nets
-   +# Mesh on M8 and M9 under the bumps, in straps of the kit's widest M8 and M9
-   +# (2 um) at the smallest spacing, so that VDD and VSS each cover a third of
-   +# both layers. The partition keeps its own M8 mesh and pins.
-   +if {$top_layer eq "M9"} {
-   +  set mesh_width 2.0
-   +  set mesh_spacing 1.0
-   +} else {
-   +  set mesh_width 1.6
-   +  set mesh_spacing 4.4
-   +}
-   +set mesh_pitch [expr {2 * ($mesh_width + $mesh_spacing)}]
-   +add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0 -nets $core_nets
-   +
-   +# M9 at the top: VDD and VSS west and east of the partition, and VDDM and VSS
-   +# over its pins, all on one 3 um step
-    if {$top_layer eq "M9"} {
-      set core_x [expr {$die_x1 + $margin}]
-   -  set west_straps [expr {int(($mig_x - $core_x - 2.0 - 8.0) / 12.0) + 1}]
-   -  set east_offset [expr {$mig_x - $core_x + 2.0}]
-   -  set east_straps [expr {int(($mig_width - 4.0) / 12.0) + 1}]
-   -  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 2.0 \
-   -    -number_of_straps $west_straps -nets {VDD VSS}
-   -  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset $east_offset \
-   -    -number_of_straps $east_straps -nets {VDDM VSS}
-   +  set pins_west [expr {$mig_x + $mig_core_margin - $core_x - 2.0 + $mesh_width / 2}]
-   +  set pins_east [expr {$mig_x + $mig_width - $mig_core_margin - $core_x - 2.0 - $mesh_width / 2}]
-   +  set first [expr {int(ceil($pins_west / $mesh_pitch))}]
-   +  set last [expr {int(floor(($pins_east - $mesh_width - $mesh_spacing) / $mesh_pitch))}]
-   +  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0 \
-   +    -number_of_straps $first -nets {VDD VSS}
-   +  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-   +    -offset [expr {2.0 + $first * $mesh_pitch}] -number_of_straps [expr {$last - $first + 1}] -nets {VDDM VSS}
-   +  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-   +    -offset [expr {2.0 + ($last + 1) * $mesh_pitch}] -nets {VDD VSS}
-    }
-    
-    # Vias. The default arrays between M6 and M7 and between M8 and M9 break the
-   @@ -73,6 +87,82 @@ if {$level eq "lmp_port"} {
-    
-    pdngen
-    
-   +# Hand the VDDM straps' length south of the partition to VDD, and join it to
-   +# the VDD straps on M8 with the vias that pdngen used for VDD. pdngen cannot
-   +# end a core strap at the partition, and a macro grid's straps end at its
-   +# pins, which leaves the partition's VSS apart from the top's.
-   +if {$level eq "lmp_port"} {
-   +  set block [ord::get_db_block]
-   +  set dbu [$block getDbUnitsPerMicron]
-   +  set m9 [[ord::get_db_tech] findLayer M9]
-   +  set vdd_wire [lindex [[$block findNet VDD] getSWires] 0]
-   +  set vddm_wire [lindex [[$block findNet VDDM] getSWires] 0]
-   +  set mesh_dbu [expr {round($mesh_width * $dbu)}]
-   +
-   +  # Find the VDD straps on M8 and the via between two VDD mesh straps
-   +  set vdd_m8 {}
-   +  set mesh_via ""
-   +  foreach box [$vdd_wire getWires] {
-   +    if {[$box isVia]} {
-   +      set via [$box getBlockVia]
-   +      if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M8" && [$box getDX] == $mesh_dbu && [$box getDY] == $mesh_dbu} {
-   +        set mesh_via $via
-   +      }
-   +    } elseif {[[$box getTechLayer] getName] eq "M8" && [$box getDY] == $mesh_dbu} {
-   +      lappend vdd_m8 [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
-   +    }
-   +  }
-   +  if {$mesh_via eq ""} {
-   +    error "pdn: no VDD via between M8 and M9 straps to copy"
-   +  }
-   +
-   +  # Split each VDDM strap at the partition's south edge and via its VDD part down to M8
-   +  set south_edge [expr {round($mig_y * $dbu)}]
-   +  set south_end [expr {round(($mig_y - $mesh_spacing) * $dbu)}]
-   +  set handed 0
-   +  foreach box [$vddm_wire getWires] {
-   +    if {[$box isVia] || [$box getTechLayer] ne $m9 || [$box yMin] >= $south_edge} { continue }
-   +    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
-   +    odb::dbSBox_destroy $box
-   +    odb::dbSBox_create $vddm_wire $m9 $x1 $south_edge $x2 $y2 STRIPE
-   +    odb::dbSBox_create $vdd_wire $m9 $x1 $y1 $x2 $south_end STRIPE
-   +    set center [expr {($x1 + $x2) / 2}]
-   +    foreach strap $vdd_m8 {
-   +      lassign $strap left right y
-   +      if {$left <= $x1 && $x2 <= $right && $y1 + $mesh_dbu / 2 <= $y && $y <= $south_end - $mesh_dbu / 2} {
-   +        odb::dbSBox_create $vdd_wire $mesh_via $center $y STRIPE
-   +      }
-   +    }
-   +    incr handed
-   +  }
-   +
-   +  # Move the pins that pdngen put on those straps in the same way
-   +  set vdd_port [lindex [[$block findNet VDD] getBTerms] 0]
-   +  foreach port [[$block findNet VDDM] getBTerms] {
-   +    foreach pin [$port getBPins] {
-   +      set boxes {}
-   +      foreach box [$pin getBoxes] {
-   +        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-   +      }
-   +      odb::dbBPin_destroy $pin
-   +      foreach box $boxes {
-   +        lassign $box layer x1 y1 x2 y2
-   +        set parts [list [list $port $y1 $y2]]
-   +        if {$layer eq $m9 && $y1 < $south_edge} {
-   +          set parts [list [list $port $south_edge $y2] [list $vdd_port $y1 $south_end]]
-   +        }
-   +        foreach part $parts {
-   +          lassign $part owner bottom top
-   +          set new_pin [odb::dbBPin_create $owner]
-   +          odb::dbBox_create $new_pin $layer $x1 $bottom $x2 $top
-   +          $new_pin setPlacementStatus FIRM
-   +        }
-   +      }
-   +    }
-   +  }
-   +  puts "pdn: $handed VDDM straps handed to VDD south of the partition"
-   +}
-   +
-    # Give M8 and M9 the extraction rules' resistance for drop analysis
-    set_layer_rc -layer M8 -resistance 8.4e-3
-    set_layer_rc -layer M9 -resistance 8.9e-3
-   diff --git a/signoff/lmp_mig.sources.toml b/signoff/lmp_mig.sources.toml
-   index 00a90f3..d4108f5 100644
-   --- a/signoff/lmp_mig.sources.toml
-   +++ b/signoff/lmp_mig.sources.toml
-   @@ -3,168 +3,311 @@
-    
-    [power.sources]
-    VDDM = [
-   -  ["M8", 2.000, 3.080],  # M9 at x 136.352
-   -  ["M8", 14.000, 3.080],  # M9 at x 148.352
-   -  ["M8", 26.000, 3.080],  # M9 at x 160.352
-   -  ["M8", 38.000, 3.080],  # M9 at x 172.352
-   -  ["M8", 50.000, 3.080],  # M9 at x 184.352
-   -  ["M8", 62.000, 3.080],  # M9 at x 196.352
-   -  ["M8", 74.000, 3.080],  # M9 at x 208.352
-   -  ["M8", 86.000, 3.080],  # M9 at x 220.352
-   -  ["M8", 98.000, 3.080],  # M9 at x 232.352
-   -  ["M8", 110.000, 3.080],  # M9 at x 244.352
-   -  ["M8", 2.000, 15.080],  # M9 at x 136.352
-   -  ["M8", 14.000, 15.080],  # M9 at x 148.352
-   -  ["M8", 26.000, 15.080],  # M9 at x 160.352
-   -  ["M8", 38.000, 15.080],  # M9 at x 172.352
-   -  ["M8", 50.000, 15.080],  # M9 at x 184.352
-   -  ["M8", 62.000, 15.080],  # M9 at x 196.352
-   -  ["M8", 74.000, 15.080],  # M9 at x 208.352
-   -  ["M8", 86.000, 15.080],  # M9 at x 220.352
-   -  ["M8", 98.000, 15.080],  # M9 at x 232.352
-   -  ["M8", 110.000, 15.080],  # M9 at x 244.352
-   -  ["M8", 2.000, 27.080],  # M9 at x 136.352
-   -  ["M8", 14.000, 27.080],  # M9 at x 148.352
-   -  ["M8", 26.000, 27.080],  # M9 at x 160.352
-   -  ["M8", 38.000, 27.080],  # M9 at x 172.352
-   -  ["M8", 50.000, 27.080],  # M9 at x 184.352
-   -  ["M8", 62.000, 27.080],  # M9 at x 196.352
-   -  ["M8", 74.000, 27.080],  # M9 at x 208.352
-   -  ["M8", 86.000, 27.080],  # M9 at x 220.352
-   -  ["M8", 98.000, 27.080],  # M9 at x 232.352
-   -  ["M8", 110.000, 27.080],  # M9 at x 244.352
-   -  ["M8", 2.000, 39.080],  # M9 at x 136.352
-   -  ["M8", 14.000, 39.080],  # M9 at x 148.352
-   -  ["M8", 26.000, 39.080],  # M9 at x 160.352
-   -  ["M8", 38.000, 39.080],  # M9 at x 172.352
-   -  ["M8", 50.000, 39.080],  # M9 at x 184.352
-   -  ["M8", 62.000, 39.080],  # M9 at x 196.352
-   -  ["M8", 74.000, 39.080],  # M9 at x 208.352
-   -  ["M8", 86.000, 39.080],  # M9 at x 220.352
-   -  ["M8", 98.000, 39.080],  # M9 at x 232.352
-   -  ["M8", 110.000, 39.080],  # M9 at x 244.352
-   -  ["M8", 2.000, 51.080],  # M9 at x 136.352
-   -  ["M8", 14.000, 51.080],  # M9 at x 148.352
-   -  ["M8", 26.000, 51.080],  # M9 at x 160.352
-   -  ["M8", 38.000, 51.080],  # M9 at x 172.352
-   -  ["M8", 50.000, 51.080],  # M9 at x 184.352
-   -  ["M8", 62.000, 51.080],  # M9 at x 196.352
-   -  ["M8", 74.000, 51.080],  # M9 at x 208.352
-   -  ["M8", 86.000, 51.080],  # M9 at x 220.352
-   -  ["M8", 98.000, 51.080],  # M9 at x 232.352
-   -  ["M8", 110.000, 51.080],  # M9 at x 244.352
-   -  ["M8", 2.000, 63.080],  # M9 at x 136.352
-   -  ["M8", 14.000, 63.080],  # M9 at x 148.352
-   -  ["M8", 26.000, 63.080],  # M9 at x 160.352
-   -  ["M8", 38.000, 63.080],  # M9 at x 172.352
-   -  ["M8", 50.000, 63.080],  # M9 at x 184.352
-   -  ["M8", 62.000, 63.080],  # M9 at x 196.352
-   -  ["M8", 74.000, 63.080],  # M9 at x 208.352
-   -  ["M8", 86.000, 63.080],  # M9 at x 220.352
-   -  ["M8", 98.000, 63.080],  # M9 at x 232.352
-   -  ["M8", 110.000, 63.080],  # M9 at x 244.352
-   -  ["M8", 2.000, 75.080],  # M9 at x 136.352
-   -  ["M8", 14.000, 75.080],  # M9 at x 148.352
-   -  ["M8", 26.000, 75.080],  # M9 at x 160.352
-   -  ["M8", 38.000, 75.080],  # M9 at x 172.352
-   -  ["M8", 50.000, 75.080],  # M9 at x 184.352
-   -  ["M8", 62.000, 75.080],  # M9 at x 196.352
-   -  ["M8", 74.000, 75.080],  # M9 at x 208.352
-   -  ["M8", 86.000, 75.080],  # M9 at x 220.352
-   -  ["M8", 98.000, 75.080],  # M9 at x 232.352
-   -  ["M8", 110.000, 75.080],  # M9 at x 244.352
-   -  ["M8", 2.000, 87.080],  # M9 at x 136.352
-   -  ["M8", 14.000, 87.080],  # M9 at x 148.352
-   -  ["M8", 26.000, 87.080],  # M9 at x 160.352
-   -  ["M8", 38.000, 87.080],  # M9 at x 172.352
-   -  ["M8", 50.000, 87.080],  # M9 at x 184.352
-   -  ["M8", 62.000, 87.080],  # M9 at x 196.352
-   -  ["M8", 74.000, 87.080],  # M9 at x 208.352
-   -  ["M8", 86.000, 87.080],  # M9 at x 220.352
-   -  ["M8", 98.000, 87.080],  # M9 at x 232.352
-   -  ["M8", 110.000, 87.080],  # M9 at x 244.352
-   -  ["M8", 2.000, 99.080],  # M9 at x 136.352
-   -  ["M8", 14.000, 99.080],  # M9 at x 148.352
-   -  ["M8", 26.000, 99.080],  # M9 at x 160.352
-   -  ["M8", 38.000, 99.080],  # M9 at x 172.352
-   -  ["M8", 50.000, 99.080],  # M9 at x 184.352
-   -  ["M8", 62.000, 99.080],  # M9 at x 196.352
-   -  ["M8", 74.000, 99.080],  # M9 at x 208.352
-   -  ["M8", 86.000, 99.080],  # M9 at x 220.352
-   -  ["M8", 98.000, 99.080],  # M9 at x 232.352
-   -  ["M8", 110.000, 99.080],  # M9 at x 244.352
-   +  ["M8", 13.808, 3.080],  # M9 at x 148.160
-   +  ["M8", 19.808, 3.080],  # M9 at x 154.160
-   +  ["M8", 25.808, 3.080],  # M9 at x 160.160
-   +  ["M8", 31.808, 3.080],  # M9 at x 166.160
-   +  ["M8", 37.808, 3.080],  # M9 at x 172.160
-   +  ["M8", 43.808, 3.080],  # M9 at x 178.160
-   +  ["M8", 49.808, 3.080],  # M9 at x 184.160
-   +  ["M8", 55.808, 3.080],  # M9 at x 190.160
-   +  ["M8", 61.808, 3.080],  # M9 at x 196.160
-   +  ["M8", 67.808, 3.080],  # M9 at x 202.160
-   +  ["M8", 73.808, 3.080],  # M9 at x 208.160
-   +  ["M8", 79.808, 3.080],  # M9 at x 214.160
-   +  ["M8", 85.808, 3.080],  # M9 at x 220.160
-   +  ["M8", 91.808, 3.080],  # M9 at x 226.160
-   +  ["M8", 97.808, 3.080],  # M9 at x 232.160
-   +  ["M8", 103.808, 3.080],  # M9 at x 238.160
-   +  ["M8", 109.808, 3.080],  # M9 at x 244.160
-   +  ["M8", 13.808, 15.080],  # M9 at x 148.160
-   +  ["M8", 19.808, 15.080],  # M9 at x 154.160
-   +  ["M8", 25.808, 15.080],  # M9 at x 160.160
-   +  ["M8", 31.808, 15.080],  # M9 at x 166.160
-   +  ["M8", 37.808, 15.080],  # M9 at x 172.160
-   +  ["M8", 43.808, 15.080],  # M9 at x 178.160
-   +  ["M8", 49.808, 15.080],  # M9 at x 184.160
-   +  ["M8", 55.808, 15.080],  # M9 at x 190.160
-   +  ["M8", 61.808, 15.080],  # M9 at x 196.160
-   +  ["M8", 67.808, 15.080],  # M9 at x 202.160
-   +  ["M8", 73.808, 15.080],  # M9 at x 208.160
-   +  ["M8", 79.808, 15.080],  # M9 at x 214.160
-   +  ["M8", 85.808, 15.080],  # M9 at x 220.160
-   +  ["M8", 91.808, 15.080],  # M9 at x 226.160
-   +  ["M8", 97.808, 15.080],  # M9 at x 232.160
-   +  ["M8", 103.808, 15.080],  # M9 at x 238.160
-   +  ["M8", 109.808, 15.080],  # M9 at x 244.160
-   +  ["M8", 13.808, 27.080],  # M9 at x 148.160
-   +  ["M8", 19.808, 27.080],  # M9 at x 154.160
-   +  ["M8", 25.808, 27.080],  # M9 at x 160.160
-   +  ["M8", 31.808, 27.080],  # M9 at x 166.160
-   +  ["M8", 37.808, 27.080],  # M9 at x 172.160
-   +  ["M8", 43.808, 27.080],  # M9 at x 178.160
-   +  ["M8", 49.808, 27.080],  # M9 at x 184.160
-   +  ["M8", 55.808, 27.080],  # M9 at x 190.160
-   +  ["M8", 61.808, 27.080],  # M9 at x 196.160
-   +  ["M8", 67.808, 27.080],  # M9 at x 202.160
-   +  ["M8", 73.808, 27.080],  # M9 at x 208.160
-   +  ["M8", 79.808, 27.080],  # M9 at x 214.160
-   +  ["M8", 85.808, 27.080],  # M9 at x 220.160
-   +  ["M8", 91.808, 27.080],  # M9 at x 226.160
-   +  ["M8", 97.808, 27.080],  # M9 at x 232.160
-   +  ["M8", 103.808, 27.080],  # M9 at x 238.160
-   +  ["M8", 109.808, 27.080],  # M9 at x 244.160
-   +  ["M8", 13.808, 39.080],  # M9 at x 148.160
-   +  ["M8", 19.808, 39.080],  # M9 at x 154.160
-   +  ["M8", 25.808, 39.080],  # M9 at x 160.160
-   +  ["M8", 31.808, 39.080],  # M9 at x 166.160
-   +  ["M8", 37.808, 39.080],  # M9 at x 172.160
-   +  ["M8", 43.808, 39.080],  # M9 at x 178.160
-   +  ["M8", 49.808, 39.080],  # M9 at x 184.160
-   +  ["M8", 55.808, 39.080],  # M9 at x 190.160
-   +  ["M8", 61.808, 39.080],  # M9 at x 196.160
-   +  ["M8", 67.808, 39.080],  # M9 at x 202.160
-   +  ["M8", 73.808, 39.080],  # M9 at x 208.160
-   +  ["M8", 79.808, 39.080],  # M9 at x 214.160
-   +  ["M8", 85.808, 39.080],  # M9 at x 220.160
-   +  ["M8", 91.808, 39.080],  # M9 at x 226.160
-   +  ["M8", 97.808, 39.080],  # M9 at x 232.160
-   +  ["M8", 103.808, 39.080],  # M9 at x 238.160
-   +  ["M8", 109.808, 39.080],  # M9 at x 244.160
-   +  ["M8", 13.808, 51.080],  # M9 at x 148.160
-   +  ["M8", 19.808, 51.080],  # M9 at x 154.160
-   +  ["M8", 25.808, 51.080],  # M9 at x 160.160
-   +  ["M8", 31.808, 51.080],  # M9 at x 166.160
-   +  ["M8", 37.808, 51.080],  # M9 at x 172.160
-   +  ["M8", 43.808, 51.080],  # M9 at x 178.160
-   +  ["M8", 49.808, 51.080],  # M9 at x 184.160
-   +  ["M8", 55.808, 51.080],  # M9 at x 190.160
-   +  ["M8", 61.808, 51.080],  # M9 at x 196.160
-   +  ["M8", 67.808, 51.080],  # M9 at x 202.160
-   +  ["M8", 73.808, 51.080],  # M9 at x 208.160
-   +  ["M8", 79.808, 51.080],  # M9 at x 214.160
-   +  ["M8", 85.808, 51.080],  # M9 at x 220.160
-   +  ["M8", 91.808, 51.080],  # M9 at x 226.160
-   +  ["M8", 97.808, 51.080],  # M9 at x 232.160
-   +  ["M8", 103.808, 51.080],  # M9 at x 238.160
-   +  ["M8", 109.808, 51.080],  # M9 at x 244.160
-   +  ["M8", 13.808, 63.080],  # M9 at x 148.160
-   +  ["M8", 19.808, 63.080],  # M9 at x 154.160
-   +  ["M8", 25.808, 63.080],  # M9 at x 160.160
-   +  ["M8", 31.808, 63.080],  # M9 at x 166.160
-   +  ["M8", 37.808, 63.080],  # M9 at x 172.160
-   +  ["M8", 43.808, 63.080],  # M9 at x 178.160
-   +  ["M8", 49.808, 63.080],  # M9 at x 184.160
-   +  ["M8", 55.808, 63.080],  # M9 at x 190.160
-   +  ["M8", 61.808, 63.080],  # M9 at x 196.160
-   +  ["M8", 67.808, 63.080],  # M9 at x 202.160
-   +  ["M8", 73.808, 63.080],  # M9 at x 208.160
-   +  ["M8", 79.808, 63.080],  # M9 at x 214.160
-   +  ["M8", 85.808, 63.080],  # M9 at x 220.160
-   +  ["M8", 91.808, 63.080],  # M9 at x 226.160
-   +  ["M8", 97.808, 63.080],  # M9 at x 232.160
-   +  ["M8", 103.808, 63.080],  # M9 at x 238.160
-   +  ["M8", 109.808, 63.080],  # M9 at x 244.160
-   +  ["M8", 13.808, 75.080],  # M9 at x 148.160
-   +  ["M8", 19.808, 75.080],  # M9 at x 154.160
-   +  ["M8", 25.808, 75.080],  # M9 at x 160.160
-   +  ["M8", 31.808, 75.080],  # M9 at x 166.160
-   +  ["M8", 37.808, 75.080],  # M9 at x 172.160
-   +  ["M8", 43.808, 75.080],  # M9 at x 178.160
-   +  ["M8", 49.808, 75.080],  # M9 at x 184.160
-   +  ["M8", 55.808, 75.080],  # M9 at x 190.160
-   +  ["M8", 61.808, 75.080],  # M9 at x 196.160
-   +  ["M8", 67.808, 75.080],  # M9 at x 202.160
-   +  ["M8", 73.808, 75.080],  # M9 at x 208.160
-   +  ["M8", 79.808, 75.080],  # M9 at x 214.160
-   +  ["M8", 85.808, 75.080],  # M9 at x 220.160
-   +  ["M8", 91.808, 75.080],  # M9 at x 226.160
-   +  ["M8", 97.808, 75.080],  # M9 at x 232.160
-   +  ["M8", 103.808, 75.080],  # M9 at x 238.160
-   +  ["M8", 109.808, 75.080],  # M9 at x 244.160
-   +  ["M8", 13.808, 87.080],  # M9 at x 148.160
-   +  ["M8", 19.808, 87.080],  # M9 at x 154.160
-   +  ["M8", 25.808, 87.080],  # M9 at x 160.160
-   +  ["M8", 31.808, 87.080],  # M9 at x 166.160
-   +  ["M8", 37.808, 87.080],  # M9 at x 172.160
-   +  ["M8", 43.808, 87.080],  # M9 at x 178.160
-   +  ["M8", 49.808, 87.080],  # M9 at x 184.160
-   +  ["M8", 55.808, 87.080],  # M9 at x 190.160
-   +  ["M8", 61.808, 87.080],  # M9 at x 196.160
-   +  ["M8", 67.808, 87.080],  # M9 at x 202.160
-   +  ["M8", 73.808, 87.080],  # M9 at x 208.160
-   +  ["M8", 79.808, 87.080],  # M9 at x 214.160
-   +  ["M8", 85.808, 87.080],  # M9 at x 220.160
-   +  ["M8", 91.808, 87.080],  # M9 at x 226.160
-   +  ["M8", 97.808, 87.080],  # M9 at x 232.160
-   +  ["M8", 103.808, 87.080],  # M9 at x 238.160
-   +  ["M8", 109.808, 87.080],  # M9 at x 244.160
-   +  ["M8", 13.808, 99.080],  # M9 at x 148.160
-   +  ["M8", 19.808, 99.080],  # M9 at x 154.160
-   +  ["M8", 25.808, 99.080],  # M9 at x 160.160
-   +  ["M8", 31.808, 99.080],  # M9 at x 166.160
-   +  ["M8", 37.808, 99.080],  # M9 at x 172.160
-   +  ["M8", 43.808, 99.080],  # M9 at x 178.160
-   +  ["M8", 49.808, 99.080],  # M9 at x 184.160
-   +  ["M8", 55.808, 99.080],  # M9 at x 190.160
-   +  ["M8", 61.808, 99.080],  # M9 at x 196.160
-   +  ["M8", 67.808, 99.080],  # M9 at x 202.160
-   +  ["M8", 73.808, 99.080],  # M9 at x 208.160
-   +  ["M8", 79.808, 99.080],  # M9 at x 214.160
-   +  ["M8", 85.808, 99.080],  # M9 at x 220.160
-   +  ["M8", 91.808, 99.080],  # M9 at x 226.160
-   +  ["M8", 97.808, 99.080],  # M9 at x 232.160
-   +  ["M8", 103.808, 99.080],  # M9 at x 238.160
-   +  ["M8", 109.808, 99.080],  # M9 at x 244.160
-    ]
-    VSS = [
-   -  ["M8", 8.000, 9.080],  # M9 at x 142.352
-   -  ["M8", 20.000, 9.080],  # M9 at x 154.352
-   -  ["M8", 32.000, 9.080],  # M9 at x 166.352
-   -  ["M8", 44.000, 9.080],  # M9 at x 178.352
-   -  ["M8", 56.000, 9.080],  # M9 at x 190.352
-   -  ["M8", 68.000, 9.080],  # M9 at x 202.352
-   -  ["M8", 80.000, 9.080],  # M9 at x 214.352
-   -  ["M8", 92.000, 9.080],  # M9 at x 226.352
-   -  ["M8", 104.000, 9.080],  # M9 at x 238.352
-   -  ["M8", 8.000, 21.080],  # M9 at x 142.352
-   -  ["M8", 20.000, 21.080],  # M9 at x 154.352
-   -  ["M8", 32.000, 21.080],  # M9 at x 166.352
-   -  ["M8", 44.000, 21.080],  # M9 at x 178.352
-   -  ["M8", 56.000, 21.080],  # M9 at x 190.352
-   -  ["M8", 68.000, 21.080],  # M9 at x 202.352
-   -  ["M8", 80.000, 21.080],  # M9 at x 214.352
-   -  ["M8", 92.000, 21.080],  # M9 at x 226.352
-   -  ["M8", 104.000, 21.080],  # M9 at x 238.352
-   -  ["M8", 8.000, 33.080],  # M9 at x 142.352
-   -  ["M8", 20.000, 33.080],  # M9 at x 154.352
-   -  ["M8", 32.000, 33.080],  # M9 at x 166.352
-   -  ["M8", 44.000, 33.080],  # M9 at x 178.352
-   -  ["M8", 56.000, 33.080],  # M9 at x 190.352
-   -  ["M8", 68.000, 33.080],  # M9 at x 202.352
-   -  ["M8", 80.000, 33.080],  # M9 at x 214.352
-   -  ["M8", 92.000, 33.080],  # M9 at x 226.352
-   -  ["M8", 104.000, 33.080],  # M9 at x 238.352
-   -  ["M8", 8.000, 45.080],  # M9 at x 142.352
-   -  ["M8", 20.000, 45.080],  # M9 at x 154.352
-   -  ["M8", 32.000, 45.080],  # M9 at x 166.352
-   -  ["M8", 44.000, 45.080],  # M9 at x 178.352
-   -  ["M8", 56.000, 45.080],  # M9 at x 190.352
-   -  ["M8", 68.000, 45.080],  # M9 at x 202.352
-   -  ["M8", 80.000, 45.080],  # M9 at x 214.352
-   -  ["M8", 92.000, 45.080],  # M9 at x 226.352
-   -  ["M8", 104.000, 45.080],  # M9 at x 238.352
-   -  ["M8", 8.000, 57.080],  # M9 at x 142.352
-   -  ["M8", 20.000, 57.080],  # M9 at x 154.352
-   -  ["M8", 32.000, 57.080],  # M9 at x 166.352
-   -  ["M8", 44.000, 57.080],  # M9 at x 178.352
-   -  ["M8", 56.000, 57.080],  # M9 at x 190.352
-   -  ["M8", 68.000, 57.080],  # M9 at x 202.352
-   -  ["M8", 80.000, 57.080],  # M9 at x 214.352
-   -  ["M8", 92.000, 57.080],  # M9 at x 226.352
-   -  ["M8", 104.000, 57.080],  # M9 at x 238.352
-   -  ["M8", 8.000, 69.080],  # M9 at x 142.352
-   -  ["M8", 20.000, 69.080],  # M9 at x 154.352
-   -  ["M8", 32.000, 69.080],  # M9 at x 166.352
-   -  ["M8", 44.000, 69.080],  # M9 at x 178.352
-   -  ["M8", 56.000, 69.080],  # M9 at x 190.352
-   -  ["M8", 68.000, 69.080],  # M9 at x 202.352
-   -  ["M8", 80.000, 69.080],  # M9 at x 214.352
-   -  ["M8", 92.000, 69.080],  # M9 at x 226.352
-   -  ["M8", 104.000, 69.080],  # M9 at x 238.352
-   -  ["M8", 8.000, 81.080],  # M9 at x 142.352
-   -  ["M8", 20.000, 81.080],  # M9 at x 154.352
-   -  ["M8", 32.000, 81.080],  # M9 at x 166.352
-   -  ["M8", 44.000, 81.080],  # M9 at x 178.352
-   -  ["M8", 56.000, 81.080],  # M9 at x 190.352
-   -  ["M8", 68.000, 81.080],  # M9 at x 202.352
-   -  ["M8", 80.000, 81.080],  # M9 at x 214.352
-   -  ["M8", 92.000, 81.080],  # M9 at x 226.352
-   -  ["M8", 104.000, 81.080],  # M9 at x 238.352
-   -  ["M8", 8.000, 93.080],  # M9 at x 142.352
-   -  ["M8", 20.000, 93.080],  # M9 at x 154.352
-   -  ["M8", 32.000, 93.080],  # M9 at x 166.352
-   -  ["M8", 44.000, 93.080],  # M9 at x 178.352
-   -  ["M8", 56.000, 93.080],  # M9 at x 190.352
-   -  ["M8", 68.000, 93.080],  # M9 at x 202.352
-   -  ["M8", 80.000, 93.080],  # M9 at x 214.352
-   -  ["M8", 92.000, 93.080],  # M9 at x 226.352
-   -  ["M8", 104.000, 93.080],  # M9 at x 238.352
-   +  ["M8", 4.808, 9.080],  # M9 at x 139.160
-   +  ["M8", 10.808, 9.080],  # M9 at x 145.160
-   +  ["M8", 16.808, 9.080],  # M9 at x 151.160
-   +  ["M8", 22.808, 9.080],  # M9 at x 157.160
-   +  ["M8", 28.808, 9.080],  # M9 at x 163.160
-   +  ["M8", 34.808, 9.080],  # M9 at x 169.160
-   +  ["M8", 40.808, 9.080],  # M9 at x 175.160
-   +  ["M8", 46.808, 9.080],  # M9 at x 181.160
-   +  ["M8", 52.808, 9.080],  # M9 at x 187.160
-   +  ["M8", 58.808, 9.080],  # M9 at x 193.160
-   +  ["M8", 64.808, 9.080],  # M9 at x 199.160
-   +  ["M8", 70.808, 9.080],  # M9 at x 205.160
-   +  ["M8", 76.808, 9.080],  # M9 at x 211.160
-   +  ["M8", 82.808, 9.080],  # M9 at x 217.160
-   +  ["M8", 88.808, 9.080],  # M9 at x 223.160
-   +  ["M8", 94.808, 9.080],  # M9 at x 229.160
-   +  ["M8", 100.808, 9.080],  # M9 at x 235.160
-   +  ["M8", 106.808, 9.080],  # M9 at x 241.160
-   +  ["M8", 112.808, 9.080],  # M9 at x 247.160
-   +  ["M8", 4.808, 21.080],  # M9 at x 139.160
-   +  ["M8", 10.808, 21.080],  # M9 at x 145.160
-   +  ["M8", 16.808, 21.080],  # M9 at x 151.160
-   +  ["M8", 22.808, 21.080],  # M9 at x 157.160
-   +  ["M8", 28.808, 21.080],  # M9 at x 163.160
-   +  ["M8", 34.808, 21.080],  # M9 at x 169.160
-   +  ["M8", 40.808, 21.080],  # M9 at x 175.160
-   +  ["M8", 46.808, 21.080],  # M9 at x 181.160
-   +  ["M8", 52.808, 21.080],  # M9 at x 187.160
-   +  ["M8", 58.808, 21.080],  # M9 at x 193.160
-   +  ["M8", 64.808, 21.080],  # M9 at x 199.160
-   +  ["M8", 70.808, 21.080],  # M9 at x 205.160
-   +  ["M8", 76.808, 21.080],  # M9 at x 211.160
-   +  ["M8", 82.808, 21.080],  # M9 at x 217.160
-   +  ["M8", 88.808, 21.080],  # M9 at x 223.160
-   +  ["M8", 94.808, 21.080],  # M9 at x 229.160
-   +  ["M8", 100.808, 21.080],  # M9 at x 235.160
-   +  ["M8", 106.808, 21.080],  # M9 at x 241.160
-   +  ["M8", 112.808, 21.080],  # M9 at x 247.160
-   +  ["M8", 4.808, 33.080],  # M9 at x 139.160
-   +  ["M8", 10.808, 33.080],  # M9 at x 145.160
-   +  ["M8", 16.808, 33.080],  # M9 at x 151.160
-   +  ["M8", 22.808, 33.080],  # M9 at x 157.160
-   +  ["M8", 28.808, 33.080],  # M9 at x 163.160
-   +  ["M8", 34.808, 33.080],  # M9 at x 169.160
-   +  ["M8", 40.808, 33.080],  # M9 at x 175.160
-   +  ["M8", 46.808, 33.080],  # M9 at x 181.160
-   +  ["M8", 52.808, 33.080],  # M9 at x 187.160
-   +  ["M8", 58.808, 33.080],  # M9 at x 193.160
-   +  ["M8", 64.808, 33.080],  # M9 at x 199.160
-   +  ["M8", 70.808, 33.080],  # M9 at x 205.160
-   +  ["M8", 76.808, 33.080],  # M9 at x 211.160
-   +  ["M8", 82.808, 33.080],  # M9 at x 217.160
-   +  ["M8", 88.808, 33.080],  # M9 at x 223.160
-   +  ["M8", 94.808, 33.080],  # M9 at x 229.160
-   +  ["M8", 100.808, 33.080],  # M9 at x 235.160
-   +  ["M8", 106.808, 33.080],  # M9 at x 241.160
-   +  ["M8", 112.808, 33.080],  # M9 at x 247.160
-   +  ["M8", 4.808, 45.080],  # M9 at x 139.160
-   +  ["M8", 10.808, 45.080],  # M9 at x 145.160
-   +  ["M8", 16.808, 45.080],  # M9 at x 151.160
-   +  ["M8", 22.808, 45.080],  # M9 at x 157.160
-   +  ["M8", 28.808, 45.080],  # M9 at x 163.160
-   +  ["M8", 34.808, 45.080],  # M9 at x 169.160
-   +  ["M8", 40.808, 45.080],  # M9 at x 175.160
-   +  ["M8", 46.808, 45.080],  # M9 at x 181.160
-   +  ["M8", 52.808, 45.080],  # M9 at x 187.160
-   +  ["M8", 58.808, 45.080],  # M9 at x 193.160
-   +  ["M8", 64.808, 45.080],  # M9 at x 199.160
-   +  ["M8", 70.808, 45.080],  # M9 at x 205.160
-   +  ["M8", 76.808, 45.080],  # M9 at x 211.160
-   +  ["M8", 82.808, 45.080],  # M9 at x 217.160
-   +  ["M8", 88.808, 45.080],  # M9 at x 223.160
-   +  ["M8", 94.808, 45.080],  # M9 at x 229.160
-   +  ["M8", 100.808, 45.080],  # M9 at x 235.160
-   +  ["M8", 106.808, 45.080],  # M9 at x 241.160
-   +  ["M8", 112.808, 45.080],  # M9 at x 247.160
-   +  ["M8", 4.808, 57.080],  # M9 at x 139.160
-   +  ["M8", 10.808, 57.080],  # M9 at x 145.160
-   +  ["M8", 16.808, 57.080],  # M9 at x 151.160
-   +  ["M8", 22.808, 57.080],  # M9 at x 157.160
-   +  ["M8", 28.808, 57.080],  # M9 at x 163.160
-   +  ["M8", 34.808, 57.080],  # M9 at x 169.160
-   +  ["M8", 40.808, 57.080],  # M9 at x 175.160
-   +  ["M8", 46.808, 57.080],  # M9 at x 181.160
-   +  ["M8", 52.808, 57.080],  # M9 at x 187.160
-   +  ["M8", 58.808, 57.080],  # M9 at x 193.160
-   +  ["M8", 64.808, 57.080],  # M9 at x 199.160
-   +  ["M8", 70.808, 57.080],  # M9 at x 205.160
-   +  ["M8", 76.808, 57.080],  # M9 at x 211.160
-   +  ["M8", 82.808, 57.080],  # M9 at x 217.160
-   +  ["M8", 88.808, 57.080],  # M9 at x 223.160
-   +  ["M8", 94.808, 57.080],  # M9 at x 229.160
-   +  ["M8", 100.808, 57.080],  # M9 at x 235.160
-   +  ["M8", 106.808, 57.080],  # M9 at x 241.160
-   +  ["M8", 112.808, 57.080],  # M9 at x 247.160
-   +  ["M8", 4.808, 69.080],  # M9 at x 139.160
-   +  ["M8", 10.808, 69.080],  # M9 at x 145.160
-   +  ["M8", 16.808, 69.080],  # M9 at x 151.160
-   +  ["M8", 22.808, 69.080],  # M9 at x 157.160
-   +  ["M8", 28.808, 69.080],  # M9 at x 163.160
-   +  ["M8", 34.808, 69.080],  # M9 at x 169.160
-   +  ["M8", 40.808, 69.080],  # M9 at x 175.160
-   +  ["M8", 46.808, 69.080],  # M9 at x 181.160
-   +  ["M8", 52.808, 69.080],  # M9 at x 187.160
-   +  ["M8", 58.808, 69.080],  # M9 at x 193.160
-   +  ["M8", 64.808, 69.080],  # M9 at x 199.160
-   +  ["M8", 70.808, 69.080],  # M9 at x 205.160
-   +  ["M8", 76.808, 69.080],  # M9 at x 211.160
-   +  ["M8", 82.808, 69.080],  # M9 at x 217.160
-   +  ["M8", 88.808, 69.080],  # M9 at x 223.160
-   +  ["M8", 94.808, 69.080],  # M9 at x 229.160
-   +  ["M8", 100.808, 69.080],  # M9 at x 235.160
-   +  ["M8", 106.808, 69.080],  # M9 at x 241.160
-   +  ["M8", 112.808, 69.080],  # M9 at x 247.160
-   +  ["M8", 4.808, 81.080],  # M9 at x 139.160
-   +  ["M8", 10.808, 81.080],  # M9 at x 145.160
-   +  ["M8", 16.808, 81.080],  # M9 at x 151.160
-   +  ["M8", 22.808, 81.080],  # M9 at x 157.160
-   +  ["M8", 28.808, 81.080],  # M9 at x 163.160
-   +  ["M8", 34.808, 81.080],  # M9 at x 169.160
-   +  ["M8", 40.808, 81.080],  # M9 at x 175.160
-   +  ["M8", 46.808, 81.080],  # M9 at x 181.160
-   +  ["M8", 52.808, 81.080],  # M9 at x 187.160
-   +  ["M8", 58.808, 81.080],  # M9 at x 193.160
-   +  ["M8", 64.808, 81.080],  # M9 at x 199.160
-   +  ["M8", 70.808, 81.080],  # M9 at x 205.160
-   +  ["M8", 76.808, 81.080],  # M9 at x 211.160
-   +  ["M8", 82.808, 81.080],  # M9 at x 217.160
-   +  ["M8", 88.808, 81.080],  # M9 at x 223.160
-   +  ["M8", 94.808, 81.080],  # M9 at x 229.160
-   +  ["M8", 100.808, 81.080],  # M9 at x 235.160
-   +  ["M8", 106.808, 81.080],  # M9 at x 241.160
-   +  ["M8", 112.808, 81.080],  # M9 at x 247.160
-   +  ["M8", 4.808, 93.080],  # M9 at x 139.160
-   +  ["M8", 10.808, 93.080],  # M9 at x 145.160
-   +  ["M8", 16.808, 93.080],  # M9 at x 151.160
-   +  ["M8", 22.808, 93.080],  # M9 at x 157.160
-   +  ["M8", 28.808, 93.080],  # M9 at x 163.160
-   +  ["M8", 34.808, 93.080],  # M9 at x 169.160
-   +  ["M8", 40.808, 93.080],  # M9 at x 175.160
-   +  ["M8", 46.808, 93.080],  # M9 at x 181.160
-   +  ["M8", 52.808, 93.080],  # M9 at x 187.160
-   +  ["M8", 58.808, 93.080],  # M9 at x 193.160
-   +  ["M8", 64.808, 93.080],  # M9 at x 199.160
-   +  ["M8", 70.808, 93.080],  # M9 at x 205.160
-   +  ["M8", 76.808, 93.080],  # M9 at x 211.160
-   +  ["M8", 82.808, 93.080],  # M9 at x 217.160
-   +  ["M8", 88.808, 93.080],  # M9 at x 223.160
-   +  ["M8", 94.808, 93.080],  # M9 at x 229.160
-   +  ["M8", 100.808, 93.080],  # M9 at x 235.160
-   +  ["M8", 106.808, 93.080],  # M9 at x 241.160
-   +  ["M8", 112.808, 93.080],  # M9 at x 247.160
-    ]
-   diff --git a/signoff/lmp_port.sources.toml b/signoff/lmp_port.sources.toml
-   index 25c8944..7f8dbbe 100644
-   --- a/signoff/lmp_port.sources.toml
-   +++ b/signoff/lmp_port.sources.toml
-   @@ -4,26 +4,48 @@
-    [power.sources]
-    VDD = [
-      ["M9", 28.160, 25.000],  # B0_0
-   +  ["M9", 22.160, 25.000],  # B0_0
-   +  ["M9", 130.160, 25.000],  # B0_2
-      ["M9", 124.160, 25.000],  # B0_2
-   +  ["M9", 118.160, 25.000],  # B0_2
-   +  ["M9", 220.160, 25.000],  # B0_4
-   +  ["M9", 226.160, 25.000],  # B0_4
-   +  ["M9", 232.160, 25.000],  # B0_4
-   +  ["M9", 82.160, 75.000],  # B1_1
-      ["M9", 76.160, 75.000],  # B1_1
-   +  ["M9", 70.160, 75.000],  # B1_1
-      ["M9", 28.160, 125.000],  # B2_0
-   +  ["M9", 22.160, 125.000],  # B2_0
-   +  ["M9", 130.160, 125.000],  # B2_2
-      ["M9", 124.160, 125.000],  # B2_2
-   +  ["M9", 118.160, 125.000],  # B2_2
-    ]
-    VDDM = [
-   -  ["M9", 172.352, 75.000],  # B1_3
-   -  ["M9", 232.352, 125.000],  # B2_4
-   -  ["M9", 220.352, 125.000],  # B2_4
-   +  ["M9", 172.160, 75.000],  # B1_3
-   +  ["M9", 178.160, 75.000],  # B1_3
-   +  ["M9", 220.160, 125.000],  # B2_4
-   +  ["M9", 226.160, 125.000],  # B2_4
-   +  ["M9", 232.160, 125.000],  # B2_4
-    ]
-    VSS = [
-   -  ["M9", 82.160, 25.000],  # B0_1
-   -  ["M9", 70.160, 25.000],  # B0_1
-   -  ["M9", 178.352, 25.000],  # B0_3
-   -  ["M9", 226.352, 25.000],  # B0_4
-   -  ["M9", 22.160, 75.000],  # B1_0
-   -  ["M9", 130.160, 75.000],  # B1_2
-   -  ["M9", 118.160, 75.000],  # B1_2
-   -  ["M9", 226.352, 75.000],  # B1_4
-   -  ["M9", 82.160, 125.000],  # B2_1
-   -  ["M9", 70.160, 125.000],  # B2_1
-   -  ["M9", 178.352, 125.000],  # B2_3
-   +  ["M9", 79.160, 25.000],  # B0_1
-   +  ["M9", 73.160, 25.000],  # B0_1
-   +  ["M9", 67.160, 25.000],  # B0_1
-   +  ["M9", 181.160, 25.000],  # B0_3
-   +  ["M9", 175.160, 25.000],  # B0_3
-   +  ["M9", 169.160, 25.000],  # B0_3
-   +  ["M9", 31.160, 75.000],  # B1_0
-   +  ["M9", 25.160, 75.000],  # B1_0
-   +  ["M9", 19.160, 75.000],  # B1_0
-   +  ["M9", 127.160, 75.000],  # B1_2
-   +  ["M9", 121.160, 75.000],  # B1_2
-   +  ["M9", 229.160, 75.000],  # B1_4
-   +  ["M9", 223.160, 75.000],  # B1_4
-   +  ["M9", 217.160, 75.000],  # B1_4
-   +  ["M9", 79.160, 125.000],  # B2_1
-   +  ["M9", 73.160, 125.000],  # B2_1
-   +  ["M9", 67.160, 125.000],  # B2_1
-   +  ["M9", 181.160, 125.000],  # B2_3
-   +  ["M9", 175.160, 125.000],  # B2_3
-   +  ["M9", 169.160, 125.000],  # B2_3
-    ]
+The chosen grid, its bump rule and the feed points of both levels landed in the flow at commit
+aa6765b, unchanged from the trial. flow/pdn.tcl and flow/bumps.py carry it; the study's patch
+is in that commit.

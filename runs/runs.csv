@@ -56,3 +56,10 @@ lmp_port_route,2026-12-24,d58328b,lmp_port,route,-0.022,-0.034,-0.001,0,0,9186.9
 lmp_port_final_eco_balance,2026-12-24,d58328b,lmp_port,final,0.005,0.000,-0.059,,,9200.9
 lmp_port_final,2026-12-24,ef1dad8,lmp_port,final,0.005,0.000,0.007,,,9189.4
 trial_cts_far,2026-12-24,cc92bfe,lmp_port,cts,-0.040,-0.927,0.011,,,9117.7
+lmp_mig_cts,2026-12-24,cc92bfe,lmp_mig,cts,0.010,0.000,0.014,,,2109.3
+lmp_mig_route,2026-12-24,cc92bfe,lmp_mig,route,0.012,0.000,0.015,0,0,2111.7
+lmp_mig_final,2026-12-24,cc92bfe,lmp_mig,final,0.042,0.000,0.009,,,2111.7
+lmp_port_cts,2026-12-24,cc92bfe,lmp_port,cts,-0.040,-0.927,0.011,,,9117.7
+lmp_port_route,2026-12-25,6712c7c,lmp_port,route,-0.031,-0.225,-0.003,0,0,9171.4
+lmp_port_7_eco1,2026-12-25,6712c7c,lmp_port,final,-0.033,-0.050,-0.003,,,9174.9
+lmp_port_final,2026-12-25,65d2dce,lmp_port,final,-0.050,-0.106,0.006,,,9175.5

@@ -10,17 +10,20 @@ that the board switches. Everything else is the top level lmp_port, with ten SRA
 ![lmp_port, final build](runs/lmp_port_summary.png)
 
 The picture shows the routed top of the final build: the partition in the north-east, the ten
-SRAMs of the top, the six M7 stripes kept for the chip's fabric, and the 15 bump sites by rail.
+SRAMs of the top, the six M7 stripes kept for the chip's fabric, and the 15 bump sites by rail
+(6 VDD, 2 VDDM, 7 VSS).
 The full layout is in runs/lmp_port.png.
 
 ## Targets and results
 
 All figures come from one build of both levels (runs/final_build.rst), started from an empty
-build folder at commit 00c93c3 and finished at commit ef1dad8, whose flow is that of this
-commit. The sign-off runs are build/mig_signoff and build/port_signoff of that build, and the
-project's checks ran on its final netlists. lmp_mig is signed off. lmp_port is not: its port
-skew and IR drop miss their limits, and the hand-off's power-intent check fails (signoff/pending).
-Every figure that rests on an SRAM view is an estimate, because the SRAM views are typical only.
+build folder at commit cc92bfe and finished at commit 65d2dce, whose flow is that of this
+commit. Fixes that landed while it ran changed the top's routing and ECO stages, and make redid
+the top from those stages; runs/final_build.rst lists them. The sign-off runs are
+build/mig_signoff and build/port_signoff_final of that build, and the project's checks ran on
+its final netlists. lmp_mig is signed off. lmp_port is not: setup misses by 50 ps at SS on 4
+endpoints into one clock gate's enable (signoff/pending). Every figure that rests on an SRAM
+view is an estimate, because the SRAM views are typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,32 +35,32 @@ Every figure that rests on an SRAM view is an estimate, because the SRAM views a
 | Coverage | 90% lines and branches | 97.3% and 97.0% (lmp_port), 95.4% and 95.9% (lmp_mig) | signoff coverage, final build |
 | Mutants | 85% of all, control as the limits say | lmp_port 93.3% (28 of 30) and 100%; lmp_mig 86.7% (26 of 30) and 95% | signoff mutants, final build |
 | Protocol models | pass | 18 passed, 0 failed | make model, c779e09 |
-| Size, both levels | 48,000 cells | 52,274 logic cells (42,422 + 9,852 after synthesis); 51,275 + 11,376 in the final layouts, buffers and tree included | runs/cells.csv at 00c93c3; signoff figures |
+| Size, both levels | 48,000 cells | 52,274 logic cells (42,422 + 9,852 after synthesis); 51,275 + 11,376 in the final layouts, buffers and tree included | runs/cells.csv at cc92bfe; signoff figures |
 | Outline | 259.2 x 162.0 um, die area at most 41,991 um2 | 41,990.4 um2 | signoff size, final build |
-| Sign-off of lmp_mig | SIGNOFF PASS | SIGNOFF PASS, setup +0.035 ns, hold +0.010 ns | build/mig_signoff; again in build/mig_signoff_final and with --release |
-| Static IR drop, lmp_mig | 0.6% | 0.39% (VDDM), 0.385% (VSS) | signoff ir, build/mig_signoff |
+| Sign-off of lmp_mig | SIGNOFF PASS | SIGNOFF PASS, setup +0.035 ns, hold +0.010 ns | build/mig_signoff |
+| Static IR drop, lmp_mig | 0.6% | 0.39% (VDDM), 0.35% (VSS) | signoff ir, build/mig_signoff |
 | Power, lmp_mig | | 15.28 mW | same |
-| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF OPEN: every check passes but clocks (port skew) and ir | build/port_signoff_final |
-| Timing of lmp_port | met in every mode and corner | setup +0.005 ns, hold +0.007 ns | signoff slack, build/port_signoff |
-| Routing, LVS, DRC of lmp_port | no violation | 0 router markers; LVS and DRC pass | signoff routing, lvs, drc, build/port_signoff |
-| Clock slew at register pins | 60 ps at TT | 59.7 ps | signoff clocks, build/port_signoff |
-| Skew at the port registers | 55.6 ps | 62.2 ps at u_cq_path/east_data[93] (SS, 2 of 1,256 registers over) | same |
-| Static IR drop, lmp_port | 1.8% | 5.35% VDD, 3.42% VSS, 2.52% VDDM; a trial grid reads 1.14%, 1.46%, 1.45% | signoff ir, build/port_signoff; runs/lmp_port_ir_grid.rst |
-| Static IR drop, both levels per rail | 2.4% | 5.35% VDD, 3.81% VSS, 2.91% VDDM | make check-targets, final build |
-| Power, lmp_port with lmp_mig | | 55.16 mW | signoff power, build/port_signoff |
-| Register comparison with the RTL | every register proved | pass; 42 of 31,251 compare points rest on 20,000 random cycles | signoff rtl, build/port_signoff |
-| Flat timing, both levels | met in every mode and corner | met in all 9; worst setup +0.005 ns, worst hold +0.006 ns (into u_mig from peer_rx_data[80]) | make check-flat-timing, final build |
-| Utilization, flat | 53% | 54.3% | make check-targets, final build |
-| SLVT share | 35% | 2.7% top, 0.4% partition | same |
-| Skew at port registers, across levels | 55.6 ps | +62.1 ps (func_off SS), +55.9 ps (func_on SS); other modes and corners pass | same |
+| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open: slack (setup at SS) | build/port_signoff_final |
+| Timing of lmp_port | met in every mode and corner | setup -0.050 ns at SS on 4 endpoints (func_on, func_off), met at TT and FF; hold +0.006 ns | signoff slack, build/port_signoff |
+| Routing, LVS, DRC, electrical of lmp_port | no violation | 0 router markers; LVS, DRC and the slew, load and fanout limits pass | signoff routing, lvs, drc, electrical, build/port_signoff |
+| Clock slew at register pins | 60 ps at TT | 56.9 ps | signoff clocks, build/port_signoff |
+| Skew at the port registers | 55.6 ps | 48.4 ps at u_qctx/s_wdata[36] (SS) | same |
+| Static IR drop, lmp_port | 1.8% | 1.16% VDD, 1.46% VSS, 1.45% VDDM | signoff ir, build/port_signoff |
+| Static IR drop, both levels per rail | 2.4% | VDD 1.16%, VSS 1.80% (1.46% + 0.35%), VDDM 1.84% (1.45% + 0.39%) | make check-targets, final build |
+| Power, lmp_port with lmp_mig | | 55.19 mW | signoff power, build/port_signoff |
+| Register comparison with the RTL | every register proved | pass | signoff rtl, build/port_signoff |
+| Flat timing, both levels | met in every mode and corner | setup -0.050 ns at SS in func_on and func_off, the same 4 endpoints as sign-off; the other 7 met; hold met in all 9, worst +0.004 ns (func_on SS, peer_rx_data[80] into u_mig) | make check-flat-timing, final build |
+| Utilization, flat | 53% | 54.2% | make check-targets, final build |
+| SLVT share | 35% | 2.5% top, 0.4% partition | same |
+| Skew at port registers, across levels | 55.6 ps | +51.4 ps at u_mig/u_rx/beat[126] (func_on SS); every mode and corner passes | same |
 | M7 reservation | a third of the tracks | 37.0% under the stripes, no wire in them | same |
 | Scan shift through every chain | pass | pass, 8 chains, 11,522 flops, mig_pwr_en 1 throughout | make check-scan, final build |
 | Four-state reset | no unknown control output | pass on both levels | make check-reset, final build |
 | MBIST | pass, and fail on a faulty memory | pass on both levels; the faulty memories fail | make check-mbist and its negative, final build |
 | Power-off | no unknown on the always-on side | pass; 581 capsules and 600 completions while off, migrations out and back in after power-up | make check-poweroff, final build |
 | Rail lost at the board's hold time | no unknown on the always-on side | pass with VDDM held three clk cycles; two cycles fails as it must | make check-poweroff-loss and its negative, final build |
-| Resets alone, swept across the ring crossing, from a random state | pass | 10 of 10 cases on the RTL and 10 of 10 on the final netlists | make check-resets-rtl, check-resets-netlist, final build |
-| Hand-off views | built and checked | built; timing on the hand-off SDCs equals sign-off's; the power-intent check fails (12 hold cells before clamps) | make handoff, final build |
+| Resets alone, swept across the ring crossing, from a random state | pass | pass on both levelsS | make check-resets-rtl, check-resets-netlist, final build |
+| Hand-off views | built and checked | built; timing on the hand-off SDCs within 1.0 ps of sign-off's in all 9 modes and corners; the power-intent check passes (383 clamps for 383 partition outputs) | make handoff, final build |
 
 ## What is closed and what is open
 
@@ -65,24 +68,20 @@ Closed: the specification, the interface document, the review table and the inte
 (doc/); both protocol models; the reference model with its replay of traced bench runs; the RTL
 with the fixes of P1 to P5 and the RAMP and STOP timeouts; the testbench with all runs passing;
 the constraints of all three modes at both levels; the flow of both levels to GDS with views and
-the top's hand-off; the sign-off of lmp_mig; routing, LVS, DRC, timing, electrical limits, clock
-slew and the RTL comparison of lmp_port; flat timing across both levels; the project's own
-checks on the final netlists, each seen to fail on a bad input (runs/own_checks.rst); CI.
+the top's hand-off; the sign-off of lmp_mig; at lmp_port, hold, routing, LVS, DRC, electrical
+limits, clock slew, port skew, IR drop and the RTL comparison; the power grid and bumps derived
+from the current (runs/lmp_port_ir_grid.rst); the project's own checks on the final netlists,
+each seen to fail on a bad input (runs/own_checks.rst); CI.
 
 Open (signoff/pending, figures of the final build):
 
-- Port skew at the top is 62.2 ps against 55.6 ps, at u_cq_path's registers at the east edge,
-  which lies far from the tree's trunk. The tree stage hangs off-mean port registers on earlier
-  tree nets and took the spread from 95 ps to 62 ps; doing the same in the ECO broke hold, and
-  was taken out (runs/lmp_port_clock_tree.rst).
-- Static IR drop is 5.35% on VDD, 3.42% on VSS and 2.52% on VDDM against 1.8%. The drop is taken
-  in the M8/M9 mesh, not in the stacks below it. A grid with 2.0 um M8 and M9 straps, VDD straps
-  and bumps south of the partition and 6 VDD bumps measured 1.14%, 1.46% and 1.45% with
-  sign-off's own ir check on a trial database. Its patch is in runs/lmp_port_ir_grid.rst and is
-  not yet in the flow, since it rebuilds the top from its floorplan.
-- Hold repair put 12 delay cells between partition outputs (mctx_req_wdata bits) and their
-  clamps, so those always-on cells take their input from the switched domain, and the
-  hand-off's power-intent check fails. The repair must leave those nets alone.
+- Setup at SS misses by 50 ps on 4 endpoints, from u_qctx/u_db_skid/out_data[21] into the
+  enable of the clock gate u_qctx/u_db_skid/_514_. The gate is clocked 220 ps before the
+  register that launches the path, and the path crosses a 31-load buffer whose long wire puts
+  139 ps into one AO21. Two ECO rounds repaired what they timed, but each reroute left the
+  path worse (-16, -33, -50 ps); the fix belongs in the tree (the gate's clock later, or the
+  gate cloned beside its registers).
+- make check-flat-timing fails on the same setup miss (func_on and func_off at SS).
 - The hand-off's shift SDCs name other reference registers than sign-off, because the kit's
   clock-gate views carry a condition that sign-off's copy drops (doc/integration.rst).
 - The design is about 9% over the planned 48,000 cells although ORDER_WINDOW is at the smallest
@@ -94,17 +93,18 @@ Open (signoff/pending, figures of the final build):
   the access port, which no run reaches.
 - The replay of the faults run against the reference model does not pass and is not in CI.
 - The reset bench has no ring_rst_n negative: a ring reset three ring cycles short was not caught.
-- The build was not rerun from an empty folder after the fixes that landed while it ran;
-  runs/final_build.rst lists them and the stages that make redid.
+- The build was not rerun from an empty folder after the fixes that landed while it ran, and
+  lmp_mig's routing and ECO stages were marked up to date rather than run again after
+  route.tcl and eco.tcl changed in ways that do not reach it (runs/final_build.rst).
 - The board must hold VDDM for three clk cycles after it lowers mig_pwr_good (interface
   document, section Power).
 
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README, with the build of runs/final_build.rst.
-`signoff run signoff/NAME.toml --release` on that build gives SIGNOFF PASS for lmp_mig
-(build/mig_release). For lmp_port (build/port_release) it fails on ir and clocks, the two
-sign-off items of signoff/pending above, and nothing else.
+`signoff run signoff/NAME.toml --release` on that build gives SIGNOFF PASS for lmp_mig. For
+lmp_port it fails on slack, the setup miss of signoff/pending, and nothing else
+(build/mig_release and build/port_release).
 
 ## How to build and test
 
