@@ -21,7 +21,8 @@ build folder at commit cc92bfe and finished at commit 65d2dce, whose flow is tha
 commit. Fixes that landed while it ran changed the top's routing and ECO stages, and make redid
 the top from those stages; runs/final_build.rst lists them. The sign-off runs are
 build/mig_signoff and build/port_signoff_final of that build, and the project's checks ran on
-its final netlists. lmp_mig is signed off. lmp_port is not: setup misses by 50 ps at SS on 4
+its final netlists; the targets check read build/port_signoff_final, whose report has no stale
+pending item (runs/final_build.rst). lmp_mig is signed off. lmp_port is not: setup misses by 50 ps at SS on 4
 endpoints into one clock gate's enable (signoff/pending). Every figure that rests on an SRAM
 view is an estimate, because the SRAM views are typical only.
 
