@@ -13,9 +13,12 @@ ROUTE_INPUT_lmp_port := 4_1_clock
 # The database that the last ECO round starts from. The top's first round on
 # the build of 0b4db4b left 4 setup endpoints (-33 ps), one hold endpoint
 # (-2.8 ps at FF) and 14 pins over the slew limit, all new after its own
-# reroute, so the top has a second round on the first round's extraction.
+# reroute, so the top has more rounds, each on the extraction of the one
+# before. The second left -50 ps after its reroute, and -12 ps with the new
+# nets estimated, so the top has three. A round that finds nothing failing
+# passes its database on unchanged.
 ECO_INPUT_lmp_mig := 6_final
-ECO_INPUT_lmp_port := 7_eco1
+ECO_INPUT_lmp_port := 7_eco2
 
 # Run one back-end stage: $(call backend_stage,level,build folder,script,sdc,extra environment,log suffix)
 backend_stage = LEVEL=$(1) OUT_DIR=$(2) THREADS=$(BACKEND_THREADS_$(1)) SDC=$(4) $(5) $(OPENROAD) flow/$(3).tcl \
@@ -94,13 +97,16 @@ $(PORT)/4_cts.odb: $(MIG)/abstract/insertion_SS.txt
 
 # The top's own steps of the tree, routing and ECO stages
 $(PORT)/4_cts.odb: flow/cts_lmp_port.tcl
-$(PORT)/4_1_clock.odb: $(PORT)/4_cts.odb flow/clock.tcl flow/route_lmp_port.tcl flow/eco_lmp_port.tcl flow/cts_lmp_port.tcl
+$(PORT)/4_1_clock.odb: $(PORT)/4_cts.odb flow/clock.tcl flow/route_lmp_port.tcl flow/clock_lmp_port.tcl flow/cts_lmp_port.tcl
 	$(call backend_stage,lmp_port,$(PORT),clock,$(SDC_PORT))
 	@grep "^clock:\|^eco:" $(PORT)/clock.log
-$(PORT)/7_eco1.odb: $(PORT)/6_final.odb flow/eco.tcl flow/eco_lmp_port.tcl
+$(PORT)/7_eco1.odb: $(PORT)/6_final.odb flow/eco.tcl flow/eco_lmp_port.tcl flow/clock_lmp_port.tcl
 	$(call backend_stage,lmp_port,$(PORT),eco,$(SDC_PORT),ECO_OUTPUT=7_eco1,_1)
 	@grep "^eco:\|^report:" $(PORT)/eco_1.log
-$(PORT)/final.odb: flow/eco_lmp_port.tcl
+$(PORT)/7_eco2.odb: $(PORT)/7_eco1.odb flow/eco.tcl flow/eco_lmp_port.tcl flow/clock_lmp_port.tcl
+	$(call backend_stage,lmp_port,$(PORT),eco,$(SDC_PORT),ECO_INPUT=7_eco1 ECO_OUTPUT=7_eco2,_2)
+	@grep "^eco:\|^report:" $(PORT)/eco_2.log
+$(PORT)/final.odb: flow/eco_lmp_port.tcl flow/clock_lmp_port.tcl
 
 # The top is streamed with the partition's layout, and signed off after it
 $(PORT)/final.gds: $(MIG)/final.gds

@@ -5,8 +5,9 @@ source flow/settings/kit.tcl
 source flow/settings/$level.tcl
 # A level's own steps of this stage, as procedures that the stage calls
 # where they exist: eco_needed returns 1 where the level has work for the
-# ECO although timing and the electrical limits pass; eco_edits runs after
-# the repairs, before legalization and routing
+# ECO although timing and the electrical limits pass; eco_before_repair runs
+# before the repairs; eco_edits runs after them, before legalization and
+# routing
 if {[file exists flow/eco_$level.tcl]} {
   source flow/eco_$level.tcl
 }
@@ -106,6 +107,27 @@ if {$failing} {
   # Repair, legalize with the old cells held in place, and reroute the
   # touched nets only
   global_route -start_incremental
+  # Estimate the nets that the repair changes from their placement.
+  # Without an estimate the repair timed each new net without its wire
+  # (EST-0027): the top's second round took a 31-load net over 56 um at
+  # +1.3 ps of slack, and its reroute read -50 ps. The extracted
+  # parasitics are read again after the estimate and stand for every net
+  # that the repair leaves alone. The global routes of a routed database
+  # do not serve: repair_design stopped on them with RSZ-0074 (a route
+  # to 6 of a net's 7 pins).
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/$eco_input.spef
+  }
+  set mixed [figures]
+  foreach corner {SS FF} {
+    puts [format "eco: on the estimate, %s setup %.3f ns, hold %.3f ns" $corner \
+      [dict get $mixed setup $corner] [dict get $mixed hold $corner]]
+  }
+  if {[info procs eco_before_repair] ne ""} {
+    puts "eco: level step eco_before_repair"
+    eco_before_repair
+  }
   repair_design
   repair_timing -setup -setup_margin 5 -verbose
   # Free the delay cells for hold repair where the level allows them
@@ -118,6 +140,11 @@ if {$failing} {
   if {[info procs eco_edits] ne ""} {
     puts "eco: level step eco_edits"
     eco_edits
+  }
+  set repaired [figures]
+  foreach corner {SS FF} {
+    puts [format "eco: after the repair, before routing, %s setup %.3f ns, hold %.3f ns" $corner \
+      [dict get $repaired setup $corner] [dict get $repaired hold $corner]]
   }
   # Hold the cells that the repair left as they were. A resized cell keeps
   # its place but may grow into a neighbour, so it moves with the new ones:

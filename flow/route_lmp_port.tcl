@@ -1,9 +1,9 @@
 # Top clock step on the first global route (flow/clock.tcl), between the
 # tree and routing
 
-# Port registers are found by the tree stage's procedures, and the ECO's
-# reading of branches and places serves here too
-source flow/eco_lmp_port.tcl
+# Port registers are found by the tree stage's procedures, and the reading
+# of branches and places that the ECO shares
+source flow/clock_lmp_port.tcl
 
 # Late port registers behind a long clock wire
 # On placement estimates the tree stage cannot see how slow a long clock wire
