@@ -159,3 +159,81 @@ proc eco_edits {} {
     repair_timing -hold -hold_margin 5 -verbose
   }
 }
+
+# Long nets over the slew limit
+# repair_design mends a net over the slew limit with a buffer beside its
+# driver. In the top's first ECO round on the build of 3b1d955's flow, the
+# net of u_qctx/place17016 (35 loads over 66 um, 6_final of the build of
+# 65d2dce) so got a buffer 4 um from its driver, and the wire from it to
+# the far loads read 157 ps once routed, where the repair's placement
+# estimate had read about 95 ps: setup at u_qctx/u_db_skid/_514_/ENA went
+# from -16 to -34 ps. So each net over the slew limit whose loads span more
+# than net_span um is cut into groups of at most net_group_span um, as the
+# tree's long leaves are, and each group away from the driver gets a buffer
+# of its own at its centre. The long wire then carries a few buffer inputs.
+# A net with fewer than net_loads loads is left to repair_design: a buffer
+# beside each of two far loads would leave the long wire as it was.
+set net_span 40.0
+set net_loads 8
+set net_group_span 25.0
+set net_buffer BUFx6f_ASAP7_75t_SL
+
+proc split_long_nets {} {
+  global block net_span net_loads net_group_span net_buffer eco_output
+  tee -quiet -variable report {report_check_types -max_slew -violators}
+  set nets {}
+  foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $report] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![llength [$net getBTerms]]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set added 0
+  set split 0
+  dict for {name net} $nets {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set home [centre_of [$driver getBBox]]
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend items [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [centre_of [[$iterm getInst] getBBox]]]
+      }
+    }
+    if {[llength $items] < $net_loads || [span_of [concat [lmap item $items {lindex $item 1}] [list $home]]] <= $net_span} {
+      continue
+    }
+    set groups {}
+    foreach group [cut_groups $items $net_group_span] {
+      set points [lmap item $group {lindex $item 1}]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      # A group beside the driver stays on the driver's net
+      if {[span_of [list $home [list $x $y]]] > $net_group_span / 2} {
+        lappend groups [list $group $x $y]
+      }
+    }
+    if {![llength $groups]} {
+      continue
+    }
+    foreach entry $groups {
+      lassign $entry group x y
+      insert_buffer -buffer_cell $net_buffer -load_pins [lmap item $group {lindex $item 0}] \
+        -location [list $x $y] -buffer_name split_${eco_output}_$added -net_name split_${eco_output}_$added
+      incr added
+    }
+    incr split
+    puts [format "eco: net %s of %s (%d loads) split, %d groups buffered" $name [$driver getName] [llength $items] [llength $groups]]
+  }
+  puts "eco: $split long nets over the slew limit split, $added buffers added"
+}
+
+proc eco_before_repair {} {
+  split_long_nets
+}
