@@ -10,9 +10,10 @@ in ASAP7. Its migration engine and four shadow SRAMs form the hardened partition
 (instance ``u_mig``) on the switched rail VDDM, and the rest of the block, with ten SRAMs, is
 always on. What you see at the pins and registers is defined in the Port interface.
 
-The block is not signed off. On the final build (runs/final_build.rst, sign-off run
-build/port_signoff_final) every check passes but one: setup at the slow corner misses by 50 ps on
-4 endpoints inside the block, into one clock gate's enable (signoff/pending). The partition lmp_mig is signed off. Figures of
+The block and its partition lmp_mig are signed off on the final build (runs/final_build.rst):
+SIGNOFF PASS for lmp_port in build/port_record, whose figures runs/signoff.csv records, and for
+lmp_mig in build/mig_signoff, with the release runs named in the README. Setup is met by 6 ps and
+hold by 6 ps at the block's worst corners. Figures of
 older builds are marked as such, and each figure below names its run. Figures that rest on an SRAM view are
 estimates, because the kit's SRAM views are typical only.
 
@@ -247,8 +248,8 @@ enable from the power control, which lets VDDM be off while VDD is on.
      - Value
      - Run
    * - Power of both levels at the sustained workload
-     - 54.9 mW
-     - whole sign-off run, build/port_signoff (runs/lmp_port_signoff.rst)
+     - 55.20 mW
+     - whole sign-off run, final build, build/port_signoff
    * - Power of the partition
      - 15.26 mW, of which SRAMs 13.0 mW
      - sign-off of lmp_mig, build/mig_signoff
@@ -327,7 +328,7 @@ Clocks
 The arrivals in the table come from the second clock tree of the top (flow of commit f22bf89,
 runs/lmp_port_clock_tree.rst), on placement parasitics. On the final build's extracted database the
 mean arrival of the clk registers is 416.7 ps at SS (sign-off figure clock_latency_ns,
-build/port_signoff), and the partition's clock pin stands at 242.8 ps for a target of 216.3 ps
+build/port_signoff), and the partition's clock pin stands at 242.8 ps for a target of 216.2 ps
 (flow/eco_lmp_port.tcl's report in the last ECO round). In that tree the partition's clock pin
 is reached at 294.0 ps, 16.1 ps behind its target of 277.9 ps, and the partition's registers sit a
 mean 218.7 ps behind that pin. The clock check of the final build's sign-off passes. The Liberty views carry the block's insertion delay in their clock-tree arcs

@@ -243,7 +243,7 @@ global route of the whole design (61fede5). The step therefore runs in a
 session of its own and writes 4_1_clock.odb, from which routing starts
 afresh (0b4db4b).
 
-In the final build (runs/final_build.rst) the clock step refed
+In the build of cc92bfe (runs/final_build_cc92bfe.rst) the clock step refed
 clkbuf_port_far_2 from clknet_5_30_0_clk_regs as in the trial (clock.log:
 82.3 ps before, 48.3 ps after, on the global route). Sign-off of that build
 (build/port_signoff) reads the port registers within 48.4 ps of the mean at

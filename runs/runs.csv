@@ -63,3 +63,14 @@ lmp_port_cts,2026-12-24,cc92bfe,lmp_port,cts,-0.040,-0.927,0.011,,,9117.7
 lmp_port_route,2026-12-25,6712c7c,lmp_port,route,-0.031,-0.225,-0.003,0,0,9171.4
 lmp_port_7_eco1,2026-12-25,6712c7c,lmp_port,final,-0.033,-0.050,-0.003,,,9174.9
 lmp_port_final,2026-12-25,65d2dce,lmp_port,final,-0.050,-0.106,0.006,,,9175.5
+trial_eco2_estimate,2026-12-25,3b1d955,lmp_port,final,-0.012,-0.012,0.006,,,9175.7
+trial_eco1_estimate,2026-12-25,3b1d955,lmp_port,final,-0.034,-0.055,0.006,,,9179.0
+trial_eco1_split,2026-12-25,b60f991,lmp_port,final,-0.007,-0.007,0.006,,,9179.5
+lmp_mig_cts,2026-12-25,3b1d955,lmp_mig,cts,0.010,0.000,0.014,,,2109.3
+lmp_mig_route,2026-12-25,3b1d955,lmp_mig,route,0.012,0.000,0.015,0,0,2111.7
+lmp_mig_final,2026-12-25,3b1d955,lmp_mig,final,0.042,0.000,0.009,,,2111.7
+lmp_port_cts,2026-12-25,3b1d955,lmp_port,cts,-0.040,-0.927,0.011,,,9117.7
+lmp_port_route,2026-12-25,b60f991,lmp_port,route,-0.031,-0.225,-0.003,0,0,9171.4
+lmp_port_7_eco1,2026-12-25,b60f991,lmp_port,final,-0.007,-0.007,0.006,,,9179.5
+lmp_port_7_eco2,2026-12-25,b60f991,lmp_port,final,0.006,0.000,0.006,,,9179.5
+lmp_port_final,2026-12-25,b60f991,lmp_port,final,0.006,0.000,0.006,,,9179.5

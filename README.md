@@ -16,15 +16,15 @@ The full layout is in runs/lmp_port.png.
 
 ## Targets and results
 
-All figures come from one build of both levels (runs/final_build.rst), started from an empty
-build folder at commit cc92bfe and finished at commit 65d2dce, whose flow is that of this
-commit. Fixes that landed while it ran changed the top's routing and ECO stages, and make redid
-the top from those stages; runs/final_build.rst lists them. The sign-off runs are
-build/mig_signoff and build/port_signoff_final of that build, and the project's checks ran on
-its final netlists; the targets check read build/port_signoff_final, whose report has no stale
-pending item (runs/final_build.rst). lmp_mig is signed off. lmp_port is not: setup misses by 50 ps at SS on 4
-endpoints into one clock gate's enable (signoff/pending). Every figure that rests on an SRAM
-view is an estimate, because the SRAM views are typical only.
+All figures come from one build of both levels (runs/final_build.rst), started by `make signoff`
+from an empty build folder in a fresh clone at commit 3b1d955. Two commits landed while it ran:
+b60f991 (the top's ECO splits long nets) before the first ECO round started, and f6fa692 (the
+pending list emptied) during the top's sign-off run. make ran every stage once, and each build
+stage read the same files as at f6fa692; the sign-off run of make signoff read the old pending
+list. The sign-off runs are build/mig_signoff and build/port_signoff of make signoff,
+build/port_record (--record) and the release runs; the project's checks ran on the build's final
+netlists. Every figure that rests on an SRAM view is
+an estimate, because the SRAM views are typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,22 +36,22 @@ view is an estimate, because the SRAM views are typical only.
 | Coverage | 90% lines and branches | 97.3% and 97.0% (lmp_port), 95.4% and 95.9% (lmp_mig) | signoff coverage, final build |
 | Mutants | 85% of all, control as the limits say | lmp_port 93.3% (28 of 30) and 100%; lmp_mig 86.7% (26 of 30) and 95% | signoff mutants, final build |
 | Protocol models | pass | 18 passed, 0 failed | make model, c779e09 |
-| Size, both levels | 48,000 cells | 52,274 logic cells (42,422 + 9,852 after synthesis); 51,275 + 11,376 in the final layouts, buffers and tree included | runs/cells.csv at cc92bfe; signoff figures |
+| Size, both levels | 48,000 cells | 52,274 logic cells (42,422 + 9,852 after synthesis); 51,275 + 11,376 in the final layouts, buffers and tree included | runs/cells.csv at 3b1d955; signoff figures |
 | Outline | 259.2 x 162.0 um, die area at most 41,991 um2 | 41,990.4 um2 | signoff size, final build |
-| Sign-off of lmp_mig | SIGNOFF PASS | SIGNOFF PASS, setup +0.035 ns, hold +0.010 ns | build/mig_signoff |
+| Sign-off of lmp_mig | SIGNOFF PASS | SIGNOFF PASS, setup +0.035 ns, hold +0.010 ns; also with --release | build/mig_signoff, build/mig_release |
 | Static IR drop, lmp_mig | 0.6% | 0.39% (VDDM), 0.35% (VSS) | signoff ir, build/mig_signoff |
 | Power, lmp_mig | | 15.28 mW | same |
-| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open: slack (setup at SS) | build/port_signoff_final |
-| Timing of lmp_port | met in every mode and corner | setup -0.050 ns at SS on 4 endpoints (func_on, func_off), met at TT and FF; hold +0.006 ns | signoff slack, build/port_signoff |
+| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF PASS: 28 passed (record not applicable while recording); with --release 29 passed, the record among them; make signoff's own run failed only on the record and two stale pending rows (see below) | build/port_record, build/port_release, build/port_signoff |
+| Timing of lmp_port | met in every mode and corner | met: setup +0.006 ns, hold +0.006 ns | signoff slack, build/port_signoff |
 | Routing, LVS, DRC, electrical of lmp_port | no violation | 0 router markers; LVS, DRC and the slew, load and fanout limits pass | signoff routing, lvs, drc, electrical, build/port_signoff |
 | Clock slew at register pins | 60 ps at TT | 56.9 ps | signoff clocks, build/port_signoff |
 | Skew at the port registers | 55.6 ps | 48.4 ps at u_qctx/s_wdata[36] (SS) | same |
 | Static IR drop, lmp_port | 1.8% | 1.16% VDD, 1.46% VSS, 1.45% VDDM | signoff ir, build/port_signoff |
 | Static IR drop, both levels per rail | 2.4% | VDD 1.16%, VSS 1.80% (1.46% + 0.35%), VDDM 1.84% (1.45% + 0.39%) | make check-targets, final build |
-| Power, lmp_port with lmp_mig | | 55.19 mW | signoff power, build/port_signoff |
+| Power, lmp_port with lmp_mig | | 55.20 mW | signoff power, build/port_signoff |
 | Register comparison with the RTL | every register proved | pass | signoff rtl, build/port_signoff |
-| Flat timing, both levels | met in every mode and corner | setup -0.050 ns at SS in func_on and func_off, the same 4 endpoints as sign-off; the other 7 met; hold met in all 9, worst +0.004 ns (func_on SS, peer_rx_data[80] into u_mig) | make check-flat-timing, final build |
-| Utilization, flat | 53% | 54.2% | make check-targets, final build |
+| Flat timing, both levels | met in every mode and corner | met in all 9: setup +0.006 ns (func_on and func_off SS), hold +0.001 ns (func_on and shift SS, peer_rx_data[80] into u_mig) | make check-flat-timing, final build |
+| Utilization, flat | 53% | 54.3% | make check-targets, final build |
 | SLVT share | 35% | 2.5% top, 0.4% partition | same |
 | Skew at port registers, across levels | 55.6 ps | +51.4 ps at u_mig/u_rx/beat[126] (func_on SS); every mode and corner passes | same |
 | M7 reservation | a third of the tracks | 37.0% under the stripes, no wire in them | same |
@@ -60,7 +60,7 @@ view is an estimate, because the SRAM views are typical only.
 | MBIST | pass, and fail on a faulty memory | pass on both levels; the faulty memories fail | make check-mbist and its negative, final build |
 | Power-off | no unknown on the always-on side | pass; 581 capsules and 600 completions while off, migrations out and back in after power-up | make check-poweroff, final build |
 | Rail lost at the board's hold time | no unknown on the always-on side | pass with VDDM held three clk cycles; two cycles fails as it must | make check-poweroff-loss and its negative, final build |
-| Resets alone, swept across the ring crossing, from a random state | pass | pass on both levelsS | make check-resets-rtl, check-resets-netlist, final build |
+| Resets alone, swept across the ring crossing, from a random state | pass | pass on both levels | make check-resets-rtl, check-resets-netlist, final build |
 | Hand-off views | built and checked | built; timing on the hand-off SDCs within 1.0 ps of sign-off's in all 9 modes and corners; the power-intent check passes (383 clamps for 383 partition outputs) | make handoff, final build |
 
 ## What is closed and what is open
@@ -69,20 +69,29 @@ Closed: the specification, the interface document, the review table and the inte
 (doc/); both protocol models; the reference model with its replay of traced bench runs; the RTL
 with the fixes of P1 to P5 and the RAMP and STOP timeouts; the testbench with all runs passing;
 the constraints of all three modes at both levels; the flow of both levels to GDS with views and
-the top's hand-off; the sign-off of lmp_mig; at lmp_port, hold, routing, LVS, DRC, electrical
-limits, clock slew, port skew, IR drop and the RTL comparison; the power grid and bumps derived
-from the current (runs/lmp_port_ir_grid.rst); the project's own checks on the final netlists,
-each seen to fail on a bad input (runs/own_checks.rst); CI.
+the top's hand-off; the sign-off of lmp_mig and of lmp_port (SIGNOFF PASS, setup and hold met in
+every mode and corner, routing, LVS, DRC, electrical limits, clock slew, port skew, IR drop and
+the RTL comparison); the power grid and bumps derived from the current
+(runs/lmp_port_ir_grid.rst); the project's own checks on the final netlists, each seen to fail on
+a bad input (runs/own_checks.rst); CI. signoff/pending is empty.
 
-Open (signoff/pending, figures of the final build):
+The top's last setup miss, into the enable of the clock gate u_qctx/u_db_skid/_514_, came from
+the ECO stage: its repair timed the nets it made without their wire (EST-0027), and each reroute
+left the path worse (-16, -33, -50 ps in the build of cc92bfe). The repair now estimates the
+nets it changes, long nets over the slew limit are split by place before it, and the top has a
+third ECO round; the rounds of the final build end at -7, +6 and +6 ps (runs/lmp_port_eco.rst).
 
-- Setup at SS misses by 50 ps on 4 endpoints, from u_qctx/u_db_skid/out_data[21] into the
-  enable of the clock gate u_qctx/u_db_skid/_514_. The gate is clocked 220 ps before the
-  register that launches the path, and the path crosses a 31-load buffer whose long wire puts
-  139 ps into one AO21. Two ECO rounds repaired what they timed, but each reroute left the
-  path worse (-16, -33, -50 ps); the fix belongs in the tree (the gate's clock later, or the
-  gate cloned beside its registers).
-- make check-flat-timing fails on the same setup miss (func_on and func_off at SS).
+Open, and how the sign-off runs stand:
+
+- make signoff's own sign-off run of lmp_port (build/port_signoff) ended SIGNOFF FAIL on two
+  items only: the record, which it compared with the figures of the build of cc92bfe (setup
+  +0.006 ns against -0.050 ns recorded), and the two pending rows of setup, which it read before
+  f6fa692 took them out and under which nothing failed. Every other check passed. The run with
+  --record on the same build (build/port_record) gives SIGNOFF PASS and wrote runs/signoff.csv,
+  and the run with --release (build/port_release) compares with that record. A fresh build at
+  this commit compares with the new record; it has not been run.
+- The build started at 3b1d955 and took b60f991 and f6fa692 while it ran (runs/final_build.rst);
+  every stage ran once, on the same files as at f6fa692.
 - The hand-off's shift SDCs name other reference registers than sign-off, because the kit's
   clock-gate views carry a condition that sign-off's copy drops (doc/integration.rst).
 - The design is about 9% over the planned 48,000 cells although ORDER_WINDOW is at the smallest
@@ -94,18 +103,17 @@ Open (signoff/pending, figures of the final build):
   the access port, which no run reaches.
 - The replay of the faults run against the reference model does not pass and is not in CI.
 - The reset bench has no ring_rst_n negative: a ring reset three ring cycles short was not caught.
-- The build was not rerun from an empty folder after the fixes that landed while it ran, and
-  lmp_mig's routing and ECO stages were marked up to date rather than run again after
-  route.tcl and eco.tcl changed in ways that do not reach it (runs/final_build.rst).
+- The ECO's placement estimate of a new long net can be 40 ps off either way once routed
+  (runs/lmp_port_eco.rst). The final build's rounds came to +6 ps of setup; a build whose
+  placement differs may need a round more than the three the flow runs.
 - The board must hold VDDM for three clk cycles after it lowers mig_pwr_good (interface
   document, section Power).
 
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README, with the build of runs/final_build.rst.
-`signoff run signoff/NAME.toml --release` on that build gives SIGNOFF PASS for lmp_mig. For
-lmp_port it fails on slack, the setup miss of signoff/pending, and nothing else
-(build/mig_release and build/port_release).
+`signoff run signoff/NAME.toml --release` on that build gives SIGNOFF PASS for both levels
+(build/mig_release, build/port_release), with the record check passing against runs/signoff.csv.
 
 ## How to build and test
 
