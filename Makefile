@@ -168,8 +168,9 @@ ci-place:
 OWN_CHECKS := check-scan check-reset check-resets-rtl check-resets-netlist check-mbist check-poweroff \
 	check-poweroff-loss check-flat-timing check-targets
 OWN_NEGATIVE := check-scan-negative check-reset-negative check-mbist-negative check-poweroff-negative \
-	check-flat-timing-negative check-targets-negative check-resets-rtl-negative check-resets-holdoff-negative \
-	check-poweroff-loss-negative check-resets-netlist-negative check-resets-netlist-clamp-negative
+	check-flat-timing-negative check-targets-negative check-resets-rtl-negative check-resets-rtl-ring-negative \
+	check-resets-holdoff-negative check-poweroff-loss-negative check-resets-netlist-negative \
+	check-resets-netlist-ring-negative check-resets-netlist-clamp-negative
 
 signoff:
 	@status=0; \

@@ -22,8 +22,9 @@ resets_args_random_1 := +case=random +seed=1 +random_start +verilator+rand+reset
 resets_args_random_2 := +case=random +seed=2 +random_start +verilator+rand+reset+2 +verilator+seed+2
 resets_args_random_3 := +case=random +seed=3 +random_start +verilator+rand+reset+2 +verilator+seed+3
 
-.PHONY: check-resets-rtl check-resets-rtl-negative check-resets-holdoff-negative resets-bench check-resets-netlist \
-	check-resets-netlist-negative check-resets-netlist-clamp-negative resets-netlist-bench
+.PHONY: check-resets-rtl check-resets-rtl-negative check-resets-rtl-ring-negative check-resets-holdoff-negative \
+	resets-bench check-resets-netlist check-resets-netlist-negative check-resets-netlist-ring-negative \
+	check-resets-netlist-clamp-negative resets-netlist-bench
 
 resets-bench: $(RESETS_OUT)/obj/lmp_resets_tb
 
@@ -69,6 +70,21 @@ check-resets-rtl-negative: $(RESETS_OUT)/obj/lmp_resets_tb
 	  grep -q "write done before the reset reads back" $(RESETS_OUT)/negative/short_rst_n.log || \
 	  { echo "resets: negative FAIL, the short rst_n was not caught"; exit 1; }
 	@echo "resets: negative pass, the short rst_n let a write through the reset and the bench failed"
+
+# ring_rst_n low across 3 ring_clk edges lets the clk half leave reset before it sees the ring
+# half's toggle cleared, which happens on the 4th edge. The clk half then applies the request
+# in the buffer again, and a queue create applied twice is refused.
+check-resets-rtl-ring-negative: $(RESETS_OUT)/obj/lmp_resets_tb
+	@mkdir -p $(RESETS_OUT)/negative
+	@echo "resets: negative run, the ring_rst_n sweep with ring_rst_n held 3 ring_clk cycles"
+	@timeout $(RESETS_TIMEOUT) $(RESETS_OUT)/obj/lmp_resets_tb +case=sweep_ring_rst_n +seed=15 +ring_rst_cycles=3 \
+	  > $(RESETS_OUT)/negative/short_ring_rst_n.log 2>&1 || true
+	@grep -h "^BENCH FAIL" $(RESETS_OUT)/negative/short_ring_rst_n.log | head -3
+	@grep -h "^RESULT" $(RESETS_OUT)/negative/short_ring_rst_n.log
+	@grep -q "^RESULT sweep_ring_rst_n fail" $(RESETS_OUT)/negative/short_ring_rst_n.log && \
+	  grep -q "create applied twice" $(RESETS_OUT)/negative/short_ring_rst_n.log || \
+	  { echo "resets: negative FAIL, the short ring_rst_n was not caught"; exit 1; }
+	@echo "resets: negative pass, the short ring_rst_n let the clk half apply a create twice and the bench failed"
 
 # The RTL before the hold-off (commit 5dabcc8) must fail the holdoff case: a power-down while the
 # sender waits for the ACK aborts the range here while the peer holds it PENDING
@@ -158,6 +174,23 @@ check-resets-netlist-negative: $(RESETS_NETLIST_OUT)/obj/lmp_resets_tb
 	  grep -q "write done before the reset reads back" $(RESETS_NETLIST_OUT)/negative/sweep_rst_n.log || \
 	  { echo "resets netlist: negative FAIL, not the expected message"; exit 1; }
 	@echo "resets netlist: negative pass, the short rst_n let a write through the reset and the target failed"
+
+# The same target on the ring_rst_n sweep with ring_rst_n held 3 ring_clk cycles must fail on
+# a queue create that the clk half applied twice
+check-resets-netlist-ring-negative: $(RESETS_NETLIST_OUT)/obj/lmp_resets_tb
+	@mkdir -p $(RESETS_NETLIST_OUT)/negative_ring
+	@echo "resets netlist: negative run, the ring_rst_n sweep with ring_rst_n held 3 ring_clk cycles"
+	@! $(MAKE) --no-print-directory -f $(SIMS_RESETS_MK) check-resets-netlist RESETS_CASES=sweep_ring_rst_n \
+	  RESETS_ARGS=+ring_rst_cycles=3 RESETS_NETLIST_OUT=$(RESETS_NETLIST_OUT) \
+	  RESETS_NETLIST_LOGS=$(RESETS_NETLIST_OUT)/negative_ring SIM_PORT_NETLIST=$(SIM_PORT_NETLIST) \
+	  SIM_MIG_NETLIST=$(SIM_MIG_NETLIST) > $(RESETS_NETLIST_OUT)/negative_ring/short_ring_rst_n.log 2>&1 || \
+	  { tail -5 $(RESETS_NETLIST_OUT)/negative_ring/short_ring_rst_n.log; \
+	  echo "resets netlist: negative FAIL, the target passed with the short ring_rst_n"; exit 1; }
+	@grep -h "^resets netlist:" $(RESETS_NETLIST_OUT)/negative_ring/short_ring_rst_n.log
+	@grep -q "^resets netlist: FAIL, 0 of 1 cases passed" $(RESETS_NETLIST_OUT)/negative_ring/short_ring_rst_n.log && \
+	  grep -q "create applied twice" $(RESETS_NETLIST_OUT)/negative_ring/sweep_ring_rst_n.log || \
+	  { echo "resets netlist: negative FAIL, not the expected message"; exit 1; }
+	@echo "resets netlist: negative pass, the short ring_rst_n let the clk half apply a create twice and the target failed"
 
 # A port netlist whose clamp on peer_rx_ready passes the partition's ready must fail the same
 # target, with ready seen in the 8 cycles of WAKE after the partition's reset rises

@@ -1638,6 +1638,7 @@ module lmp_resets_tb;
     logic [15:0] value;
     logic [15:0] previous;
     logic [15:0] preset;
+    logic [15:0] status;
     longint      entry;
     int          counts[3][3];
     int          outcome;
@@ -1739,6 +1740,16 @@ module lmp_resets_tb;
               fail($sformatf("%s offset %0d: create done after the reset left queue 9 %h", name, offset, data));
             if (!port_side && outcome == 1 && data !== 16'(ST_ACTIVE) && data !== 16'(ST_FREE))
               fail($sformatf("%s offset %0d: queue 9 is %h after a create across the reset", name, offset, data));
+
+            // Check that the create was applied at most once. A second create of the now ACTIVE
+            // queue is refused, which shows a request that the handshake replayed after the reset.
+            if (!port_side) begin
+              u_ring.read(REG_ERR_STATUS, status);
+              if (status[3])
+                fail($sformatf("%s offset %0d: create applied twice, ERR_STATUS %h shows a refused queue write",
+                               name, offset, status));
+            end
+
             if (data === 16'(ST_ACTIVE))
               reg_write(REG_Q_STATE, 16'(ST_FREE));
             reg_write(REG_ERR_STATUS, 16'h000F);
