@@ -143,7 +143,8 @@ doorbells and the records that the peer receives or sends in a migration.
      - each reset at its minimum length, falling in every clk cycle from 12 before
        word 0 of a ring frame to 40 after it, for a register write, a register
        read and a queue create (request and acknowledge crossings), then a write
-       and two reads that must see no stale request or acknowledge
+       and two reads that must see no stale request or acknowledge. With
+       ring_rst_n alone, ERR_STATUS must also show that no create was applied twice
      - pass, 159 falls each
    * - random_1 to random_3
      - both resets together from random contents of every register and SRAM
@@ -188,9 +189,40 @@ fails there::
 The holdoff case covers the sender's windows only. A power-down during the
 receiver's window, from RESERVE to the applied COMMIT, is not tested.
 
-The same sweep with ring_rst_n held for 3 ring_clk cycles (12 ns, also below its
-minimum) passed with seed 15, so the sweep does not show that the ring_rst_n
-minimum is needed. Only rst_n has a negative run.
+``make check-resets-rtl-ring-negative`` runs the ring_rst_n sweep with ring_rst_n
+held for 3 ring_clk cycles. The ring half clears its request toggle on the fourth
+ring_clk edge after ring_rst_n falls, so with three edges the clk half leaves reset
+while its synchroniser still shows the old toggle, and it applies the request held
+in the buffer a second time. A register write applied twice with the same value
+cannot be seen, so after each create of the queue sweep the bench reads
+ERR_STATUS. A second create of the queue, now ACTIVE, is refused and sets bit 3::
+
+  BENCH FAIL: ring_rst_n offset 1: create applied twice, ERR_STATUS 0008 shows a refused queue write
+  RESULT sweep_ring_rst_n fail, 20 errors
+
+Before this check the sweep passed with 3 cycles (seed 15) and failed only with 1
+and 2 cycles, where the ring half leaves reset before it sees the clk half's
+acknowledge cleared.
+
+A ring_rst_n of 4 to 7 cycles is shorter than the specification's 8 but cannot be
+caught, because the design works there. The bench holds ring_rst_n low across N
+rising edges of ring_clk. The ring side's three-stage synchroniser resets the ring
+half on the fourth of them, which clears req_toggle. The clk half is released three
+clk edges after ring_rst_n rises and acts on a request one edge later, while its
+toggle synchroniser needs two edges, so from four edges on the clk half always sees
+the cleared toggle first. The specification's 17.1 ns is the same bound in time, for
+a reset that falls at any phase with a metastable sample, and its 8 cycles add
+15 ns of margin. With the new check the sweep passes with 4 and 5 cycles at ring_clk
+phases from 0.1 to 3.7 ns (seeds 15, 21 and 22) and fails with 3 at every one.
+
+``make check-resets-netlist-ring-negative`` runs the same case through
+``make check-resets-netlist`` and passes only when that target fails with the same
+message. It was run on the final netlists of runs/final_build.rst, where it failed
+as it must (``resets netlist: FAIL, 0 of 1 cases passed``), and where the cases
+sweep_ring_rst_n, sweep_both and ring_rst_n of ``make check-resets-netlist`` pass
+with the new check. The other seven netlist cases, which the change does not touch,
+were not run again. On the RTL all ten cases pass, one at a time, and
+``make check-resets-rtl-negative`` still fails as it must.
 
 Power-off on the final netlists
 -------------------------------

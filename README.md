@@ -60,7 +60,7 @@ an estimate, because the SRAM views are typical only.
 | MBIST | pass, and fail on a faulty memory | pass on both levels; the faulty memories fail | make check-mbist and its negative, final build |
 | Power-off | no unknown on the always-on side | pass; 581 capsules and 600 completions while off, migrations out and back in after power-up | make check-poweroff, final build |
 | Rail lost at the board's hold time | no unknown on the always-on side | pass with VDDM held three clk cycles; two cycles fails as it must | make check-poweroff-loss and its negative, final build |
-| Resets alone, swept across the ring crossing, from a random state | pass | pass on both levels | make check-resets-rtl, check-resets-netlist, final build |
+| Resets alone, swept across the ring crossing, from a random state | pass | pass on both levels; rst_n of 12 clk cycles and ring_rst_n of 3 ring_clk cycles fail as they must | make check-resets-rtl, check-resets-netlist and their negatives, final build |
 | Hand-off views | built and checked | built; timing on the hand-off SDCs within 1.0 ps of sign-off's in all 9 modes and corners; the power-intent check passes (383 clamps for 383 partition outputs) | make handoff, final build |
 
 ## What is closed and what is open
@@ -102,7 +102,6 @@ Open, and how the sign-off runs stand:
   output of lmp_port by reasoning, and 27 and 104, which need 7 or 8 requests outstanding at
   the access port, which no run reaches.
 - The replay of the faults run against the reference model does not pass and is not in CI.
-- The reset bench has no ring_rst_n negative: a ring reset three ring cycles short was not caught.
 - The ECO's placement estimate of a new long net can be 40 ps off either way once routed
   (runs/lmp_port_eco.rst). The final build's rounds came to +6 ps of setup; a build whose
   placement differs may need a round more than the three the flow runs.
