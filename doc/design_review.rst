@@ -11,8 +11,8 @@ the protocol, and the design implements their fixes.
 Testbench runs are named by their ``+test=`` plusarg. The runs p1, p2, p3, s4, p4, p5 and
 pwr_timeouts also run one after another as the faults run, which is the one in the sign-off list,
 because the bench may have twelve runs at most. Each of them fails on the RTL before the fixes
-and passes with them. The replay script feeds the traces of the workload, one_queue and migfail
-runs through the reference model. The protocol models are the Murphi model of the migration
+and passes with them. The replay script feeds the traces of the workload, one_queue, migfail
+and faults runs through the reference model. The protocol models are the Murphi model of the migration
 messages (the migration model) and that of the context read-modify-write pipeline (the pipeline
 model), each with variants that must fail.
 

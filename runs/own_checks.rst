@@ -265,3 +265,71 @@ These netlists were built before the protocol fixes of commit 5eefb83, so the
 power-off bench does not test the new hold-off. The hold-off is tested on the
 RTL by the holdoff case of ``make check-resets-rtl`` (sender's windows only).
 The power-off runs should be repeated on netlists built from that RTL.
+
+Replay of the faults run
+------------------------
+
+``bash scripts/replay.sh`` (the replay step of ``make ci-model-tests``) now also
+replays the faults run (``+test=faults +trace +period_ns=1.111``) through the
+reference model. The bench passed that run, but its replay failed with 657
+mismatches in 34,270 trace lines::
+
+  MISMATCH cycle 8439 peertx: ACK for image 130 answers no IMAGE
+  MISMATCH cycle 20758 pwr: mig_pwr_en fell while a migration exchange was in progress
+  MISMATCH cycle 82067 peertx: answer carries image 138, expected 137
+  replay: FAIL, 657 mismatches in 34270 trace lines
+
+Every mismatch came from rules of the specification that the replay lacked,
+and none from the RTL. They were added in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule of the specification
+     - What the replay did before
+     - Mismatches after
+   * - The node marks frames not taken from at most four ring_clk cycles after
+       either reset falls (section Resets), so a write done later was taken with
+       both halves out of reset
+     - took every write less than 64 cycles after the fall as open, so
+       MIG_RX_CTRL stayed 0 after each fault run's reset and the next IMAGE was
+       taken as refused. The window is now 32 cycles
+     - 414
+   * - The COMMIT wait ends MIG_COMMIT_TIMEOUT after the receiver enters
+       WAIT_COMMIT, and a power-down waits only while an exchange runs, which an
+       ACK timeout or a COMMIT timeout ends. STOP ends when PWR_TIMEOUT runs out
+       (sections Timeouts, Aborts and Power control)
+     - ended the COMMIT wait only when the next message arrived, and judged
+       power-downs and recovery writes against an exchange that a timeout had
+       ended
+     - 28
+   * - MIG_CTRL bit 1 has no effect once the IMAGE trailer is queued toward the
+       peer (section Aborts)
+     - ignored an abort once the IMAGE header had been seen, and aborted at once
+       before it, although the header may be held at a stalled peer. The outcome
+       now stays open until the IMAGE is cut or ends whole, except while the
+       range still has commands to drain
+     - 19
+   * - The IMAGE gap timer, restarted at every beat, drops an IMAGE that stops
+       within its beats (section Timeouts)
+     - joined the stopped IMAGE to the next one
+     - 0
+
+After the change the four replays pass (``replay: PASS, 34270 trace lines`` for
+faults), and the workload, one_queue and migfail replays report the same
+numbers of checked reads as before. Two hand-written traces in tests/cases
+check the COMMIT wait. In good_commit_wait.log the port powers down 350 cycles
+after its ACK with MIG_COMMIT_TIMEOUT at 256 cycles, which passes (the replay
+before the change failed it with the mismatch at cycle 800). In
+bad_commit_wait.log the power-down comes 100 cycles after the ACK, and the
+replay fails as it must::
+
+  MISMATCH cycle 550 pwr: mig_pwr_en fell while a migration exchange was in progress
+  replay: FAIL, 1 mismatches in 20 trace lines
+
+Both run in ``python3 -m pytest -q tests/test_model.py`` (23 passed). Two edits
+of the faults trace by hand also fail: PWR_TIMEOUT written 3 instead of 2, so
+that the STOP timeout of that run comes too early (``MISMATCH cycle 65469 pwr``),
+and one completion's CID changed. The faults run was replayed with its default
+seed only. A COMMIT that stops within its beats is not modelled, so a trace with
+one would fail the replay rather than pass it.

@@ -13,7 +13,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
 
 # run each traced test and replay it
 status=0
-for test in workload one_queue migfail; do
+for test in workload one_queue migfail faults; do
   echo "replay: running $test with its trace"
   "$out/obj/Vlmp_port_tb" +test=$test +trace +period_ns=1.111 > "$out/$test.log" 2>&1 || true
   grep -q "^BENCH PASS" "$out/$test.log" || { echo "replay: $test did not pass"; status=1; continue; }

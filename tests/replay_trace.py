@@ -34,6 +34,10 @@ TIMER_SLACK = 32
 RESET_SYNC = 4
 # A ring frame served this close to a reset edge may or may not have reached the clk side.
 RESET_EDGE = 64
+# The node takes no frame from four ring_clk cycles after a reset falls, and a frame's last word
+# comes back two ring_clk cycles after it was taken. A write done later than this, 24 ns with
+# margin, was taken with both halves of the handshake out of reset, so it is applied.
+RESET_TAKE = 32
 # Items that entered this close to the last trace line may still be inside the port.
 END_GRACE = 64
 
@@ -389,6 +393,7 @@ class Outgoing:
         self.last_beat = 0
         self.abort_window = []
         self.abort_cause = None
+        self.abort_requested = False
         self.ack_time = None
         self.beats = []
 
@@ -412,6 +417,7 @@ class Incoming:
         self.expect = deque()
         self.ack_time = None
         self.beats = []
+        self.last_beat = 0
 
     @property
     def commit_busy(self):
@@ -554,6 +560,7 @@ class Replay:
 
     def poll(self):
         self.outgoing_poll()
+        self.incoming_poll()
         if self.loose_beats:
             self.match_beats()
         for qid in list(self.irq_reading):
@@ -597,13 +604,28 @@ class Replay:
     def on_pwr(self, values):
         en, good = values["en"], values["good"]
         if self.pwr_en and not en:
-            busy = self.outgoing.commit_busy or self.incoming.commit_busy
-            if busy and self.pwr_good and good:
+            if self.surely_busy() and self.pwr_good and good and not self.stop_expired():
                 self.error("pwr", "mig_pwr_en fell while a migration exchange was in progress")
             self.partition_lost("power-down")
         if self.pwr_good and not good and self.pwr_en:
             self.partition_lost("rail lost")
         self.pwr_en, self.pwr_good = en, good
+
+    def surely_busy(self):
+        """True while an exchange holds a power-down off and no timeout can have ended it yet."""
+        out = self.outgoing
+        sender = out.commit_busy and out.abort_cause is None and not out.commit_expiry_open
+        incoming = self.incoming
+        receiver = incoming.commit_busy and not (incoming.phase == "wait_commit"
+                                                 and self.now >= self.commit_wait_expiry() - TIMER_SLACK)
+        return sender or receiver
+
+    def stop_expired(self):
+        """True once STOP may have run out of PWR_TIMEOUT since the power-down was asked for."""
+        if self.down_requested is None:
+            return False
+        limit = 1024 * self.model.registers[F.REG_PWR_TIMEOUT]
+        return self.now >= self.down_requested + limit - TIMER_SLACK
 
     def partition_lost(self, reason):
         out = self.outgoing
@@ -952,9 +974,14 @@ class Replay:
         return (not self.rst_n or not self.ring_rst_n or self.now - self.rst_low_since < RESET_EDGE
                 or self.now - self.ring_rst_fall < RESET_EDGE)
 
+    def write_open(self):
+        """A write done this soon after a reset fell may have been lost with the handshake."""
+        return (not self.rst_n or not self.ring_rst_n or self.now - self.rst_low_since < RESET_TAKE
+                or self.now - self.ring_rst_fall < RESET_TAKE)
+
     def ring_write(self, address, data):
         model = self.model
-        if self.near_reset():
+        if self.write_open():
             self.ring_unknown.add(address)
             self.note(f"write of {data:04x} to register {address:02x} next to a reset edge, outcome open")
             if address in F.QUEUE_REGISTERS or address == F.REG_MIG_CTRL:
@@ -1226,6 +1253,7 @@ class Replay:
         out.quiesce_windows = []
         out.abort_window = []
         out.abort_cause = None
+        out.abort_requested = False
         out.records = 0
         for qid in queues:
             out.quiesce_windows += self.change_state(qid, QUIESCED, "quiesce")
@@ -1248,6 +1276,16 @@ class Replay:
                 self.note(f"COMMIT timeout leaves queues {out.base}+{out.count} RELEASING")
                 out.phase = "idle"
 
+    def commit_wait_expiry(self):
+        return self.incoming.ack_time + 16 * self.model.registers[F.REG_MIG_COMMIT_TIMEOUT]
+
+    def incoming_poll(self):
+        incoming = self.incoming
+        if incoming.phase == "wait_commit" and self.now >= self.commit_wait_expiry() + TIMER_SLACK:
+            self.note(f"COMMIT timeout of the receiver leaves slots {incoming.header.target}+"
+                      f"{incoming.header.count} PENDING")
+            incoming.phase = "idle"
+
     def outgoing_abort_possible(self, cause):
         out = self.outgoing
         if out.abort_cause is not None:
@@ -1262,10 +1300,25 @@ class Replay:
 
     def outgoing_abort_request(self, cause):
         out = self.outgoing
-        if out.phase != "start":
+        if out.phase not in ("start", "stream"):
             return
+
+        # Abort at once while the range still has commands to drain, so no IMAGE can have begun
+        if out.phase == "start" and not self.range_drained():
+            self.outgoing_abort_possible(cause)
+            self.abort_outgoing(cause)
+            return
+
+        # Leave the outcome open. The abort has no effect once the IMAGE trailer is queued toward
+        # the peer, and the trace shows only the beats that the peer took.
+        out.abort_requested = True
         self.outgoing_abort_possible(cause)
-        self.abort_outgoing(cause)
+
+    def range_drained(self):
+        queues = set(self.outgoing.queues())
+        if any(self.owed[qid] for qid in queues):
+            return False
+        return not any(entry.qid in queues for entry in self.model.tracker.values())
 
     def abort_outgoing(self, cause):
         out = self.outgoing
@@ -1291,6 +1344,7 @@ class Replay:
             window.final = False
         out.abort_window = []
         out.abort_cause = None
+        out.abort_requested = False
 
     def on_peertx(self, values):
         if not (self.pwr_en and self.pwr_good):
@@ -1334,7 +1388,8 @@ class Replay:
             out.last_image = header.image
             out.phase = "stream"
             out.image_start = self.now
-            self.cancel_abort()
+            if not out.abort_requested:
+                self.cancel_abort()
             self.close_windows(out.quiesce_windows, self.now)
             return
         if out.phase != "stream":
@@ -1483,7 +1538,11 @@ class Replay:
         if not (self.pwr_en and self.pwr_good):
             self.error("peerrx", "beat taken while the migration domain is not powered")
         incoming = self.incoming
+        if incoming.beats and self.image_gap_expired(values["data"]):
+            self.note(f"IMAGE stopped after {len(incoming.beats)} beats, dropped at the gap timeout")
+            incoming.beats = []
         incoming.beats.append(values["data"])
+        incoming.last_beat = self.now
         if not values["last"]:
             return
         beats, incoming.beats = incoming.beats, []
@@ -1499,6 +1558,16 @@ class Replay:
             self.commit_received(header, beats)
         else:
             self.note(f"message type {header.kind} from the peer, dropped")
+
+    def image_gap_expired(self, beat):
+        """True when an IMAGE that stopped within has been dropped by the gap timer before this beat."""
+        if F.Header.parse(self.incoming.beats[0]).kind != F.MSG_IMAGE:
+            return False
+        gap = self.now - self.incoming.last_beat
+        limit = 16 * self.model.registers[F.REG_MIG_COMMIT_TIMEOUT]
+        if gap > limit + TIMER_SLACK:
+            return True
+        return gap >= limit - TIMER_SLACK and F.Header.parse(beat).valid
 
     def answer_received(self, header):
         out = self.outgoing

@@ -567,6 +567,19 @@ def test_replay_fails_on_a_changed_cid():
     assert "completion carries CID 1334, expected 1234" in result.stdout
 
 
+def test_replay_ends_the_commit_wait_at_its_timeout():
+    print("replay of a power-down after the receiver's COMMIT wait has timed out")
+    result = run_replay(CASES / "good_commit_wait.log")
+    assert result.returncode == 0, result.stdout
+
+
+def test_replay_fails_on_a_power_down_within_the_commit_wait():
+    print("replay of a power-down while the receiver still waits for its COMMIT")
+    result = run_replay(CASES / "bad_commit_wait.log")
+    assert result.returncode == 1
+    assert "mig_pwr_en fell while a migration exchange was in progress" in result.stdout
+
+
 def test_replay_fails_without_trace_lines(tmp_path):
     print("replay of a log without TRACE lines")
     empty = tmp_path / "empty.log"

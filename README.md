@@ -101,7 +101,6 @@ Open, and how the sign-off runs stand:
   which cannot change an output; at lmp_mig, numbers 5, 6 and 20, which cannot change an
   output of lmp_port by reasoning, and 27 and 104, which need 7 or 8 requests outstanding at
   the access port, which no run reaches.
-- The replay of the faults run against the reference model does not pass and is not in CI.
 - The ECO's placement estimate of a new long net can be 40 ps off either way once routed
   (runs/lmp_port_eco.rst). The final build's rounds came to +6 ps of setup; a build whose
   placement differs may need a round more than the three the flow runs.
