@@ -218,11 +218,12 @@ phases from 0.1 to 3.7 ns (seeds 15, 21 and 22) and fails with 3 at every one.
 ``make check-resets-netlist-ring-negative`` runs the same case through
 ``make check-resets-netlist`` and passes only when that target fails with the same
 message. It was run on the final netlists of runs/final_build.rst, where it failed
-as it must (``resets netlist: FAIL, 0 of 1 cases passed``), and where the cases
-sweep_ring_rst_n, sweep_both and ring_rst_n of ``make check-resets-netlist`` pass
-with the new check. The other seven netlist cases, which the change does not touch,
-were not run again. On the RTL all ten cases pass, one at a time, and
-``make check-resets-rtl-negative`` still fails as it must.
+as it must (``resets netlist: FAIL, 0 of 1 cases passed``), and where all ten
+cases of ``make check-resets-netlist`` pass with the new check. On the RTL all ten
+cases pass too. The cases were run one at a time rather than two at a time as the
+targets run them. ``make check-resets-rtl-negative`` and
+``make check-resets-netlist-negative`` still fail as they must. The clamp negative
+was not run again, because it builds a netlist of its own.
 
 Power-off on the final netlists
 -------------------------------
