@@ -4346,6 +4346,56 @@ module lmp_port_tb;
     check_queue(4);
   endtask
 
+  // Start an outgoing migration around the power-up's WAKE state, with every queue of the range FREE
+  // The sweep moves the start's write one cycle at a time from RESET into ON. However it lands, the
+  // engine must be idle again soon after the port reaches ON: a start in RESET is lost with the
+  // partition's reset, and any later one fails its QUIESCE with error 1.
+  localparam int WAKE_SWEEP_FIRST = 10;
+  localparam int WAKE_SWEEP_LAST = 50;
+
+  task automatic test_wake_start();
+    logic [15:0] data;
+    logic [15:0] after_abort;
+    bring_up();
+    reg_write(REG_MIG_BASE, 16'd0);
+    reg_write(REG_MIG_COUNT, 16'd4);
+    reg_write(REG_MIG_TARGET, 16'd0);
+
+    for (int lead = WAKE_SWEEP_FIRST; lead <= WAKE_SWEEP_LAST; lead++) begin
+      // Request the rail and wait for the board
+      reg_write(REG_PWR_CTRL, 16'h0001);
+      while (mig_pwr_good !== 1'b1)
+        @(posedge clk);
+
+      // Post the start a fixed number of cycles after the rail is good
+      wait_clk(lead);
+      reg_write(REG_MIG_CTRL, 16'h0001);
+
+      // Check that the engine is idle once the partition is on
+      do_reg_poll(REG_PWR_STATUS, 16'h000C, 16'h001F, 60, "PWR_STATUS ON, good, outputs not clamped");
+      wait_clk(200);
+      reg_read(REG_MIG_STATUS, data);
+      $display("cycle %0d: start posted %0d cycles after mig_pwr_good, outgoing state %0d, error %0d", clk_edges, lead,
+               data[3:0], data[7:5]);
+      if (data[7:5] > 3'd1)
+        fail($sformatf("cycle %0d wake: start posted %0d cycles after mig_pwr_good ended with error %0d", clk_edges,
+                       lead, data[7:5]));
+
+      // Report an engine that is still busy, and whether an abort ends it
+      if (data[3:0] != 4'd0) begin
+        reg_write(REG_MIG_CTRL, 16'h0002);
+        wait_clk(200);
+        reg_read(REG_MIG_STATUS, after_abort);
+        fail($sformatf("cycle %0d wake: start posted %0d cycles after mig_pwr_good left the outgoing state at %0d, %s %0d",
+                       clk_edges, lead, data[3:0], "and after an abort at", after_abort[3:0]));
+      end
+
+      // Switch the rail off again and clear the error that a busy engine's power-down leaves
+      power_down();
+      reg_write(REG_MIG_STATUS, 16'h00E0);
+    end
+  endtask
+
   // Every fault run in turn, for the run list
   task automatic test_faults();
     test_p1();
@@ -4389,6 +4439,7 @@ module lmp_port_tb;
       "image_stall": test_image_stall();
       "commit_time": test_commit_time();
       "faults":    test_faults();
+      "wake_start": test_wake_start();
       default:     fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

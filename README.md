@@ -99,8 +99,21 @@ Open, and how the sign-off runs stand:
   (bits 159 to 212) are never read.
 - Mutants that survive: at lmp_port, the clamp of mctx_req_wdata[167] and bit 3 of tx_rsp_op,
   which cannot change an output; at lmp_mig, numbers 5, 6 and 20, which cannot change an
-  output of lmp_port by reasoning, and 27 and 104, which need 7 or 8 requests outstanding at
-  the access port, which no run reaches.
+  output of lmp_port by reasoning, and 27 and 104, which need seven or eight requests
+  outstanding at the access port. No input sequence gets there. The partition's request
+  register, lmp_qctx's skid buffer and its request and access stages hold at most five
+  requests, a response reaches the partition four cycles after the access stage releases its
+  request, and the partition issues at most one request every two cycles and none while the
+  skid buffer's second entry is full. So at most six are outstanding, which the snapshot run
+  reaches. The one exception is the start in WAKE below, which leaves a request counted for good.
+- The run wake_start fails and is not in the run lists. A MIG_CTRL start that reaches the
+  partition in WAKE, after its reset ends and before its outputs are unclamped, is taken by the
+  outgoing engine. The clamp drops its QUIESCE request while the cleared skid buffer in lmp_qctx
+  shows ready, so the engine stays in QUIESCE, which has no timeout and ignores an abort, until
+  the next power-down. The access port keeps counting the lost request, and would hand the next
+  response to the outgoing engine. In the run, starts posted 16 to 23 cycles after mig_pwr_good
+  hang. Earlier ones are lost with the partition's reset, and later ones fail with error 1 because
+  the range is FREE, as they must.
 - The replay of the faults run against the reference model does not pass and is not in CI.
 - The reset bench has no ring_rst_n negative: a ring reset three ring cycles short was not caught.
 - The ECO's placement estimate of a new long net can be 40 ps off either way once routed
