@@ -4354,8 +4354,15 @@ module lmp_port_tb;
   localparam int WAKE_SWEEP_LAST = 50;
 
   task automatic test_wake_start();
-    logic [15:0] data;
-    logic [15:0] after_abort;
+    logic [15:0]  data;
+    logic [15:0]  after_abort;
+    logic [191:0] records[$];
+    logic [63:0]  commits[$];
+    int           kept_first;
+    int           kept_last;
+    int           kept_lead;
+    kept_first = -1;
+    kept_last = -1;
     bring_up();
     reg_write(REG_MIG_BASE, 16'd0);
     reg_write(REG_MIG_COUNT, 16'd4);
@@ -4383,6 +4390,9 @@ module lmp_port_tb;
 
       // Report an engine that is still busy, and whether an abort ends it
       if (data[3:0] != 4'd0) begin
+        if (kept_first < 0)
+          kept_first = lead;
+        kept_last = lead;
         reg_write(REG_MIG_CTRL, 16'h0002);
         wait_clk(200);
         reg_read(REG_MIG_STATUS, after_abort);
@@ -4393,6 +4403,24 @@ module lmp_port_tb;
       // Switch the rail off again and clear the error that a busy engine's power-down leaves
       power_down();
       reg_write(REG_MIG_STATUS, 16'h00E0);
+    end
+
+    // Take an incoming image after a start that the engine kept
+    // The outgoing engine must stay out of the access port's answers to the incoming one.
+    kept_lead = (kept_first + kept_last) / 2;
+    if (kept_first >= 0) begin
+      reg_write(REG_PWR_CTRL, 16'h0001);
+      while (mig_pwr_good !== 1'b1)
+        @(posedge clk);
+      wait_clk(kept_lead);
+      reg_write(REG_MIG_CTRL, 16'h0001);
+      do_reg_poll(REG_PWR_STATUS, 16'h000C, 16'h001F, 60, "PWR_STATUS ON, good, outputs not clamped");
+      wait_clk(200);
+      $display("cycle %0d: peer sends two queues after a start posted %0d cycles after mig_pwr_good", clk_edges,
+               kept_lead);
+      reg_write(REG_MIG_RX_CTRL, 16'h0001);
+      make_records(2, records, commits);
+      migrate_in(40, records, commits, 1);
     end
   endtask
 

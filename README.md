@@ -110,10 +110,11 @@ Open, and how the sign-off runs stand:
   partition in WAKE, after its reset ends and before its outputs are unclamped, is taken by the
   outgoing engine. The clamp drops its QUIESCE request while the cleared skid buffer in lmp_qctx
   shows ready, so the engine stays in QUIESCE, which has no timeout and ignores an abort, until
-  the next power-down. The access port keeps counting the lost request, and would hand the next
-  response to the outgoing engine. In the run, starts posted 16 to 23 cycles after mig_pwr_good
-  hang. Earlier ones are lost with the partition's reset, and later ones fail with error 1 because
-  the range is FREE, as they must.
+  the next power-down. The access port keeps counting the lost request. In the run, starts
+  posted 16 to 23 cycles after mig_pwr_good hang. Earlier ones are lost with the partition's
+  reset, and later ones fail with error 1 because the range is FREE, as they must. The run then
+  keeps such a start and sends the port an IMAGE: the outgoing engine takes the first answer to
+  the incoming engine's requests as its own, and streams an IMAGE of its FREE range to the peer.
 - The replay of the faults run against the reference model does not pass and is not in CI.
 - The reset bench has no ring_rst_n negative: a ring reset three ring cycles short was not caught.
 - The ECO's placement estimate of a new long net can be 40 ps off either way once routed
