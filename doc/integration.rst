@@ -11,8 +11,8 @@ in ASAP7. Its migration engine and four shadow SRAMs form the hardened partition
 always on. What you see at the pins and registers is defined in the Port interface.
 
 The block and its partition lmp_mig are signed off on the final build (runs/final_build.rst):
-SIGNOFF PASS for lmp_port in build/port_record, whose figures runs/signoff.csv records, and for
-lmp_mig in build/mig_signoff, with the release runs named in the README. Setup is met by 6 ps and
+SIGNOFF PASS for lmp_port in build/port_signoff and for lmp_mig in build/mig_signoff, each with
+its figures within tolerance of runs/signoff.csv, and with the release runs named in the README. Setup is met by 6 ps and
 hold by 6 ps at the block's worst corners. Figures of
 older builds are marked as such, and each figure below names its run. Figures that rest on an SRAM view are
 estimates, because the kit's SRAM views are typical only.

@@ -120,9 +120,10 @@ u_sq_in/hold26741), which the second round resized.
 In the final build
 ------------------
 
-The three rounds of the final build (runs/final_build.rst, eco_1.log,
-eco_2.log and eco.log of the top) ran the flow of b60f991 on the same
-6_final as the trials:
+The three rounds of the build of 3b1d955 to f6fa692
+(runs/final_build_3b1d955.rst, eco_1.log, eco_2.log and eco.log of the top)
+ran the flow of b60f991 on the same 6_final as the trials. The final build
+at 01d32f6 (runs/final_build.rst) repeated them with the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -145,5 +146,6 @@ eco_2.log and eco.log of the top) ran the flow of b60f991 on the same
      - no repair
      - +0.006 ns, 0 nets rerouted
 
-Sign-off of that database (build/port_record) reads setup +0.006 ns and
+Sign-off of that database (build/port_record, and build/port_signoff of
+the final build) reads setup +0.006 ns and
 hold +0.006 ns in every mode and corner, as the stage's own extraction did.

@@ -74,3 +74,11 @@ lmp_port_route,2026-12-25,b60f991,lmp_port,route,-0.031,-0.225,-0.003,0,0,9171.4
 lmp_port_7_eco1,2026-12-25,b60f991,lmp_port,final,-0.007,-0.007,0.006,,,9179.5
 lmp_port_7_eco2,2026-12-25,b60f991,lmp_port,final,0.006,0.000,0.006,,,9179.5
 lmp_port_final,2026-12-25,b60f991,lmp_port,final,0.006,0.000,0.006,,,9179.5
+lmp_mig_cts,2026-12-25,01d32f6,lmp_mig,cts,0.010,0.000,0.014,,,2109.3
+lmp_mig_route,2026-12-25,01d32f6,lmp_mig,route,0.012,0.000,0.015,0,0,2111.7
+lmp_mig_final,2026-12-25,01d32f6,lmp_mig,final,0.042,0.000,0.009,,,2111.7
+lmp_port_cts,2026-12-25,01d32f6,lmp_port,cts,-0.040,-0.927,0.011,,,9117.7
+lmp_port_route,2026-12-25,01d32f6,lmp_port,route,-0.031,-0.225,-0.003,0,0,9171.4
+lmp_port_7_eco1,2026-12-25,01d32f6,lmp_port,final,-0.007,-0.007,0.006,,,9179.5
+lmp_port_7_eco2,2026-12-25,01d32f6,lmp_port,final,0.006,0.000,0.006,,,9179.5
+lmp_port_final,2026-12-25,01d32f6,lmp_port,final,0.006,0.000,0.006,,,9179.5

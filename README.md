@@ -17,14 +17,11 @@ The full layout is in runs/lmp_port.png.
 ## Targets and results
 
 All figures come from one build of both levels (runs/final_build.rst), started by `make signoff`
-from an empty build folder in a fresh clone at commit 3b1d955. Two commits landed while it ran:
-b60f991 (the top's ECO splits long nets) before the first ECO round started, and f6fa692 (the
-pending list emptied) during the top's sign-off run. make ran every stage once, and each build
-stage read the same files as at f6fa692; the sign-off run of make signoff read the old pending
-list. The sign-off runs are build/mig_signoff and build/port_signoff of make signoff,
-build/port_record (--record) and the release runs; the project's checks ran on the build's final
-netlists. Every figure that rests on an SRAM view is
-an estimate, because the SRAM views are typical only.
+from an empty build folder in a fresh clone at commit 01d32f6, with no commit landing while it ran.
+The sign-off runs are build/mig_signoff and build/port_signoff of make signoff, which compared
+their figures with runs/signoff.csv, and the release runs build/mig_release and
+build/port_release; the project's checks ran on the build's final netlists. Every figure that
+rests on an SRAM view is an estimate, because the SRAM views are typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,12 +33,12 @@ an estimate, because the SRAM views are typical only.
 | Coverage | 90% lines and branches | 97.3% and 97.0% (lmp_port), 95.4% and 95.9% (lmp_mig) | signoff coverage, final build |
 | Mutants | 85% of all, control as the limits say | lmp_port 93.3% (28 of 30) and 100%; lmp_mig 86.7% (26 of 30) and 95% | signoff mutants, final build |
 | Protocol models | pass | 18 passed, 0 failed | make model, c779e09 |
-| Size, both levels | 48,000 cells | 52,274 logic cells (42,422 + 9,852 after synthesis); 51,275 + 11,376 in the final layouts, buffers and tree included | runs/cells.csv at 3b1d955; signoff figures |
+| Size, both levels | 48,000 cells | 52,274 logic cells (42,422 + 9,852 after synthesis); 51,275 + 11,376 in the final layouts, buffers and tree included | runs/cells.csv at 01d32f6; signoff figures |
 | Outline | 259.2 x 162.0 um, die area at most 41,991 um2 | 41,990.4 um2 | signoff size, final build |
 | Sign-off of lmp_mig | SIGNOFF PASS | SIGNOFF PASS, setup +0.035 ns, hold +0.010 ns; also with --release | build/mig_signoff, build/mig_release |
 | Static IR drop, lmp_mig | 0.6% | 0.39% (VDDM), 0.35% (VSS) | signoff ir, build/mig_signoff |
 | Power, lmp_mig | | 15.28 mW | same |
-| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF PASS: 28 passed (record not applicable while recording); with --release 29 passed, the record among them; make signoff's own run failed only on the record and two stale pending rows (see below) | build/port_record, build/port_release, build/port_signoff |
+| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF PASS: 29 passed, the record among them; also with --release | build/port_signoff, build/port_release |
 | Timing of lmp_port | met in every mode and corner | met: setup +0.006 ns, hold +0.006 ns | signoff slack, build/port_signoff |
 | Routing, LVS, DRC, electrical of lmp_port | no violation | 0 router markers; LVS, DRC and the slew, load and fanout limits pass | signoff routing, lvs, drc, electrical, build/port_signoff |
 | Clock slew at register pins | 60 ps at TT | 56.9 ps | signoff clocks, build/port_signoff |
@@ -67,13 +64,13 @@ an estimate, because the SRAM views are typical only.
 
 Closed: the specification, the interface document, the review table and the integration notes
 (doc/); both protocol models; the reference model with its replay of traced bench runs; the RTL
-with the fixes of P1 to P5 and the RAMP and STOP timeouts; the testbench with all runs passing;
-the constraints of all three modes at both levels; the flow of both levels to GDS with views and
-the top's hand-off; the sign-off of lmp_mig and of lmp_port (SIGNOFF PASS, setup and hold met in
-every mode and corner, routing, LVS, DRC, electrical limits, clock slew, port skew, IR drop and
-the RTL comparison); the power grid and bumps derived from the current
-(runs/lmp_port_ir_grid.rst); the project's own checks on the final netlists, each seen to fail on
-a bad input (runs/own_checks.rst); CI. signoff/pending is empty.
+with the fixes of P1 to P5 and the RAMP and STOP timeouts; the testbench with every run of the
+sign-off lists passing; the constraints of all three modes at both levels; the flow of both
+levels to GDS with views and the top's hand-off; the sign-off of lmp_mig and of lmp_port
+(SIGNOFF PASS, setup and hold met in every mode and corner, routing, LVS, DRC, electrical
+limits, clock slew, port skew, IR drop and the RTL comparison); the power grid and bumps derived
+from the current (runs/lmp_port_ir_grid.rst); the project's own checks on the final netlists,
+each seen to fail on a bad input (runs/own_checks.rst); CI. signoff/pending is empty.
 
 The top's last setup miss, into the enable of the clock gate u_qctx/u_db_skid/_514_, came from
 the ECO stage: its repair timed the nets it made without their wire (EST-0027), and each reroute
@@ -83,15 +80,6 @@ third ECO round; the rounds of the final build end at -7, +6 and +6 ps (runs/lmp
 
 Open, and how the sign-off runs stand:
 
-- make signoff's own sign-off run of lmp_port (build/port_signoff) ended SIGNOFF FAIL on two
-  items only: the record, which it compared with the figures of the build of cc92bfe (setup
-  +0.006 ns against -0.050 ns recorded), and the two pending rows of setup, which it read before
-  f6fa692 took them out and under which nothing failed. Every other check passed. The run with
-  --record on the same build (build/port_record) gives SIGNOFF PASS and wrote runs/signoff.csv,
-  and the run with --release (build/port_release) compares with that record. A fresh build at
-  this commit compares with the new record; it has not been run.
-- The build started at 3b1d955 and took b60f991 and f6fa692 while it ran (runs/final_build.rst);
-  every stage ran once, on the same files as at f6fa692.
 - The hand-off's shift SDCs name other reference registers than sign-off, because the kit's
   clock-gate views carry a condition that sign-off's copy drops (doc/integration.rst).
 - The design is about 9% over the planned 48,000 cells although ORDER_WINDOW is at the smallest
@@ -124,8 +112,12 @@ Open, and how the sign-off runs stand:
 ## Release 1.0
 
 Release 1.0 is the commit that carries this README, with the build of runs/final_build.rst.
+Its RTL, constraints, flow and sign-off configuration are those of 01d32f6, from which the build
+ran. The commits after 01d32f6 add the reset bench's ring_rst_n negatives, the replay of the
+faults run and the bench run wake_start, and change no design, constraint or flow file.
 `signoff run signoff/NAME.toml --release` on that build gives SIGNOFF PASS for both levels
 (build/mig_release, build/port_release), with the record check passing against runs/signoff.csv.
+The start written in WAKE, listed above, is an erratum of this release.
 
 ## How to build and test
 
