@@ -1520,10 +1520,12 @@ Every output of PD_MIG is isolated to 0 by one AND2x2_ASAP7_75t_R in lmp_clamp, 
 always-on rows beside the partition pin that it gates and supplied from VDD. The isolation
 signal is the top's net ``mig_pass`` (driven by u_pwr_ctrl), active low. Clamps hold valid, ready, request and status
 lines at 0, so while the partition is clamped peer_tx_valid, peer_rx_ready, mctx_req_valid
-and mstat_commit_busy are 0. In the same cycles the partition sees peer_rx_valid and
-peer_tx_ready at 0, each gated by the isolation signal in the top, so that the partition never
-counts a beat as taken that the clamped pins did not pass (reset run rst_n and partition, in
-the run record of the project's checks).
+and mstat_commit_busy are 0. In the same cycles the partition sees peer_rx_valid,
+peer_tx_ready and mctx_req_ready at 0, each gated by the isolation signal in the top, so that
+the partition never counts a beat or a request as taken that the clamped pins did not pass
+(reset run rst_n and partition, in the run record of the project's checks). An access request
+that the partition makes in WAKE, such as the QUIESCE of a MIG_CTRL start written then, waits
+at its pins and is taken once the state reaches ON (bench run wake_start).
 
 Sequence
 ~~~~~~~~

@@ -167,6 +167,7 @@ module lmp_qctx (
 
   // request sources
   logic         mig_valid;
+  logic         mig_skid_ready;
   // The reserved bits of the interrupt word are not stored
   /* verilator lint_off UNUSEDSIGNAL */
   logic [212:0] mig_head;
@@ -512,7 +513,7 @@ module lmp_qctx (
     .rst_n     (rst_n),
     .clear     (mig_isolate),
     .in_valid  (mctx_req_valid),
-    .in_ready  (mctx_req_ready),
+    .in_ready  (mig_skid_ready),
     .in_data   ({mctx_req_wdata, mctx_req_count, mctx_req_qid, mctx_req_op}),
     .out_valid (mig_valid),
     .out_ready (mig_pop),
@@ -520,6 +521,10 @@ module lmp_qctx (
   );
 
   assign mig_open = mig_valid && !mig_isolate;
+
+  // Refuse requests while the partition's outputs are clamped. The clamp drops the valid, so a
+  // request taken in WAKE would be counted as sent and its answer would never come.
+  assign mctx_req_ready = mig_skid_ready && !mig_isolate;
 
   // Register requests, one at a time
   always_ff @(posedge clk) begin
