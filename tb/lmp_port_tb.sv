@@ -4348,8 +4348,9 @@ module lmp_port_tb;
 
   // Start an outgoing migration around the power-up's WAKE state, with every queue of the range FREE
   // The sweep moves the start's write one cycle at a time from RESET into ON. However it lands, the
-  // engine must be idle again soon after the port reaches ON: a start in RESET is lost with the
-  // partition's reset, and any later one fails its QUIESCE with error 1.
+  // engine must be idle again soon after the port reaches ON. A start in RESET is lost with the
+  // partition's reset. A start in WAKE holds its QUIESCE request at the clamped pins until ON, and
+  // like any later one fails it with error 1 because the range is FREE.
   localparam int WAKE_SWEEP_FIRST = 10;
   localparam int WAKE_SWEEP_LAST = 50;
 
@@ -4360,10 +4361,15 @@ module lmp_port_tb;
     logic [63:0]  commits[$];
     int           kept_first;
     int           kept_last;
-    int           kept_lead;
+    int           taken_first;
+    int           wake_lead;
     kept_first = -1;
     kept_last = -1;
-    bring_up();
+    taken_first = -1;
+
+    // Reset the port and leave the rail off
+    start_fault_run("wake_start");
+    power_down();
     reg_write(REG_MIG_BASE, 16'd0);
     reg_write(REG_MIG_COUNT, 16'd4);
     reg_write(REG_MIG_TARGET, 16'd0);
@@ -4388,6 +4394,10 @@ module lmp_port_tb;
         fail($sformatf("cycle %0d wake: start posted %0d cycles after mig_pwr_good ended with error %0d", clk_edges,
                        lead, data[7:5]));
 
+      // Note the earliest start that the engine took
+      if (taken_first < 0 && (data[7:5] != 3'd0 || data[3:0] != 4'd0))
+        taken_first = lead;
+
       // Report an engine that is still busy, and whether an abort ends it
       if (data[3:0] != 4'd0) begin
         if (kept_first < 0)
@@ -4405,23 +4415,36 @@ module lmp_port_tb;
       reg_write(REG_MIG_STATUS, 16'h00E0);
     end
 
-    // Take an incoming image after a start that the engine kept
-    // The outgoing engine must stay out of the access port's answers to the incoming one.
-    kept_lead = (kept_first + kept_last) / 2;
-    if (kept_first >= 0) begin
-      reg_write(REG_PWR_CTRL, 16'h0001);
-      while (mig_pwr_good !== 1'b1)
-        @(posedge clk);
-      wait_clk(kept_lead);
-      reg_write(REG_MIG_CTRL, 16'h0001);
-      do_reg_poll(REG_PWR_STATUS, 16'h000C, 16'h001F, 60, "PWR_STATUS ON, good, outputs not clamped");
-      wait_clk(200);
-      $display("cycle %0d: peer sends two queues after a start posted %0d cycles after mig_pwr_good", clk_edges,
-               kept_lead);
-      reg_write(REG_MIG_RX_CTRL, 16'h0001);
-      make_records(2, records, commits);
-      migrate_in(40, records, commits, 1);
+    // Take an incoming image after a start in WAKE
+    // The start goes 4 cycles after the earliest one that the engine took, in the middle of WAKE's 8
+    // cycles, so that the ring's phase cannot move it out. Its QUIESCE request must not take the
+    // access port's answers meant for the incoming engine.
+    if (taken_first < 0) begin
+      fail($sformatf("cycle %0d wake: the engine took none of the starts", clk_edges));
+      return;
     end
+    wake_lead = taken_first + 4;
+    reg_write(REG_PWR_CTRL, 16'h0001);
+    while (mig_pwr_good !== 1'b1)
+      @(posedge clk);
+    wait_clk(wake_lead);
+    reg_write(REG_MIG_CTRL, 16'h0001);
+    do_reg_poll(REG_PWR_STATUS, 16'h000C, 16'h001F, 60, "PWR_STATUS ON, good, outputs not clamped");
+    wait_clk(200);
+    reg_expect(REG_MIG_STATUS, 16'(1 << 5), 16'h00EF,
+               $sformatf("MIG_STATUS outgoing idle with error 1 after a start posted %0d cycles after mig_pwr_good",
+                         wake_lead));
+    reg_write(REG_MIG_STATUS, 16'h00E0);
+
+    // Migrate two queues in from the peer
+    $display("cycle %0d: peer sends two queues after a start posted %0d cycles after mig_pwr_good", clk_edges,
+             wake_lead);
+    reg_write(REG_MIG_RX_CTRL, 16'h0001);
+    make_records(2, records, commits);
+    migrate_in(40, records, commits, 1);
+    settle("wake_start");
+    check_queue(40);
+    check_queue(41);
   endtask
 
   // Every fault run in turn, for the run list
@@ -4436,6 +4459,7 @@ module lmp_port_tb;
     test_abort_window();
     test_image_stall();
     test_commit_time();
+    test_wake_start();
   endtask
 
   // ---------------------------------------------------------------------
