@@ -2,19 +2,20 @@ Design review
 =============
 
 The plan of the port was reviewed before any design work by working concrete cases through it.
-Each fault that could be shown is listed below with the case that failed, its severity, the
-change made, and the test or run that shows the change holds. R1 to R17 come from the review of
-the plan. S1 to S5 come from the review of the changes that the first review caused, chiefly the
-migration hand-over. P1 to P5 come from the protocol models, run against an earlier version of
-the protocol, and the design implements their fixes.
+Each fault that could be shown is listed below with the case that failed, its severity, the change
+made, and the test or run that shows the change holds. R1 to R17 come from the review of the plan,
+and R18 from a bench run on the RTL that changed the plan's power intent. S1 to S5 come from the
+review of the changes that the first review caused, chiefly the migration hand-over. P1 to P5 come
+from the protocol models, run against an earlier version of the protocol, and the design
+implements their fixes.
 
-Testbench runs are named by their ``+test=`` plusarg. The runs p1, p2, p3, s4, p4, p5 and
-pwr_timeouts also run one after another as the faults run, which is the one in the sign-off list,
-because the bench may have twelve runs at most. Each of them fails on the RTL before the fixes
-and passes with them. The replay script feeds the traces of the workload, one_queue, migfail
-and faults runs through the reference model. The protocol models are the Murphi model of the migration
-messages (the migration model) and that of the context read-modify-write pipeline (the pipeline
-model), each with variants that must fail.
+Testbench runs are named by their ``+test=`` plusarg. The runs p1, p2, p3, s4, p4, p5,
+pwr_timeouts and wake_start also run one after another as the faults run, which is the one in the
+sign-off list, because the bench may have twelve runs at most. Each of them fails on the RTL
+before the fixes and passes with them. The replay script feeds the traces of the workload,
+one_queue, migfail and faults runs through the reference model. The protocol models are the Murphi
+model of the migration messages (the migration model) and that of the context read-modify-write
+pipeline (the pipeline model), each with variants that must fail.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +148,16 @@ model), each with variants that must fail.
      - Cells are counted at the first synthesis to set ORDER_WINDOW, and the outline follows
        the measured placed area at RTL freeze.
      - cell count script after synthesis; outline script at RTL freeze
+   * - R18
+     - A MIG_CTRL start written in WAKE, with the partition out of reset and its outputs still
+       clamped, makes the outgoing engine request its QUIESCE. The clamp drops the request while
+       lmp_qctx shows ready, so the partition counts it as taken, the engine waits in QUIESCE
+       until the next power-down, and the answers to later requests go to the wrong engine.
+     - serious
+     - mctx_req_ready is 0 while the partition is clamped, so the request waits at the pins
+       until ON. The start then runs, or fails with error 1 on a FREE range.
+     - wake_start run, the last part of the faults run (a start posted in each cycle from RESET
+       into ON, then an incoming image after a start in WAKE)
    * - S1
      - With the range FREE from ACK on, the COMMIT reread can read a queue that a new IMAGE or a
        software create has already taken over.

@@ -81,6 +81,13 @@ left the path worse (-16, -33, -50 ps in the build of cc92bfe). The repair now e
 nets it changes, long nets over the slew limit are split by place before it, and the top has a
 third ECO round; the rounds of the final build end at -7, +6 and +6 ps (runs/lmp_port_eco.rst).
 
+A MIG_CTRL start written in WAKE, after the partition's reset and before its outputs are
+unclamped, used to leave the outgoing engine in QUIESCE until the next power-down, because
+lmp_qctx counted the QUIESCE request that the clamp had dropped. lmp_qctx now refuses requests
+while the partition is clamped, and the faults run ends with run wake_start, which posts a start
+in each cycle around the power-up and then takes an incoming image. The layouts and sign-off
+figures above come from the build before this fix.
+
 Open, and how the sign-off runs stand:
 
 - make signoff's own sign-off run of lmp_port (build/port_signoff) ended SIGNOFF FAIL on two
@@ -105,16 +112,8 @@ Open, and how the sign-off runs stand:
   requests, a response reaches the partition four cycles after the access stage releases its
   request, and the partition issues at most one request every two cycles and none while the
   skid buffer's second entry is full. So at most six are outstanding, which the snapshot run
-  reaches. The one exception is the start in WAKE below, which leaves a request counted for good.
-- The run wake_start fails and is not in the run lists. A MIG_CTRL start that reaches the
-  partition in WAKE, after its reset ends and before its outputs are unclamped, is taken by the
-  outgoing engine. The clamp drops its QUIESCE request while the cleared skid buffer in lmp_qctx
-  shows ready, so the engine stays in QUIESCE, which has no timeout and ignores an abort, until
-  the next power-down. The access port keeps counting the lost request. In the run, starts
-  posted 16 to 23 cycles after mig_pwr_good hang. Earlier ones are lost with the partition's
-  reset, and later ones fail with error 1 because the range is FREE, as they must. The run then
-  keeps such a start and sends the port an IMAGE: the outgoing engine takes the first answer to
-  the incoming engine's requests as its own, and streams an IMAGE of its FREE range to the peer.
+  reaches. This holds across a power-up too, because a request that the partition makes while
+  it is clamped waits at its pins and is not counted.
 - The ECO's placement estimate of a new long net can be 40 ps off either way once routed
   (runs/lmp_port_eco.rst). The final build's rounds came to +6 ps of setup; a build whose
   placement differs may need a round more than the three the flow runs.
