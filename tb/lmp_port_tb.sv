@@ -4359,12 +4359,8 @@ module lmp_port_tb;
     logic [15:0]  after_abort;
     logic [191:0] records[$];
     logic [63:0]  commits[$];
-    int           kept_first;
-    int           kept_last;
     int           taken_first;
     int           wake_lead;
-    kept_first = -1;
-    kept_last = -1;
     taken_first = -1;
 
     // Reset the port and leave the rail off
@@ -4400,9 +4396,6 @@ module lmp_port_tb;
 
       // Report an engine that is still busy, and whether an abort ends it
       if (data[3:0] != 4'd0) begin
-        if (kept_first < 0)
-          kept_first = lead;
-        kept_last = lead;
         reg_write(REG_MIG_CTRL, 16'h0002);
         wait_clk(200);
         reg_read(REG_MIG_STATUS, after_abort);
