@@ -673,7 +673,8 @@ exchange at power-down, each end after PWR_TIMEOUT. A board that never raises mi
 in OFF with PWR_STATUS bit 6 set, and the port waits for PWR_CTRL bit 0 to be written 0 as after a
 loss. A power-down that waits too long goes ahead with PWR_STATUS bit 7 set, and may leave a
 PENDING or RELEASING copy as a lost rail does. While the partition is clamped, peer_tx_valid
-and peer_rx_ready are 0.
+and peer_rx_ready are 0. A MIG_CTRL start written while the partition is held in reset is lost.
+One written in the 8 cycles before the outputs are unclamped is kept and runs once they are.
 
 A fall of mig_pwr_good reaches the clamps through the two-stage synchronizer and the isolation
 register, three clk edges later. The board must therefore hold VDDM in regulation for at least
