@@ -16,8 +16,11 @@ The full layout is in runs/lmp_port.png.
 
 ## Targets and results
 
-All figures come from one build of both levels (runs/final_build.rst), started by `make signoff`
-from an empty build folder in a fresh clone at commit 01d32f6, with no commit landing while it ran.
+The layout and sign-off figures are those of Release 1.0 (commit 695f6be). They come from one
+build of both levels (runs/final_build.rst), started by `make signoff` from an empty build folder
+in a fresh clone at commit 01d32f6, with no commit landing while it ran. The commits after it add the fix
+of a start written during the power-up to lmp_qctx, which has not been through the physical flow
+(see the next section).
 The sign-off runs are build/mig_signoff and build/port_signoff of make signoff, which compared
 their figures with runs/signoff.csv, and the release runs build/mig_release and
 build/port_release; the project's checks ran on the build's final netlists. Every figure that
@@ -79,14 +82,20 @@ nets it changes, long nets over the slew limit are split by place before it, and
 third ECO round; the rounds of the final build end at -7, +6 and +6 ps (runs/lmp_port_eco.rst).
 
 A MIG_CTRL start written in WAKE, after the partition's reset and before its outputs are
-unclamped, used to leave the outgoing engine in QUIESCE until the next power-down, because
-lmp_qctx counted the QUIESCE request that the clamp had dropped. lmp_qctx now refuses requests
-while the partition is clamped, and the faults run ends with run wake_start, which posts a start
-in each cycle around the power-up and then takes an incoming image. The layouts and sign-off
-figures above come from the build before this fix.
+unclamped, left the outgoing engine in QUIESCE until the next power-down in Release 1.0, because
+lmp_qctx counted the QUIESCE request that the clamp had dropped (runs/bench_wake_start.rst,
+finding R18 of the review table). lmp_qctx now refuses requests while the partition is clamped,
+and the faults run ends with run wake_start, which posts a start in each cycle around the
+power-up and then takes an incoming image. With the fix, the bench, coverage and mutant checks
+of both levels, the reference model's tests, the replays and the reset bench pass on the RTL,
+and CI passes; the faults run fails on the RTL of Release 1.0.
 
 Open, and how the sign-off runs stand:
 
+- The RTL of this commit has not been built. A `make signoff` from a clean checkout rebuilds
+  both levels; lmp_mig's RTL is unchanged, and the top's synthesis gives 42,305 logic cells
+  against 42,422 (runs/cells.csv). The top's layout figures will differ from runs/signoff.csv,
+  so its record check fails until a run with --record on the new build.
 - The hand-off's shift SDCs name other reference registers than sign-off, because the kit's
   clock-gate views carry a condition that sign-off's copy drops (doc/integration.rst).
 - The design is about 9% over the planned 48,000 cells although ORDER_WINDOW is at the smallest
@@ -110,13 +119,13 @@ Open, and how the sign-off runs stand:
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README, with the build of runs/final_build.rst.
+Release 1.0 is commit 695f6be, with the build of runs/final_build.rst.
 Its RTL, constraints, flow and sign-off configuration are those of 01d32f6, from which the build
 ran. The commits after 01d32f6 add the reset bench's ring_rst_n negatives, the replay of the
 faults run and the bench run wake_start, and change no design, constraint or flow file.
 `signoff run signoff/NAME.toml --release` on that build gives SIGNOFF PASS for both levels
 (build/mig_release, build/port_release), with the record check passing against runs/signoff.csv.
-The start written in WAKE, listed above, is an erratum of this release.
+The start written in WAKE is an erratum of this release; the fix after it is described above.
 
 ## How to build and test
 
