@@ -17,14 +17,14 @@ The full layout is in runs/lmp_port.png.
 ## Targets and results
 
 The layout and sign-off figures are those of Release 1.0 (commit 695f6be). They come from one
-build of both levels (runs/final_build.rst), started by `make signoff` from an empty build folder
-in a fresh clone at commit 01d32f6, with no commit landing while it ran. The commits after it add the fix
-of a start written during the power-up to lmp_qctx, which has not been through the physical flow
-(see the next section).
-The sign-off runs are build/mig_signoff and build/port_signoff of make signoff, which compared
-their figures with runs/signoff.csv, and the release runs build/mig_release and
-build/port_release; the project's checks ran on the build's final netlists. Every figure that
-rests on an SRAM view is an estimate, because the SRAM views are typical only.
+build of both levels (runs/final_build.rst), started by `make signoff` from an empty build
+folder in a fresh clone at commit 01d32f6, with no commit landing while it ran. The commits
+after Release 1.0 add the fix of a start written during the power-up to lmp_qctx, which has not
+been through the physical flow (see the next section). The sign-off runs are build/mig_signoff
+and build/port_signoff of make signoff, which compared their figures with runs/signoff.csv, and
+the release runs build/mig_release and build/port_release; the project's checks ran on the
+build's final netlists. Every figure that rests on an SRAM view is an estimate, because the SRAM
+views are typical only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
