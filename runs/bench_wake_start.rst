@@ -71,3 +71,39 @@ fix. The fix adds one gate in the top, between the skid buffer's ready
 register, the isolation register and a partition input. Synthesis of the
 top with the fix (``make synth-port``, row f5a3360 of runs/cells.csv) gave
 42,305 logic cells and 9,782 flops, against 42,422 and 9,782 at 3b1d955.
+
+Trial of the fix through the clock tree
+---------------------------------------
+
+The fixed RTL was taken through both levels' flows up to the top's clock
+tree (``make build/lmp_port/4_1_clock.odb`` at 5991767, whose RTL equals
+this commit's; row trial_fix_lmp_port_cts of runs.csv). lmp_mig repeated the
+figures of the final build to the last digit, as its RTL is unchanged. The
+top's synthesis and placement differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top after the tree (lmp_port_cts)
+     - SS setup (ns)
+     - SS TNS (ns)
+     - FF hold (ns)
+     - Cell area (um2)
+   * - Final build, RTL of 01d32f6
+     - -0.040
+     - -0.927
+     - +0.011
+     - 9,117.7
+   * - Trial with the fix
+     - -0.024
+     - -0.042
+     - +0.014
+     - 9,026.0
+
+Setup after the tree is 16 ps better and its total negative slack much
+smaller. The top's clock step, which balances the port registers, found 33
+of them more than 45 ps after the mean of 488.6 ps, with 10 clock buffers
+more than 40 um from their driver, where the final build had 2 and 1
+(clock.log). That step had not ended after 20 minutes, against 9 in the
+final build, when this record was written, so its outcome and every later
+stage of the fixed RTL are still to be run.

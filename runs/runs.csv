@@ -82,3 +82,4 @@ lmp_port_route,2026-12-25,01d32f6,lmp_port,route,-0.031,-0.225,-0.003,0,0,9171.4
 lmp_port_7_eco1,2026-12-25,01d32f6,lmp_port,final,-0.007,-0.007,0.006,,,9179.5
 lmp_port_7_eco2,2026-12-25,01d32f6,lmp_port,final,0.006,0.000,0.006,,,9179.5
 lmp_port_final,2026-12-25,01d32f6,lmp_port,final,0.006,0.000,0.006,,,9179.5
+trial_fix_lmp_port_cts,2026-12-25,5991767,lmp_port,cts,-0.024,-0.042,0.014,,,9026.0

@@ -95,7 +95,10 @@ Open, and how the sign-off runs stand:
 - The RTL of this commit has not been built. A `make signoff` from a clean checkout rebuilds
   both levels; lmp_mig's RTL is unchanged, and the top's synthesis gives 42,305 logic cells
   against 42,422 (runs/cells.csv). The top's layout figures will differ from runs/signoff.csv,
-  so its record check fails until a run with --record on the new build.
+  so its record check fails until a run with --record on the new build. A trial of the fixed
+  RTL up to the top's clock step read -0.024 ns of setup after the tree, against -0.040 ns in the
+  final build, and its clock step found 33 port registers more than 45 ps late, against 2
+  (runs/bench_wake_start.rst).
 - The hand-off's shift SDCs name other reference registers than sign-off, because the kit's
   clock-gate views carry a condition that sign-off's copy drops (doc/integration.rst).
 - The design is about 9% over the planned 48,000 cells although ORDER_WINDOW is at the smallest
