@@ -3,6 +3,21 @@
 # Clock procedures shared with the clock step
 source flow/clock_lmp_port.tcl
 
+# Repairs without buffer removal
+# The repair's first move takes a buffer out and asks the global router to
+# join the routes of its two nets at the buffer's pins. On a routed top that
+# fails where a net has no route segment ending at that pin: in the build of
+# d61fa7c the first round's setup repair stopped at its first move with
+# GRT-0703 (no segment connects to the pin position), after repair_design
+# had resized 2 cells and added 21 buffers in the same incremental session.
+# The top's ECO repairs therefore keep every buffer (-skip_buffer_removal).
+# The stage's script, which lmp_mig shares, is left as it is, since
+# lmp_mig's ECO makes no repair.
+rename repair_timing repair_timing_with_removal
+proc repair_timing {args} {
+  repair_timing_with_removal -skip_buffer_removal {*}$args
+}
+
 # Partition clock
 # The tree stage sets the partition's clock pin against the top registers'
 # mean arrival on placement estimates. At SS those read about 55 ps above
