@@ -3,7 +3,7 @@
 # Clock procedures shared with the clock step
 source flow/clock_lmp_port.tcl
 
-# Repairs without buffer removal
+# Repairs on the routed top
 # The repair's first move takes a buffer out and asks the global router to
 # join the routes of its two nets at the buffer's pins. On a routed top that
 # fails where a net has no route segment ending at that pin: in the build of
@@ -13,9 +13,34 @@ source flow/clock_lmp_port.tcl
 # The top's ECO repairs therefore keep every buffer (-skip_buffer_removal).
 # The stage's script, which lmp_mig shares, is left as it is, since
 # lmp_mig's ECO makes no repair.
+#
+# The second round of that build then stopped with RSZ-0074: the resizer
+# builds a net's tree from its global route, and the route of
+# u_qctx/net16949, a net of the first round's repair, reached 1 of its 5
+# loads. It stopped the same way with repair_design left out (no limit
+# failed) and after a fresh global route of the whole top. So a repair that
+# stops with RSZ-0074 holds the net that it names dont_touch and runs again;
+# on the first round's database of that build the second round's repair
+# then passed, with u_qctx/net16949 the only net held.
 rename repair_timing repair_timing_with_removal
 proc repair_timing {args} {
-  repair_timing_with_removal -skip_buffer_removal {*}$args
+  retry_untouched repair_timing_with_removal -skip_buffer_removal {*}$args
+}
+rename repair_design repair_design_once
+proc repair_design {args} {
+  retry_untouched repair_design_once {*}$args
+}
+
+# Run a repair; where it stops with RSZ-0074 on a net, hold that net
+# dont_touch and run it again, at most 20 times
+proc retry_untouched {args} {
+  for {set round 0} {[catch {tee -variable log $args} message]} {incr round} {
+    if {$round >= 20 || ![regexp {RSZ-0074\].*and net '([^']+)'} $log -> net]} {
+      error $message
+    }
+    puts "eco: $net held dont_touch after RSZ-0074, [lindex $args 0] run again"
+    set_dont_touch [get_nets $net]
+  }
 }
 
 # Partition clock
