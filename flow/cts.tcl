@@ -227,6 +227,15 @@ if {$partition_gate ne ""} {
   set best ""
   set gate [[$partition_gate getInst] getName]
   lassign [centre_of [[$partition_gate getInst] getBBox]] x y
+
+  # Size the gate for its load, the partition's clock pin and the wire to
+  # it. The RTL instantiates the kit's smallest RVT gate. On the extracted
+  # top of the build of d61fa7c it took 118 ps from CLK to GCLK and left
+  # 245 ps of slew at u_mig/clk (15.7 fF); with ICGx4_ASAP7_75t_L in its
+  # place the pin read 191.0 ps against 272.1 ps, with 62 ps of slew
+  # (ICGx2 206.7 ps and 106 ps, ICGx5 189.6 ps and 55 ps).
+  replace_cell $gate ICGx4_ASAP7_75t_L
+  puts "cts: $gate sized to ICGx4_ASAP7_75t_L"
   for {set round 0} {$round < 8} {incr round} {
     set pick ""
     foreach candidate $feeds {

@@ -50,7 +50,7 @@ proc retry_untouched {args} {
 # top's and the inputs into it missed hold in flat timing (-28 ps at
 # u_mig/u_rx/beat[98]). On the extracted database the buffer beside the
 # partition's clock gate therefore takes its clock again from the root net
-# that brings the pin nearest its target, the clock port's net included.
+# that brings the pin nearest its target.
 # The target leads the mean by partition_lead ps, which goes to hold on the
 # inputs into the partition.
 set partition_tolerance 8.0
@@ -88,8 +88,14 @@ proc partition_clock {} {
       lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
     }
   }
+  # The feeds are the delay buffers and the register tree's root buffers.
+  # The clock port's own net is not one: in the build of d61fa7c the first
+  # round moved the partition's clock onto it, and the wire from the port
+  # to the partition slowed that net's driver, and so every register of the
+  # top, by about 49 ps, which left the pin 30.5 ps late where 6.9 ps had
+  # been expected.
   set root [$block findNet clk]
-  set feeds [list [list [port_net_arrival $root] $root]]
+  set feeds {}
   foreach inst [$block getInsts] {
     if {[regexp {^(delaybuf_|clkbuf_regs_)} [$inst getName]] && [top_clock_branch [$inst findITerm A]] eq "clk"} {
       lappend feeds [list [get_property [get_pins [$inst getName]/Y] arrival_max_rise] [[$inst findITerm Y] getNet]]
