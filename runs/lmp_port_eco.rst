@@ -149,3 +149,22 @@ at 01d32f6 (runs/final_build.rst) repeated them with the same figures:
 Sign-off of that database (build/port_record, and build/port_signoff of
 the final build) reads setup +0.006 ns and
 hold +0.006 ns in every mode and corner, as the stage's own extraction did.
+
+In the build of the fixed RTL
+-----------------------------
+
+The build of d61fa7c (run record "Build of the fixed RTL at d61fa7c") met
+two failures of the router and the resizer that the rounds above had not
+met:
+
+- The first round's setup repair stopped at its first move, a buffer
+  removal, with GRT-0703. The top's repairs now run with
+  -skip_buffer_removal (5762f80).
+- The second round's repair stopped with RSZ-0074 on u_qctx/net16949, a net
+  of the first round. Its global route reached 1 of its 5 loads. A repair
+  that stops so now holds the named net dont_touch and runs again
+  (2a1c321).
+
+The first round of that build also moved the partition's clock onto the
+clock port's net, which slowed every register of the top by about 49 ps.
+The ECO no longer offers that net as a feed.

@@ -83,3 +83,10 @@ lmp_port_7_eco1,2026-12-25,01d32f6,lmp_port,final,-0.007,-0.007,0.006,,,9179.5
 lmp_port_7_eco2,2026-12-25,01d32f6,lmp_port,final,0.006,0.000,0.006,,,9179.5
 lmp_port_final,2026-12-25,01d32f6,lmp_port,final,0.006,0.000,0.006,,,9179.5
 trial_fix_lmp_port_cts,2026-12-25,5991767,lmp_port,cts,-0.024,-0.042,0.014,,,9026.0
+lmp_mig_cts,2026-12-25,d61fa7c,lmp_mig,cts,0.010,0.000,0.014,,,2109.3
+lmp_mig_route,2026-12-25,d61fa7c,lmp_mig,route,0.012,0.000,0.015,0,0,2111.7
+lmp_mig_final,2026-12-25,d61fa7c,lmp_mig,final,0.042,0.000,0.009,,,2111.7
+lmp_port_cts,2026-12-25,d61fa7c,lmp_port,cts,-0.024,-0.042,0.014,,,9026.0
+lmp_port_route,2026-12-25,d61fa7c,lmp_port,route,-0.029,-0.590,-0.000,0,0,9076.8
+lmp_port_7_eco1,2026-12-25,5762f80,lmp_port,final,-0.013,-0.081,-0.005,,,9087.1
+lmp_port_7_eco1,2026-12-25,2a1c321,lmp_port,final,-0.013,-0.081,-0.005,,,9087.1

@@ -1,0 +1,118 @@
+Top clock step after the fix of the start in WAKE
+=================================================
+
+The fix of the start written during the power-up (run record "A start
+written during the power-up") adds one gate to the top. Its placement
+differs from the final build's, and so does the clock tree: the port
+registers of u_cq_path on the east side and in the strip north of the
+partition came out later than in any earlier build. This record gives the
+trials of the top's clock step (flow/clock.tcl with flow/route_lmp_port.tcl)
+on the fixed RTL and the change that they led to. Every trial started from
+the same tree database (4_cts.odb of the trial build at 5991767, whose
+design files equal those of d61fa7c) with 8 threads. The figures are the
+step's own, on global-route parasitics at SS; the mean is that of every
+register on clk, 488.6 ps, and the step's limit is 45 ps, below
+sign-off's 55.6 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Port registers more than 45 ps from the mean
+     - More than 55.6 ps
+     - Latest and earliest
+   * - Step of 1af5fa1
+     - 73 of 1,260
+     - 20
+     - +74.2 ps (u_cq_path/east_data[93]); -51.2 ps
+   * - Step of d61fa7c
+     - 31 of 1,260
+     - 0
+     - +45.3 ps (u_cq_path/east_data[93]); -51.1 ps
+       (u_qctx/u_db_skid/out_data[7])
+   * - Tree and step of 9c3bd23, from the placement of the build of
+       d61fa7c
+     - 45 of 1,260
+     - 0
+     - +46.3 ps (u_cq_path/east_data[81]); -50.1 ps
+       (u_qctx/u_db_skid/out_data[7])
+
+The latest and earliest registers and the counts over 55.6 ps come from a
+script that reads the step's database on a new global route
+(estimate_parasitics -global_routing), not from sign-off. At d61fa7c the 6
+registers between 50 and 51.1 ps are all early, on the gated branch of
+u_qctx/u_db_skid at x 3 to 6 um; the step leaves early registers as they
+are. At 9c3bd23 one register stands over 50 ps, u_qctx/u_db_skid/out_data[7]
+at -50.1 ps.
+
+9c3bd23 sizes the partition's clock gate in the tree stage (run record
+"Build of the fixed RTL at d61fa7c", section The partition's clock gate).
+In its trial the tree stage hung the partition's clock on delaynet_53_clk
+and the pin landed at 267.1 ps for a target of 267.6 ps, against 293.1 ps
+for 267.6 ps at d61fa7c (both on placement estimates). SS setup after the
+tree read -0.027 ns (TNS -0.138 ns) against -0.024 ns (TNS -0.042 ns). The
+step kept a repeater, fed from clknet_3_7_0_clk_regs, for the three late
+buffers on clknet_6_60__leaf_clk_regs, and a second one, fed from
+clknet_2_3_0_clk_regs, for clkbuf_port_far_2. It left the summed excess
+over 45 ps at 72.8 ps.
+The trial stopped after the step.
+
+What the first trial showed
+---------------------------
+
+- Six BUFx4 that the tree stage had hung for port registers at x 249 to
+  256 um, y 42 to 49 um, took their clock from clknet_6_61__f_clk_regs at
+  (201, 47). That net also runs 110 um north to three leaf buffers at
+  y 157 um. On the global route it reached the six buffers at 500 to 502 ps
+  with 117 to 123 ps of slew; each buffer then took 50 to 55 ps, and their
+  registers ended 64 to 70 ps late.
+- clkbuf_port_far_1 and _2 took their clock from clknet_6_60__leaf_clk_regs
+  across 88 and 150 um. Their registers in the strip north of the partition
+  ended 73 and 74 ps late.
+- The step judged each try by the largest distance of any port register
+  from the mean. That figure stayed on the worst buffer's registers (88 to
+  99 ps), so every try of the six buffers tied and was thrown away.
+- Each try placed a buffer on occupied sites, and the legaliser moved
+  neighbours, clock buffers among them, by up to 45 um. Undoing the try left
+  them where they had gone.
+
+The tree stage as a cause was tried too: reading each feed at its pin
+nearest the new buffer, with that pin's slew, in place of its driver. After
+the tree, 50 port registers stood more than 55.6 ps from the mean (on
+placement estimates), against 6 with the driver's reading, 44 of them on
+u_cord's gated branch. That change was dropped.
+
+The change (d61fa7c)
+--------------------
+
+- Late port buffers that share a feed move together behind one BUFx12
+  beside the feed's driver. This gives them a sharp edge and leaves the
+  feed one short stub. The repeater's input is tried on the feed and on the
+  two nets above it. The six buffers on clknet_6_61__f_clk_regs went behind
+  a repeater fed from clknet_5_30_0_clk_regs, and their registers came to
+  20.3 ps from the mean. The one buffer on clknet_6_58__leaf_clk_regs went
+  behind a repeater fed from clknet_5_29_0_clk_regs, and its registers came
+  to 21.2 ps.
+- Each buffer that is still late and more than 40 um from its driver is
+  then tried on its feeds, as before. One more than 80 um away is also tried
+  behind a repeater beside each feed's driver and in the middle of the wire.
+  clkbuf_port_far_0, _1 and _2 each ended behind a repeater beside the
+  driver of clknet_3_7_0_clk_regs, two levels above their old feed.
+- Every try is judged by the port registers' summed excess over 45 ps. A
+  try is kept only if it takes more than 1 ps off that figure. The sum went
+  from 698.1 ps before the step to 86.5 ps after it.
+- Each try legalises only its own buffer or repeater, with every other
+  instance held LOCKED.
+- The step took 22 minutes, against 9 in the final build of 01d32f6.
+
+What is still open
+------------------
+
+- An incremental global route does not give the same routes as the first
+  one. Putting a buffer back on its feed after its tries left the summed
+  excess up to 35 ps above what it had been (clkbuf_port_far_1: 252.4 ps
+  before its tries, 287.3 ps after).
+- The routing stage routes globally again from scratch. Its repairs and
+  the extraction then give the figures that sign-off reads.
+- The early side is not balanced by the step: u_qctx/u_db_skid's registers
+  stand 50 to 51 ps early, 4.5 ps inside sign-off's limit.

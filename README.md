@@ -19,8 +19,9 @@ The full layout is in runs/lmp_port.png.
 The layout and sign-off figures are those of Release 1.0 (commit 695f6be). They come from one
 build of both levels (runs/final_build.rst), started by `make signoff` from an empty build
 folder in a fresh clone at commit 01d32f6, with no commit landing while it ran. The commits
-after Release 1.0 add the fix of a start written during the power-up to lmp_qctx, which has not
-been through the physical flow (see the next section). The sign-off runs are build/mig_signoff
+after Release 1.0 add the fix of a start written during the power-up to lmp_qctx. A build of
+that RTL at d61fa7c (runs/build_d61fa7c.rst) signed off lmp_mig with the figures below, but
+stopped in the top's ECO stage (see the next section). The sign-off runs are build/mig_signoff
 and build/port_signoff of make signoff, which compared their figures with runs/signoff.csv, and
 the release runs build/mig_release and build/port_release; the project's checks ran on the
 build's final netlists. Every figure that rests on an SRAM view is an estimate, because the SRAM
@@ -69,8 +70,8 @@ Closed: the specification, the interface document, the review table and the inte
 (doc/); both protocol models; the reference model with its replay of traced bench runs; the RTL
 with the fixes of P1 to P5 and the RAMP and STOP timeouts; the testbench with every run of the
 sign-off lists passing; the constraints of all three modes at both levels; the flow of both
-levels to GDS with views and the top's hand-off; the sign-off of lmp_mig and of lmp_port
-(SIGNOFF PASS, setup and hold met in every mode and corner, routing, LVS, DRC, electrical
+levels to GDS with views and the top's hand-off; the sign-off of lmp_mig and of lmp_port in
+Release 1.0 (SIGNOFF PASS, setup and hold met in every mode and corner, routing, LVS, DRC, electrical
 limits, clock slew, port skew, IR drop and the RTL comparison); the power grid and bumps derived
 from the current (runs/lmp_port_ir_grid.rst); the project's own checks on the final netlists,
 each seen to fail on a bad input (runs/own_checks.rst); CI. signoff/pending is empty.
@@ -92,13 +93,28 @@ and CI passes; the faults run fails on the RTL of Release 1.0.
 
 Open, and how the sign-off runs stand:
 
-- The RTL of this commit has not been built. A `make signoff` from a clean checkout rebuilds
-  both levels; lmp_mig's RTL is unchanged, and the top's synthesis gives 42,305 logic cells
-  against 42,422 (runs/cells.csv). The top's layout figures will differ from runs/signoff.csv,
-  so its record check fails until a run with --record on the new build. A trial of the fixed
-  RTL up to the top's clock step read -0.024 ns of setup after the tree, against -0.040 ns in the
-  final build, and its clock step found 33 port registers more than 45 ps late, against 2
-  (runs/bench_wake_start.rst).
+- The top has not been signed off with the fixed RTL. The build of d61fa7c (runs/build_d61fa7c.rst)
+  gave lmp_mig SIGNOFF PASS with the figures of Release 1.0, also with --release. The top went
+  through the tree, the clock step and routing with no overflow and 0 router markers (setup
+  -0.029 ns after routing). Its ECO stage then stopped twice on the router and the resizer:
+  - GRT-0703 in the first round's buffer removal; the top's repairs now keep every buffer
+    (5762f80).
+  - RSZ-0074 in the second round, on a net whose global route reached 1 of its 5 loads; such a
+    net is now held dont_touch and the repair runs again. This passed the second round's repair
+    on that build's database, outside make.
+- The top's clock step changed in d61fa7c (runs/lmp_port_clock_step.rst). In the trial of the
+  fixed RTL the old step left 73 of 1,260 port registers more than 45 ps from the mean, 20 of
+  them over sign-off's 55.6 ps. The new step left 31, and none over 55.6 ps, on global-route
+  parasitics. It takes 22 minutes against 9.
+- The partition's clock pin: with the fixed RTL the tree stage left it 57.7 ps after its target
+  once extracted (26.6 ps in Release 1.0). The RTL's partition clock gate, the kit's smallest RVT
+  gate, took 118 ps and left 245 ps of slew at u_mig/clk. The ECO then moved the pin's feed to
+  the clock port's net, and the long wire slowed every register of the top by about 49 ps
+  (runs/build_d61fa7c.rst). Since 9c3bd23 the tree stage sizes that gate to ICGx4_ASAP7_75t_L
+  before it hangs it, and the ECO no longer offers the port's net. In a trial of the tree and the
+  clock step at 9c3bd23 (runs/lmp_port_clock_step.rst), the pin landed at 267.1 ps for a target
+  of 267.6 ps, and no port register stood more than 55.6 ps from the mean. Routing, the ECO and
+  sign-off have not been run at 9c3bd23.
 - The hand-off's shift SDCs name other reference registers than sign-off, because the kit's
   clock-gate views carry a condition that sign-off's copy drops (doc/integration.rst).
 - The design is about 9% over the planned 48,000 cells although ORDER_WINDOW is at the smallest
