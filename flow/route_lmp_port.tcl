@@ -47,8 +47,17 @@ set port_feed_levels 2
 set port_chain_limit 80.0
 set port_chain_shares {0.05 0.5}
 
+# A try stands only if the clock pins that its buffers drive keep their
+# slew under port_slew_limit ps at SS, or under what it was. In the build of
+# 2a1c321 the step kept clkbuf_port_far_0 in the middle between its feed and
+# its three registers in the strip north of the partition, and sign-off
+# read 216 ps of slew at u_cq_path/east_data[87]/CLK at TT, against 60 ps.
+# Clock pins on the tree read up to 57 ps at TT in Release 1.0.
+set port_slew_limit 75.0
+
 # The largest distance from the mean of the port registers that a buffer
-# drives, and the summed excess over port_limit of all port registers
+# drives, the summed excess over port_limit of all port registers, and the
+# largest slew at the clock pins that the buffer drives
 proc own_spread {buffer registers} {
   return [spread_of_nets [list [[$buffer findITerm Y] getNet]] $registers]
 }
@@ -101,7 +110,7 @@ proc try_feed {buffer feed_net registers} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   set spread [own_spread $buffer $registers]
-  puts [format "clock: %s on %s at (%.1f, %.1f): its registers within %.1f ps of the mean, all %.1f ps over the limit" \
+  puts [format "clock: %s on %s at (%.1f, %.1f): its registers within %.1f ps of the mean, all %.1f ps over the limit, clock slew %.1f ps" \
     [$buffer getName] [$feed_net getName] $x $y {*}$spread]
   return $spread
 }
@@ -133,7 +142,7 @@ proc try_chain {buffer feed_net registers index share} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   set spread [own_spread $buffer $registers]
-  puts [format "clock: %s behind clkbuf_port_rep_%s on %s at (%.1f, %.1f): its registers within %.1f ps of the mean, all %.1f ps over the limit" \
+  puts [format "clock: %s behind clkbuf_port_rep_%s on %s at (%.1f, %.1f): its registers within %.1f ps of the mean, all %.1f ps over the limit, clock slew %.1f ps" \
     [$buffer getName] $index [$feed_net getName] $x $y {*}$spread]
   return [list $repeater $net $spread]
 }
@@ -186,8 +195,18 @@ proc spread_of_nets {nets registers} {
     }
     set excess [expr {$excess + max(0.0, $distance - $port_limit)}]
   }
+  # The largest slew at the clock pins that the nets drive, port registers
+  # or not
+  set slew 0.0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set slew [expr {max($slew, [get_property [get_pins "[[$iterm getInst] getName]/CLK"] slew_max_rise])}]
+      }
+    }
+  }
   unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
-  return [list $own $excess]
+  return [list $own $excess $slew]
 }
 
 proc move_inputs {buffers net} {
@@ -220,7 +239,7 @@ proc try_repeater {buffers feed_net input_net registers index} {
   estimate_parasitics -global_routing
   set nets [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
   set spread [spread_of_nets $nets $registers]
-  puts [format "clock: %d buffers behind clkbuf_port_iso_%d on %s, beside %s: their registers within %.1f ps of the mean, all %.1f ps over the limit" \
+  puts [format "clock: %d buffers behind clkbuf_port_iso_%d on %s, beside %s: their registers within %.1f ps of the mean, all %.1f ps over the limit, clock slew %.1f ps" \
     [llength $buffers] $index [$input_net getName] [$driver getName] {*}$spread]
   return [list $repeater $net $spread]
 }
@@ -237,7 +256,7 @@ proc undo_repeater {buffers feed_net repeater net} {
 }
 
 proc isolate_late_buffers {registers} {
-  global port_limit port_feed_levels
+  global port_limit port_feed_levels port_slew_limit
   set mean [clk_mean]
   set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
   set groups {}
@@ -267,7 +286,8 @@ proc isolate_late_buffers {registers} {
   dict for {feed_name buffers} $groups {
     set feed_net [[ord::get_db_block] findNet $feed_name]
     set nets [lmap buffer $buffers {[$buffer findITerm Y] getNet}]
-    lassign [spread_of_nets $nets $registers] own excess
+    lassign [spread_of_nets $nets $registers] own excess slew
+    set slew_bound [expr {max($slew, $port_slew_limit)}]
     puts [format "clock: %d late buffers on %s: their registers within %.1f ps of the mean, all %.1f ps over the limit" \
       [llength $buffers] $feed_name $own $excess]
     set inputs {}
@@ -284,14 +304,15 @@ proc isolate_late_buffers {registers} {
     foreach input $inputs {
       lassign [try_repeater $buffers $feed_net $input $registers $index] repeater net spread
       undo_repeater $buffers $feed_net $repeater $net
-      lassign $spread result result_excess
-      if {$result_excess < $excess - 1.0 && ($best eq "" || $result_excess < [lindex $best 0])} {
+      lassign $spread result result_excess result_slew
+      if {$result_excess < $excess - 1.0 && $result_slew <= $slew_bound
+          && ($best eq "" || $result_excess < [lindex $best 0])} {
         set best [list $result_excess $input]
       }
     }
     if {$best ne ""} {
       lassign [try_repeater $buffers $feed_net [lindex $best 1] $registers $index] repeater net spread
-      puts [format "clock: clkbuf_port_iso_%d kept on %s: their registers within %.1f ps of the mean, all %.1f ps over the limit" \
+      puts [format "clock: clkbuf_port_iso_%d kept on %s: their registers within %.1f ps of the mean, all %.1f ps over the limit, clock slew %.1f ps" \
         $index [[lindex $best 1] getName] {*}$spread]
       incr index
     }
@@ -300,7 +321,7 @@ proc isolate_late_buffers {registers} {
 }
 
 proc route_after_global {} {
-  global block port_limit port_wire_limit port_feed_levels port_chain_limit port_chain_shares
+  global block port_limit port_wire_limit port_feed_levels port_chain_limit port_chain_shares port_slew_limit
   set block [ord::get_db_block]
   set registers [port_registers]
   set isolated [isolate_late_buffers $registers]
@@ -345,7 +366,8 @@ proc route_after_global {} {
   dict for {name item} $buffers {
     lassign $item buffer distance arrival
     set mean [clk_mean]
-    lassign [own_spread $buffer $registers] own excess
+    lassign [own_spread $buffer $registers] own excess slew
+    set slew_bound [expr {max($slew, $port_slew_limit)}]
     puts [format "clock: %s, %.1f um from its driver, its register at %.1f ps; its registers within %.1f ps of the mean, all %.1f ps over the limit" \
       $name $distance $arrival $own $excess]
     # A try stands only if it takes more than 1 ps off the port registers'
@@ -364,8 +386,8 @@ proc route_after_global {} {
     }
     set best [list [expr {$excess - 1.0}] [[$buffer findITerm A] getNet] [$buffer getLocation]]
     foreach feed $feeds {
-      lassign [try_feed $buffer $feed $registers] result result_excess
-      if {$result_excess < [lindex $best 0]} {
+      lassign [try_feed $buffer $feed $registers] result result_excess result_slew
+      if {$result_excess < [lindex $best 0] && $result_slew <= $slew_bound} {
         set best [list $result_excess $feed [$buffer getLocation]]
       }
     }
@@ -381,7 +403,8 @@ proc route_after_global {} {
     place_only [list $buffer]
     global_route -end_incremental
     estimate_parasitics -global_routing
-    lassign [own_spread $buffer $registers] own excess
+    lassign [own_spread $buffer $registers] own excess slew
+    set slew_bound [expr {max($slew, $port_slew_limit)}]
     puts [format "clock: %s kept on %s: its registers within %.1f ps of the mean, all %.1f ps over the limit" $name [$feed getName] $own $excess]
 
     # A far buffer is also tried behind a repeater on each feed
@@ -393,16 +416,17 @@ proc route_after_global {} {
     foreach feed $feeds {
       foreach share $port_chain_shares {
         lassign [try_chain $buffer $feed $registers $chains $share] repeater net spread
-        lassign $spread result result_excess
+        lassign $spread result result_excess result_slew
         undo_chain $buffer $original $repeater $net
-        if {$result_excess < $excess - 1.0 && ($best_chain eq "" || $result_excess < [lindex $best_chain 0])} {
+        if {$result_excess < $excess - 1.0 && $result_slew <= $slew_bound
+            && ($best_chain eq "" || $result_excess < [lindex $best_chain 0])} {
           set best_chain [list $result_excess $feed $share]
         }
       }
     }
     if {$best_chain ne ""} {
       lassign [try_chain $buffer [lindex $best_chain 1] $registers $chains [lindex $best_chain 2]] repeater net spread
-      puts [format "clock: %s kept behind clkbuf_port_rep_%d on %s: its registers within %.1f ps of the mean, all %.1f ps over the limit" \
+      puts [format "clock: %s kept behind clkbuf_port_rep_%d on %s: its registers within %.1f ps of the mean, all %.1f ps over the limit, clock slew %.1f ps" \
         $name $chains [[lindex $best_chain 1] getName] {*}$spread]
       incr chains
     }

@@ -5,9 +5,13 @@ Build of the fixed RTL at d61fa7c
 d61fa7c (/var/cache/lmp_final5). d61fa7c carries the RTL with the fix of the
 start written during the power-up (finding R18) and the top's new clock
 step (run record "Top clock step after the fix of the start in WAKE"). The
-build started at 17:32. The top's ECO stage stopped twice, so the build
-gave no sign-off of the top. This record gives what each stage gave and
-where it stopped.
+build started at 17:32. The top's ECO stage stopped twice. After two
+changes to flow/eco_lmp_port.tcl (5762f80, 2a1c321), which no stage before
+the ECO reads, make signoff ran again in the same clone and build folder
+after each (19:33 and 20:28) and rebuilt the top from its first ECO round. So this is not one make
+signoff from a clean checkout. The top's sign-off then failed on setup and
+hold by 2.2 ps and 0.9 ps and on clock slew. This record gives what each
+stage gave and where it stopped.
 
 Stages
 ------
@@ -111,8 +115,33 @@ database (/var/cache/lmp_dbg), with the stage's script otherwise as built:
        and ran again to +0.005 ns of setup and +0.005 ns of hold (FF) on
        the estimate, 88 nets to reroute
 
-The third trial's change is in 2a1c321. make signoff then ran again in the
-clone from the top's first ECO round (20:28); see the next section.
+The third trial's change is in 2a1c321, which again changes only
+flow/eco_lmp_port.tcl. make signoff then ran again in the same clone at
+20:28 and rebuilt the top from its first ECO round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round at 2a1c321 (runs.csv)
+     - Repair's figure before routing
+     - After routing, extracted
+   * - lmp_port_7_eco1
+     - +0.005 ns, hold +0.005 ns (FF); the partition's clock moved to clk
+     - -0.013 ns, hold -0.005 ns (FF), as at 5762f80
+   * - lmp_port_7_eco2
+     - +0.005 ns, hold +0.005 ns (FF); u_qctx/net16949 held after RSZ-0074
+     - -0.022 ns (TNS -0.050 ns), hold +0.005 ns (FF)
+   * - lmp_port_final
+     - -0.017 ns; u_qctx/u_db_skid/_047_ held after RSZ-0074
+     - -0.022 ns on one endpoint, hold +0.005 ns (FF), 0 slew, load and
+       fanout violations
+
+Each round's repair ran to its end, with one net held in each of the last
+two. Setup did not converge. After the second round the worst path ran
+from the input be_sq_ready to the enable of the clock gate
+u_sq_remap/u_out/_2010_, whose clock came through the clock port's net.
+That net now carried the partition's feed too, with 227 ps of slew at the
+port (27.8 fF) in a session of its own on the round's SPEF.
 
 The partition's clock gate
 --------------------------
@@ -170,4 +199,56 @@ clock. With the gate replaced in the same session, u_mig/clk read:
 
 So the tree stage now sizes the gate to ICGx4_ASAP7_75t_L before it hangs
 it, and the ECO no longer offers the clock port's own net as a feed.
+
+Sign-off of the top at 2a1c321
+------------------------------
+
+``signoff run signoff/lmp_port.toml -j 8 --out build/port_signoff`` of
+that make signoff (21:54) gave SIGNOFF FAIL, 27 passed, failed: slack and
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - setup/func_on/SS, setup/func_off/SS
+     - -0.001 and -0.002 ns, 1 endpoint each: be_sq_ready to
+       u_sq_remap/u_out/_2010_/ENA
+     - 0
+   * - hold/func_on/FF, func_off/FF, shift/FF
+     - -0.0005, -0.0009 and -0.0005 ns, 1 endpoint each: scan_in[0] to
+       u_sq_remap/u_out/spare_data[11]/SI
+     - 0
+   * - clock slew at TT, every mode
+     - 216.4 ps at u_cq_path/east_data[87]/CLK, 3 of 9,782 pins over
+     - 60 ps
+   * - port skew at SS
+     - 40.9 ps (u_qctx/u_db_skid/out_data[7], early), 0 of 1,257 over
+     - 55.6 ps
+   * - IR drop
+     - 1.15% VDD, 1.46% VSS, 1.45% VDDM
+     - 1.8%
+   * - power
+     - 55.22 mW
+     - 
+   * - routing, LVS, DRC, electrical, rtl, record (20 of 20)
+     - pass
+     - 
+
+The three clock pins over the slew limit are the registers of
+clkbuf_port_far_0 in the strip north of the partition. The clock step had
+kept that buffer in the middle between its feed and its registers, so that
+its output wire ran the rest of the way. The step now rejects a try that
+takes the clock pins of its buffers over 75 ps of slew at SS.
+
+Port skew passed with the new clock step, 40.9 ps against 48.4 ps in
+Release 1.0.
+
+Flat timing of that build (make check-flat-timing, same clone) read hold
+into the partition at -0.010 ns at SS in func_on (peer_rx_data[80] to
+u_mig/u_rx/beat[80]), with the partition's pin 30.5 ps after its target.
+The rest of that make's project checks had not ended when this record was
+written.
 

@@ -116,3 +116,18 @@ What is still open
   the extraction then give the figures that sign-off reads.
 - The early side is not balanced by the step: u_qctx/u_db_skid's registers
   stand 50 to 51 ps early, 4.5 ps inside sign-off's limit.
+
+Clock slew at the port buffers (the step after 2a1c321)
+-------------------------------------------------------
+
+Sign-off of the top at 2a1c321 read 216 ps of clock slew at TT at the three
+registers of clkbuf_port_far_0 (run record "Build of the fixed RTL at
+d61fa7c"). The step now also reads the largest slew at the clock pins that
+a try's buffers drive, and keeps a try only if that stays under 75 ps at
+SS or under what it was. Run again on the tree of 9c3bd23 (22:13), the step
+turned away clkbuf_port_far_0 on clknet_3_7_0_clk_regs (198.3 ps) and on
+clknet_2_3_0_clk_regs (319.2 ps), and clkbuf_port_far_1 on
+clknet_2_3_0_clk_regs (85.9 ps). It again left 45 of 1,260 port registers
+more than 45 ps from the mean. Routing and sign-off of that database have
+not been run.
+

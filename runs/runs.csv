@@ -90,3 +90,5 @@ lmp_port_cts,2026-12-25,d61fa7c,lmp_port,cts,-0.024,-0.042,0.014,,,9026.0
 lmp_port_route,2026-12-25,d61fa7c,lmp_port,route,-0.029,-0.590,-0.000,0,0,9076.8
 lmp_port_7_eco1,2026-12-25,5762f80,lmp_port,final,-0.013,-0.081,-0.005,,,9087.1
 lmp_port_7_eco1,2026-12-25,2a1c321,lmp_port,final,-0.013,-0.081,-0.005,,,9087.1
+lmp_port_7_eco2,2026-12-25,2a1c321,lmp_port,final,-0.022,-0.050,0.005,,,9090.8
+lmp_port_final,2026-12-25,2a1c321,lmp_port,final,-0.022,-0.022,0.005,,,9090.8

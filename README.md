@@ -100,8 +100,15 @@ Open, and how the sign-off runs stand:
   - GRT-0703 in the first round's buffer removal; the top's repairs now keep every buffer
     (5762f80).
   - RSZ-0074 in the second round, on a net whose global route reached 1 of its 5 loads; such a
-    net is now held dont_touch and the repair runs again. This passed the second round's repair
-    on that build's database, outside make.
+    net is now held dont_touch and the repair runs again (2a1c321).
+  With both changes make signoff ran again in the same clone from the top's first ECO round. All
+  three rounds ran to their end. The top's sign-off (build/port_signoff of that clone) then
+  failed on setup by 2.2 ps (be_sq_ready into a clock gate's enable, behind the clock port's
+  net, which the first round had loaded with the partition's feed), on hold by 0.9 ps (scan_in[0]
+  at FF), and on clock slew: 216 ps at TT at three registers that the clock step had left at the
+  end of a long wire (the step now keeps each try's clock pins under 75 ps at SS). Flat timing
+  read hold into the partition at -0.010 ns. Port skew passed at 40.9 ps, IR drop at 1.15%, 1.46% and 1.45%, and
+  routing, LVS, DRC and the RTL comparison passed.
 - The top's clock step changed in d61fa7c (runs/lmp_port_clock_step.rst). In the trial of the
   fixed RTL the old step left 73 of 1,260 port registers more than 45 ps from the mean, 20 of
   them over sign-off's 55.6 ps. The new step left 31, and none over 55.6 ps, on global-route
