@@ -38,11 +38,18 @@ foreach cell $dont_use_cells {
 }
 set ::env(LMP_SRAM_LATE_DERATE) 1.5
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# Read the parasitics before the constraints, as sign-off does. The port
+# budgets count from the register nearest the mean clock arrival, which the
+# constraints pick when they are read. Read before the parasitics, they
+# picked it on wireless delays: on the top of 2a1c321 the ECO timed the
+# inputs from u_tracker/pend_entry[12]/CLK, 11.6 ps after sign-off's
+# u_qctx/state[528]/CLK at FF, and read +11.1 ps of hold at scan_in[0]
+# where sign-off read -0.5 ps.
 source $kit_dir/setRC.tcl
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/$eco_input.spef
 }
+read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
