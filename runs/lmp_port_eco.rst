@@ -168,3 +168,45 @@ met:
 The first round of that build also moved the partition's clock onto the
 clock port's net, which slowed every register of the top by about 49 ps.
 The ECO no longer offers that net as a feed.
+
+The reference register of the port budgets
+------------------------------------------
+
+The port budgets count from the register nearest the mean clock arrival,
+which the constraints pick when they are read (specification, section
+Timing; sign-off's help, section timing). Sign-off reads the extracted
+parasitics first and the constraints after them. The ECO stage read the
+constraints first, so it picked the register on delays without wires.
+
+On the top of 2a1c321 (build/lmp_port/final.odb of the build of d61fa7c),
+one OpenROAD session with the stage's reading order and one with the
+parasitics read first gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading order
+     - Reference register at FF
+     - SS setup
+     - FF hold
+   * - constraints, then parasitics (the stage before 5546a40)
+     - u_tracker/pend_entry[12]/CLK, 256.4 ps
+     - -0.022 ns
+     - +0.005 ns (+0.011 ns at scan_in[0])
+   * - parasitics, then constraints (5546a40)
+     - chosen over SS and FF together
+     - -0.004 ns
+     - -0.001 ns
+   * - sign-off, one corner a session
+     - u_qctx/state[528]/CLK, 244.8 ps
+     - -0.002 ns
+     - -0.0009 ns (-0.0005 ns at scan_in[0])
+
+Both misses that sign-off read at the top of 2a1c321, setup at be_sq_ready
+and hold at scan_in[0], are on port paths, and the stage had not seen them.
+Since 5546a40 the stage reads the parasitics before the constraints. With
+two corners in one session the reference is the register nearest the mean
+at both, so the stage's port budgets can still differ from sign-off's by a
+picosecond or two. The routing stage and the tree stage still read the
+constraints before their parasitics (a listed weakness in the README); the
+ECO rounds repair port paths against the reference picked on wired delays.
