@@ -173,8 +173,8 @@ The reference register of the port budgets
 ------------------------------------------
 
 The port budgets count from the register nearest the mean clock arrival,
-which the constraints pick when they are read (Constraints, section Port
-budgets). Sign-off reads the extracted
+which the constraints pick when they are read (Timing constraints, section
+Port budgets). Sign-off reads the extracted
 parasitics first and the constraints after them. The ECO stage read the
 constraints first, so it picked the register on delays without wires.
 
