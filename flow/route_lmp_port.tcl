@@ -53,7 +53,14 @@ set port_chain_shares {0.05 0.5}
 # its three registers in the strip north of the partition, and sign-off
 # read 216 ps of slew at u_cq_path/east_data[87]/CLK at TT, against 60 ps.
 # Clock pins on the tree read up to 57 ps at TT in Release 1.0.
-set port_slew_limit 75.0
+# In the build of 5546a40 the step then moved clkbuf_port_far_0 from its
+# three registers at y 156 um towards the middle of its feed, inside the
+# partition, and the legaliser put it on the partition's east edge at
+# (252.9, 98.3). Its 3 registers read 68.3 ps of slew at SS on global-route
+# parasitics, within the limit of 75, and sign-off read 66.9 ps at SS and
+# 63.3 ps at TT on the extracted top, against 60 at TT. A slew that a long
+# wire sets is nearly the same at SS and TT, so the limit at SS is 50 ps.
+set port_slew_limit 50.0
 
 # The largest distance from the mean of the port registers that a buffer
 # drives, the summed excess over port_limit of all port registers, and the
@@ -85,8 +92,12 @@ proc place_only {insts} {
 }
 
 # Hang a buffer on a feed net, in the middle between the feed's driver and
-# the buffer's sinks, route again and return the port registers' spread
-proc try_feed {buffer feed_net registers} {
+# the buffer's sinks (place middle) or at its sinks' centre (place sinks),
+# route again and return the port registers' spread. Where the middle lies
+# over the partition or an SRAM, the legaliser puts the buffer at the
+# block's edge, and the buffer's own wire to its sinks grows long: the
+# buffer is then also tried at its sinks, where only its input wire is long.
+proc try_feed {buffer feed_net registers {place middle}} {
   global block
   set dbu [$block getDbUnitsPerMicron]
   lassign [centre_of [[net_driver $feed_net] getBBox]] feed_x feed_y
@@ -96,8 +107,12 @@ proc try_feed {buffer feed_net registers} {
       lappend points [centre_of [[$iterm getInst] getBBox]]
     }
   }
-  set x [expr {($feed_x + [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]) / 2}]
-  set y [expr {($feed_y + [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]) / 2}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  if {$place eq "middle"} {
+    set x [expr {($feed_x + $x) / 2}]
+    set y [expr {($feed_y + $y) / 2}]
+  }
   global_route -start_incremental
   set input [$buffer findITerm A]
   if {[$input getNet] ne $feed_net} {
@@ -110,8 +125,8 @@ proc try_feed {buffer feed_net registers} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   set spread [own_spread $buffer $registers]
-  puts [format "clock: %s on %s at (%.1f, %.1f): its registers within %.1f ps of the mean, all %.1f ps over the limit, clock slew %.1f ps" \
-    [$buffer getName] [$feed_net getName] $x $y {*}$spread]
+  puts [format "clock: %s on %s at (%.1f, %.1f), %s: its registers within %.1f ps of the mean, all %.1f ps over the limit, clock slew %.1f ps" \
+    [$buffer getName] [$feed_net getName] $x $y $place {*}$spread]
   return $spread
 }
 
@@ -386,9 +401,11 @@ proc route_after_global {} {
     }
     set best [list [expr {$excess - 1.0}] [[$buffer findITerm A] getNet] [$buffer getLocation]]
     foreach feed $feeds {
-      lassign [try_feed $buffer $feed $registers] result result_excess result_slew
-      if {$result_excess < [lindex $best 0] && $result_slew <= $slew_bound} {
-        set best [list $result_excess $feed [$buffer getLocation]]
+      foreach place {middle sinks} {
+        lassign [try_feed $buffer $feed $registers $place] result result_excess result_slew
+        if {$result_excess < [lindex $best 0] && $result_slew <= $slew_bound} {
+          set best [list $result_excess $feed [$buffer getLocation]]
+        }
       }
     }
     # Put the buffer back on the best feed and place
