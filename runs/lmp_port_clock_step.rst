@@ -131,3 +131,44 @@ clknet_2_3_0_clk_regs (85.9 ps). It again left 45 of 1,260 port registers
 more than 45 ps from the mean. Routing and sign-off of that database have
 not been run.
 
+
+Clock slew limit at SS (the step after 5546a40)
+-----------------------------------------------
+
+In the build of 5546a40 (run record "Build at 5546a40") the step kept
+clkbuf_port_far_0 on clknet_port_iso_0 in the middle between the feed's
+driver at (213.6, 40.5) and its three registers at y 156 um. That point
+lies over the partition, and the legaliser put the buffer on the
+partition's east edge at (252.9, 98.3), about 60 um from the registers.
+The try read 68.3 ps of slew at SS on global-route parasitics, inside the
+limit of 75 ps. Sign-off read 66.9 ps at SS and 63.3 ps at TT on the
+extracted top, against 60 ps at TT. A slew that a long wire sets changes
+little between the corners, so a limit at SS above sign-off's limit at TT
+does not hold it.
+
+Since 3b2d768 the limit is 50 ps at SS, and each far buffer is tried on
+each feed both in the middle and at its sinks' centre. The step ran again
+on the tree of that build (build/lmp_port/4_cts.odb of /var/cache/lmp_final6,
+in /var/cache/lmp_trial3, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Build of 5546a40
+     - Trial at 3b2d768
+   * - clkbuf_port_far_0
+     - middle of clknet_port_iso_0, at the partition's edge; registers 33.9
+       ps from the mean, slew 68.3 ps
+     - at its sinks behind clkbuf_port_rep_1 on clknet_2_3_0_clk_regs;
+       registers 45.3 ps from the mean, slew 24.0 ps (the middle try at
+       68.3 ps turned away)
+   * - port registers more than 45 ps from the mean (grt_skew on
+       4_1_clock.odb)
+     - 45, the latest 46.3 ps
+     - 50, the latest 47.2 ps
+   * - more than 55.6 ps
+     - 0
+     - 0
+
+Routing, the ECO and sign-off have not been run on the trial's database.
