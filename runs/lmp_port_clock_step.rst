@@ -163,8 +163,8 @@ in /var/cache/lmp_trial3, 8 threads):
      - at its sinks behind clkbuf_port_rep_1 on clknet_2_3_0_clk_regs;
        registers 45.3 ps from the mean, slew 24.0 ps (the middle try at
        68.3 ps turned away)
-   * - port registers more than 45 ps from the mean (grt_skew on
-       4_1_clock.odb)
+   * - port registers more than 45 ps from the mean, on the global-route
+       parasitics of 4_1_clock.odb
      - 45, the latest 46.3 ps
      - 50, the latest 47.2 ps
    * - more than 55.6 ps

@@ -19,9 +19,9 @@ The full layout is in runs/lmp_port.png.
 The layout and sign-off figures are those of Release 1.0 (commit 695f6be). They come from one
 build of both levels (runs/final_build.rst), started by `make signoff` from an empty build
 folder in a fresh clone at commit 01d32f6, with no commit landing while it ran. The commits
-after Release 1.0 add the fix of a start written during the power-up to lmp_qctx. A build of
-that RTL at d61fa7c (runs/build_d61fa7c.rst) signed off lmp_mig with the figures below, but
-stopped in the top's ECO stage (see the next section). The sign-off runs are build/mig_signoff
+after Release 1.0 add the fix of a start written during the power-up to lmp_qctx. The last build
+of that RTL, at 5546a40 (runs/build_5546a40.rst), signed off lmp_mig with the figures below, and
+the top failed two sign-off checks (see the next section). The sign-off runs are build/mig_signoff
 and build/port_signoff of make signoff, which compared their figures with runs/signoff.csv, and
 the release runs build/mig_release and build/port_release; the project's checks ran on the
 build's final netlists. Every figure that rests on an SRAM view is an estimate, because the SRAM
@@ -93,35 +93,35 @@ and CI passes; the faults run fails on the RTL of Release 1.0.
 
 Open, and how the sign-off runs stand:
 
-- The top has not been signed off with the fixed RTL. The build of d61fa7c (runs/build_d61fa7c.rst)
-  gave lmp_mig SIGNOFF PASS with the figures of Release 1.0, also with --release. The top went
-  through the tree, the clock step and routing with no overflow and 0 router markers (setup
-  -0.029 ns after routing). Its ECO stage then stopped twice on the router and the resizer:
-  - GRT-0703 in the first round's buffer removal; the top's repairs now keep every buffer
-    (5762f80).
-  - RSZ-0074 in the second round, on a net whose global route reached 1 of its 5 loads; such a
-    net is now held dont_touch and the repair runs again (2a1c321).
-  With both changes make signoff ran again in the same clone from the top's first ECO round. All
-  three rounds ran to their end. The top's sign-off (build/port_signoff of that clone) then
-  failed on setup by 2.2 ps (be_sq_ready into a clock gate's enable, behind the clock port's
-  net, which the first round had loaded with the partition's feed), on hold by 0.9 ps (scan_in[0]
-  at FF), and on clock slew: 216 ps at TT at three registers that the clock step had left at the
-  end of a long wire (the step now keeps each try's clock pins under 75 ps at SS). Flat timing
-  read hold into the partition at -0.010 ns. Port skew passed at 40.9 ps, IR drop at 1.15%, 1.46% and 1.45%, and
-  routing, LVS, DRC and the RTL comparison passed.
-- The top's clock step changed in d61fa7c (runs/lmp_port_clock_step.rst). In the trial of the
-  fixed RTL the old step left 73 of 1,260 port registers more than 45 ps from the mean, 20 of
-  them over sign-off's 55.6 ps. The new step left 31, and none over 55.6 ps, on global-route
-  parasitics. It takes 22 minutes against 9.
-- The partition's clock pin: with the fixed RTL the tree stage left it 57.7 ps after its target
-  once extracted (26.6 ps in Release 1.0). The RTL's partition clock gate, the kit's smallest RVT
-  gate, took 118 ps and left 245 ps of slew at u_mig/clk. The ECO then moved the pin's feed to
-  the clock port's net, and the long wire slowed every register of the top by about 49 ps
-  (runs/build_d61fa7c.rst). Since 9c3bd23 the tree stage sizes that gate to ICGx4_ASAP7_75t_L
-  before it hangs it, and the ECO no longer offers the port's net. In a trial of the tree and the
-  clock step at 9c3bd23 (runs/lmp_port_clock_step.rst), the pin landed at 267.1 ps for a target
-  of 267.6 ps, and no port register stood more than 55.6 ps from the mean. Routing, the ECO and
-  sign-off have not been run at 9c3bd23.
+- The top has not been signed off with the fixed RTL. The last build, of 5546a40
+  (runs/build_5546a40.rst, one make signoff from a clean checkout), gave lmp_mig SIGNOFF PASS
+  with the figures of Release 1.0, also with --release. The top's sign-off
+  (build/port_signoff of that build) passed 27 checks, setup and hold among them (+1.2 ps
+  and +1.2 ps in every mode and corner), port skew (44.9 ps), IR drop (1.15%, 1.50%, 1.45%),
+  routing, LVS, DRC and the record, and failed two:
+  - rtl, on the partition's clock gate u_pwr_ctrl.u_clock_gate.u_icg: the tree stage sizes it
+    to ICGx4_ASAP7_75t_L, and the sign-off configuration held the test enable at 0 only on
+    ICGx1_ASAP7_75t_R. The entry now names both (3546d98); `signoff run --only rtl` on that
+    build then passes (build/port_rtl).
+  - clocks: 63.3 ps of slew at TT at three registers of clkbuf_port_far_0, which the clock
+    step had moved over the partition's edge, 60 um from them. The step's slew limit is now
+    50 ps at SS, and it also tries far buffers at their sinks (3b2d768). A trial of the step
+    on that build's tree kept the buffer at its registers (24.0 ps of slew, 45.3 ps from the
+    mean) and left no port register more than 55.6 ps from the mean on global-route
+    parasitics (runs/lmp_port_clock_step.rst). Routing, the ECO and sign-off have not been
+    run at 3b2d768.
+  The project's checks on that build passed, flat timing among them (hold into the partition
+  +0.046 ns at SS, +0.018 ns at FF).
+- The ECO stage read the constraints before the extracted parasitics, so its port budgets
+  counted from a reference register picked on delays without wires, up to 11.6 ps from
+  sign-off's; the top of 2a1c321 failed sign-off on two port paths that the stage had not
+  seen. Since 5546a40 the stage reads the parasitics first, and its final figures came within
+  0.2 ps of sign-off's (runs/lmp_port_eco.rst). The routing and tree stages still read the
+  constraints before their parasitics, so their port-path repairs count from such a
+  reference; the ECO rounds mend what that leaves.
+- The partition's clock pin: the tree stage sizes the partition's clock gate to
+  ICGx4_ASAP7_75t_L (9c3bd23). In the build of 5546a40 the first ECO round found the pin
+  27.7 ps after its target and moved its feed, and it then stood 4.2 ps before it.
 - The hand-off's shift SDCs name other reference registers than sign-off, because the kit's
   clock-gate views carry a condition that sign-off's copy drops (doc/integration.rst).
 - The design is about 9% over the planned 48,000 cells although ORDER_WINDOW is at the smallest
