@@ -171,4 +171,22 @@ in /var/cache/lmp_trial3, 8 threads):
      - 0
      - 0
 
-Routing, the ECO and sign-off have not been run on the trial's database.
+The trial's database was then routed (flow/route.tcl, 8 threads) and
+finished (flow/finish.tcl), without the ECO rounds or sign-off:
+
+- global route SS setup -0.045 ns (TNS -2.842 ns), hold +0.004 ns at FF,
+  against -0.033 ns and +0.004 ns in the build of 5546a40; no overflow, 0
+  router markers after detailed routing;
+- clock-pin slew on the extracted 6_final (an OpenROAD session on the
+  database and its SPEF, one corner at a time, the largest over every
+  register's clock pin): the registers of clkbuf_port_far_0 are no longer
+  among the worst, but 5 pins read over 60 ps at TT, up to 62.6 ps at
+  u_qctx/g_merge[2].u_merge/row[4]/CLK (67.2 ps at SS). Their net,
+  clknet_1_1__leaf_u_qctx/g_merge[2].u_merge/_460_, has the same driver
+  and loads in both databases and read 25.1 ps at TT on the 6_final of
+  the build of 5546a40. Its route changed, and the cause has not been
+  read.
+
+So the step's change mends the far buffer's slew, but the routed top of
+the trial has another clock net over the limit before the ECO, and the
+ECO does not look at clock slew at TT. It stays open.

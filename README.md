@@ -108,8 +108,10 @@ Open, and how the sign-off runs stand:
     50 ps at SS, and it also tries far buffers at their sinks (3b2d768). A trial of the step
     on that build's tree kept the buffer at its registers (24.0 ps of slew, 45.3 ps from the
     mean) and left no port register more than 55.6 ps from the mean on global-route
-    parasitics (runs/lmp_port_clock_step.rst). Routing, the ECO and sign-off have not been
-    run at 3b2d768.
+    parasitics (runs/lmp_port_clock_step.rst). Routed and extracted without the ECO, that
+    trial then read 62.6 ps at TT at five other clock pins, on a net of u_qctx/g_merge[2]
+    whose route changed (25.1 ps in the build); the cause has not been read. The ECO and
+    sign-off have not been run at 3b2d768.
   The project's checks on that build passed, flat timing among them (hold into the partition
   +0.046 ns at SS, +0.018 ns at FF).
 - The ECO stage read the constraints before the extracted parasitics, so its port budgets
