@@ -118,7 +118,8 @@ proc eco_needed {} {
   puts [format "eco: partition clock pin at %.1f ps for a target of %.1f ps (top registers at %.1f ps, partition %.1f ps behind its pin)" \
     [dict get $clock pin] [dict get $clock target] [dict get $clock mean] [dict get $clock insertion]]
   set partition_off [expr {abs([dict get $clock pin] - [dict get $clock target]) > $partition_tolerance}]
-  return $partition_off
+  set slow [llength [dict keys [slow_clock_nets]]]
+  return [expr {$partition_off || $slow > 0}]
 }
 
 # Upsize the driver of each pin left over the slew limit
@@ -280,6 +281,134 @@ proc split_long_nets {} {
   puts "eco: $split long nets over the slew limit split, $added buffers added"
 }
 
+# Register clock pins over the slew target
+# Sign-off holds register clock pins to 60 ps of slew at TT. The global
+# router keeps only the tree's inner nets on the clock layers (M4 to M7); a
+# leaf net, whose loads are registers, is routed on the signal layers like
+# any other. In the routed trial of 3b2d768's clock step, the leaf
+# clknet_1_1__leaf_u_qctx/g_merge[2].u_merge/_460_ (a BUFx12 at (26.1, 35.4)
+# um, 6 of its 7 registers 23 to 29 um away at x = 48 to 50 um) was routed
+# in 87 um, 49 um of it on M3 in a detour 25 um to the south, where the build
+# of 5546a40 had routed the same net in 54 um on M5 and M6. Its far clock pins
+# read 62.6 ps at TT and 67.2 ps at SS, while its buffer's output read
+# 17.7 ps: the wire, not the driver, makes the slew, so a larger buffer does
+# not mend it. So on the extracted parasitics at SS, each net with a register
+# clock pin over clock_slew_target ps has its loads more than
+# clock_near_distance um from its driver cut into groups of at most
+# group_span um, each behind a buffer of its own at its centre, as the tree
+# stage splits long leaves. The long wire then carries one buffer input a
+# group. The target at SS leaves room for TT: the far pins above read 7% more
+# at SS than at TT. In the build of 5546a40 no register clock pin but the
+# three behind clkbuf_port_far_0 read over 40 ps at TT, and in the trial the
+# next net after the detoured one read 43.5 ps.
+set clock_slew_target 55.0
+set clock_near_distance 12.5
+set clock_split_buffer BUFx4_ASAP7_75t_L
+
+# Nets with a register clock pin over the target at SS, each with its worst
+# pin and slew
+proc slow_clock_nets {} {
+  global block clock_slew_target
+  set nets {}
+  # The slowest corner's slew, in ps as the constraints are: SS of the
+  # stage's two corners
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew eq "INF" || $slew <= $clock_slew_target} {
+      continue
+    }
+    # Standard-cell registers only: a macro's clock pin, the partition's
+    # among them, hangs where the tree stage and the partition clock step
+    # put it, on purpose
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      puts [format "eco: macro clock pin %s at %.1f ps at SS, left as it is" [get_full_name $pin] $slew]
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || $net eq ""} {
+      error "eco: no net found at the clock pin [get_full_name $pin]"
+    }
+    set name [$net getName]
+    if {![dict exists $nets $name] || $slew > [lindex [dict get $nets $name] 1]} {
+      dict set nets $name [list [get_full_name $pin] $slew]
+    }
+  }
+  dict for {name worst} $nets {
+    puts [format "eco: clock net %s over the slew target of %.1f ps at SS: %.1f ps at %s" $name $clock_slew_target \
+      [lindex $worst 1] [lindex $worst 0]]
+  }
+  return $nets
+}
+
+# Put the far loads of each such net behind buffers. The buffers are made in
+# the database, as the tree stage makes its port buffers, and each changed
+# net loses its wires.
+proc split_slow_clock_nets {} {
+  global block dbu group_span clock_near_distance clock_split_buffer eco_input eco_output out_dir
+  set master [[ord::get_db] findMaster $clock_split_buffer]
+  set added 0
+  dict for {name worst} [slow_clock_nets] {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      puts "eco: clock net $name has no driving cell, left as it is"
+      continue
+    }
+    set home [centre_of [$driver getBBox]]
+    set items {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        set point [centre_of [[$iterm getInst] getBBox]]
+        if {[span_of [list $home $point]] > $clock_near_distance} {
+          lappend items [list $iterm $point]
+        }
+      }
+    }
+    if {![llength $items]} {
+      puts "eco: clock net $name has no load more than $clock_near_distance um from its driver, left as it is"
+      continue
+    }
+    set groups [cut_groups $items $group_span]
+    foreach group $groups {
+      set points [lmap item $group {lindex $item 1}]
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+      set buffer [odb::dbInst_create $block $master clkbuf_slew_${eco_output}_$added]
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      set new [odb::dbNet_create $block clknet_slew_${eco_output}_$added]
+      $new setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $new
+      }
+      incr added
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts [format "eco: clock net %s of %s split: %d loads more than %.1f um from the driver behind %d buffers" \
+      $name [$driver getName] [llength $items] $clock_near_distance [llength $groups]]
+  }
+  puts "eco: $added clock buffers added for clock pin slew"
+  # The estimator holds the changed nets as invalid, and the repair after a
+  # change made outside it stopped with EST-0104 (inconsistent parasitics
+  # state) in the trial. So the nets are estimated again from placement,
+  # and the extracted parasitics read again over them, as at the start of
+  # the repair: the new nets keep their estimate.
+  if {$added} {
+    estimate_parasitics -placement
+    foreach corner {SS FF} {
+      read_spef -corner $corner $out_dir/$eco_input.spef
+    }
+  }
+}
+
 proc eco_before_repair {} {
+  split_slow_clock_nets
   split_long_nets
 }
