@@ -184,9 +184,12 @@ finished (flow/finish.tcl), without the ECO rounds or sign-off:
   u_qctx/g_merge[2].u_merge/row[4]/CLK (67.2 ps at SS). Their net,
   clknet_1_1__leaf_u_qctx/g_merge[2].u_merge/_460_, has the same driver
   and loads in both databases and read 25.1 ps at TT on the 6_final of
-  the build of 5546a40. Its route changed, and the cause has not been
-  read.
+  the build of 5546a40. Its route changed: in the trial it took an 87 um
+  detour, 49 um of it on M3, where the build had 54 um on M5 and M6
+  (runs/lmp_port_eco.rst, section Register clock pins over the slew
+  target).
 
 So the step's change mends the far buffer's slew, but the routed top of
-the trial has another clock net over the limit before the ECO, and the
-ECO does not look at clock slew at TT. It stays open.
+the trial had another clock net over the limit before the ECO. Since
+f2617df the ECO rounds split such a net; the first round on this trial
+left no register clock pin over 43.5 ps at TT.

@@ -210,3 +210,89 @@ at both, so the stage's port budgets can still differ from sign-off's by a
 picosecond or two. The routing stage and the tree stage still read the
 constraints before their parasitics (a listed weakness in the README); the
 ECO rounds repair port paths against the reference picked on wired delays.
+
+Register clock pins over the slew target
+----------------------------------------
+
+Sign-off holds register clock pins to 60 ps of slew at TT (check clocks).
+The routed trial of 3b2d768's clock step (runs/lmp_port_clock_step.rst),
+extracted without the ECO, read 62.6 ps at TT and 67.2 ps at SS at five
+registers of u_qctx/g_merge[2].u_merge on one leaf net,
+clknet_1_1__leaf_u_qctx/g_merge[2].u_merge/_460_. The same net, with the
+same driver and loads, read 25.1 ps in the build of 5546a40.
+
+The cause was read from the two databases (6_final.odb of each, the net's
+wire and global-route guides read in OpenROAD):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Wire of the net
+     - Guides
+     - Worst clock pin at TT
+   * - build of 5546a40
+     - 54 um: M5 18.3, M6 20.7, M3 8.6, M4 3.8, M2 2.3
+     - M5 and M6 from the buffer to the far registers
+     - 25.1 ps
+   * - trial of 3b2d768
+     - 87 um: M3 49.3, M4 23.6, M5 10.9, M2 3.1
+     - M3 from y = 35 down to y = 10 um, M4 east, M3 north again
+     - 62.6 ps
+
+The driver is a BUFx12 at (26.1, 35.4) um; six of its seven registers stand
+23 to 29 um away at x = 48 to 50 um. Its output read 17.7 ps of slew, so the
+slew is the wire's, and a larger driver does not mend it. The global router
+keeps only the tree's inner nets on the clock layers (M4 to M7, set in the
+routing stage); a leaf net, whose loads are registers, is routed on the
+signal layers like any other net, and in the trial it took a detour on M3
+around the crowded area between the buffer and its registers. The leaf was
+not split by the tree stage, whose limit is 45 um of span with the buffer
+counted.
+
+Since f2617df the top's ECO rounds read the clock slew of every
+standard-cell register at SS on the extracted parasitics. A net with a pin
+over 55 ps gets its loads more than 12.5 um from its driver cut into groups
+of at most 25 um, each behind a BUFx4 at its centre; the net's wire is
+destroyed and routed again. A pin over the target asks for an ECO round
+although timing passes. A macro's clock pin, the partition's among them, is
+reported and left as it is, since the tree stage and the partition clock
+step put it where it is on purpose (u_mig/clk read 56.5 ps at SS in the
+trial).
+
+The first round, run on the trial's 6_final with the flow of f2617df at 8
+threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial 6_final
+     - After the round (7_eco1)
+   * - register clock pins over 60 ps at TT
+     - 5 (worst 62.6 ps)
+     - 0
+   * - worst register clock pin at TT
+     - 62.6 ps, u_qctx/g_merge[2].u_merge/row[4]
+     - 43.5 ps, u_sq_in/beat_data[224]
+   * - SS setup, stage's extraction
+     - -0.023 ns
+     - -0.003 ns
+   * - FF hold, stage's extraction
+     - -0.014 ns
+     - +0.004 ns
+   * - markers after the ECO's detailed route
+     - none
+     - none
+
+The round split the one net with one buffer for its six far loads and
+moved the partition's clock feed (the pin was 23.7 ps after its target).
+Two tries came before it. The first also picked u_mig/clk and was stopped
+before its repair; since then macro clock pins are left alone. The second
+stopped with EST-0104 (inconsistent parasitics state) in the
+repair after the split, since the buffer is made in the database and the
+estimator held the changed nets as invalid; the step now estimates from
+placement and reads the extracted parasitics again after a split, as the
+repair's start does. The new net is then timed on its placement estimate
+until the next round's extraction. Only one round was run on the trial; a
+split made by the last round is not followed by a repair on its extraction.

@@ -100,3 +100,4 @@ lmp_port_route,2026-12-26,5546a40,lmp_port,route,-0.033,-2.831,0.004,0,0,9063.7
 lmp_port_7_eco1,2026-12-26,5546a40,lmp_port,final,-0.005,-0.016,0.001,,,9072.0
 lmp_port_7_eco2,2026-12-26,5546a40,lmp_port,final,-0.002,-0.005,0.001,,,9072.1
 lmp_port_final,2026-12-26,5546a40,lmp_port,final,0.001,0.000,0.001,,,9072.1
+trial_eco_clock_slew,2026-12-26,f2617df,lmp_port,final,-0.003,-0.003,0.004,,,9080.5
