@@ -109,9 +109,13 @@ Open, and how the sign-off runs stand:
     on that build's tree kept the buffer at its registers (24.0 ps of slew, 45.3 ps from the
     mean) and left no port register more than 55.6 ps from the mean on global-route
     parasitics (runs/lmp_port_clock_step.rst). Routed and extracted without the ECO, that
-    trial then read 62.6 ps at TT at five other clock pins, on a net of u_qctx/g_merge[2]
-    whose route changed (25.1 ps in the build); the cause has not been read. The ECO and
-    sign-off have not been run at 3b2d768.
+    trial then read 62.6 ps at TT at five other clock pins, on a leaf net of
+    u_qctx/g_merge[2] that the router had taken on an 87 um detour, 49 um of it on M3 (25.1 ps
+    and 54 um on M5 and M6 in the build): the global router keeps only the tree's inner nets on
+    the clock layers. Since f2617df the top's ECO rounds put the far loads of a net with a
+    register clock pin over 55 ps at SS behind a buffer; the first round on that trial left no
+    register clock pin over 43.5 ps at TT (runs/lmp_port_eco.rst, section Register clock pins
+    over the slew target). No make signoff had run at f2617df when this was written.
   The project's checks on that build passed, flat timing among them (hold into the partition
   +0.046 ns at SS, +0.018 ns at FF).
 - The ECO stage read the constraints before the extracted parasitics, so its port budgets
