@@ -112,6 +112,124 @@ proc partition_clock {} {
     target [expr {$mean - $insertion - $partition_lead}] mean $mean insertion $insertion feeds $feeds]
 }
 
+# Port registers late after extraction
+# The clock step times its tries on global-route parasitics and keeps a try
+# whose port registers stand within port_limit (45 ps) of the mean. In the
+# build of f2617df it hung clkbuf_port_far_0 (3 registers of u_cq_path at
+# (234.3, 156.3) um, north of the partition) behind clkbuf_port_rep_1 at
+# (152.6, 28.4), south of it: 45.3 ps from the mean on global route. The
+# repeater's wire runs 243 um round the partition's east side, far_0's
+# input switched on 263 ps of slew and took 74.6 ps, and sign-off read the
+# registers 57.5 ps after the mean at SS (57.8 at TT) against 55.6. So after
+# extraction, the port registers more than port_eco_window ps from the mean
+# that hang behind the step's buffers (clkbuf_port_*) are grouped by the
+# topmost such buffer on their clock path, and that buffer's input is moved
+# to the nearest tree net, up to port_eco_levels levels above its feed, that
+# brings the group's registers within port_eco_window less port_eco_margin
+# ps of the mean. The prediction takes the
+# arrival at the new feed's driver and port_eco_wire ps a um of wire to the
+# buffer, as the tree stage does. Where no level serves, the buffer stays.
+# Late registers only: an early one is reported and left.
+set port_eco_window 50.0
+set port_eco_margin 5.0
+set port_eco_levels 2
+set port_eco_wire 0.15
+
+# Late port registers beyond the window, grouped by the head of their
+# clock-step chain: a dict from the head's name to its registers' offsets
+proc late_port_groups {} {
+  global block port_eco_window
+  set mean [clk_mean]
+  set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+  set groups {}
+  foreach inst [port_registers] {
+    if {[clock_root [$inst findITerm CLK]] ne "clk"} {
+      continue
+    }
+    set offset [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean}]
+    if {abs($offset) <= $port_eco_window} {
+      continue
+    }
+    set head ""
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match clkbuf_port_* [$driver getName]] || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set head $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$offset < 0 || $head eq ""} {
+      puts [format "eco: port register %s %.1f ps from the mean, not behind a late clock-step buffer, left as it is" [$inst getName] $offset]
+      continue
+    }
+    dict lappend groups [$head getName] $offset
+  }
+  unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+  return $groups
+}
+
+proc refeed_late_ports {} {
+  global block port_eco_window port_eco_margin port_eco_levels port_eco_wire
+  set moved 0
+  dict for {name offsets} [late_port_groups] {
+    set head [$block findInst $name]
+    set worst [tcl::mathfunc::max {*}$offsets]
+    set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+    set head_arrival [get_property [get_pins $name/A] arrival_max_rise]
+    set home [centre_of [$head getBBox]]
+    set feed [[$head findITerm A] getNet]
+    set pick ""
+    set net $feed
+    for {set level 1} {$level <= $port_eco_levels} {incr level} {
+      set driver [net_driver $net]
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      set upper [net_driver $net]
+      if {$upper eq "" || [$upper findITerm Y] eq "NULL"} {
+        break
+      }
+      set distance [span_of [list $home [centre_of [$upper getBBox]]]]
+      set shift [expr {[get_property [get_pins [$upper getName]/Y] arrival_max_rise] + $port_eco_wire * $distance - $head_arrival}]
+      set predicted [expr {max(abs($worst + $shift), abs([tcl::mathfunc::min {*}$offsets] + $shift))}]
+      puts [format "eco: %s (%d late port registers, worst %.1f ps) on %s, %.1f um away, predicts %.1f ps" \
+        $name [llength $offsets] $worst [$net getName] $distance $predicted]
+      if {$pick eq "" || $predicted < [lindex $pick 0]} {
+        set pick [list $predicted $net]
+      }
+      # The nearest level that serves is kept: a net higher up drives more
+      # of the tree, and a long stub on it takes every register below it
+      # later (a first try of this step took clknet_0_clk_regs, 73.5 um
+      # away, over clknet_1_1_0_clk_regs, 36.6 um away, for 2.4 ps against
+      # 26.0 ps)
+      if {$predicted <= $port_eco_window - $port_eco_margin} {
+        break
+      }
+    }
+    unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+    if {$pick eq "" || [lindex $pick 0] > $port_eco_window - $port_eco_margin} {
+      puts "eco: $name left on [$feed getName]"
+      continue
+    }
+    set net [lindex $pick 1]
+    set input [$head findITerm A]
+    $input disconnect
+    $input connect $net
+    foreach changed_net [list $feed $net] {
+      if {[$changed_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$changed_net getWire]
+      }
+    }
+    puts [format "eco: %s moved from %s to %s, its registers expected within %.1f ps of the mean" \
+      $name [$feed getName] [$net getName] [lindex $pick 0]]
+    incr moved
+  }
+  return $moved
+}
+
 proc eco_needed {} {
   global partition_tolerance
   set clock [partition_clock]
@@ -119,7 +237,8 @@ proc eco_needed {} {
     [dict get $clock pin] [dict get $clock target] [dict get $clock mean] [dict get $clock insertion]]
   set partition_off [expr {abs([dict get $clock pin] - [dict get $clock target]) > $partition_tolerance}]
   set slow [llength [dict keys [slow_clock_nets]]]
-  return [expr {$partition_off || $slow > 0}]
+  set late [dict size [late_port_groups]]
+  return [expr {$partition_off || $slow > 0 || $late > 0}]
 }
 
 # Upsize the driver of each pin left over the slew limit
@@ -198,6 +317,9 @@ proc eco_edits {} {
   # Port registers off the mean are only reported here. Hanging 165 of them
   # on earlier tree nets in the ECO left hold at -59 ps at FF once extracted,
   # since the repair after it saw the new clock nets without parasitics.
+  # A few late ones behind the clock step's own buffers are moved whole to
+  # an earlier feed (refeed_late_ports).
+  incr changed [refeed_late_ports]
   ports_off
 
   # Repair again around the changed clock
