@@ -110,5 +110,29 @@ TT, BUFx24 5.0 and 2.2 ps, and either would reroute the 243 um net.
 The project's checks
 --------------------
 
-They ran on the final netlists of this build after the sign-off runs; see
-the section that follows when they have ended.
+They ran on the final netlists of this build after the sign-off runs
+(make -k after make signoff's sign-off steps):
+
+- the hand-off was built and its checks passed;
+- check-reset, check-scan (8 chains, 11,522 flops) and check-flat-timing
+  passed;
+- check-targets failed on port skew alone, with the same three registers
+  (+57.6 ps at SS, +58.6 ps at TT, +57.2 ps at FF in func_on); outline,
+  utilization (54.0%), SLVT share (1.3% top, 0.4% partition), the M7
+  reservation (37.0%) and IR drop per rail passed;
+- check-mbist passed on both levels, and check-poweroff passed (581
+  capsules and 600 completions while the partition was off), as did the
+  rail-loss run with VDDM held three cycles;
+- the negative runs of MBIST (a stuck bit, a coupling fault) and power-off
+  (a bypassed clamp) failed as they must; the run was stopped during the
+  flat-timing negative, to rebuild the ECO stages with the change of
+  3fdec32 (below), so the remaining negatives did not run on this build.
+
+What followed
+-------------
+
+The change of 3fdec32 (run record "ECO rounds at the top", section Port
+registers late after extraction) was tried with one ECO round on this
+build's final database. The clone was then brought to 3fdec32 and make
+signoff run again in it, which redid the top's ECO rounds and every step
+after them; that run is not from a clean checkout.

@@ -296,3 +296,70 @@ placement and reads the extracted parasitics again after a split, as the
 repair's start does. The new net is then timed on its placement estimate
 until the next round's extraction. Only one round was run on the trial; a
 split made by the last round is not followed by a repair on its extraction.
+
+Port registers late after extraction
+------------------------------------
+
+The build of f2617df (runs/build_f2617df.rst) failed sign-off on port skew
+alone: u_cq_path/east_data[87], [88] and [91], the three registers of
+clkbuf_port_far_0, stood 57.5 ps after the mean at SS, 57.8 ps at TT and
+55.9 ps at FF, against 55.6 ps. The clock step had hung far_0 behind its
+repeater clkbuf_port_rep_1 on clknet_2_3_0_clk_regs and read them 45.3 ps
+late on global route; the repeater's 243 um net round the partition gave
+far_0's input 263 ps of slew at SS once extracted, and 12.2 ps more delay
+than the global-route estimate.
+
+Since 3fdec32 each ECO round reads the port registers' clock arrivals at
+SS on the extracted parasitics, against the mean of the clk registers as
+the clock step does. Port registers more than 50 ps late that hang behind
+the clock step's buffers (clkbuf_port_*) are grouped by the topmost such
+buffer on their clock path, and that buffer's input is moved to the
+nearest tree net above its feed, up to two levels, whose predicted arrival
+(the net driver's output plus 0.15 ps a um of wire to the buffer) brings
+the group within 45 ps of the mean; where none does, the buffer stays. A
+late group asks for an ECO round although timing passes. Early port
+registers are reported and left.
+
+A first version took the level whose prediction came nearest the mean:
+clknet_0_clk_regs, the register tree's root net, 73.5 um from the repeater,
+for 2.4 ps, against clknet_1_1_0_clk_regs, 36.6 um away, for 26.0 ps. A
+stub of 73.5 um on the root net would take every register of the top
+later, so that try was stopped before its repair, and the step now keeps
+the nearest level that serves.
+
+One round of 3fdec32's ECO on the final database of the build of f2617df
+(copied to /var/cache/lmp_trial3 as b7_final, 8 threads; runs.csv row
+trial_eco_port_refeed) moved clkbuf_port_rep_1 to clknet_1_1_0_clk_regs.
+Port-register arrivals were then read with the flow's own procedures (the
+clock step's mean over the clk registers and its list of port registers,
+an OpenROAD session a corner on the round's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build of f2617df (sign-off)
+     - After the round (own reading)
+   * - far_0's registers from the mean, SS
+     - +57.5 ps
+     - under +46.6 ps (not among the five latest)
+   * - far_0's registers from the mean, TT
+     - +57.8 ps
+     - under +37.5 ps (not among the five latest)
+   * - far_0's registers from the mean, FF
+     - +55.9 ps
+     - +39.9 ps
+   * - latest and earliest port register, SS
+     - +57.5 ps, -48.1 ps (own reading)
+     - +47.0 ps (u_cq_path/east_data[80]), -49.1 ps (u_cord/output_qid[3])
+   * - SS setup, FF hold (stage's extraction)
+     - +0.008 ns, +0.005 ns
+     - +0.008 ns, +0.003 ns
+   * - register clock pins over 60 ps at TT
+     - 0 (worst 43.5 ps)
+     - 0 (worst 43.5 ps)
+
+The own reading of the build's database gave 57.7 ps at SS and 59.0 ps at
+TT for far_0's registers, where sign-off read 57.5 and 57.8: the means
+differ a little, since the flow reads gated registers with the gate's
+enable arc disabled. No sign-off ran on this trial's database.
