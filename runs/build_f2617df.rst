@@ -133,6 +133,49 @@ What followed
 
 The change of 3fdec32 (run record "ECO rounds at the top", section Port
 registers late after extraction) was tried with one ECO round on this
-build's final database. The clone was then brought to 3fdec32 and make
-signoff run again in it, which redid the top's ECO rounds and every step
-after them; that run is not from a clean checkout.
+build's final database. The clone was then brought to 3fdec32 (git pull,
+with no other change to the clone) and ``make -j2 -k signoff`` run again
+in it from 08:35. Make redid the top's three ECO rounds from this build's
+6_final and every step after them; the tree, clock step and routes are
+this build's. That run is not from a clean checkout, so it does not close
+the build from a clean checkout that the closure asks for; a clean build at
+3fdec32 would repeat this build's stages up to 6_final exactly, at the
+same thread counts, as this build repeated the trial of 3b2d768.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round at 3fdec32 (runs.csv rows at 3fdec32)
+     - SS setup (ns)
+     - Hold (ns)
+     - Other
+   * - first (lmp_port_7_eco1)
+     - -0.004
+     - +0.000 (FF)
+     - the u_qctx/g_merge[2] leaf split as before; partition clock moved
+       as before; clkbuf_port_rep_1 (its registers 54.8 ps late) moved to
+       clknet_1_1_0_clk_regs, 36.6 um away, predicted 23.1 ps
+   * - second (lmp_port_7_eco2)
+     - +0.008
+     - +0.002 (FF)
+     - 13 nets rerouted; 95 port registers more than 45 ps from the mean
+       on the stage's reading, none more than 50 ps late
+   * - third (lmp_port_final)
+     - +0.008
+     - +0.002 (FF)
+     - nothing to repair
+
+Sign-off of that run (build/port_signoff, make signoff's own run):
+SIGNOFF PASS for lmp_port, 29 passed, the record among them, and SIGNOFF
+PASS for lmp_mig again (27 passed).
+
+- setup +0.008 ns and hold +0.002 ns in every mode and corner (hold at FF
+  into u_cq_path/east_data[80]/SI);
+- port skew at clk 46.6 ps at SS (u_cord/output_qid[3], early), 36.7 ps
+  at TT and 39.0 ps at FF (u_cq_path/east_data[87]), limit 55.6;
+- clock slew at register pins 43.5 ps at TT, limit 60;
+- rtl, routing, LVS, DRC, electrical, IR drop (1.15%, 1.46%, 1.45%) and
+  the rest passed; power 55.19 mW.
+
+Neither --record nor --release was run on it, since it is not the build
+from a clean checkout.

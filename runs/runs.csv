@@ -110,3 +110,6 @@ lmp_port_7_eco1,2026-12-26,f2617df,lmp_port,final,-0.003,-0.003,0.004,,,9080.5
 lmp_port_7_eco2,2026-12-26,f2617df,lmp_port,final,0.008,0.000,0.005,,,9080.8
 lmp_port_final,2026-12-26,f2617df,lmp_port,final,0.008,0.000,0.005,,,9080.8
 trial_eco_port_refeed,2026-12-26,3fdec32,lmp_port,final,0.008,0.000,0.003,,,9080.8
+lmp_port_7_eco1,2026-12-26,3fdec32,lmp_port,final,-0.004,-0.004,0.000,,,9080.5
+lmp_port_7_eco2,2026-12-26,3fdec32,lmp_port,final,0.008,0.000,0.002,,,9081.0
+lmp_port_final,2026-12-26,3fdec32,lmp_port,final,0.008,0.000,0.002,,,9081.0

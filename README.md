@@ -20,8 +20,12 @@ The layout and sign-off figures are those of Release 1.0 (commit 695f6be). They 
 build of both levels (runs/final_build.rst), started by `make signoff` from an empty build
 folder in a fresh clone at commit 01d32f6, with no commit landing while it ran. The commits
 after Release 1.0 add the fix of a start written during the power-up to lmp_qctx. The last build
-of that RTL, at 5546a40 (runs/build_5546a40.rst), signed off lmp_mig with the figures below, and
-the top failed two sign-off checks (see the next section). The sign-off runs are build/mig_signoff
+of that RTL from a clean checkout, at f2617df (runs/build_f2617df.rst), signed off lmp_mig with
+the figures below, and the top failed port skew alone (57.5 ps at SS against 55.6). With the
+ECO change of 3fdec32, make signoff run again in that build's clone redid the top's ECO rounds
+and what follows them, and gave SIGNOFF PASS at both levels: top setup +0.008 ns, hold
++0.002 ns, port skew 46.6 ps, clock slew 43.5 ps at TT, IR drop 1.15%, 1.46% and 1.45%, 55.19
+mW. That run is not from a clean checkout (see the next section). The sign-off runs are build/mig_signoff
 and build/port_signoff of make signoff, which compared their figures with runs/signoff.csv, and
 the release runs build/mig_release and build/port_release; the project's checks ran on the
 build's final netlists. Every figure that rests on an SRAM view is an estimate, because the SRAM
@@ -93,31 +97,28 @@ and CI passes; the faults run fails on the RTL of Release 1.0.
 
 Open, and how the sign-off runs stand:
 
-- The top has not been signed off with the fixed RTL. The last build, of 5546a40
-  (runs/build_5546a40.rst, one make signoff from a clean checkout), gave lmp_mig SIGNOFF PASS
-  with the figures of Release 1.0, also with --release. The top's sign-off
-  (build/port_signoff of that build) passed 27 checks, setup and hold among them (+1.2 ps
-  and +1.2 ps in every mode and corner), port skew (44.9 ps), IR drop (1.15%, 1.50%, 1.45%),
-  routing, LVS, DRC and the record, and failed two:
-  - rtl, on the partition's clock gate u_pwr_ctrl.u_clock_gate.u_icg: the tree stage sizes it
-    to ICGx4_ASAP7_75t_L, and the sign-off configuration held the test enable at 0 only on
-    ICGx1_ASAP7_75t_R. The entry now names both (3546d98); `signoff run --only rtl` on that
-    build then passes (build/port_rtl).
-  - clocks: 63.3 ps of slew at TT at three registers of clkbuf_port_far_0, which the clock
-    step had moved over the partition's edge, 60 um from them. The step's slew limit is now
-    50 ps at SS, and it also tries far buffers at their sinks (3b2d768). A trial of the step
-    on that build's tree kept the buffer at its registers (24.0 ps of slew, 45.3 ps from the
-    mean) and left no port register more than 55.6 ps from the mean on global-route
-    parasitics (runs/lmp_port_clock_step.rst). Routed and extracted without the ECO, that
-    trial then read 62.6 ps at TT at five other clock pins, on a leaf net of
-    u_qctx/g_merge[2] that the router had taken on an 87 um detour, 49 um of it on M3 (25.1 ps
-    and 54 um on M5 and M6 in the build): the global router keeps only the tree's inner nets on
-    the clock layers. Since f2617df the top's ECO rounds put the far loads of a net with a
-    register clock pin over 55 ps at SS behind a buffer; the first round on that trial left no
-    register clock pin over 43.5 ps at TT (runs/lmp_port_eco.rst, section Register clock pins
-    over the slew target). No make signoff had run at f2617df when this was written.
-  The project's checks on that build passed, flat timing among them (hold into the partition
-  +0.046 ns at SS, +0.018 ns at FF).
+- The top has not been signed off from a clean checkout with the fixed RTL. The build of
+  f2617df (runs/build_f2617df.rst, one make signoff from a clean checkout) gave lmp_mig
+  SIGNOFF PASS with the figures of Release 1.0, also with --release. The top's sign-off passed
+  28 checks, the RTL comparison and clock slew (43.5 ps at TT) among them, and failed port
+  skew: the three registers of clkbuf_port_far_0 stood 57.5 ps after the mean at SS (57.8 at
+  TT, 55.9 at FF) against 55.6. The clock step had read them 45.3 ps late on global route,
+  behind a repeater whose 243 um net round the partition gave the buffer 263 ps of input slew
+  once extracted. Since 3fdec32 the ECO rounds move the head of such a chain of the clock
+  step's buffers to the nearest earlier tree net that brings its registers within 45 ps
+  (runs/lmp_port_eco.rst, section Port registers late after extraction). Make signoff run
+  again in that build's clone at 3fdec32 redid the ECO rounds and every later step and gave
+  SIGNOFF PASS for both levels (top: 29 passed; setup +0.008 ns, hold +0.002 ns, port skew
+  46.6 ps). The tree, clock step and routes of that run are the clean build's; it is not a
+  build from a clean checkout, and --record and --release were not run on it. The next step
+  is one make signoff from a clean checkout at 3fdec32 or later, about 3 hours to the top's
+  sign-off, then --record and --release on the top.
+- Clock slew: the build of 5546a40 failed at clkbuf_port_far_0's registers (63.3 ps at TT),
+  which 3b2d768 mends in the clock step. Its trial then showed a leaf net of u_qctx/g_merge[2]
+  routed on an 87 um detour, 49 um of it on M3, at 62.6 ps: the global router keeps only the
+  tree's inner nets on the clock layers. Since f2617df the ECO rounds put the far loads of a
+  net with a register clock pin over 55 ps at SS behind a buffer (runs/lmp_port_eco.rst,
+  section Register clock pins over the slew target); the build of f2617df read 43.5 ps.
 - The ECO stage read the constraints before the extracted parasitics, so its port budgets
   counted from a reference register picked on delays without wires, up to 11.6 ps from
   sign-off's; the top of 2a1c321 failed sign-off on two port paths that the stage had not
@@ -148,6 +149,13 @@ Open, and how the sign-off runs stand:
   placement differs may need a round more than the three the flow runs.
 - The board must hold VDDM for three clk cycles after it lowers mig_pwr_good (interface
   document, section Power).
+- The clock step still judges its tries on global route, and long clock wires round the
+  partition read up to 12 ps later once extracted; the ECO mends late port registers only
+  behind the clock step's own buffers, and early ones not at all. In the run at 3fdec32 the
+  earliest port register, u_cord/output_qid[3], stood 46.6 ps before the mean at SS, 9 ps
+  inside the limit, and the stage's reading had 95 port registers more than 45 ps from the
+  mean. The step's move of a chain to a higher tree net loads that net with a new stub (36.6 um
+  in that run), which takes the registers below it a few ps later.
 
 ## Release 1.0
 
