@@ -179,3 +179,13 @@ PASS for lmp_mig again (27 passed).
 
 Neither --record nor --release was run on it, since it is not the build
 from a clean checkout.
+
+The project's checks on that run's final netlists: check-flat-timing
+passed in all nine mode and corner sets (setup +0.008 ns at SS, hold
++0.002 ns at FF; hold into the partition +0.047 ns at SS from
+peer_rx_data[80] and +0.018 ns at FF from peer_rx_data[87]), and
+check-targets passed with 0 failed (utilization 54.0%, port skew across
+levels -46.3 ps at SS at u_cord/output_qid[3], +37.7 ps at TT and +40.4 ps
+at FF at u_cq_path/east_data[87], M7 reservation 37.0%, IR drop per rail
+1.15%, 1.80% and 1.84%). Both ran from a make of their own beside make
+signoff's, which went on to the hand-off and the other checks.

@@ -109,7 +109,8 @@ Open, and how the sign-off runs stand:
   (runs/lmp_port_eco.rst, section Port registers late after extraction). Make signoff run
   again in that build's clone at 3fdec32 redid the ECO rounds and every later step and gave
   SIGNOFF PASS for both levels (top: 29 passed; setup +0.008 ns, hold +0.002 ns, port skew
-  46.6 ps). The tree, clock step and routes of that run are the clean build's; it is not a
+  46.6 ps), and the project's flat-timing and targets checks on it passed. The tree, clock
+  step and routes of that run are the clean build's; it is not a
   build from a clean checkout, and --record and --release were not run on it. The next step
   is one make signoff from a clean checkout at 3fdec32 or later, about 3 hours to the top's
   sign-off, then --record and --release on the top.
