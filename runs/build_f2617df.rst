@@ -188,4 +188,7 @@ check-targets passed with 0 failed (utilization 54.0%, port skew across
 levels -46.3 ps at SS at u_cord/output_qid[3], +37.7 ps at TT and +40.4 ps
 at FF at u_cq_path/east_data[87], M7 reservation 37.0%, IR drop per rail
 1.15%, 1.80% and 1.84%). Both ran from a make of their own beside make
-signoff's, which went on to the hand-off and the other checks.
+signoff's. That one built the hand-off, whose checks passed, and passed
+check-reset on both levels and check-scan on lmp_mig; the port's scan,
+MBIST, power-off and the negative runs had not ended when this record was
+written, and the session's end stops them.
