@@ -12,8 +12,8 @@ always on. What you see at the pins and registers is defined in the Port interfa
 
 The block and its partition lmp_mig are signed off on the final build (runs/final_build.rst):
 SIGNOFF PASS for lmp_port in build/port_signoff and for lmp_mig in build/mig_signoff, each with
-its figures within tolerance of runs/signoff.csv, and with the release runs named in the README. Setup is met by 6 ps and
-hold by 6 ps at the block's worst corners. Figures of
+its figures within tolerance of runs/signoff.csv, and with the record and release runs named in the README. Setup is
+met by 8 ps and hold by 2 ps at the block's worst corners. Figures of
 older builds are marked as such, and each figure below names its run. Figures that rest on an SRAM view are
 estimates, because the kit's SRAM views are typical only.
 
@@ -248,22 +248,22 @@ enable from the power control, which lets VDDM be off while VDD is on.
      - Value
      - Run
    * - Power of both levels at the sustained workload
-     - 55.20 mW
+     - 55.19 mW
      - whole sign-off run, final build, build/port_signoff
    * - Power of the partition
-     - 15.26 mW, of which SRAMs 13.0 mW
+     - 15.28 mW, of which SRAMs 13.0 mW
      - sign-off of lmp_mig, build/mig_signoff
    * - Current at the workload's power
      - 57 mA on VDD, 21 mA on VDDM, 78 mA on VSS
      - runs/lmp_port_ir.rst
    * - Static IR drop, top (share 1.8%)
-     - 1.16% on VDD, 1.46% on VSS, 1.45% on VDDM
+     - 1.15% on VDD, 1.46% on VSS, 1.45% on VDDM
      - final build, build/port_signoff (grid of runs/lmp_port_ir_grid.rst)
    * - Static IR drop, partition (share 0.6%)
      - 0.39% on VDDM, 0.35% on VSS
      - final build, build/mig_signoff
    * - Static IR drop, both levels per rail (2.4%)
-     - 1.16% on VDD, 1.80% on VSS, 1.84% on VDDM
+     - 1.15% on VDD, 1.80% on VSS, 1.84% on VDDM
      - ``make check-targets`` on the final build
 
 The specification's limit is 3% on each rail at 1.25 times the power of a live migration under
@@ -327,11 +327,12 @@ Clocks
 
 The arrivals in the table come from the second clock tree of the top (flow of commit f22bf89,
 runs/lmp_port_clock_tree.rst), on placement parasitics. On the final build's extracted database the
-mean arrival of the clk registers is 416.7 ps at SS (sign-off figure clock_latency_ns,
-build/port_signoff), and the partition's clock pin stands at 242.8 ps for a target of 216.2 ps
-(flow/eco_lmp_port.tcl's report in the last ECO round). In that tree the partition's clock pin
-is reached at 294.0 ps, 16.1 ps behind its target of 277.9 ps, and the partition's registers sit a
-mean 218.7 ps behind that pin. The clock check of the final build's sign-off passes. The Liberty views carry the block's insertion delay in their clock-tree arcs
+mean arrival of the clk registers is 418.4 ps at SS in func_on (sign-off figure
+clock_arrival_clk_func_on_SS_ns, build/port_signoff), and the partition's clock pin stands at
+214.1 ps for a target of 218.2 ps (flow/eco_lmp_port.tcl's report in the last ECO round, whose
+mean of 446.5 ps counts the stage's own set of registers), and the partition's registers sit a
+mean 218.3 ps behind that pin. In the second tree, on placement parasitics, the pin was reached at
+294.0 ps, 16.1 ps behind its target of 277.9 ps. The clock check of the final build's sign-off passes. The Liberty views carry the block's insertion delay in their clock-tree arcs
 (runs/partition_clock_model.rst), and your timer should take it from there.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clk
@@ -342,8 +343,9 @@ for its partition (Timing constraints, section Partition budgets). The block is 
 of setup and 8 ps of hold uncertainty on both clocks in all three modes (Timing constraints,
 section Clocks), and its constraints hold no other allowance for your clock. Inside the block,
 sign-off allows the registers on port paths 55.6 ps from the mean arrival. In the final build they
-stand within 48.4 ps at SS (u_qctx/s_wdata[36], sign-off clocks, build/port_signoff), and within
-51.4 ps (u_mig/u_rx/beat[126], func_on SS) across both levels (``make check-targets``).
+stand within 46.6 ps at SS (u_cord/output_qid[3], early; sign-off clocks, build/port_signoff), and
+within 46.7 ps (u_cord/output_qid[3], func_off SS) across both levels, 46.3 ps in func_on SS with
+the partition's 402 port registers counted (``make check-targets``).
 
 ring_clk and clk are asynchronous. The ring node is the only place where they meet, through a
 toggle handshake with two-stage synchronisers, and its crossings are bounded to one clk period.
@@ -716,9 +718,9 @@ Checks
 The constraints check times each hand-off SDC in OpenSTA (``sta``) on the hand-off netlist, SPEF
 and partition Liberty with the kit's Liberty, as your timer would. It times the committed SDC in
 OpenROAD on the ECO database with the same files, as sign-off does, because only there does the
-procedure find the registers that sign-off found. The last run of ``make handoff`` on the build
-above gave the same figures on both SDCs in every mode and corner, to the 0.1 fs that the check
-prints.
+procedure find the registers that sign-off found. ``make handoff`` on the final build
+(runs/final_build.rst) gave the same figures on both SDCs in every mode and corner, to the 0.1 fs
+that the check prints (build/handoff_checks/timing/compare.txt).
 
 .. list-table::
    :header-rows: 1
@@ -730,48 +732,48 @@ prints.
      - Unconstrained endpoints
    * - func_on
      - SS
-     - 5.685 ps
-     - 6.546 ps
+     - 8.057 ps
+     - 18.031 ps
      - 0
    * - func_on
      - TT
-     - 148.409 ps
-     - 9.371 ps
+     - 147.916 ps
+     - 13.174 ps
      - 0
    * - func_on
      - FF
-     - 212.581 ps
-     - 5.052 ps
+     - 222.484 ps
+     - 2.001 ps
      - 0
    * - func_off
      - SS
-     - 5.685 ps
-     - 13.036 ps
+     - 8.057 ps
+     - 18.031 ps
      - 213
    * - func_off
      - TT
-     - 146.782 ps
-     - 9.371 ps
+     - 149.581 ps
+     - 13.174 ps
      - 213
    * - func_off
      - FF
-     - 212.094 ps
-     - 5.052 ps
+     - 222.582 ps
+     - 2.001 ps
      - 213
    * - shift
      - SS
-     - 965.112 ps
-     - 36.635 ps
+     - 905.437 ps
+     - 34.537 ps
      - 9,509
    * - shift
      - TT
-     - 1,010.613 ps
-     - 21.259 ps
+     - 971.628 ps
+     - 20.681 ps
      - 9,509
    * - shift
      - FF
-     - 1,035.798 ps
-     - 11.865 ps
+     - 1,009.342 ps
+     - 11.245 ps
      - 9,509
 
 The func_on and func_off figures equal sign-off's. The 213 unconstrained endpoints of func_off
@@ -785,9 +787,10 @@ sizes) put the condition ``(ENA) + (!ENA * SE)`` on the fall arc from CLK to GCL
 test_mode holds SE at 1, and OpenSTA then disables the gates' CLK to GCLK arcs as constant
 (``report_disabled_edges``), so the gated registers lose their clock and 9,509 endpoints are
 unconstrained at every corner. Sign-off removes that condition from its copy of the views and
-finds 0 unconstrained endpoints, a worst setup slack of 901.9 ps and a worst hold slack of
-6.546 ps at SS. The check's reference session, run once for shift at SS with sign-off's copy of
-the sequential views in place of the kit's, gave those same figures and named
+finds 0 unconstrained endpoints; on the final build its worst shift slack at SS is 886.2 ps of
+setup and 18.0 ps of hold (build/port_signoff). The check's reference session, run once for
+shift at SS with sign-off's copy of the sequential views in place of the kit's on the build of
+Release 1.0, gave that build's sign-off figures (901.9 ps and 6.546 ps) and named
 u_cord/fab_cq_data[98]/CLK and u_ring/u_link/req_addr[6]/CLK, as sign-off did. The shift SDCs of
 the hand-off name other registers, because they were written on the kit's views. Time shift on
 clock-gate views without that condition. The hand-off will match sign-off in shift only once the
@@ -798,7 +801,7 @@ net to reach every clamp, so ``make upf-check`` follows it through buffers befor
 clamp to its partition output. The check rejects a power intent whose clamps are said to be gated by
 rst_n. The flow keeps repair off the nets from the partition's outputs to their clamps, and each
 back-end stage fails if a cell stands there; on the final build the check passes with 383 clamps
-for 383 outputs. The build before it had 12 hold cells (HB4xp67) on such nets.
+for 383 outputs. An earlier build had 12 hold cells (HB4xp67) on such nets.
 
 The LEF of this hand-off covers M1 to M6 over the whole block, pins included, and a router that
 reaches a pin touches the obstruction. The views stage now opens a corridor to each signal pin on

@@ -117,13 +117,13 @@ same net left the round at -0.007 ns, and the next worst path was a
 different gate's enable (u_qctx/_25081_, through the hold buffer
 u_sq_in/hold26741), which the second round resized.
 
-In the final build
-------------------
+In the build of Release 1.0
+---------------------------
 
 The three rounds of the build of 3b1d955 to f6fa692
 (runs/final_build_3b1d955.rst, eco_1.log, eco_2.log and eco.log of the top)
 ran the flow of b60f991 on the same 6_final as the trials. The final build
-at 01d32f6 (runs/final_build.rst) repeated them with the same figures:
+at 01d32f6 (runs/final_build_01d32f6.rst) repeated them with the same figures:
 
 .. list-table::
    :header-rows: 1

@@ -217,7 +217,7 @@ phases from 0.1 to 3.7 ns (seeds 15, 21 and 22) and fails with 3 at every one.
 
 ``make check-resets-netlist-ring-negative`` runs the same case through
 ``make check-resets-netlist`` and passes only when that target fails with the same
-message. It was run on the final netlists of runs/final_build.rst, where it failed
+message. It was run on the final netlists of runs/final_build_01d32f6.rst, where it failed
 as it must (``resets netlist: FAIL, 0 of 1 cases passed``), and where all ten
 cases of ``make check-resets-netlist`` pass with the new check. On the RTL all ten
 cases pass too. The cases were run one at a time rather than two at a time as the

@@ -113,3 +113,11 @@ trial_eco_port_refeed,2026-12-26,3fdec32,lmp_port,final,0.008,0.000,0.003,,,9080
 lmp_port_7_eco1,2026-12-26,3fdec32,lmp_port,final,-0.004,-0.004,0.000,,,9080.5
 lmp_port_7_eco2,2026-12-26,3fdec32,lmp_port,final,0.008,0.000,0.002,,,9081.0
 lmp_port_final,2026-12-26,3fdec32,lmp_port,final,0.008,0.000,0.002,,,9081.0
+lmp_mig_cts,2026-12-26,fc9b071,lmp_mig,cts,0.010,0.000,0.014,,,2109.3
+lmp_mig_route,2026-12-26,fc9b071,lmp_mig,route,0.012,0.000,0.015,0,0,2111.7
+lmp_mig_final,2026-12-26,fc9b071,lmp_mig,final,0.036,0.000,0.008,,,2111.7
+lmp_port_cts,2026-12-26,fc9b071,lmp_port,cts,-0.027,-0.138,0.014,,,9020.4
+lmp_port_route,2026-12-26,fc9b071,lmp_port,route,-0.045,-2.842,0.004,0,0,9074.4
+lmp_port_7_eco1,2026-12-26,fc9b071,lmp_port,final,-0.004,-0.004,0.000,,,9080.5
+lmp_port_7_eco2,2026-12-26,fc9b071,lmp_port,final,0.008,0.000,0.002,,,9081.0
+lmp_port_final,2026-12-26,fc9b071,lmp_port,final,0.008,0.000,0.002,,,9081.0

@@ -16,20 +16,15 @@ The full layout is in runs/lmp_port.png.
 
 ## Targets and results
 
-The layout and sign-off figures are those of Release 1.0 (commit 695f6be). They come from one
-build of both levels (runs/final_build.rst), started by `make signoff` from an empty build
-folder in a fresh clone at commit 01d32f6, with no commit landing while it ran. The commits
-after Release 1.0 add the fix of a start written during the power-up to lmp_qctx. The last build
-of that RTL from a clean checkout, at f2617df (runs/build_f2617df.rst), signed off lmp_mig with
-the figures below, and the top failed port skew alone (57.5 ps at SS against 55.6). With the
-ECO change of 3fdec32, make signoff run again in that build's clone redid the top's ECO rounds
-and what follows them, and gave SIGNOFF PASS at both levels: top setup +0.008 ns, hold
-+0.002 ns, port skew 46.6 ps, clock slew 43.5 ps at TT, IR drop 1.15%, 1.46% and 1.45%, 55.19
-mW. That run is not from a clean checkout (see the next section). The sign-off runs are build/mig_signoff
-and build/port_signoff of make signoff, which compared their figures with runs/signoff.csv, and
-the release runs build/mig_release and build/port_release; the project's checks ran on the
-build's final netlists. Every figure that rests on an SRAM view is an estimate, because the SRAM
-views are typical only.
+The layout and sign-off figures are those of the final build (runs/final_build.rst), started by
+`make signoff` from an empty build folder in a fresh clone at commit fc9b071, with no commit
+landing while it ran. fc9b071 holds the RTL with the fix of a start written during the power-up
+(below) and the flow of 3fdec32; the commits after it change only the README, runs/ and doc/.
+The sign-off runs are build/mig_signoff and build/port_signoff of make signoff, which compared
+their figures with runs/signoff.csv, the record run build/port_record and the release runs
+build/mig_release and build/port_release; the project's checks ran on the build's final
+netlists. Every figure that rests on an SRAM view is an estimate, because the SRAM views are
+typical only. The releases are described at the end.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,24 +36,24 @@ views are typical only.
 | Coverage | 90% lines and branches | 97.3% and 97.0% (lmp_port), 95.4% and 95.9% (lmp_mig) | signoff coverage, final build |
 | Mutants | 85% of all, control as the limits say | lmp_port 93.3% (28 of 30) and 100%; lmp_mig 86.7% (26 of 30) and 95% | signoff mutants, final build |
 | Protocol models | pass | 18 passed, 0 failed | make model, c779e09 |
-| Size, both levels | 48,000 cells | 52,274 logic cells (42,422 + 9,852 after synthesis); 51,275 + 11,376 in the final layouts, buffers and tree included | runs/cells.csv at 01d32f6; signoff figures |
+| Size, both levels | 48,000 cells | 52,157 logic cells (42,305 + 9,852 after synthesis); 51,243 + 11,376 in the final layouts, buffers and tree included | runs/cells.csv at fc9b071; signoff figures |
 | Outline | 259.2 x 162.0 um, die area at most 41,991 um2 | 41,990.4 um2 | signoff size, final build |
 | Sign-off of lmp_mig | SIGNOFF PASS | SIGNOFF PASS, setup +0.035 ns, hold +0.010 ns; also with --release | build/mig_signoff, build/mig_release |
 | Static IR drop, lmp_mig | 0.6% | 0.39% (VDDM), 0.35% (VSS) | signoff ir, build/mig_signoff |
 | Power, lmp_mig | | 15.28 mW | same |
-| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF PASS: 29 passed, the record among them; also with --release | build/port_signoff, build/port_release |
-| Timing of lmp_port | met in every mode and corner | met: setup +0.006 ns, hold +0.006 ns | signoff slack, build/port_signoff |
+| Sign-off of lmp_port | SIGNOFF PASS | SIGNOFF PASS: 29 passed, the record among them; also with --record and --release | build/port_signoff, build/port_record, build/port_release |
+| Timing of lmp_port | met in every mode and corner | met: setup +0.008 ns (SS), hold +0.002 ns (FF) | signoff slack, build/port_signoff |
 | Routing, LVS, DRC, electrical of lmp_port | no violation | 0 router markers; LVS, DRC and the slew, load and fanout limits pass | signoff routing, lvs, drc, electrical, build/port_signoff |
-| Clock slew at register pins | 60 ps at TT | 56.9 ps | signoff clocks, build/port_signoff |
-| Skew at the port registers | 55.6 ps | 48.4 ps at u_qctx/s_wdata[36] (SS) | same |
-| Static IR drop, lmp_port | 1.8% | 1.16% VDD, 1.46% VSS, 1.45% VDDM | signoff ir, build/port_signoff |
-| Static IR drop, both levels per rail | 2.4% | VDD 1.16%, VSS 1.80% (1.46% + 0.35%), VDDM 1.84% (1.45% + 0.39%) | make check-targets, final build |
-| Power, lmp_port with lmp_mig | | 55.20 mW | signoff power, build/port_signoff |
-| Register comparison with the RTL | every register proved | pass | signoff rtl, build/port_signoff |
-| Flat timing, both levels | met in every mode and corner | met in all 9: setup +0.006 ns (func_on and func_off SS), hold +0.001 ns (func_on and shift SS, peer_rx_data[80] into u_mig) | make check-flat-timing, final build |
-| Utilization, flat | 53% | 54.3% | make check-targets, final build |
-| SLVT share | 35% | 2.5% top, 0.4% partition | same |
-| Skew at port registers, across levels | 55.6 ps | +51.4 ps at u_mig/u_rx/beat[126] (func_on SS); every mode and corner passes | same |
+| Clock slew at register pins | 60 ps at TT | 43.5 ps at u_sq_in/beat_data[224] | signoff clocks, build/port_signoff |
+| Skew at the port registers | 55.6 ps | 46.6 ps at u_cord/output_qid[3] (SS, early); 36.7 ps at TT, 39.0 ps at FF | same |
+| Static IR drop, lmp_port | 1.8% | 1.15% VDD, 1.46% VSS, 1.45% VDDM | signoff ir, build/port_signoff |
+| Static IR drop, both levels per rail | 2.4% | VDD 1.15%, VSS 1.80% (1.46% + 0.35%), VDDM 1.84% (1.45% + 0.39%) | make check-targets, final build |
+| Power, lmp_port with lmp_mig | | 55.19 mW | signoff power, build/port_signoff |
+| Register comparison with the RTL | every register proved | pass: 9,724 of 9,766 next states proved, the other 42 compare points with no difference in 64 random runs of 20,000 cycles | signoff rtl, build/port_signoff |
+| Flat timing, both levels | met in every mode and corner | met in all 9: setup +0.008 ns (func_on and func_off SS), hold +0.002 ns (FF); into u_mig hold +0.018 ns at FF and +0.047 ns at SS | make check-flat-timing, final build |
+| Utilization, flat | 53% | 54.0% | make check-targets, final build |
+| SLVT share | 35% | 1.3% top, 0.4% partition | same |
+| Skew at port registers, across levels | 55.6 ps | -46.7 ps at u_cord/output_qid[3] (func_off SS), -46.3 ps in func_on SS with the partition's 402 port registers; every mode and corner passes | same |
 | M7 reservation | a third of the tracks | 37.0% under the stripes, no wire in them | same |
 | Scan shift through every chain | pass | pass, 8 chains, 11,522 flops, mig_pwr_en 1 throughout | make check-scan, final build |
 | Four-state reset | no unknown control output | pass on both levels | make check-reset, final build |
@@ -66,60 +61,54 @@ views are typical only.
 | Power-off | no unknown on the always-on side | pass; 581 capsules and 600 completions while off, migrations out and back in after power-up | make check-poweroff, final build |
 | Rail lost at the board's hold time | no unknown on the always-on side | pass with VDDM held three clk cycles; two cycles fails as it must | make check-poweroff-loss and its negative, final build |
 | Resets alone, swept across the ring crossing, from a random state | pass | pass on both levels; rst_n of 12 clk cycles and ring_rst_n of 3 ring_clk cycles fail as they must | make check-resets-rtl, check-resets-netlist and their negatives, final build |
-| Hand-off views | built and checked | built; timing on the hand-off SDCs within 1.0 ps of sign-off's in all 9 modes and corners; the power-intent check passes (383 clamps for 383 partition outputs) | make handoff, final build |
+| Hand-off views | built and checked | built; timing on the hand-off SDCs the same as on the committed SDCs in all 9 modes and corners, to the 0.1 fs printed; the power-intent check passes (383 clamps for 383 partition outputs) | make handoff, final build |
 
 ## What is closed and what is open
 
 Closed: the specification, the interface document, the review table and the integration notes
 (doc/); both protocol models; the reference model with its replay of traced bench runs; the RTL
-with the fixes of P1 to P5 and the RAMP and STOP timeouts; the testbench with every run of the
-sign-off lists passing; the constraints of all three modes at both levels; the flow of both
-levels to GDS with views and the top's hand-off; the sign-off of lmp_mig and of lmp_port in
-Release 1.0 (SIGNOFF PASS, setup and hold met in every mode and corner, routing, LVS, DRC, electrical
-limits, clock slew, port skew, IR drop and the RTL comparison); the power grid and bumps derived
-from the current (runs/lmp_port_ir_grid.rst); the project's own checks on the final netlists,
-each seen to fail on a bad input (runs/own_checks.rst); CI. signoff/pending is empty.
+with the fixes of P1 to P5, the RAMP and STOP timeouts and the fix of the start written in WAKE;
+the testbench with every run of the sign-off lists passing; the constraints of all three modes
+at both levels; the flow of both levels to GDS with views and the top's hand-off; the sign-off
+of lmp_mig and of lmp_port on the final build from a clean checkout at fc9b071 (SIGNOFF PASS,
+setup and hold met in every mode and corner, routing, LVS, DRC, electrical limits, clock slew,
+port skew, IR drop and the RTL comparison); the power grid and bumps derived from the current
+(runs/lmp_port_ir_grid.rst); the project's own checks on the final netlists, each seen to fail
+on a bad input (runs/own_checks.rst); CI. signoff/pending is empty.
 
 The top's last setup miss, into the enable of the clock gate u_qctx/u_db_skid/_514_, came from
 the ECO stage: its repair timed the nets it made without their wire (EST-0027), and each reroute
 left the path worse (-16, -33, -50 ps in the build of cc92bfe). The repair now estimates the
 nets it changes, long nets over the slew limit are split by place before it, and the top has a
-third ECO round; the rounds of the final build end at -7, +6 and +6 ps (runs/lmp_port_eco.rst).
+third ECO round; the rounds of the final build end at -4, +8 and +8 ps (runs/final_build.rst).
 
 A MIG_CTRL start written in WAKE, after the partition's reset and before its outputs are
 unclamped, left the outgoing engine in QUIESCE until the next power-down in Release 1.0, because
 lmp_qctx counted the QUIESCE request that the clamp had dropped (runs/bench_wake_start.rst,
 finding R18 of the review table). lmp_qctx now refuses requests while the partition is clamped,
 and the faults run ends with run wake_start, which posts a start in each cycle around the
-power-up and then takes an incoming image. With the fix, the bench, coverage and mutant checks
-of both levels, the reference model's tests, the replays and the reset bench pass on the RTL,
-and CI passes; the faults run fails on the RTL of Release 1.0.
+power-up and then takes an incoming image. The faults run fails on the RTL of Release 1.0 and
+passes on the RTL of the final build (signoff bench, build/port_signoff).
 
-Open, and how the sign-off runs stand:
+Two misses of the builds between Release 1.0 and the final build were mended at their cause:
 
-- The top has not been signed off from a clean checkout with the fixed RTL. The build of
-  f2617df (runs/build_f2617df.rst, one make signoff from a clean checkout) gave lmp_mig
-  SIGNOFF PASS with the figures of Release 1.0, also with --release. The top's sign-off passed
-  28 checks, the RTL comparison and clock slew (43.5 ps at TT) among them, and failed port
-  skew: the three registers of clkbuf_port_far_0 stood 57.5 ps after the mean at SS (57.8 at
-  TT, 55.9 at FF) against 55.6. The clock step had read them 45.3 ps late on global route,
-  behind a repeater whose 243 um net round the partition gave the buffer 263 ps of input slew
-  once extracted. Since 3fdec32 the ECO rounds move the head of such a chain of the clock
-  step's buffers to the nearest earlier tree net that brings its registers within 45 ps
-  (runs/lmp_port_eco.rst, section Port registers late after extraction). Make signoff run
-  again in that build's clone at 3fdec32 redid the ECO rounds and every later step and gave
-  SIGNOFF PASS for both levels (top: 29 passed; setup +0.008 ns, hold +0.002 ns, port skew
-  46.6 ps), and the project's flat-timing and targets checks on it passed. The tree, clock
-  step and routes of that run are the clean build's; it is not a
-  build from a clean checkout, and --record and --release were not run on it. The next step
-  is one make signoff from a clean checkout at 3fdec32 or later, about 3 hours to the top's
-  sign-off, then --record and --release on the top.
 - Clock slew: the build of 5546a40 failed at clkbuf_port_far_0's registers (63.3 ps at TT),
   which 3b2d768 mends in the clock step. Its trial then showed a leaf net of u_qctx/g_merge[2]
   routed on an 87 um detour, 49 um of it on M3, at 62.6 ps: the global router keeps only the
   tree's inner nets on the clock layers. Since f2617df the ECO rounds put the far loads of a
   net with a register clock pin over 55 ps at SS behind a buffer (runs/lmp_port_eco.rst,
-  section Register clock pins over the slew target); the build of f2617df read 43.5 ps.
+  section Register clock pins over the slew target). The final build reads 43.5 ps at TT.
+- Port skew: the build of f2617df (runs/build_f2617df.rst) failed it alone, with the three
+  registers of clkbuf_port_far_0 57.5 ps after the mean at SS against 55.6. The clock step had
+  read them 45.3 ps late on global route, behind a repeater whose 243 um net round the
+  partition gave the buffer 263 ps of input slew once extracted. Since 3fdec32 the ECO rounds
+  move the head of such a chain of the clock step's buffers to the nearest earlier tree net
+  that brings its registers within 45 ps (runs/lmp_port_eco.rst, section Port registers late
+  after extraction). In the final build the first round moved clkbuf_port_rep_1 to
+  clknet_1_1_0_clk_regs, and sign-off reads 46.6 ps at SS, 36.7 ps at TT and 39.0 ps at FF.
+
+Open, and how the sign-off runs stand:
+
 - The ECO stage read the constraints before the extracted parasitics, so its port budgets
   counted from a reference register picked on delays without wires, up to 11.6 ps from
   sign-off's; the top of 2a1c321 failed sign-off on two port paths that the stage had not
@@ -128,8 +117,9 @@ Open, and how the sign-off runs stand:
   constraints before their parasitics, so their port-path repairs count from such a
   reference; the ECO rounds mend what that leaves.
 - The partition's clock pin: the tree stage sizes the partition's clock gate to
-  ICGx4_ASAP7_75t_L (9c3bd23). In the build of 5546a40 the first ECO round found the pin
-  27.7 ps after its target and moved its feed, and it then stood 4.2 ps before it.
+  ICGx4_ASAP7_75t_L (9c3bd23), and the tree still reaches the pin late: in the final build the
+  first ECO round found it at 238.8 ps for a target of 215.1 ps and moved its feed, and it then
+  stood at 214.1 ps for a target of 218.2 ps (runs/final_build.rst).
 - The hand-off's shift SDCs name other reference registers than sign-off, because the kit's
   clock-gate views carry a condition that sign-off's copy drops (doc/integration.rst).
 - The design is about 9% over the planned 48,000 cells although ORDER_WINDOW is at the smallest
@@ -146,27 +136,34 @@ Open, and how the sign-off runs stand:
   reaches. This holds across a power-up too, because a request that the partition makes while
   it is clamped waits at its pins and is not counted.
 - The ECO's placement estimate of a new long net can be 40 ps off either way once routed
-  (runs/lmp_port_eco.rst). The final build's rounds came to +6 ps of setup; a build whose
+  (runs/lmp_port_eco.rst). The final build's rounds came to +8 ps of setup; a build whose
   placement differs may need a round more than the three the flow runs.
 - The board must hold VDDM for three clk cycles after it lowers mig_pwr_good (interface
   document, section Power).
 - The clock step still judges its tries on global route, and long clock wires round the
   partition read up to 12 ps later once extracted; the ECO mends late port registers only
-  behind the clock step's own buffers, and early ones not at all. In the run at 3fdec32 the
+  behind the clock step's own buffers, and early ones not at all. In the final build the
   earliest port register, u_cord/output_qid[3], stood 46.6 ps before the mean at SS, 9 ps
   inside the limit, and the stage's reading had 95 port registers more than 45 ps from the
   mean. The step's move of a chain to a higher tree net loads that net with a new stub (36.6 um
-  in that run), which takes the registers below it a few ps later.
+  in that build), which takes the registers below it a few ps later.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 695f6be, with the build of runs/final_build.rst.
+Release 1.1 is the commit that records the final build (runs/final_build.rst) in this README,
+runs/ and doc/. Its RTL, constraints, flow and sign-off configuration are those of fc9b071, from
+which the build ran; the commits after fc9b071 change only the README, runs/ and doc/.
+`signoff run signoff/NAME.toml --release` on that build gives SIGNOFF PASS for both levels
+(build/mig_release, build/port_release), and `--record` on the top (build/port_record) wrote the
+top's rows of runs/signoff.csv; lmp_mig's rows there equal the build's figures.
+
+Release 1.0 is commit 695f6be, with the build of runs/final_build_01d32f6.rst.
 Its RTL, constraints, flow and sign-off configuration are those of 01d32f6, from which the build
 ran. The commits after 01d32f6 add the reset bench's ring_rst_n negatives, the replay of the
 faults run and the bench run wake_start, and change no design, constraint or flow file.
 `signoff run signoff/NAME.toml --release` on that build gives SIGNOFF PASS for both levels
 (build/mig_release, build/port_release), with the record check passing against runs/signoff.csv.
-The start written in WAKE is an erratum of this release; the fix after it is described above.
+The start written in WAKE is an erratum of this release, mended in Release 1.1.
 
 ## How to build and test
 
