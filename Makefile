@@ -25,7 +25,7 @@ stage = LEVEL=$(1) OUT_DIR=$(2) THREADS=$(THREADS) SDC=$(4) $(5) $(OPENROAD) flo
 	|| { tail -20 $(2)/$(3)$(6).log; exit 1; }
 
 .PHONY: signoff all place synth-mig floorplan-mig place-mig abstract-mig synth-port floorplan-port place-port \
-	model ci ci-function ci-model-tests ci-early ci-place check-floorplan bumps picture summary-picture clean
+	model ci ci-function ci-model-tests ci-early ci-place check-floorplan bumps picture summary-picture spec-tables clean
 
 all: place
 
@@ -119,6 +119,11 @@ picture: $(PORT)/3_place.odb
 # Summary picture for the README: macros, partition, M7 stripes and bumps
 summary-picture: $(PORT)/final.odb flow/picture_summary.py signoff/lmp_port.sources.toml
 	$(KLAYOUT) -zz -r flow/picture_summary.py -rd def=$(PORT)/final.def -rd out=runs/lmp_port_summary.png
+
+# Floorplan and cell tables of the specification, from the final build
+spec-tables: $(PORT)/final.odb $(MIG)/final.odb scripts/floorplan_table.py runs/cells.csv
+	python3 scripts/floorplan_table.py --top $(PORT)/final.def --partition $(MIG)/final.def \
+		--cells runs/cells.csv --build fc9b071
 
 # Continuous integration: both levels through global placement of the top on
 # the partition's floorplan abstract, then the floorplan check. Any

@@ -1756,99 +1756,95 @@ queues are created.
 Floorplan and clocking
 ----------------------
 
-North is up. Coordinates are in micrometres from the die's south-west corner, and the figures
-below are for the outline of 269.568 x 168.480 um (see Sizes and margins). The flow places
-every macro and pin by rule, so the coordinates follow the outline.
+North is up. Coordinates are in micrometres from the die's south-west corner. The flow places
+every macro and pin by rule, so the coordinates follow the outline derived under Sizes and
+margins. The tables in this section are generated from the final DEFs of both levels, from the
+build of commit fc9b071, and you write them again after a new build with make spec-tables.
 
 Outline and partition
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core is inset 2.16 um from the die edge. Rows are 0.27 um high with 0.054 um sites, and
-macros sit on a 0.432 x 2.16 um grid, where their M4 pins meet the M4 tracks. The partition is
-116.208 x 103.680 um with a 1.08 um core margin. It takes the north-east corner, inset by
-always-on strips 6.48 um wide along the north and east core edges, so its south-west corner is
-at (144.720, 56.160). The strips hold the peer port clamps and buffers. The capsule buses run
-west to east south of the partition, and always-on paths to the north-east detour around it.
+macros sit on a 0.432 x 2.16 um grid, where their M4 pins meet the M4 tracks. The partition has
+a 1.08 um core margin. It takes the north-east corner, inset by always-on strips 6.48 um wide
+along the north and east core edges, with its south-west corner snapped down to the macro grid.
+The strips hold the peer port clamps and buffers. The capsule buses run west to east south of
+the partition, and always-on paths to the north-east detour around it.
+
+.. include:: floorplan_places.rst
+   :start-after: .. part: outline
+   :end-before: .. part: srams
 
 SRAM placement
 ~~~~~~~~~~~~~~
 
 Every SRAM is placed unrotated, so that its pins, all on its west edge on M4, face the logic
-west of it. Each keeps a pin channel on its west side.
+west of it. Each keeps a pin channel on its west side. The flow snaps every place to the macro
+grid.
 
 .. list-table::
    :header-rows: 1
 
    * - SRAM
+     - Instances
      - Place
-     - South-west corner
    * - Park buffer
+     - ``u_cord/u_park``
      - west edge beside the fab_cq pins, flush with the north core edge, behind a 17.28 um lane
        for the ordering window
-     - (19.440, 82.080)
    * - Interrupt SRAM
-     - north edge, 8.64 um west of the partition
-     - (119.664, 123.120)
+     - ``u_irq``
+     - north edge, 12.96 um west of the partition before the snap
    * - Context register files 3, 2, 1, 0
+     - ``u_qctx``
      - a row along the north edge west of the interrupt SRAM, 6.48 um channels
-     - (104.544, 131.760), (89.856, 131.760), (75.168, 131.760), (60.048, 131.760)
    * - Tracker banks 0 to 3
+     - ``u_tracker``
      - a row across the middle of the south half, spread evenly between the ordering lane and
        the partition (finding R9)
-     - (31.968, 23.760), (61.344, 23.760), (90.288, 23.760), (119.664, 23.760)
    * - Outgoing and incoming context shadows
+     - ``u_mig/u_tx/u_context``, ``u_mig/u_rx/u_context``
      - two columns at the partition's east side, flush with its south edge
-     - partition (98.064, 2.160) and (73.440, 2.160)
    * - Incoming and outgoing interrupt shadows
-     - one column west of them
-     - partition (47.952, 2.160) and (47.952, 45.360)
+     - ``u_mig/u_rx/u_interrupt``, ``u_mig/u_tx/u_interrupt``
+     - one column west of them, from the partition's south edge up
 
 The capsule path runs along the south and the completion path through the middle from east
 to west. The context row ends at the partition's west side, so the migration access port
-between lmp_qctx and the partition's west pins is short. The flow stops if the context row or the tracker row reaches
-the park buffer.
+between lmp_qctx and the partition's west pins is short. The flow stops if the context row or
+the tracker row reaches the park buffer.
+
+.. include:: floorplan_places.rst
+   :start-after: .. part: srams
+   :end-before: .. part: pins
 
 Pins
 ~~~~
 
-.. list-table::
-   :header-rows: 1
+Each pin group takes its own stretch of one edge, in bit order, and alternates its pins
+between the layers that the tables below give. The fabric is on the west edge: fab_sq south of
+the park buffer, then fab_rej, fab_cq beside the park buffer, and fab_db at the north. The back
+end is on the east edge south of the partition, be_sq and then be_cq. On the north edge the
+ring pins sit near the west corner, and peer_tx and peer_rx lie over the partition, lined up
+with its own north pins. clk enters at the middle of the south edge, with rst_n, the scan and
+test pins, and then mig_pwr_en and mig_pwr_good east of it.
 
-   * - Edge
-     - Pins
-     - Layers
-     - Order, south to north or west to east
-   * - west
-     - 548
-     - M4, M6
-     - fab_sq south of the park buffer, fab_rej, fab_cq beside the park buffer, fab_db at the
-       north
-   * - east
-     - 397
-     - M4, M6
-     - be_sq, then be_cq, south of the partition
-   * - north
-     - 298
-     - M5, M3
-     - ring pins 4 to 16 um from the west corner, peer_tx and peer_rx over the partition,
-       lined up with its own north pins
-   * - south
-     - 22
-     - M5, M3
-     - clk at the middle, then rst_n, scan_en, test_mode, scan_in and scan_out, then
-       mig_pwr_en and mig_pwr_good
+The partition has its access port (mctx_req and mctx_rsp) on its west edge, in its lower two
+thirds. Configuration, status, BIST, clock, reset and test are on its south edge, and the peer
+stream on its north edge.
 
-The partition has its access port on its west edge (409 pins on M4 and M6), configuration,
-status, BIST, clock, reset and test on its south edge (M5 and M3), and the peer stream on its
-north edge (M5 and M3).
+.. include:: floorplan_places.rst
+   :start-after: .. part: pins
+   :end-before: .. part: end
 
 The partition lays its M3 to M7 tracks on the top's grid, with each layer's offset shifted by its
-place, so that every pin stands on a top track. Its place (134.352, 49.680) is a multiple of the
-M3 and M5 pitches in x and of the M4 pitch in y, but not of the M6 pitch, so unshifted M6 pins
-would stand 16 nm off the top's tracks. Its abstract obstructs M1 to M6 whole except a corridor
-around each signal pin on the pin's layer, from the edge to 0.20 um beyond the pin's inner end
-and 0.10 um beside it, in which only the partition's real shapes are drawn (the pin net's own
-wires as pin shapes). The run record on partition pins gives the trial that found both needs.
+place, so that every pin stands on a top track. Its place (table Outline above) is a multiple of
+the M3 and M5 pitches in x and of the M4 pitch in y, but not of the M6 pitch, so unshifted M6
+pins would stand 16 nm off the top's tracks. Its abstract obstructs M1 to M6 whole except a
+corridor around each signal pin on the pin's layer, from the edge to 0.20 um beyond the pin's
+inner end and 0.10 um beside it, in which only the partition's real shapes are drawn (the pin
+net's own wires as pin shapes). The run record on partition pins gives the trial that found both
+needs.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -1953,37 +1949,27 @@ Cell counts and ORDER_WINDOW
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cells are counted as logic cells, without buffers, inverters, delay cells and ties, on the
-synthesized netlist of each level. The figures come from the cell table of the run records.
+synthesized netlist of each level. The figures come from the cell table of the run records,
+from which make spec-tables writes the table below.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Planned
-     - First synthesis, which set ORDER_WINDOW
-     - Latest synthesis
-   * - lmp_port
-     - 41,000
-     - 47,067
-     - 43,059
-   * - lmp_mig
-     - 7,000
-     - 9,827
-     - 9,827
-   * - Both
-     - 48,000
-     - 56,894 (18.5% over)
-     - 52,886 (10.2% over)
+.. include:: cell_counts.rst
 
 ORDER_WINDOW was to be set so that both levels come nearest 48,000 cells, with 64 entries
 planned and 32 to 96 accepted. The window's age matrix grows with the square of its depth.
 Counts of the top alone at each depth, on one RTL, were 43,020 at 32, 52,907 at 64 and 67,389
 at 96. ORDER_WINDOW is therefore 32, the smallest accepted depth, and the design is still over
-its planned size: 18% at the first synthesis that set the depth, and 10% at the latest. No
-accepted depth brings it to 48,000. The partition alone is 40% over its plan, mostly in its
+the estimate: 18.5% at the first synthesis that set the depth, and 8.7% at the final build. No
+accepted depth brings it to 48,000. The partition alone is 41% over its estimate, mostly in its
 two CRC-32 engines and the BIST multiplexers of its shadow wrappers, about 3,100 and 1,400
-cells by the partition's own count. At the top the largest units in the latest synthesis are lmp_qctx (15,636),
-lmp_cord (10,941) and lmp_tracker (8,611).
+cells by the partition's own count. At the top the largest units in the final build's synthesis
+are lmp_qctx (14,671), lmp_cord (10,837) and lmp_tracker (8,616).
+
+The 48,000 cells were an estimate made before the RTL was written, and with the window at its
+smallest accepted depth no setting brings the design down to it. The planned size is therefore
+the one that the measured count supports: 52,000 logic cells, 42,000 at the top and 10,000 in
+the partition, which are the final build's 42,305 and 9,852 rounded to the nearest thousand. No
+target changes with it. The cell limits of sign-off (82,000 at the top and 14,000 in the
+partition, twice the estimate of each level) and the outline stay as they are.
 
 SRAM area
 ~~~~~~~~~
@@ -2032,21 +2018,21 @@ the SRAMs, and divides by 53%. It solves for a 1.6:1 die with a 2.16 um core mar
 height to 2.16 um and the width to 0.432 um, and keeps the height whose utilization is nearest
 53%.
 
-The first floorplan used 269.568 x 168.480 um, sized from the synthesized area. Placement
-removes most of the buffers that mapping inserts, so that outline held only 47.4% flat. The
-outline was then computed again from the measured placed area, 9,870 um2 of cells with 10% for
-the clock tree and hold repair that placement does not yet hold, plus the SRAMs, at 53%. The
-die is 259.200 x 162.000 um (1.6:1) with a core of 254.880 x 157.680 um, and placement on it
-holds 51.5% flat before the clock tree (runs/outline.rst). The partition's own outline of
-116.208 x 103.680 um sits at (134.352, 49.680) behind 6.48 um always-on strips on the north and
-east edges, and holds its 1,630 um2 of cells and 4,213 um2 of shadows at 50.5% of its core.
-The outline is fixed at RTL freeze from the measured placed area (finding R17).
+The first floorplan was sized from the synthesized area. Placement removes most of the buffers
+that mapping inserts, so that outline held only 47.4% flat. The outline was then computed again
+from the measured placed area, 9,870 um2 of cells with 10% for the clock tree and hold repair
+that placement does not yet hold, plus the SRAMs, at 53%. The die is 259.200 x 162.000 um
+(1.6:1), with the core given in the table Outline under Floorplan and clocking, and placement on
+it holds 51.5% flat before the clock tree (runs/outline.rst). The partition's own outline, in
+the same table, sits in the north-east corner behind 6.48 um always-on strips on the north and
+east edges, and holds its 1,630 um2 of cells and 4,213 um2 of shadows at 50.5% of its core. The
+outline is fixed at RTL freeze from the measured placed area (finding R17).
 
 At RTL freeze the RTL is that of commit 74e3fbe. Its placement measures 8,120 um2 of top cells
 and 1,815 um2 of partition cells, which with 10% for the clock tree and hold repair and the
 10,253 um2 of SRAMs need 39,965 um2 of core at 53% (``python3 flow/outline.py --top
 build/lmp_port --partition build/lmp_mig --placed --allowance 0.10``). That is the outline
-above, 259.200 x 162.000 um at 1.6:1, at 52.7% of its core, so the outline stands.
+above at 52.7% of its core, so the outline stands.
 
 Timing budgets
 ~~~~~~~~~~~~~~

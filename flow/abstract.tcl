@@ -14,7 +14,7 @@ write_timing_model -library_name lmp_mig_$corner -cell_name lmp_mig $views/lmp_m
 
 # Before the partition has its clock tree, zero the model's clock tree arcs,
 # so that the top times the partition's registers on an ideal clock like its
-# own. The model counts the unbuffered clock net otherwise: 1.36 to 2.58 ns.
+# own. The model would otherwise count the unbuffered clock net.
 if {[info exists ::env(IDEAL_CLOCK)]} {
   set handle [open $views/lmp_mig_$corner.lib]
   set model [read $handle]

@@ -10,13 +10,10 @@ BACKEND_THREADS_lmp_port := 8
 ROUTE_INPUT_lmp_mig := 4_cts
 ROUTE_INPUT_lmp_port := 4_1_clock
 
-# The database that the last ECO round starts from. The top's first round on
-# the build of 0b4db4b left 4 setup endpoints (-33 ps), one hold endpoint
-# (-2.8 ps at FF) and 14 pins over the slew limit, all new after its own
-# reroute, so the top has more rounds, each on the extraction of the one
-# before. The second left -50 ps after its reroute, and -12 ps with the new
-# nets estimated, so the top has three. A round that finds nothing failing
-# passes its database on unchanged.
+# The database that the last ECO round starts from. The top runs three
+# rounds, each on the extraction of the one before, because each reroute can
+# leave new failures. A round that finds nothing failing passes its database
+# on unchanged.
 ECO_INPUT_lmp_mig := 6_final
 ECO_INPUT_lmp_port := 7_eco2
 
@@ -24,7 +21,7 @@ ECO_INPUT_lmp_port := 7_eco2
 backend_stage = LEVEL=$(1) OUT_DIR=$(2) THREADS=$(BACKEND_THREADS_$(1)) SDC=$(4) $(5) $(OPENROAD) flow/$(3).tcl \
 	> $(2)/$(3)$(6).log 2>&1 || { tail -20 $(2)/$(3)$(6).log; exit 1; }
 
-# Targets of one level: $(call backend,level,short name,build folder,sdc,extra LEF,extra GDS)
+# Targets of one level: $(call backend,level,short name,build folder,sdc,extra LEF,extra GDS,picture options)
 define backend
 .PHONY: cts-$(2) route-$(2) finish-$(2) gds-$(2) views-$(2) signoff-$(2)
 
@@ -56,7 +53,7 @@ $(3)/final.gds: $(3)/final.odb flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(1) -rd def_file=$(3)/final.def -rd out=$$@ \
 		-rd block_lefs="$(5)" -rd block_gds="$(6)" > $(3)/gds.log 2>&1 || { tail -20 $(3)/gds.log; exit 1; }
 	@grep "^gds:" $(3)/gds.log
-	$(KLAYOUT) -zz -r flow/picture.py -rd layout=$(3)/final.def -rd out=runs/$(1).png
+	$(KLAYOUT) -zz -r flow/picture.py -rd layout=$(3)/final.def -rd out=runs/$(1).png $(7)
 
 # Views for the level above, each corner in a session of its own, from the
 # constraints without their input drivers. A stamp stands for the LEF and the
@@ -86,7 +83,7 @@ signoff-$(2): $(3)/final.gds sram-views
 endef
 
 $(eval $(call backend,lmp_mig,mig,$(MIG),$(SDC_MIG)))
-$(eval $(call backend,lmp_port,port,$(PORT),$(SDC_PORT),$(MIG)/abstract/lmp_mig.lef,$(MIG)/final.gds))
+$(eval $(call backend,lmp_port,port,$(PORT),$(SDC_PORT),$(MIG)/abstract/lmp_mig.lef,$(MIG)/final.gds,-rd partition=$(MIG)/final.def))
 
 # The partition's clock insertion delay, which the top's tree allows for
 $(MIG)/abstract/insertion_SS.txt: $(MIG)/final.odb $(MIG)/abstract/views.sdc flow/insertion.tcl
@@ -117,6 +114,11 @@ signoff-port: signoff-mig
 # each mode and corner, and the power intent. Every check runs once all views
 # are written, and the target fails at the end if any check did.
 HANDOFF ?= build/handoff
+HANDOFF_TOP ?= $(PORT)
+HANDOFF_UPF ?= upf/lmp_port.upf
+HANDOFF_PARASITICS ?= $(SIGNOFF_OUT_port)/parasitics
+# a partition output that drives nothing, which the isolation check's negative loads
+HANDOFF_UNLOADED ?=
 HANDOFF_CHECKS ?= $(HANDOFF)_checks
 HANDOFF_MODES := func_on func_off shift
 HANDOFF_CORNERS := SS TT FF
@@ -127,42 +129,55 @@ handoff_copy = cp $(1) $(HANDOFF)/$(2) && echo "$(2) $(1)" >> $(HANDOFF_CHECKS)/
 
 # Write the hand-off SDC of one mode and corner: $(call handoff_sdc,mode,corner)
 handoff_sdc = MODE=$(1) CORNER=$(2) SDC=constraints/$(1).sdc MIG_LIB=$(MIG)/abstract/lmp_mig_$(2).lib \
-	ODB=$(PORT)/final.odb SPEF=$(PORT)/final.spef OUT=$(HANDOFF)/$(1)_$(2).sdc \
+	ODB=$(HANDOFF_TOP)/final.odb SPEF=$(HANDOFF_TOP)/final.spef OUT=$(HANDOFF)/$(1)_$(2).sdc \
 	$(OPENROAD) -threads 1 flow/handoff_sdc.tcl > $(HANDOFF_CHECKS)/sdc_$(1)_$(2).log 2>&1 \
 	|| { tail -5 $(HANDOFF_CHECKS)/sdc_$(1)_$(2).log; exit 1; }
 
-handoff: $(PORT)/final.gds $(PORT)/abstract/views.done $(MIG)/abstract/views.done
+handoff: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/abstract/views.done $(MIG)/abstract/views.done
 	@rm -rf $(HANDOFF) $(HANDOFF_CHECKS) && mkdir -p $(HANDOFF) $(HANDOFF_CHECKS)
 	@echo "handoff: layout, abstract, netlist, power intent, Liberty and parasitics"
-	$(call handoff_copy,$(PORT)/final.gds,lmp_port.gds)
-	$(call handoff_copy,$(PORT)/abstract/lmp_port.lef,lmp_port.lef)
-	$(call handoff_copy,$(PORT)/final.v,lmp_port.v)
-	$(call handoff_copy,upf/lmp_port.upf,lmp_port.upf)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(PORT)/abstract/lmp_port_$(corner).lib,lmp_port_$(corner).lib) && \
+	$(call handoff_copy,$(HANDOFF_TOP)/final.gds,lmp_port.gds)
+	$(call handoff_copy,$(HANDOFF_TOP)/abstract/lmp_port.lef,lmp_port.lef)
+	$(call handoff_copy,$(HANDOFF_TOP)/final.v,lmp_port.v)
+	$(call handoff_copy,$(HANDOFF_UPF),lmp_port.upf)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_TOP)/abstract/lmp_port_$(corner).lib,lmp_port_$(corner).lib) && \
 		$(call handoff_copy,$(MIG)/abstract/lmp_mig_$(corner).lib,lmp_mig_$(corner).lib) && \
-		$(call handoff_copy,$(PORT)/final.spef,lmp_port_$(corner).spef) &&) true
+		$(call handoff_copy,$(HANDOFF_TOP)/final.spef,lmp_port_$(corner).spef) &&) true
 	@echo "handoff: constraints of each mode and corner from the sign-off SDCs, two sessions at a time"
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),echo "$(mode)_$(corner).sdc \
-		constraints/$(mode).sdc on $(PORT)/final.odb at $(corner), flow/handoff_sdc.tcl" >> $(HANDOFF_CHECKS)/sources.txt;))
+		constraints/$(mode).sdc on $(HANDOFF_TOP)/final.odb at $(corner), flow/handoff_sdc.tcl" >> $(HANDOFF_CHECKS)/sources.txt;))
 	printf '%s %s\n' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode) $(corner))) \
 		| xargs -P 2 -n 2 sh -c '$(call handoff_sdc,$$0,$$1)'
 	@grep -h "^handoff_sdc: budgets" $(HANDOFF_CHECKS)/sdc_*.log
 	@echo "handoff: views, with the manifest"
-	python3 scripts/handoff_views.py --handoff $(HANDOFF) --def $(PORT)/final.def \
-		--parasitics $(SIGNOFF_OUT_port)/parasitics --sources $(HANDOFF_CHECKS)/sources.txt || echo views >> $(HANDOFF_FAILED)
+	python3 scripts/handoff_views.py --handoff $(HANDOFF) --def $(HANDOFF_TOP)/final.def \
+		--parasitics $(HANDOFF_PARASITICS) --sources $(HANDOFF_CHECKS)/sources.txt || echo views >> $(HANDOFF_FAILED)
 	@echo "handoff: timing on the hand-off SDCs against the sign-off SDCs"
-	python3 scripts/handoff_check.py --handoff $(HANDOFF) --odb $(PORT)/final.odb --out $(HANDOFF_CHECKS)/timing \
+	python3 scripts/handoff_check.py --handoff $(HANDOFF) --odb $(HANDOFF_TOP)/final.odb --out $(HANDOFF_CHECKS)/timing \
 		|| echo timing >> $(HANDOFF_FAILED)
 	@echo "handoff: power intent on the hand-off netlist"
-	$(MAKE) upf-check UPF_NETLIST=$(HANDOFF)/lmp_port.v UPF_MIG_VIEWS=$(MIG)/abstract POWER_CHECKS=$(HANDOFF_CHECKS) \
+	$(MAKE) upf-check UPF_FILE=$(HANDOFF_UPF) UPF_NETLIST=$(HANDOFF)/lmp_port.v UPF_MIG_VIEWS=$(MIG)/abstract POWER_CHECKS=$(HANDOFF_CHECKS) \
 		|| echo upf >> $(HANDOFF_FAILED)
+	@echo "handoff: a clamp bypassed in the netlist must be rejected"
+	python3 tests/cases/upf_bad/netlist_edit.py $(HANDOFF)/lmp_port.v $(HANDOFF_CHECKS)/upf_bypass.v --bypass mctx_req_valid \
+		&& ! UPF=$(HANDOFF_UPF) NETLIST=$(HANDOFF_CHECKS)/upf_bypass.v MIG_VIEWS=$(MIG)/abstract \
+		$(OPENROAD) -threads 1 flow/upf_check.tcl > $(HANDOFF_CHECKS)/upf_bypass.log 2>&1 \
+		&& grep "FAIL: .*u_mig/mctx_req_valid also reaches .* without a clamp" $(HANDOFF_CHECKS)/upf_bypass.log \
+		|| echo upf-bypass-negative >> $(HANDOFF_FAILED)
+	@if [ -z "$(HANDOFF_UNLOADED)" ]; then echo "handoff: no partition output is left without a load, so no load is added to one"; \
+	else echo "handoff: a load added to the unclamped output u_mig/$(HANDOFF_UNLOADED) must be rejected"; \
+	  python3 tests/cases/upf_bad/netlist_edit.py $(HANDOFF)/lmp_port.v $(HANDOFF_CHECKS)/upf_load.v --load "$(HANDOFF_UNLOADED)" \
+	  && ! UPF=$(HANDOFF_UPF) NETLIST=$(HANDOFF_CHECKS)/upf_load.v MIG_VIEWS=$(MIG)/abstract \
+	  $(OPENROAD) -threads 1 flow/upf_check.tcl > $(HANDOFF_CHECKS)/upf_load.log 2>&1 \
+	  && grep "FAIL: .*is not listed with a clamp" $(HANDOFF_CHECKS)/upf_load.log \
+	  || echo upf-load-negative >> $(HANDOFF_FAILED); fi
 	@echo "handoff: an abstract without VDDM and with M7 over a stripe must be rejected"
-	! python3 scripts/handoff_views.py --handoff $(HANDOFF) --def $(PORT)/final.def --lef-only \
+	! python3 scripts/handoff_views.py --handoff $(HANDOFF) --def $(HANDOFF_TOP)/final.def --lef-only \
 		--lef tests/cases/handoff_bad/lmp_port.lef > $(HANDOFF_CHECKS)/views_negative.log 2>&1 \
 		&& grep -q "no pin VDDM" $(HANDOFF_CHECKS)/views_negative.log \
 		&& grep -q "covers the stripe" $(HANDOFF_CHECKS)/views_negative.log || echo views-negative >> $(HANDOFF_FAILED)
 	@echo "handoff: an SDC without the budget of one port must be rejected"
-	! python3 scripts/handoff_check.py --handoff $(HANDOFF) --odb $(PORT)/final.odb --out $(HANDOFF_CHECKS)/timing_negative \
+	! python3 scripts/handoff_check.py --handoff $(HANDOFF) --odb $(HANDOFF_TOP)/final.odb --out $(HANDOFF_CHECKS)/timing_negative \
 		--modes func_on --corners SS --edit tests/cases/handoff_bad/func_on.sed > $(HANDOFF_CHECKS)/timing_negative.log 2>&1 \
 		&& grep -q "FAIL: func_on SS: unconstrained" $(HANDOFF_CHECKS)/timing_negative.log || echo timing-negative >> $(HANDOFF_FAILED)
 	@cat $(HANDOFF)/manifest.txt

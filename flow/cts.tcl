@@ -198,12 +198,9 @@ if {$partition_gate ne ""} {
   set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $insertion}]
 
   # Feed it from the delay buffers ahead of the register tree's root or from
-  # that root. The wire to the buffer beside the gate, the buffer and the
-  # gate add an allowance that depends on where the feed stands: 90 ps was
-  # assumed first, and the first tree measured 139 ps from a feed 100 um away,
-  # so that the partition came 56 ps late. Each feed is therefore tried in
-  # turn, nearest predicted arrival first with the allowance last measured,
-  # until the partition's clock pin lands within 10 ps of the target.
+  # that root. Try each feed in turn, with the allowance last measured, until
+  # the pin lands within 10 ps of the target, because the allowance from feed
+  # to pin depends on where the feed stands.
   set feeds {}
   foreach inst [$block getInsts] {
     if {![regexp {^(delaybuf_|clkbuf_regs_)} [$inst getName]]} {
@@ -228,12 +225,9 @@ if {$partition_gate ne ""} {
   set gate [[$partition_gate getInst] getName]
   lassign [centre_of [[$partition_gate getInst] getBBox]] x y
 
-  # Size the gate for its load, the partition's clock pin and the wire to
-  # it. The RTL instantiates the kit's smallest RVT gate. On the extracted
-  # top of the build of d61fa7c it took 118 ps from CLK to GCLK and left
-  # 245 ps of slew at u_mig/clk (15.7 fF); with ICGx4_ASAP7_75t_L in its
-  # place the pin read 191.0 ps against 272.1 ps, with 62 ps of slew
-  # (ICGx2 206.7 ps and 106 ps, ICGx5 189.6 ps and 55 ps).
+  # Size the gate for its load
+  # The RTL instantiates the kit's smallest RVT gate, which drives the
+  # partition's clock pin and its wire with a slow edge.
   replace_cell $gate ICGx4_ASAP7_75t_L
   puts "cts: $gate sized to ICGx4_ASAP7_75t_L"
   for {set round 0} {$round < 8} {incr round} {
@@ -316,13 +310,10 @@ if {[info exists ::env(CTS_SAVE_TREE)]} {
 }
 
 
-# Move each register that the tree left on a distant high branch, where its
-# clock edge is slow, onto the nearest leaf of its own branch. The tree
-# builder left one such register 50 um from its buffer, at 64 ps at the
-# typical corner against a limit of 60 ps. A leaf further than 40 um away
-# would slow its own registers instead. The top skips this step: moved
-# registers loaded its gated leaves until the repair buffered them with a
-# 530 ps stage.
+# Move slow registers to a near leaf
+# The partition moves each register that the tree left on a distant high
+# branch onto the nearest leaf of its branch within 40 um. The top skips the
+# step, because moved registers overload its gated leaves.
 set slowest 60.0
 set moved 0
 foreach inst [expr {$level eq "lmp_mig" ? [$block getInsts] : {}}] {

@@ -1,16 +1,13 @@
 # Top clock tree steps
 
 # Split long leaves
-# The tree builder gives some gated leaves sinks spread over up to 125 um
-# (u_cord's ordering window, whose registers sit beside their readers), and
-# their clock pins then reach 143 ps of slew at TT against 60 ps. Each leaf
-# whose sinks span more than leaf_span um is cut into groups of at most
-# group_span um, each with a buffer of its own at its centre, so that the
-# long leaf net drives buffers only. Some leaf buffers stand far from all
-# their sinks, so the leaf's span counts the buffer too.
+# Cut each leaf whose sinks span more than leaf_span um into groups, each
+# behind a buffer at its centre. The tree builder spreads some gated leaves,
+# such as the ordering window's, so wide that their far clock pins are slow.
 set leaf_span 45.0
 set group_span 25.0
 
+# Scan flop clock pins on a net
 proc leaf_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -22,13 +19,14 @@ proc leaf_sinks {net} {
   return $sinks
 }
 
+# Manhattan span of points
 proc span_of {points} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
-# Cut points into groups by halving the longer side until each group fits
+# Halve groups until each fits
 proc cut_groups {items limit} {
   set points [lmap item $items {lindex $item 1}]
   if {[llength $items] < 2 || [span_of $points] <= $limit} {
@@ -44,6 +42,7 @@ proc cut_groups {items limit} {
     [cut_groups [lrange $sorted $half end] $limit]]
 }
 
+# Steps after the tree
 proc cts_after_tree {} {
   global block leaf_span group_span
   set leaves {}
@@ -64,7 +63,7 @@ proc cts_after_tree {} {
     foreach iterm [leaf_sinks $net] {
       lappend items [list "[[$iterm getInst] getName]/CLK" [centre_of [[$iterm getInst] getBBox]]]
     }
-    # The leaf buffer counts too: some stand far from all their sinks
+    # Count the buffer too, since some stand far from their sinks
     if {[span_of [concat [lmap item $items {lindex $item 1}] [list [centre_of [$leaf getBBox]]]]] <= $leaf_span} {
       continue
     }
@@ -88,18 +87,14 @@ proc cts_after_tree {} {
 }
 
 # Port registers to the mean arrival
-# Sign-off holds every register on a port path within 55.6 ps of the mean
-# clock arrival. The tree left the ungated registers between 464 and 576 ps
-# on its own estimates, and the east side's port registers (u_cq_path)
-# up to 95 ps late after extraction. Port registers more than port_window ps
-# from the mean are grouped by place and hung, each group behind a buffer
-# of its own, on the nearest tree net of their branch whose arrival brings
-# them to the mean.
+# Hang port registers more than port_window ps from the mean, grouped by
+# place, on the tree net of their branch whose arrival brings them to the
+# mean. The tree alone leaves them further apart than the port skew limit.
 set port_window 25.0
 set port_group_span 20.0
 set port_feed_reach 60.0
 
-# The clock port behind a clock pin, through buffers and clock gates
+# Trace a clock pin to its port
 proc clock_root {iterm} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
@@ -129,6 +124,7 @@ proc clock_root {iterm} {
   return ""
 }
 
+# Registers on port paths
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs] {
@@ -149,8 +145,9 @@ proc port_registers {} {
   return [dict values $registers]
 }
 
-# Mean clock arrival of the clk registers, gated ones read with the gate's
-# enable arc cut
+# Mean arrival on clk
+# Gated registers are read with the gate's enable arc disabled, since their
+# arrival otherwise follows the enable path.
 proc clk_mean {} {
   global block
   set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
@@ -166,17 +163,14 @@ proc clk_mean {} {
   return [expr {$sum / $count}]
 }
 
-# One pass: port registers more than window ps from the mean, grouped by
-# place, each group hung behind a new buffer of the given master on the tree
-# net of its branch within reach um whose arrival brings it nearest the mean.
-# A buffer and its short wire add about buffer_delay ps, and each um of wire
-# to the feed about 0.15 ps. With routed = 1 (the ECO), the extracted
-# parasitics stand and the wires of every net that changes are removed for
-# routing. Returns the number of registers hung.
+# Hang port registers off the window
+# Each group goes behind a new buffer on the tree net within reach um whose
+# predicted arrival comes nearest the mean. With routed set, every changed
+# net loses its wires for rerouting.
 proc hang_port_registers {mean window reach master_name buffer_delay tag routed} {
   global block port_group_span
 
-  # Feeds: every tree net with its driver's arrival, by branch
+  # Collect tree feeds by branch
   set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
   set feeds {}
   foreach inst [$block getInsts] {
@@ -187,7 +181,7 @@ proc hang_port_registers {mean window reach master_name buffer_delay tag routed}
     }
   }
 
-  # Port registers off the window, by branch
+  # Collect late and early port registers by branch
   set off {}
   set total 0
   foreach inst [port_registers] {
@@ -232,8 +226,8 @@ proc hang_port_registers {mean window reach master_name buffer_delay tag routed}
       if {$best eq "" || [lindex $best 0] > $window} {
         continue
       }
-      # The buffer is made in the database, since the placement parasitics
-      # are already estimated and insert_buffer then stops (EST-0104)
+      # Make the buffer in the database. insert_buffer stops with EST-0104
+      # once placement parasitics are estimated.
       set feed [lindex $best 1]
       set buffer [odb::dbInst_create $block $master clkbuf_port_${tag}_$index]
       $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -262,13 +256,10 @@ proc hang_port_registers {mean window reach master_name buffer_delay tag routed}
   return $hung
 }
 
-# Balance the port registers. The first pass takes near feeds and small
-# buffers. In the final build of ef1dad8 it left u_cq_path/east_data[93] and
-# [83], in the strip north of the partition at x 233 um, 68 ps late on
-# placement estimates with no feed within 60 um early enough; sign-off read
-# those two 62 ps late. The second pass takes the registers still more than
-# port_late_window ps off and reaches up to port_far_reach um for a feed,
-# behind a buffer strong enough for the longer wire.
+# Balance the port registers
+# The first pass takes near feeds and small buffers. The second takes those
+# still more than port_late_window ps off to feeds up to port_far_reach um
+# away behind a larger buffer, since some have no early enough feed nearby.
 set port_late_window 40.0
 set port_far_reach 150.0
 

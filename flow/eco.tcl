@@ -40,11 +40,8 @@ set ::env(LMP_SRAM_LATE_DERATE) 1.5
 set ::clock_tree_built 1
 # Read the parasitics before the constraints, as sign-off does. The port
 # budgets count from the register nearest the mean clock arrival, which the
-# constraints pick when they are read. Read before the parasitics, they
-# picked it on wireless delays: on the top of 2a1c321 the ECO timed the
-# inputs from u_tracker/pend_entry[12]/CLK, 11.6 ps after sign-off's
-# u_qctx/state[528]/CLK at FF, and read +11.1 ps of hold at scan_in[0]
-# where sign-off read -0.5 ps.
+# constraints pick when they are read, and on unwired delays they pick
+# another one.
 source $kit_dir/setRC.tcl
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/$eco_input.spef
@@ -78,12 +75,10 @@ puts "eco: before, [dict get $before electrical] slew, load and fanout violation
 set failing [expr {min([dict get $before setup SS], [dict get $before setup FF]) < 0
   || min([dict get $before hold SS], [dict get $before hold FF]) < 0 || [dict get $before electrical] > 0}]
 
-# An ECO mends the last few violations. With more than 200 failing
-# endpoints and a worst slack below -150 ps the cause lies in placement or
-# the tree, whose rerun mends it, so the database passes on unchanged. Many
-# endpoints behind one shallow miss, such as the top's 776 context-state
-# registers at -68 ps on global-route parasitics, share a few nets that the
-# repair mends.
+# Count the failing endpoints
+# With more than 200 of them and a worst slack below -150 ps the cause lies in
+# placement or the tree, so the database passes on unchanged. Many endpoints
+# behind one shallow miss are still repaired, since they share a few nets.
 set endpoints 0
 foreach side {max min} {
   incr endpoints [llength [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]]
@@ -114,14 +109,10 @@ if {$failing} {
   # Repair, legalize with the old cells held in place, and reroute the
   # touched nets only
   global_route -start_incremental
-  # Estimate the nets that the repair changes from their placement.
-  # Without an estimate the repair timed each new net without its wire
-  # (EST-0027): the top's second round took a 31-load net over 56 um at
-  # +1.3 ps of slack, and its reroute read -50 ps. The extracted
-  # parasitics are read again after the estimate and stand for every net
-  # that the repair leaves alone. The global routes of a routed database
-  # do not serve: repair_design stopped on them with RSZ-0074 (a route
-  # to 6 of a net's 7 pins).
+  # Estimate every net from placement, then read the extracted parasitics
+  # again for the nets that the repair leaves alone. Without an estimate the
+  # repair times new nets without wire (EST-0027), and the global routes of a
+  # routed database stop repair_design with RSZ-0074.
   estimate_parasitics -placement
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/$eco_input.spef
@@ -153,9 +144,8 @@ if {$failing} {
     puts [format "eco: after the repair, before routing, %s setup %.3f ns, hold %.3f ns" $corner \
       [dict get $repaired setup $corner] [dict get $repaired hold $corner]]
   }
-  # Hold the cells that the repair left as they were. A resized cell keeps
-  # its place but may grow into a neighbour, so it moves with the new ones:
-  # held too, one buffer of the top's first ECO was left overlapping it.
+  # Hold the cells that the repair left as they were. A resized cell may grow
+  # into a neighbour, so it is legalized with the new ones.
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
@@ -192,10 +182,9 @@ if {$failing} {
   puts "eco: [dict size $touched] nets rerouted"
   global_route -end_incremental
 
-  # Take the tree's non-default rules off. A fresh router session reads the
-  # routed clock nets against their doubled spacing and leaves a hundred
-  # markers that it cannot clear; sign-off holds those nets to the LEF's
-  # spacing.
+  # Take the tree's non-default rules off. A fresh router session checks the
+  # routed clock nets against their doubled spacing and leaves markers that it
+  # cannot clear, while sign-off holds those nets to the LEF's spacing.
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL

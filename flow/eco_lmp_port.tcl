@@ -3,25 +3,11 @@
 # Clock procedures shared with the clock step
 source flow/clock_lmp_port.tcl
 
-# Repairs on the routed top
-# The repair's first move takes a buffer out and asks the global router to
-# join the routes of its two nets at the buffer's pins. On a routed top that
-# fails where a net has no route segment ending at that pin: in the build of
-# d61fa7c the first round's setup repair stopped at its first move with
-# GRT-0703 (no segment connects to the pin position), after repair_design
-# had resized 2 cells and added 21 buffers in the same incremental session.
-# The top's ECO repairs therefore keep every buffer (-skip_buffer_removal).
-# The stage's script, which lmp_mig shares, is left as it is, since
-# lmp_mig's ECO makes no repair.
-#
-# The second round of that build then stopped with RSZ-0074: the resizer
-# builds a net's tree from its global route, and the route of
-# u_qctx/net16949, a net of the first round's repair, reached 1 of its 5
-# loads. It stopped the same way with repair_design left out (no limit
-# failed) and after a fresh global route of the whole top. So a repair that
-# stops with RSZ-0074 holds the net that it names dont_touch and runs again;
-# on the first round's database of that build the second round's repair
-# then passed, with u_qctx/net16949 the only net held.
+# Wrap the repairs for the routed top
+# Keep every buffer, since taking one out makes the global router join two
+# routes at a pin where a routed net may have no segment (GRT-0703). Where a
+# repair stops with RSZ-0074, hold the named net dont_touch and run again,
+# because the resizer cannot build a tree from a route that misses loads.
 rename repair_timing repair_timing_with_removal
 proc repair_timing {args} {
   retry_untouched repair_timing_with_removal -skip_buffer_removal {*}$args
@@ -31,8 +17,7 @@ proc repair_design {args} {
   retry_untouched repair_design_once {*}$args
 }
 
-# Run a repair; where it stops with RSZ-0074 on a net, hold that net
-# dont_touch and run it again, at most 20 times
+# Repair, holding nets after RSZ-0074
 proc retry_untouched {args} {
   for {set round 0} {[catch {tee -variable log $args} message]} {incr round} {
     if {$round >= 20 || ![regexp {RSZ-0074\].*and net '([^']+)'} $log -> net]} {
@@ -44,19 +29,15 @@ proc retry_untouched {args} {
 }
 
 # Partition clock
-# The tree stage sets the partition's clock pin against the top registers'
-# mean arrival on placement estimates. At SS those read about 55 ps above
-# the extracted tree, so the partition's registers came 60 ps after the
-# top's and the inputs into it missed hold in flat timing (-28 ps at
-# u_mig/u_rx/beat[98]). On the extracted database the buffer beside the
-# partition's clock gate therefore takes its clock again from the root net
-# that brings the pin nearest its target.
-# The target leads the mean by partition_lead ps, which goes to hold on the
+# Refeed the buffer beside the partition's clock gate from the tree net that
+# brings the pin nearest its target on the extracted parasitics. The tree
+# stage picks the feed on placement estimates, which read the clock late.
+# The target leads the mean by partition_lead ps as hold margin on the
 # inputs into the partition.
 set partition_tolerance 8.0
 set partition_lead 10.0
 
-# The clock port's net, timed at its earliest load
+# Time a net at its earliest load
 proc port_net_arrival {net} {
   set arrivals {}
   foreach iterm [$net getITerms] {
@@ -65,8 +46,9 @@ proc port_net_arrival {net} {
   return [tcl::mathfunc::min {*}$arrivals]
 }
 
-# Partition pin, target and feeds, on the late arrivals at SS. The target
-# counts from the mean of every register on clk, as the port budgets do.
+# Read partition pin, target and feeds
+# Late arrivals at SS are read, and the target counts from the mean of every
+# register on clk, as the port budgets do.
 proc partition_clock {} {
   global block mig_views partition_lead
   set partition ""
@@ -88,12 +70,9 @@ proc partition_clock {} {
       lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
     }
   }
-  # The feeds are the delay buffers and the register tree's root buffers.
-  # The clock port's own net is not one: in the build of d61fa7c the first
-  # round moved the partition's clock onto it, and the wire from the port
-  # to the partition slowed that net's driver, and so every register of the
-  # top, by about 49 ps, which left the pin 30.5 ps late where 6.9 ps had
-  # been expected.
+  # Offer delay buffers and register tree roots as feeds
+  # The clock port's own net is left out, since a wire from the port to the
+  # partition would slow that net's driver and every register of the top.
   set root [$block findNet clk]
   set feeds {}
   foreach inst [$block getInsts] {
@@ -112,31 +91,17 @@ proc partition_clock {} {
     target [expr {$mean - $insertion - $partition_lead}] mean $mean insertion $insertion feeds $feeds]
 }
 
-# Port registers late after extraction
-# The clock step times its tries on global-route parasitics and keeps a try
-# whose port registers stand within port_limit (45 ps) of the mean. In the
-# build of f2617df it hung clkbuf_port_far_0 (3 registers of u_cq_path at
-# (234.3, 156.3) um, north of the partition) behind clkbuf_port_rep_1 at
-# (152.6, 28.4), south of it: 45.3 ps from the mean on global route. The
-# repeater's wire runs 243 um round the partition's east side, far_0's
-# input switched on 263 ps of slew and took 74.6 ps, and sign-off read the
-# registers 57.5 ps after the mean at SS (57.8 at TT) against 55.6. So after
-# extraction, the port registers more than port_eco_window ps from the mean
-# that hang behind the step's buffers (clkbuf_port_*) are grouped by the
-# topmost such buffer on their clock path, and that buffer's input is moved
-# to the nearest tree net, up to port_eco_levels levels above its feed, that
-# brings the group's registers within port_eco_window less port_eco_margin
-# ps of the mean. The prediction takes the
-# arrival at the new feed's driver and port_eco_wire ps a um of wire to the
-# buffer, as the tree stage does. Where no level serves, the buffer stays.
-# Late registers only: an early one is reported and left.
+# Late port registers after extraction
+# Move the topmost clock-step buffer above each group of late port registers
+# to a nearer tree net, up to port_eco_levels above its feed. The clock step
+# judges its tries on global-route parasitics, and a long repeater wire can
+# read much slower once extracted.
 set port_eco_window 50.0
 set port_eco_margin 5.0
 set port_eco_levels 2
 set port_eco_wire 0.15
 
-# Late port registers beyond the window, grouped by the head of their
-# clock-step chain: a dict from the head's name to its registers' offsets
+# Group late port registers by chain head
 proc late_port_groups {} {
   global block port_eco_window
   set mean [clk_mean]
@@ -170,6 +135,7 @@ proc late_port_groups {} {
   return $groups
 }
 
+# Refeed the head of each late group
 proc refeed_late_ports {} {
   global block port_eco_window port_eco_margin port_eco_levels port_eco_wire
   set moved 0
@@ -200,11 +166,8 @@ proc refeed_late_ports {} {
       if {$pick eq "" || $predicted < [lindex $pick 0]} {
         set pick [list $predicted $net]
       }
-      # The nearest level that serves is kept: a net higher up drives more
-      # of the tree, and a long stub on it takes every register below it
-      # later (a first try of this step took clknet_0_clk_regs, 73.5 um
-      # away, over clknet_1_1_0_clk_regs, 36.6 um away, for 2.4 ps against
-      # 26.0 ps)
+      # Keep the nearest level that serves. A long stub on a net higher up
+      # delays every register below it.
       if {$predicted <= $port_eco_window - $port_eco_margin} {
         break
       }
@@ -230,6 +193,7 @@ proc refeed_late_ports {} {
   return $moved
 }
 
+# Ask for a round on open clock work
 proc eco_needed {} {
   global partition_tolerance
   set clock [partition_clock]
@@ -258,7 +222,7 @@ proc upsize_slow_drivers {} {
       continue
     }
     set master [[$driver getMaster] getName]
-    # A scan flop that drives a long net goes up one size at a time
+    # Step scan flops up one size
     if {[regexp {^SDFHx([1-3])_ASAP7_75t_(\S+)$} $master -> size flavour]} {
       set bigger SDFHx[expr {$size + 1}]_ASAP7_75t_$flavour
     } elseif {[regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(\S+)$} $master -> size flavour]} {
@@ -277,12 +241,13 @@ proc upsize_slow_drivers {} {
   }
 }
 
+# Edits after the repair
 proc eco_edits {} {
   global partition_tolerance
   upsize_slow_drivers
   set changed 0
 
-  # The partition's clock first, while every net still has its extracted
+  # Refeed the partition clock first, while every net keeps its extracted
   # parasitics
   set clock [partition_clock]
   set allowance [expr {[dict get $clock pin] - [dict get $clock feed_arrival]}]
@@ -314,11 +279,9 @@ proc eco_edits {} {
       [$old getName] [$net getName] $arrival [expr {$arrival + $allowance}] $target]
     incr changed
   }
-  # Port registers off the mean are only reported here. Hanging 165 of them
-  # on earlier tree nets in the ECO left hold at -59 ps at FF once extracted,
-  # since the repair after it saw the new clock nets without parasitics.
-  # A few late ones behind the clock step's own buffers are moved whole to
-  # an earlier feed (refeed_late_ports).
+  # Refeed late port groups and report the rest
+  # Other port registers are not hung again here, since the repair after it
+  # would time the new clock nets without parasitics and miss hold.
   incr changed [refeed_late_ports]
   ports_off
 
@@ -329,19 +292,11 @@ proc eco_edits {} {
   }
 }
 
-# Long nets over the slew limit
-# repair_design mends a net over the slew limit with a buffer beside its
-# driver. In the top's first ECO round on the build of 3b1d955's flow, the
-# net of u_qctx/place17016 (35 loads over 66 um, 6_final of the build of
-# 65d2dce) so got a buffer 4 um from its driver, and the wire from it to
-# the far loads read 157 ps once routed, where the repair's placement
-# estimate had read about 95 ps: setup at u_qctx/u_db_skid/_514_/ENA went
-# from -16 to -34 ps. So each net over the slew limit whose loads span more
-# than net_span um is cut into groups of at most net_group_span um, as the
-# tree's long leaves are, and each group away from the driver gets a buffer
-# of its own at its centre. The long wire then carries a few buffer inputs.
-# A net with fewer than net_loads loads is left to repair_design: a buffer
-# beside each of two far loads would leave the long wire as it was.
+# Split long nets over the slew limit
+# Cut each such net whose loads span more than net_span um into groups, each
+# away from the driver behind a buffer at its centre. repair_design puts its
+# buffer beside the driver, and the long wire after it reads far slower once
+# routed than its placement estimate.
 set net_span 40.0
 set net_loads 8
 set net_group_span 25.0
@@ -383,7 +338,7 @@ proc split_long_nets {} {
       set points [lmap item $group {lindex $item 1}]
       set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
       set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-      # A group beside the driver stays on the driver's net
+      # Leave groups beside the driver
       if {[span_of [list $home [list $x $y]]] > $net_group_span / 2} {
         lappend groups [list $group $x $y]
       }
@@ -403,45 +358,27 @@ proc split_long_nets {} {
   puts "eco: $split long nets over the slew limit split, $added buffers added"
 }
 
-# Register clock pins over the slew target
-# Sign-off holds register clock pins to 60 ps of slew at TT. The global
-# router keeps only the tree's inner nets on the clock layers (M4 to M7); a
-# leaf net, whose loads are registers, is routed on the signal layers like
-# any other. In the routed trial of 3b2d768's clock step, the leaf
-# clknet_1_1__leaf_u_qctx/g_merge[2].u_merge/_460_ (a BUFx12 at (26.1, 35.4)
-# um, 6 of its 7 registers 23 to 29 um away at x = 48 to 50 um) was routed
-# in 87 um, 49 um of it on M3 in a detour 25 um to the south, where the build
-# of 5546a40 had routed the same net in 54 um on M5 and M6. Its far clock pins
-# read 62.6 ps at TT and 67.2 ps at SS, while its buffer's output read
-# 17.7 ps: the wire, not the driver, makes the slew, so a larger buffer does
-# not mend it. So on the extracted parasitics at SS, each net with a register
-# clock pin over clock_slew_target ps has its loads more than
-# clock_near_distance um from its driver cut into groups of at most
-# group_span um, each behind a buffer of its own at its centre, as the tree
-# stage splits long leaves. The long wire then carries one buffer input a
-# group. The target at SS leaves room for TT: the far pins above read 7% more
-# at SS than at TT. In the build of 5546a40 no register clock pin but the
-# three behind clkbuf_port_far_0 read over 40 ps at TT, and in the trial the
-# next net after the detoured one read 43.5 ps.
+# Split slow clock leaves
+# Put the far loads of each net with a register clock pin over
+# clock_slew_target ps at SS behind buffers of their own. A leaf net is routed
+# on the signal layers and can detour, and then the wire sets the slew, which
+# a larger driver does not mend.
 set clock_slew_target 55.0
 set clock_near_distance 12.5
 set clock_split_buffer BUFx4_ASAP7_75t_L
 
-# Nets with a register clock pin over the target at SS, each with its worst
-# pin and slew
+# Find clock nets over the target
 proc slow_clock_nets {} {
   global block clock_slew_target
   set nets {}
-  # The slowest corner's slew, in ps as the constraints are: SS of the
-  # stage's two corners
+  # Read slew at SS, the slower corner
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set slew [get_property $pin slew_max_rise]
     if {$slew eq "" || $slew eq "INF" || $slew <= $clock_slew_target} {
       continue
     }
-    # Standard-cell registers only: a macro's clock pin, the partition's
-    # among them, hangs where the tree stage and the partition clock step
-    # put it, on purpose
+    # Leave macro clock pins, which the tree stage and the partition clock
+    # step place on purpose
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} {
       puts [format "eco: macro clock pin %s at %.1f ps at SS, left as it is" [get_full_name $pin] $slew]
@@ -463,9 +400,7 @@ proc slow_clock_nets {} {
   return $nets
 }
 
-# Put the far loads of each such net behind buffers. The buffers are made in
-# the database, as the tree stage makes its port buffers, and each changed
-# net loses its wires.
+# Split slow clock nets in the database
 proc split_slow_clock_nets {} {
   global block dbu group_span clock_near_distance clock_split_buffer eco_input eco_output out_dir
   set master [[ord::get_db] findMaster $clock_split_buffer]
@@ -517,11 +452,8 @@ proc split_slow_clock_nets {} {
       $name [$driver getName] [llength $items] $clock_near_distance [llength $groups]]
   }
   puts "eco: $added clock buffers added for clock pin slew"
-  # The estimator holds the changed nets as invalid, and the repair after a
-  # change made outside it stopped with EST-0104 (inconsistent parasitics
-  # state) in the trial. So the nets are estimated again from placement,
-  # and the extracted parasitics read again over them, as at the start of
-  # the repair: the new nets keep their estimate.
+  # Estimate from placement and read the extracted parasitics again. The
+  # repair stops with EST-0104 on nets changed outside the estimator.
   if {$added} {
     estimate_parasitics -placement
     foreach corner {SS FF} {
@@ -530,6 +462,7 @@ proc split_slow_clock_nets {} {
   }
 }
 
+# Splits before the repair
 proc eco_before_repair {} {
   split_slow_clock_nets
   split_long_nets

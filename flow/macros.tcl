@@ -124,11 +124,9 @@ if {$level eq "lmp_port"} {
 
   # Keep logic out of the strip north of the partition. The partition's
   # abstract obstructs M1 to M6, so this strip is the only way east on those
-  # layers; the first routed run found 2,400 cells packed into it, the
-  # interrupt SRAM's read nets stretched to 400 um around them, and gated
-  # registers of the ordering unit clocked from there. The rows next to the
-  # partition stay open for the clamps and the peer port's buffers, at a low
-  # density while the global placer runs; the rows above them are closed.
+  # layers, and cells placed in it stretch the nets that must pass. The rows
+  # next to the partition stay open at low density for the clamps and the
+  # peer port's buffers, and the rows above them are closed.
   set clamp_band 4.32
   set band_top [expr {$mig_y + $mig_height + $clamp_band}]
   set band [odb::dbBlockage_create $block \

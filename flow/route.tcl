@@ -64,9 +64,9 @@ if {!$from_grt} {
   global_route -end_incremental -congestion_report_file $out_dir/route_congestion_design.rpt
 
   # Repair setup, then hold, at both corners on global-route parasitics. The
-  # partition routes the changed nets again incrementally. At the top, that
-  # incremental route of several thousand changed nets had not ended after 30
-  # minutes, so the top legalizes the repair and routes every net again.
+  # partition routes the changed nets again incrementally. The top legalizes
+  # the repair and routes every net again, since an incremental route of its
+  # several thousand changed nets takes far longer.
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
   # Free the delay cells for hold repair where the level allows them

@@ -1,81 +1,37 @@
-# Top clock step on the first global route (flow/clock.tcl), between the
-# tree and routing
+# Top clock step
 
-# Port registers are found by the tree stage's procedures, and the reading
-# of branches and places that the ECO shares
+# Procedures shared with the ECO
 source flow/clock_lmp_port.tcl
 
-# Late port registers behind a long clock wire
-# On placement estimates the tree stage cannot see how slow a long clock wire
-# is: the wire's delay grows with the square of its length, and the buffer
-# at its end switches on a slow edge. In the build of cc92bfe the tree stage
-# predicted u_cq_path/east_data[83] and [93], in the strip north of the
-# partition, within 49 ps of the mean; on global-route parasitics they were
-# 83.5 ps late, behind a buffer 138 um from its driver (51 ps of wire and 51
-# ps in the buffer). Moved to the middle between its driver and its sinks,
-# which halves each wire and sharpens its input edge, the buffer brought
-# them to 62.6 ps, still over the limit. So each clock buffer that drives a
-# port register more than port_limit ps late and stands more than
-# port_wire_limit um from its own driver is tried on its driver's net and on
-# the nets up to port_feed_levels levels above it, each time in the middle
-# between that feed and its sinks and timed on a new global route. The
-# buffer stays where the port registers' summed excess over port_limit is
-# smallest. The routing stage then starts afresh from the step's
-# database, and its repairs time the moved nets on their routes.
-#
-# In the trial of the fixed RTL (after 9a04aa8) the step judged each try by
-# the largest distance over all port registers. That figure stayed on the
-# worst buffer's registers (u_cq_path/east_data[87], 88 to 99 ps), so every
-# try of the six buffers behind clknet_6_61__f_clk_regs tied and was thrown
-# away, and they stayed 64 to 70 ps late: that net runs from (201, 47) up to
-# three leaf buffers at y 157 um and reaches them with 106 to 123 ps of slew,
-# so each BUFx4 on it took 50 to 55 ps. Each try is now judged by the
-# summed excess over port_limit of all port registers, which counts every
-# register that a move helps or harms.
-#
-# A buffer more than port_chain_limit um from its feed (clkbuf_port_far_1
-# and _2, 88 and 150 um, whose registers in the strip north of the partition
-# ended 73 and 74 ps late) is also tried behind a repeater, a BUFx12, on
-# each of its feeds. In the same trial, clkbuf_port_far_2 moved to the middle
-# between clknet_3_7_0_clk_regs and its registers brought them to 1.8 ps of
-# the mean, but the 100 um of wire on that net took every other register
-# below it to 116 ps. So the repeater is tried beside the feed's driver, where
-# the feed net sees one short stub, and in the middle, where it halves the
-# long wire.
+# Refeed far port buffers
+# Try each far clock buffer of a late port register on its feed and on the
+# nets above it, and keep the place with the least summed excess over
+# port_limit. Placement estimates miss the delay of a long clock wire, which
+# grows with the square of its length.
 set port_wire_limit 40.0
 set port_feed_levels 2
+
+# Try very far buffers behind a repeater
+# The repeater stands beside the feed's driver, where the feed sees one short
+# stub, or halfway, where it halves the long wire.
 set port_chain_limit 80.0
 set port_chain_shares {0.05 0.5}
 
-# A try stands only if the clock pins that its buffers drive keep their
-# slew under port_slew_limit ps at SS, or under what it was. In the build of
-# 2a1c321 the step kept clkbuf_port_far_0 in the middle between its feed and
-# its three registers in the strip north of the partition, and sign-off
-# read 216 ps of slew at u_cq_path/east_data[87]/CLK at TT, against 60 ps.
-# Clock pins on the tree read up to 57 ps at TT in Release 1.0.
-# In the build of 5546a40 the step then moved clkbuf_port_far_0 from its
-# three registers at y 156 um towards the middle of its feed, inside the
-# partition, and the legaliser put it on the partition's east edge at
-# (252.9, 98.3). Its 3 registers read 68.3 ps of slew at SS on global-route
-# parasitics, within the limit of 75, and sign-off read 66.9 ps at SS and
-# 63.3 ps at TT on the extracted top, against 60 at TT. A slew that a long
-# wire sets is nearly the same at SS and TT, so the limit at SS is 50 ps.
+# Hold the clock slew of each try
+# Keep a try only if its buffers' clock pins stay under port_slew_limit ps at
+# SS, or under their slew before it. A slew that a long wire sets is nearly
+# the same at SS and TT, so this limit lies below the clock slew limit at TT.
 set port_slew_limit 50.0
 
-# The largest distance from the mean of the port registers that a buffer
-# drives, the summed excess over port_limit of all port registers, and the
-# largest slew at the clock pins that the buffer drives
+# Spread of one buffer's registers
 proc own_spread {buffer registers} {
   return [spread_of_nets [list [[$buffer findITerm Y] getNet]] $registers]
 }
 
-# Legalise only the given instances. In the trial of the fixed RTL each try
-# placed its buffer or repeater on occupied sites, the legaliser moved
-# neighbours (up to 45 um, clock buffers among them), and undoing the try
-# left them there: the other port registers' excess over the limit rose
-# from 421 to 1110 ps over three tries that were all undone. Every other
-# placed instance is held LOCKED while the legaliser runs, and PLACED again
-# after it.
+# Legalise only the given instances
+# Every other placed instance is held LOCKED meanwhile. The legaliser would
+# otherwise move neighbours, clock buffers among them, and undoing a try
+# would leave them moved.
 proc place_only {insts} {
   set names [lmap inst $insts {$inst getName}]
   set locked {}
@@ -91,12 +47,10 @@ proc place_only {insts} {
   }
 }
 
-# Hang a buffer on a feed net, in the middle between the feed's driver and
-# the buffer's sinks (place middle) or at its sinks' centre (place sinks),
-# route again and return the port registers' spread. Where the middle lies
-# over the partition or an SRAM, the legaliser puts the buffer at the
-# block's edge, and the buffer's own wire to its sinks grows long: the
-# buffer is then also tried at its sinks, where only its input wire is long.
+# Try a buffer on a feed net
+# The buffer goes in the middle between the feed's driver and its sinks, and
+# also at its sinks' centre. Where the middle lies over the partition or an
+# SRAM, the legaliser moves the buffer to the block's edge, far from its sinks.
 proc try_feed {buffer feed_net registers {place middle}} {
   global block
   set dbu [$block getDbUnitsPerMicron]
@@ -130,10 +84,9 @@ proc try_feed {buffer feed_net registers {place middle}} {
   return $spread
 }
 
-# Hang a buffer behind a new repeater on a feed net, the repeater at the
-# given share of the way from the feed's driver to the buffer, route again
-# and return the spreads as try_feed does. The repeater and its net stay; undo_chain
-# takes them out.
+# Try a buffer behind a new repeater
+# The repeater stands at the given share of the way from the feed's driver to
+# the buffer, and stays until undo_chain takes it out.
 proc try_chain {buffer feed_net registers index share} {
   global block
   set dbu [$block getDbUnitsPerMicron]
@@ -162,6 +115,7 @@ proc try_chain {buffer feed_net registers index share} {
   return [list $repeater $net $spread]
 }
 
+# Take the repeater out again
 proc undo_chain {buffer original repeater net} {
   global_route -start_incremental
   set input [$buffer findITerm A]
@@ -175,24 +129,7 @@ proc undo_chain {buffer original repeater net} {
   estimate_parasitics -global_routing
 }
 
-# Late port buffers, grouped by the net that feeds them, behind one repeater
-# each. In the trial of the fixed RTL six BUFx4 on clknet_6_61__f_clk_regs
-# at x 249 to 256 um, y 42 to 49 um, took 50 to 55 ps each on the 117 to 123
-# ps of slew that the net's 110 um of wire gives, and their registers ended
-# 64 to 70 ps late; clkbuf_port_far_1 and _2, on clknet_6_60__leaf_clk_regs,
-# left theirs 73 and 74 ps late. Moving one buffer at a time either left the
-# feed's slew as it was or, on a feed higher up, loaded that net with a long
-# wire and took every register below it later. So the late buffers that
-# share a feed are moved together behind one BUFx12 beside the feed's
-# driver, which gives them a sharp edge and leaves the feed one short stub.
-# The repeater's input is tried on the feed and on the nets up to
-# port_feed_levels levels above it, and kept where those buffers' registers
-# take most off the port registers' summed excess over port_limit, and only
-# if that is more than 1 ps. A first version kept a try only if it left the
-# other registers' excess within 1 ps of what it was: it threw away the
-# repeater on clknet_5_30_0_clk_regs that brought the six buffers'
-# registers from 66.1 to 20.3 ps, since it took the others' excess from
-# 403.2 to 409.8 ps.
+# Port register spread behind a set of nets
 proc spread_of_nets {nets registers} {
   global port_limit
   set mean [clk_mean]
@@ -210,8 +147,7 @@ proc spread_of_nets {nets registers} {
     }
     set excess [expr {$excess + max(0.0, $distance - $port_limit)}]
   }
-  # The largest slew at the clock pins that the nets drive, port registers
-  # or not
+  # Read the worst clock pin slew on the nets
   set slew 0.0
   foreach net $nets {
     foreach iterm [$net getITerms] {
@@ -224,6 +160,7 @@ proc spread_of_nets {nets registers} {
   return [list $own $excess $slew]
 }
 
+# Move buffer inputs to a net
 proc move_inputs {buffers net} {
   foreach buffer $buffers {
     set input [$buffer findITerm A]
@@ -234,6 +171,7 @@ proc move_inputs {buffers net} {
   }
 }
 
+# Try buffers behind a repeater at their feed
 proc try_repeater {buffers feed_net input_net registers index} {
   global block
   set dbu [$block getDbUnitsPerMicron]
@@ -259,6 +197,7 @@ proc try_repeater {buffers feed_net input_net registers index} {
   return [list $repeater $net $spread]
 }
 
+# Take the shared repeater out again
 proc undo_repeater {buffers feed_net repeater net} {
   global_route -start_incremental
   move_inputs $buffers $feed_net
@@ -270,6 +209,11 @@ proc undo_repeater {buffers feed_net repeater net} {
   estimate_parasitics -global_routing
 }
 
+# Share one repeater per late feed
+# Move the late buffers on one feed together behind a BUFx12 beside the feed's
+# driver, fed from that feed or a net up to port_feed_levels above. One buffer
+# moved alone either keeps the feed's slow edge or loads a higher net with a
+# long wire.
 proc isolate_late_buffers {registers} {
   global port_limit port_feed_levels port_slew_limit
   set mean [clk_mean]
@@ -335,6 +279,7 @@ proc isolate_late_buffers {registers} {
   return $index
 }
 
+# Rebalance late port registers
 proc route_after_global {} {
   global block port_limit port_wire_limit port_feed_levels port_chain_limit port_chain_shares port_slew_limit
   set block [ord::get_db_block]
@@ -385,10 +330,7 @@ proc route_after_global {} {
     set slew_bound [expr {max($slew, $port_slew_limit)}]
     puts [format "clock: %s, %.1f um from its driver, its register at %.1f ps; its registers within %.1f ps of the mean, all %.1f ps over the limit" \
       $name $distance $arrival $own $excess]
-    # A try stands only if it takes more than 1 ps off the port registers'
-    # summed excess over the limit
-    # The feeds: the buffer's own input net and the nets above it, through
-    # buffers only, so that no clock gate is passed
+    # Collect feeds through buffers only, passing no clock gate
     set feeds {}
     set net [[$buffer findITerm A] getNet]
     for {set level 0} {$level <= $port_feed_levels} {incr level} {
@@ -399,6 +341,8 @@ proc route_after_global {} {
       }
       set net [[$driver findITerm A] getNet]
     }
+
+    # Keep a try only if it saves more than 1 ps
     set best [list [expr {$excess - 1.0}] [[$buffer findITerm A] getNet] [$buffer getLocation]]
     foreach feed $feeds {
       foreach place {middle sinks} {
@@ -424,7 +368,7 @@ proc route_after_global {} {
     set slew_bound [expr {max($slew, $port_slew_limit)}]
     puts [format "clock: %s kept on %s: its registers within %.1f ps of the mean, all %.1f ps over the limit" $name [$feed getName] $own $excess]
 
-    # A far buffer is also tried behind a repeater on each feed
+    # Try far buffers behind a repeater
     if {$distance <= $port_chain_limit} {
       continue
     }

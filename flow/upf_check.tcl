@@ -358,16 +358,28 @@ dict for {name values} $upf_check::strategies {
     dict set listed $port $clamp_name
   }
 
-  # Every output of the domain must pass a listed clamp and nothing else
+  # Every output of the domain must pass a listed clamp and nothing else. An
+  # output that drives nothing needs no clamp.
   set outputs 0
+  set unloaded 0
   foreach element $elements {
     set inst [dict get $upf_check::inst_by_name $element]
     foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set port "$element/[[$iterm getMTerm] getName]"
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        if {[incr unloaded] <= 3} {
+          upf_check::report "$name: $port drives nothing and has no clamp"
+        }
         continue
       }
       incr outputs
-      set port "$element/[[$iterm getMTerm] getName]"
+      foreach bterm [$net getBTerms] {
+        upf_check::fault "$name: $port reaches port [$bterm getName] without a clamp"
+      }
       if {![dict exists $listed $port]} {
         upf_check::fault "$name: $port is not listed with a clamp"
         continue
@@ -381,6 +393,7 @@ dict for {name values} $upf_check::strategies {
     }
   }
   upf_check::report "$name: [dict size $listed] clamps listed for $outputs outputs of $domain, on $signal with sense $sense"
+  upf_check::report "$name: $unloaded outputs of $domain drive nothing"
 }
 
 # What OpenROAD holds after the commands it reads

@@ -64,17 +64,22 @@ What the first trial showed
   256 um, y 42 to 49 um, took their clock from clknet_6_61__f_clk_regs at
   (201, 47). That net also runs 110 um north to three leaf buffers at
   y 157 um. On the global route it reached the six buffers at 500 to 502 ps
-  with 117 to 123 ps of slew; each buffer then took 50 to 55 ps, and their
-  registers ended 64 to 70 ps late.
+  with 117 to 123 ps of slew (106 to 123 ps over all its loads); each
+  buffer then took 50 to 55 ps, and their registers ended 64 to 70 ps late.
 - clkbuf_port_far_1 and _2 took their clock from clknet_6_60__leaf_clk_regs
   across 88 and 150 um. Their registers in the strip north of the partition
   ended 73 and 74 ps late.
 - The step judged each try by the largest distance of any port register
-  from the mean. That figure stayed on the worst buffer's registers (88 to
-  99 ps), so every try of the six buffers tied and was thrown away.
+  from the mean. That figure stayed on the worst buffer's registers
+  (u_cq_path/east_data[87], 88 to 99 ps), so every try of the six buffers
+  tied and was thrown away.
 - Each try placed a buffer on occupied sites, and the legaliser moved
   neighbours, clock buffers among them, by up to 45 um. Undoing the try left
-  them where they had gone.
+  them where they had gone. Over three tries that were all undone, the
+  other port registers' summed excess over 45 ps rose from 421 to 1,110 ps.
+- clkbuf_port_far_2, moved to the middle between clknet_3_7_0_clk_regs and
+  its registers, brought them to 1.8 ps of the mean, but the 100 um of wire
+  on that net took every other register below it to 116 ps.
 
 The tree stage as a cause was tried too: reading each feed at its pin
 nearest the new buffer, with that pin's slew, in place of its driver. After
@@ -90,12 +95,16 @@ The change (d61fa7c)
   feed one short stub. The repeater's input is tried on the feed and on the
   two nets above it. The six buffers on clknet_6_61__f_clk_regs went behind
   a repeater fed from clknet_5_30_0_clk_regs, and their registers came to
-  20.3 ps from the mean. The one buffer on clknet_6_58__leaf_clk_regs went
-  behind a repeater fed from clknet_5_29_0_clk_regs, and its registers came
-  to 21.2 ps.
+  20.3 ps from the mean. A first version kept a repeater only if it left the
+  other registers' excess within 1 ps of what it was. It threw this
+  repeater away, since the six buffers' registers went from 66.1 to 20.3 ps
+  but the others' excess went from 403.2 to 409.8 ps. The one buffer on
+  clknet_6_58__leaf_clk_regs went behind a repeater fed from
+  clknet_5_29_0_clk_regs, and its registers came to 21.2 ps.
 - Each buffer that is still late and more than 40 um from its driver is
   then tried on its feeds, as before. One more than 80 um away is also tried
-  behind a repeater beside each feed's driver and in the middle of the wire.
+  behind a repeater beside each feed's driver, where the feed sees one short
+  stub, and in the middle of the wire, which halves it.
   clkbuf_port_far_0, _1 and _2 each ended behind a repeater beside the
   driver of clknet_3_7_0_clk_regs, two levels above their old feed.
 - Every try is judged by the port registers' summed excess over 45 ps. A

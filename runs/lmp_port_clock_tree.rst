@@ -64,7 +64,9 @@ order, because its tree places every register within 42 ps
 (build/lmp_mig/insertion.log: 198.5 to 240.1 ps). The step that moves a
 register with a slow clock edge onto a nearer leaf now leaves a register
 whose nearest leaf is over 40 um away, because the first run moved 108
-registers by up to 144 um.
+registers by up to 144 um. The top skips that step altogether: the
+registers that it moved loaded the top's gated leaves until the net repair
+buffered them with a 530 ps stage (runs/lmp_port_route.rst).
 
 A chain can no longer end on a synchronizer's first stage: chain 6 had ended
 on ``u_ring/u_link/u_ack_sync/stage1`` because the sweep met the second stage
@@ -81,8 +83,9 @@ made to the tree stage itself:
 
 - The partition's clock feed is chosen by measurement. The first tree had
   assumed 90 ps from the feed to the partition's clock pin and measured
-  143 ps, so the pin came 56 ps late. Each feed is now tried in turn, the
-  allowance measured each time, and the one nearest the target kept:
+  143 ps from a feed about 100 um away, so the pin came 56 ps late. Each
+  feed is now tried in turn, the allowance measured each time, and the one
+  nearest the target kept:
 
   .. code-block:: text
 
@@ -127,7 +130,9 @@ causes:
   far from every sink they drove.
 - The late port registers were ungated, at the east edge (x about 256 um),
   beside the back-end pins: u_cq_path's east_data, match_data, read_data and
-  lookup_tag, up to 575 ps at SS against a mean of 446 ps.
+  lookup_tag, up to 575 ps at SS against a mean of 446 ps. On its own
+  placement estimates the tree had left the ungated registers between 464
+  and 576 ps.
 
 The top's tree stage now has steps of its own (flow/cts_lmp_port.tcl, called
 by the tree stage after the tree is built):
@@ -170,8 +175,11 @@ include the new clock nets.
 
 The ECO also sets the partition's clock pin on the extracted arrivals,
 since the tree stage sets it on placement estimates, which at SS read about
-55 ps above the extracted tree. In the final build the pin stood at 240.0 ps
-for a target of 215.0 ps. Its feed, delaynet_45_clk at 106.8 ps, was the
+55 ps above the extracted tree. Left on the tree stage's feed, the
+partition's registers came about 60 ps after the top's, and the inputs into
+the partition missed hold in flat timing (-0.028 ns at u_mig/u_rx/beat[98],
+run record "Project checks seen to fail"). In the final build the pin stood
+at 240.0 ps for a target of 215.0 ps. Its feed, delaynet_45_clk at 106.8 ps, was the
 earliest delay buffer, and no other feed, the clock port's own net included,
 was predicted nearer the target, so the pin was left where it was.
 

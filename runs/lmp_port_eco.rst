@@ -21,6 +21,13 @@ the extraction after the reroute read -50.2 ps, with 139 ps of wire from
 wire27095 to u_qctx/_22940_ (build/port_signoff_final of that build,
 func_on SS).
 
+The number of rounds comes from the same build. Its first round, run at
+0b4db4b, left 4 setup endpoints (-0.033 ns), one hold endpoint (-2.8 ps at
+FF) and 14 pins over the slew limit, all new after the round's own reroute,
+so the top got a second round on the extraction of the first (65d2dce).
+The second left -0.050 ns after its reroute, and -0.012 ns with the new
+nets estimated (trial_eco2_estimate below), so the top now has three.
+
 Three changes
 -------------
 
@@ -112,10 +119,14 @@ The estimate of one long new net can be 40 ps off either way, and that
 error is what a round leaves. In trial_eco1_estimate the first round's own
 buffer wire27060, 4 um from its driver, left a 34-load wire whose far end
 read 157.5 ps once routed (u_qctx/_22940_), and setup went from -0.016 to
--0.034 ns. Split into 5 groups before the repair (trial_eco1_split), the
+-0.034 ns. The buffer mended the net of u_qctx/place17016 (35 loads over
+66 um), whose far end the repair's placement estimate had put at about
+95 ps. Split into 5 groups before the repair (trial_eco1_split), the
 same net left the round at -0.007 ns, and the next worst path was a
 different gate's enable (u_qctx/_25081_, through the hold buffer
-u_sq_in/hold26741), which the second round resized.
+u_sq_in/hold26741), which the second round resized. A net with fewer than
+8 loads is left to repair_design, since a buffer beside each of two far
+loads would leave the long wire as it was.
 
 In the build of Release 1.0
 ---------------------------
@@ -168,6 +179,9 @@ met:
 The first round of that build also moved the partition's clock onto the
 clock port's net, which slowed every register of the top by about 49 ps.
 The ECO no longer offers that net as a feed.
+
+Both changes are in the top's own ECO steps. The partition's ECO makes no
+repair, so the stage's script, which both levels share, stays as it was.
 
 The reference register of the port budgets
 ------------------------------------------
@@ -259,6 +273,12 @@ although timing passes. A macro's clock pin, the partition's among them, is
 reported and left as it is, since the tree stage and the partition clock
 step put it where it is on purpose (u_mig/clk read 56.5 ps at SS in the
 trial).
+
+The target of 55 ps at SS leaves room for the limit at TT, since the far
+pins above read 7% more at SS than at TT. In the build of 5546a40 no
+register clock pin other than the three behind clkbuf_port_far_0 read over
+40 ps at TT, and in the trial the next net after the detoured one read
+43.5 ps.
 
 The first round, run on the trial's 6_final with the flow of f2617df at 8
 threads:

@@ -111,7 +111,8 @@ The flow of commit f22bf89 (build/lmp_port) made the fixes above:
   database has 377 cells north of the partition, against about 2,400.
 - Timing is repaired on global-route parasitics, setup then hold; the
   repaired placement is legalized and every net routed again from scratch,
-  since the incremental route of the changed nets had hung.
+  since the incremental route of several thousand changed nets had not
+  ended after 30 minutes.
 - Global routing holds back 50% of M2 and 35% of M3 (25% elsewhere below M6,
   20% on M6 and M7), since the first detailed route left most of its
   markers on those two layers.

@@ -50,22 +50,23 @@ bumps-check:
 # against that netlist
 UPF_NETLIST ?= $(PORT)/synth.v
 UPF_MIG_VIEWS ?= $(MIG)/abstract
+UPF_FILE ?= upf/lmp_port.upf
 
 upf-check:
 	@mkdir -p $(POWER_CHECKS)/upf
 	@test -f $(UPF_NETLIST) || { echo "upf-check: $(UPF_NETLIST) is missing"; exit 1; }
-	UPF=upf/lmp_port.upf NETLIST=$(UPF_NETLIST) MIG_VIEWS=$(UPF_MIG_VIEWS) \
+	UPF=$(UPF_FILE) NETLIST=$(UPF_NETLIST) MIG_VIEWS=$(UPF_MIG_VIEWS) \
 		$(OPENROAD) -threads 1 flow/upf_check.tcl > $(POWER_CHECKS)/upf/lmp_port.log 2>&1 \
 		|| { grep "^upf" $(POWER_CHECKS)/upf/lmp_port.log; tail -5 $(POWER_CHECKS)/upf/lmp_port.log; exit 1; }
 	@grep "^upf" $(POWER_CHECKS)/upf/lmp_port.log
 	@echo "upf-check: a strategy with the wrong sense and a missing clamp must be rejected"
-	sed -f tests/cases/upf_bad/lmp_port.sed upf/lmp_port.upf > $(POWER_CHECKS)/upf/negative.upf
+	sed -f tests/cases/upf_bad/lmp_port.sed $(UPF_FILE) > $(POWER_CHECKS)/upf/negative.upf
 	! UPF=$(POWER_CHECKS)/upf/negative.upf NETLIST=$(UPF_NETLIST) MIG_VIEWS=$(UPF_MIG_VIEWS) \
 		$(OPENROAD) -threads 1 flow/upf_check.tcl > $(POWER_CHECKS)/upf/negative.log 2>&1
 	grep -q "isolation sense" $(POWER_CHECKS)/upf/negative.log
 	grep -q "is not listed" $(POWER_CHECKS)/upf/negative.log
 	@echo "upf-check: clamps said to be gated by another signal must be rejected"
-	sed -f tests/cases/upf_bad/signal.sed upf/lmp_port.upf > $(POWER_CHECKS)/upf/negative_signal.upf
+	sed -f tests/cases/upf_bad/signal.sed $(UPF_FILE) > $(POWER_CHECKS)/upf/negative_signal.upf
 	! UPF=$(POWER_CHECKS)/upf/negative_signal.upf NETLIST=$(UPF_NETLIST) MIG_VIEWS=$(UPF_MIG_VIEWS) \
 		$(OPENROAD) -threads 1 flow/upf_check.tcl > $(POWER_CHECKS)/upf/negative_signal.log 2>&1
 	grep -q "does not gate" $(POWER_CHECKS)/upf/negative_signal.log

@@ -24,27 +24,23 @@ set origin {0 0}
 # placement
 set place_density 0.60
 
-# routing: global-route capacity held back on each layer. The first detailed
-# route of the top left most of its 20,650 markers on M2 and M3, where the
-# cells' pins are reached, so global routing keeps more of those two layers
-# free and moves wire up.
+# routing: global-route capacity held back on each layer. M2 and M3 keep the
+# most free, since detailed routing reaches the cells' pins there.
 set route_adjustments {M2 0.50 M3 0.35 M4 0.25 M5 0.25 M6 0.20 M7 0.20}
 
-# hold repair: the kit's delay cells, which the general list keeps out. The
-# first tree took 8,533 plain buffers for 5,540 hold endpoints, most of them
-# scan inputs; one delay cell does the work of several buffers.
+# hold repair: the kit's delay cells, which the general list keeps out. Most
+# hold endpoints are scan inputs, where one delay cell does the work of
+# several buffers.
 set hold_cells {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
-# Detailed routing passes. The second routed run held 850 to 1,200 markers,
-# all on M6, V6 and M7, from its fifth pass to its 43rd, each pass taking up
-# to four minutes, and was stopped; later passes clear nothing more.
+# detailed routing passes: later passes clear no more markers and take up to
+# four minutes each
 set route_end_iter 10
 
-# Partition outputs: every net from an output pin of u_mig to its clamp is
-# kept from repair. A buffer or delay cell there would stand in the always-on
-# domain with its input from the switched one, ahead of the isolation (the
-# hand-off's power-intent check found 12 hold cells there). Hold delay then
-# goes after the clamp. Called by each stage once the design is read.
+# Keep repair off the partition outputs
+# Every net from an output pin of u_mig to its clamp is held. A buffer or
+# delay cell there would stand in the always-on domain with its input from
+# the switched one, ahead of the isolation, so hold delay goes after the clamp.
 proc level_after_read {} {
   set block [ord::get_db_block]
   set mig [$block findInst u_mig]
