@@ -169,11 +169,11 @@ ci-place:
 
 # Every level from its netlist to GDS and the sign-off command on each, then
 # the ECO on the released top with its own sign-off, and the hand-off and the
-# project's own checks on the ECO's netlists. The top's sign-off runs beside
-# the ECO, and the ECO's sign-off beside its hand-off and simulations. Every
-# check runs even when another fails, and the run fails if any did.
-OWN_CHECKS := check-scan check-reset check-resets-rtl check-resets-netlist check-mbist check-poweroff \
-	check-poweroff-loss check-flat-timing check-targets
+# project's own checks on the ECO's netlists. The partition's sign-off runs
+# beside the top's build, the top's sign-off beside the ECO, and the ECO's
+# sign-off beside the simulations. The hand-off and the timing checks read
+# the ECO's sign-off parasitics, so they follow it. Every check runs even when
+# another fails, and the run fails if any did.
 OWN_NEGATIVE := check-scan-negative check-reset-negative check-mbist-negative check-poweroff-negative \
 	check-flat-timing-negative check-targets-negative check-resets-rtl-negative check-resets-rtl-ring-negative \
 	check-resets-holdoff-negative check-poweroff-loss-negative check-resets-netlist-negative \
@@ -181,11 +181,10 @@ OWN_NEGATIVE := check-scan-negative check-reset-negative check-mbist-negative ch
 
 signoff:
 	@status=0; \
-	$(MAKE) signoff-mig || status=1; \
 	$(MAKE) -j2 signoff-port eco-port || status=1; \
-	$(MAKE) -j4 signoff-eco handoff-eco eco-sims || status=1; \
-	$(MAKE) eco-timing || status=1; \
-	$(MAKE) eco-negatives || status=1; \
+	$(MAKE) -j3 signoff-eco eco-sims || status=1; \
+	$(MAKE) -j2 handoff-eco eco-timing || status=1; \
+	$(MAKE) -j3 eco-negatives || status=1; \
 	[ $$status -eq 0 ] && echo "signoff: every level and check passed" || { echo "signoff: some level or check failed"; exit 1; }
 
 # Continuous integration: the README's test command

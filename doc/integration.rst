@@ -611,6 +611,76 @@ and its source.
 The views come from the final build (runs/final_build.rst): make handoff ran on its ECO database,
 and the timing check on the hand-off SDCs passed in every mode and corner.
 
+After the ECO of the unread request bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-eco`` writes the same views to build/handoff_eco from the database of the ECO
+that removes the unread migration request bits (runs/eco_unread_request_bits.rst), with the
+power intent of the patched design. Its netlist leaves the partition outputs
+``mctx_req_wdata[191:138]`` unconnected, and its power intent lists 329 clamps, none for those
+54 outputs. The isolation check accepts an output with no clamp only where it drives nothing,
+and it must reject a netlist in which the loads of the clamp on ``mctx_req_valid`` read the
+partition's pin directly, and one in which a buffer reads ``mctx_req_wdata[150]``. On the ECO's
+database the hand-off passed, with the same figures on both SDCs in every mode and corner
+(build/handoff_eco_checks/timing/compare.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Worst setup slack
+     - Worst hold slack
+     - Unconstrained endpoints
+   * - func_on
+     - SS
+     - 8.338 ps
+     - 18.237 ps
+     - 0
+   * - func_on
+     - TT
+     - 148.155 ps
+     - 13.317 ps
+     - 0
+   * - func_on
+     - FF
+     - 222.725 ps
+     - 2.135 ps
+     - 0
+   * - func_off
+     - SS
+     - 8.338 ps
+     - 18.237 ps
+     - 159
+   * - func_off
+     - TT
+     - 147.933 ps
+     - 13.317 ps
+     - 159
+   * - func_off
+     - FF
+     - 222.497 ps
+     - 2.135 ps
+     - 159
+   * - shift
+     - SS
+     - 905.437 ps
+     - 34.537 ps
+     - 9,347
+   * - shift
+     - TT
+     - 971.628 ps
+     - 20.681 ps
+     - 9,347
+   * - shift
+     - FF
+     - 1,009.343 ps
+     - 11.245 ps
+     - 9,347
+
+These views come from the ECO stage run by hand on the final build's database. No release build
+has made them yet.
+
 Parasitics
 ~~~~~~~~~~
 

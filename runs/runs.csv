@@ -121,3 +121,5 @@ lmp_port_route,2026-12-26,fc9b071,lmp_port,route,-0.045,-2.842,0.004,0,0,9074.4
 lmp_port_7_eco1,2026-12-26,fc9b071,lmp_port,final,-0.004,-0.004,0.000,,,9080.5
 lmp_port_7_eco2,2026-12-26,fc9b071,lmp_port,final,0.008,0.000,0.002,,,9081.0
 lmp_port_final,2026-12-26,fc9b071,lmp_port,final,0.008,0.000,0.002,,,9081.0
+lmp_port_eco_trial1,2026-12-26,160cf51,lmp_port,eco,-0.151,,0.002,,0,
+lmp_port_eco_final,2026-12-26,444e2c0,lmp_port,eco,0.008,0.000,0.002,,0,9018.9

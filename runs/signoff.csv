@@ -34,3 +34,21 @@ lmp_port,setup_slack_ns,0.008057
 lmp_port,synth_cells,55643
 lmp_port,timed_endpoints,64169
 lmp_port,wire_length_um,605939
+lmp_port_eco,bench_capsule_cycles,2
+lmp_port_eco,bench_completion_cycles,2
+lmp_port_eco,bench_completion_latency,6
+lmp_port_eco,bench_cycles,14773
+lmp_port_eco,bench_snapshot_cycles,525
+lmp_port_eco,cell_area_um2,9026.74
+lmp_port_eco,core_area_um2,40189.5
+lmp_port_eco,die_area_um2,41990.4
+lmp_port_eco,excepted_endpoints,278
+lmp_port_eco,exceptions,22
+lmp_port_eco,hold_slack_ns,0.002134
+lmp_port_eco,max_delays_ns,1.111
+lmp_port_eco,period_ns,1.111
+lmp_port_eco,power_mw,55.1844
+lmp_port_eco,setup_slack_ns,0.008338
+lmp_port_eco,synth_cells,55306
+lmp_port_eco,timed_endpoints,63629
+lmp_port_eco,wire_length_um,604685

@@ -22,7 +22,8 @@ eco-synth: $(ECO)/synth.v
 
 $(ECO)/synth.v: $(ECO)/src/design.json flow/synth.tcl flow/settings/lmp_port.tcl flow/cell_count.py
 	cd $(ECO)/src && LEVEL=lmp_port OUT_DIR=.. $(YOSYS) -c flow/synth.tcl > ../synth.log 2>&1 || { tail -20 ../synth.log; exit 1; }
-	python3 flow/cell_count.py $@ --top lmp_port --units $(ECO)/cells_by_unit.txt
+	python3 flow/cell_count.py $@ --top lmp_port --units $(ECO)/cells_by_unit.txt --record runs/cells.csv \
+		--note "ORDER_WINDOW=$(ORDER_WINDOW) $(ECO_PATCHES)"
 
 .PHONY: eco-rtl eco-synth
 

@@ -61,9 +61,10 @@ if args.load:
     bits = [item.strip() for item in match.group(1).strip("{} \n").split(",")]
     index = len(bits) - 1 - int(bit)
     net = bits[index]
-    if re.fullmatch(r"\\?\w+(\[\d+\])? ?", net + " ") and "unconnected" not in net:
-        sys.exit(f"netlist_edit: {args.load} is on net {net}, which the netlist already has")
+    if not re.fullmatch(r"_NC\d+", net):
+        sys.exit(f"netlist_edit: {args.load} is on net {net}, not on one of the writer's unconnected names")
     bits[index] = "upf_bad_unclamped"
+    bits = [bit + " " if bit.startswith("\\") else bit for bit in bits]
     replaced = instance[:match.start(1)] + "{" + ",\n    ".join(bits) + "}" + instance[match.end(1):]
     cell = "\n wire upf_bad_unclamped;\n wire upf_bad_load;\n BUFx2_ASAP7_75t_R upf_bad_buffer (.A(upf_bad_unclamped),\n    .Y(upf_bad_load));"
     text = text[:start] + cell + replaced + text[end:]
