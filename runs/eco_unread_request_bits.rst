@@ -125,7 +125,9 @@ Sign-off and figures
 
 signoff run signoff/lmp_port_eco.toml (build/eco_signoff) passed 30 checks
 and failed only the record, because runs/signoff.csv had no row for the
-configuration yet. The [frozen] table holds ports, pins, pin order, outline,
+configuration yet. With --record (build/eco_record) it passed the same 30
+and wrote the configuration's 18 rows, and with --release (build/eco_release)
+it gave SIGNOFF PASS, 31 passed, the record 20 of 20 against those rows. The [frozen] table holds ports, pins, pin order, outline,
 the placement of every cell that stays, and M8, V8 and M9::
 
   PASS  frozen       9 of 9 items passed, 160 s

@@ -45,7 +45,7 @@ the SRAM views are typical only.
 | Static IR drop, lmp_mig | 0.6% | 0.39% (VDDM), 0.35% (VSS) | signoff ir, build/mig_signoff |
 | Power, lmp_mig | | 15.28 mW | same |
 | Sign-off of lmp_port, Release 1.1 | SIGNOFF PASS | SIGNOFF PASS: 29 passed; also with --record and --release | build/port_signoff, build/port_record, build/port_release of the final build |
-| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS: 30 passed with --record, which wrote the configuration's rows of runs/signoff.csv; the first run passed the same 30 and failed only the record, which had no rows yet; --release RELEASE_RESULT | build/eco_signoff, build/eco_record, build/eco_release |
+| Sign-off of the ECO | SIGNOFF PASS | SIGNOFF PASS: 30 passed with --record, which wrote the configuration's rows of runs/signoff.csv; the first run passed the same 30 and failed only the record, which had no rows yet; with --release SIGNOFF PASS, 31 passed, the record 20 of 20 against those rows | build/eco_signoff, build/eco_record, build/eco_release |
 | Cells removed by the ECO | at least the 335 of the dead-logic query | 374: the patch's 335 and 39 hold buffers of closed scan hops | signoff frozen, build/eco_signoff |
 | Cells added by the ECO | none | 0 | same |
 | Timing of the top | met in every mode and corner | met: setup +0.008 ns (SS), hold +0.002 ns (FF) | signoff slack, build/eco_signoff |
