@@ -37,4 +37,4 @@ date,commit,level,logic_cells,kit_cells,flops,clock_gates,macros,note
 2026-12-26,f2617df,lmp_port,42305,55643,9782,85,11,ORDER_WINDOW=32
 2026-12-26,fc9b071,lmp_mig,9852,11868,1740,11,4,
 2026-12-26,fc9b071,lmp_port,42305,55643,9782,85,11,ORDER_WINDOW=32
-2026-12-26,444e2c0,lmp_port,42035,55306,9674,85,11,ORDER_WINDOW=32 eco/unread_request_bits.patch
+2026-12-27,a44172d,lmp_port,42035,55306,9674,85,11,ORDER_WINDOW=32 eco/unread_request_bits.patch

@@ -90,7 +90,8 @@ flop to its scan input. Func_on at SS then failed by 151 ps, from
 u_qctx/u_mig_skid/spare_data[84] through ten HB4xp67 hold buffers (1.14 ns)
 to spare_data[133]/SI: the hop round a removed flop took the hold buffers of
 both hops it replaced, and sign-off times the scan inputs in the functional
-modes too (build/eco_signoff of that trial). The plan now keeps, for each
+modes too (the trial's sign-off run, setup report of func_on at SS, and the
+runs.csv row lmp_port_eco_trial1). The plan now keeps, for each
 run of removed flops, the longest of its hops' runs of hold buffers and
 removes the others, 39 buffers in all. The sign-off configuration's [frozen]
 exceptions (signoff/lmp_port_eco.removed.toml) are written by the same query,
@@ -227,6 +228,15 @@ were copied into build/lmp_port_eco. The first trial ran the same way at
   SDCs equal to the committed SDCs' in all 9 modes and corners, 329 clamps,
   54 partition outputs that drive nothing, and both new negatives of the
   isolation check rejected.
+
+Then make ran the ECO's part of make signoff at a44172d, in a build folder
+that held copies of the final build's databases of both levels: make
+eco-port, then signoff-eco with eco-sims, handoff-eco with eco-timing, and
+eco-negatives. Its synthesis gave the same counts, its plan matched the
+committed exceptions, and its DEF and netlist equal those of the run by hand
+byte for byte. Every phase passed: SIGNOFF PASS with 31 passed, the record
+among them, the same simulations, 27 of 27 flat timing checks, 0 failed
+targets, the hand-off, and every negative.
 
 No make signoff from a clean checkout has built the ECO yet, so Release 1.2
 is not declared.

@@ -123,3 +123,4 @@ lmp_port_7_eco2,2026-12-26,fc9b071,lmp_port,final,0.008,0.000,0.002,,,9081.0
 lmp_port_final,2026-12-26,fc9b071,lmp_port,final,0.008,0.000,0.002,,,9081.0
 lmp_port_eco_trial1,2026-12-26,160cf51,lmp_port,eco,-0.151,,0.002,,0,
 lmp_port_eco_final,2026-12-26,444e2c0,lmp_port,eco,0.008,0.000,0.002,,0,9018.9
+lmp_port_eco_final,2026-12-27,a44172d,lmp_port,eco,0.008,0.000,0.002,,0,9018.9

@@ -24,8 +24,10 @@ The figures of the top are those of the ECO that removes the unread migration re
 final build (runs/final_build.rst, `make signoff` from a clean checkout at fc9b071). Its sign-off
 configuration is signoff/lmp_port_eco.toml: the sign-off run build/eco_signoff, the record run
 build/eco_record and the release run build/eco_release. The hand-off and the project's checks
-ran on the ECO's netlists. The partition's figures are those of the final build, which the ECO
-does not touch. No `make signoff` from a clean checkout has run the ECO yet, so Release 1.2 is
+ran on the ECO's netlists. make then ran the ECO's part of make signoff at a44172d on copies
+of the final build's databases, and reproduced the ECO's DEF and netlist byte for byte with
+every sign-off item and check passing. The partition's figures are those of the final build,
+which the ECO does not touch. No `make signoff` from a clean checkout has run the ECO yet, so Release 1.2 is
 not declared (see Releases). Every figure that rests on an SRAM view is an estimate, because
 the SRAM views are typical only.
 
