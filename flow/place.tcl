@@ -139,20 +139,55 @@ if {$level eq "lmp_port"} {
 # the cells are legal and every supply pin is on the grid
 if {[info exists ::env(PLACE_STOP)]} {
   estimate_parasitics -placement
-  # Scan outputs have no path until the chains are stitched after placement,
-  # so they alone are let through.
-  tee -quiet -variable findings {check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+
+  # List the timer's findings by name
+  tee -quiet -variable findings {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+
+  # Sort each listed name under its class
   set open {}
+  set class ""
+  set endpoints_counted 0
+  set endpoints_listed 0
+  set scan_outputs 0
   foreach line [split $findings "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string match "Warning: There * unconstrained endpoint*" $line] || [string match {scan_out\[*\]} $line]} {
+    if {[string trim $line] eq ""} {
       continue
     }
-    lappend open $line
+    if {[regexp {^Warning: There (?:is|are) ([0-9]+) (.+)\.$} $line - count class]} {
+      if {[regexp {^unconstrained endpoints?$} $class]} {
+        incr endpoints_counted $count
+      } else {
+        lappend open $line
+      }
+      continue
+    }
+    if {$class eq "" || ![regexp {^  (\S+)$} $line - name]} {
+      lappend open "check_setup printed an unread line: [string trim $line]"
+      continue
+    }
+    if {![regexp {^unconstrained endpoints?$} $class]} {
+      continue
+    }
+    incr endpoints_listed
+
+    # Scan outputs have no path until the chains are stitched after
+    # placement, so they alone are let through.
+    if {$name eq "scan_out" || [string match {scan_out\[*\]} $name]} {
+      incr scan_outputs
+      continue
+    }
+    lappend open "$name is unconstrained"
   }
 
-  # The timer reports no output port as unconstrained, so look for a delay or
-  # a case value on every data port in the constraints as read
+  # Fail when check_setup names fewer endpoints than it counts, since an
+  # unnamed endpoint would pass unseen
+  if {$endpoints_listed != $endpoints_counted} {
+    lappend open "check_setup counted $endpoints_counted unconstrained endpoints and named $endpoints_listed"
+  }
+  puts "place: $scan_outputs unconstrained scan outputs let through before stitching"
+
+  # check_setup lists no input port, so look for a delay or a case value on
+  # every data port in the constraints as read
   write_sdc $out_dir/constraints_as_read.sdc
   set handle [open $out_dir/constraints_as_read.sdc]
   set constraints [read $handle]
@@ -177,6 +212,7 @@ if {[info exists ::env(PLACE_STOP)]} {
     puts $findings
     error "place: the constraints leave [llength $open] findings: [lrange $open 0 4]"
   }
+
   # Legalize, so that the keep-outs and the rails can be checked
   detailed_placement
   check_supplies
