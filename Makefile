@@ -25,7 +25,7 @@ stage = LEVEL=$(1) OUT_DIR=$(2) THREADS=$(THREADS) SDC=$(4) $(5) $(OPENROAD) flo
 	|| { tail -20 $(2)/$(3)$(6).log; exit 1; }
 
 .PHONY: signoff all place synth-mig floorplan-mig place-mig abstract-mig synth-port floorplan-port place-port \
-	model ci ci-function ci-function-eco ci-model-tests ci-early ci-place check-floorplan bumps picture summary-picture spec-tables clean
+	model ci ci-function ci-model-tests ci-early ci-place check-floorplan bumps picture summary-picture spec-tables clean
 
 all: place
 
@@ -168,12 +168,14 @@ ci-place:
 	@echo "ci-place: passed"
 
 # Every level from its netlist to GDS and the sign-off command on each, then
-# the ECO on the released top with its own sign-off, and the hand-off and the
-# project's own checks on the ECO's netlists. The partition's sign-off runs
-# beside the top's build, the top's sign-off beside the ECO, and the ECO's
-# sign-off beside the simulations. The hand-off and the timing checks read
-# the ECO's sign-off parasitics, so they follow it. Every check runs even when
-# another fails, and the run fails if any did.
+# the hand-off and the project's own checks on the final netlists. The
+# partition's sign-off runs beside the top's build. The simulations need only
+# the netlists and run beside the hand-off, while flat timing and the targets
+# read the top's sign-off parasitics. Every check runs even when another
+# fails, and the run fails if any did.
+OWN_SIMS := check-scan check-reset check-resets-rtl check-resets-netlist check-mbist check-poweroff \
+	check-poweroff-loss
+OWN_TIMING := check-flat-timing check-targets
 OWN_NEGATIVE := check-scan-negative check-reset-negative check-mbist-negative check-poweroff-negative \
 	check-flat-timing-negative check-targets-negative check-resets-rtl-negative check-resets-rtl-ring-negative \
 	check-resets-holdoff-negative check-poweroff-loss-negative check-resets-netlist-negative \
@@ -181,17 +183,17 @@ OWN_NEGATIVE := check-scan-negative check-reset-negative check-mbist-negative ch
 
 signoff:
 	@status=0; \
-	$(MAKE) -j2 signoff-port eco-port || status=1; \
-	$(MAKE) -j3 signoff-eco eco-sims || status=1; \
-	$(MAKE) -j2 handoff-eco eco-timing || status=1; \
-	$(MAKE) -j3 eco-negatives || status=1; \
+	$(MAKE) -j2 signoff-port || status=1; \
+	$(MAKE) -j3 -k handoff $(OWN_SIMS) || status=1; \
+	$(MAKE) -j2 -k $(OWN_TIMING) || status=1; \
+	$(MAKE) -j3 -k $(OWN_NEGATIVE) || status=1; \
 	[ $$status -eq 0 ] && echo "signoff: every level and check passed" || { echo "signoff: some level or check failed"; exit 1; }
 
 # Continuous integration: the README's test command
 ci:
 	@mkdir -p $(CI)
 	$(MAKE) sram-views
-	$(MAKE) -j4 --output-sync=target ci-function ci-function-eco ci-model-tests ci-place
+	$(MAKE) -j4 --output-sync=target ci-function ci-model-tests ci-place
 	$(MAKE) ci-early
 	@echo "ci: passed"
 
@@ -202,12 +204,6 @@ ci-function:
 	signoff run signoff/lmp_port.toml --only lock,design,bench,coverage,mutants --out $(CI)/function_port
 	@echo "ci-function: lock, design and bench of lmp_mig where it stands"
 	signoff run signoff/lmp_mig.toml --only lock,design,bench --out $(CI)/function_mig
-
-# Sign-off's function checks of the ECO's patched RTL, with the bench unchanged
-ci-function-eco: eco-rtl
-	@mkdir -p $(CI)
-	@echo "ci-function-eco: lock, design and bench of the patched RTL"
-	signoff run signoff/lmp_port_eco.toml --only lock,design,bench --out $(CI)/function_eco
 
 # Reference model tests and the replay of traced bench runs
 ci-model-tests:
@@ -234,4 +230,3 @@ include scripts/sims_scan.mk
 include scripts/sims_power.mk
 include scripts/sims_resets.mk
 include scripts/checks_timing.mk
-include scripts/eco.mk

@@ -257,7 +257,9 @@ Completion entry
      - unchanged
 
 A back-end CID that matches no command in flight, or the generation of a finished one, is a
-stray. The port drops it, sets ERR_STATUS bit 0 and counts it in STRAY_COUNT.
+stray. The port drops it, sets ERR_STATUS bit 0 and counts it in STRAY_COUNT. A late duplicate
+is taken as a completion when its tag has been given out again with the same generation, which
+the port's 6-bit count of allocations repeats every 64 allocations.
 
 The SQ head of a command is the queue's head after that capsule. A completion reports it unless
 the queue already reported a newer head. The port compares heads within half the SQ size, so an
@@ -268,6 +270,19 @@ slots from the queue's CQ tail and advances it by one per entry, and the phase s
 flips each time the tail wraps. An entry for slot s leaves only while
 ``(s - head) mod 2^size < 2^size - 1``, where head is the CQ head that the host last wrote. Until
 then the entry is parked inside the port, and entries of other queues pass it.
+
+The port takes a capsule only while the queue's CQ has a slot for its completion. A capsule is
+rejected when the queue's outstanding commands and the entries between CQ head and CQ tail
+already fill the ``2^size - 1`` usable slots, which is when ``(submitted - head) mod 2^size =
+2^size - 1``, where submitted counts the capsules that the queue took before this one. The head
+is the last CQ head written by the doorbells taken on fab_db in the same cycle as the capsule's
+first beat or earlier. A doorbell taken later may or may not count. A capsule rejected for room
+sets ERR_STATUS bit 2, as one rejected for its queue's state does. An entry therefore waits for
+room only for the few cycles until the port has applied the CQ head that let its capsule in, and
+a host that leaves its CQ full holds back only its own capsules. This holds while each host
+moves its CQ head only forward over entries it has taken. A CQ head written backward, or beyond
+the CQ tail, can park entries until the host corrects it, and while that queue's entries fill
+the port's ordering window no completion of any queue is taken.
 
 Each completion reads the queue's interrupt word. With the mask clear it leaves with fab_cq_irq
 at 1 and fab_cq_vector set. With the mask set it leaves with fab_cq_irq at 0 and sets pending. A
@@ -292,8 +307,13 @@ Doorbell and reject
    * - 63:25
      - reserved, returned unchanged in a reject
 
-A reject has no effect on any queue. For a rejected capsule the fabric engine sends the whole
-capsule again to the queue's current owner. For a rejected doorbell it sends the newest value it
+A capsule is rejected when its queue is not ACTIVE, or when the queue's CQ has no slot for its
+completion (see Completion entry). A reject has no effect on any queue. For a rejected capsule
+the fabric engine sends the whole capsule again to the queue's current owner. A capsule rejected
+for room is taken only after a CQ head doorbell of its queue, so the fabric engine holds it back
+until it has sent one and goes on with the capsules of other queues meanwhile. The port treats
+each capsule alone. Either command of a fused pair can be rejected while the other is taken, and
+a fused pair needs a CQ with at least two usable slots (CQ size 2 or more). For a rejected doorbell it sends the newest value it
 holds for that queue and pointer, in order with its other doorbells, and never the returned
 word, because a stale pointer sent again would move the pointer backward.
 
@@ -315,7 +335,7 @@ Queue states
      - taken
    * - 1
      - ACTIVE
-     - forwarded
+     - forwarded while the CQ has room
      - applied
      - taken
    * - 2
@@ -491,7 +511,8 @@ event in the same cycle wins over the clear.
      - MIG_CTRL
      - WO
      - 
-     - [0] start outgoing migration, [1] abort it
+     - [0] start outgoing migration, [1] abort it. An abort written with a start, or while the
+       engine is idle, has no effect.
    * - 0x11
      - MIG_BASE
      - RW
@@ -584,21 +605,24 @@ event in the same cycle wins over the clear.
      - Q_OUTSTANDING
      - RO
      - 
-     - [15:0] submitted minus completed
+     - [11:0] submitted minus completed
 
 Q_CFG is a plain register in the ring node. It reads back as written and acts only when a queue
 is created.
 
 Registers 0x21 and 0x23 to 0x28 belong to the queue that Q_SEL names and are served by the
 queue-context engine. Writing 1 to Q_STATE of a FREE queue creates it when both sizes in Q_CFG
-are 1 to 12. Creation sets SQ tail, SQ head, CQ tail, CQ head and both counts to 0, the phase to 1,
-the binding and sizes from Q_CFG, and the interrupt word to 0. Writing 0 to Q_STATE of an ACTIVE
-queue with nothing outstanding deletes it. While the outgoing and incoming states in MIG_STATUS
-are both 0, Q_STATE also takes the recovery writes: 0 to a PENDING or RELEASING queue frees it,
-and 1 to a RELEASING queue makes it ACTIVE with its context as it is. Both states read 0 while
-the migration domain is clamped. The queue-context engine refuses every other Q_STATE write, a Q_IRQ write while the queue is PENDING or RELEASING, and any write to 0x24 to 0x28. A
-refused write changes nothing but ERR_STATUS bit 3, and its frame still comes back done, because
-writes are posted. Reads of 0x23 to 0x28 return 0 while the queue is FREE.
+are 1 to 12. Creation sets SQ tail, SQ head, CQ tail, CQ head, the last SQ head reported and
+both counts to 0, the phase to 1, the binding and sizes from Q_CFG, and the interrupt word to 0.
+Writing 0 to Q_STATE of an ACTIVE queue with nothing outstanding deletes it. While the outgoing
+and incoming states in MIG_STATUS are both 0, Q_STATE also takes the recovery writes: 0 to a
+PENDING or RELEASING queue frees it, and 1 to a RELEASING queue makes it ACTIVE with its context
+as it is. Both states read 0 while the migration domain is clamped. The queue-context engine
+refuses every other Q_STATE write, a Q_IRQ write while the queue is PENDING or RELEASING, and
+any write to 0x24 to 0x28. A refused write changes nothing but ERR_STATUS bit 3, and its frame
+still comes back done, because writes are posted. Reads of 0x23 to 0x28 return 0 while the queue
+is FREE. A delete leaves the interrupt word as it was, so a Q_IRQ write to a FREE queue can send
+an interrupt-only beat. Creation clears the word.
 
 The outgoing state in MIG_STATUS is 0 idle, 1 quiesce, 2 drain, 3 snapshot and stream, 4 wait for
 ACK, 5 release, 6 COMMIT, 7 free, 8 abort, 9 wait for the ACK of COMMIT. The incoming state is
@@ -614,14 +638,16 @@ Migration
 ---------
 
 An outgoing migration starts with MIG_CTRL bit 0 and uses MIG_BASE, MIG_COUNT and MIG_TARGET as
-they are at that moment. Queue MIG_BASE + i, modulo 256, goes to peer slot MIG_TARGET + i. The
-whole range goes from ACTIVE to QUIESCED at once, or nothing changes and the start fails with
-error 1. Each queue then drains and goes to FROZEN as the IMAGE carries it. On an ACK with the
-IMAGE's number the range goes to RELEASING. The port then sends a COMMIT with each queue's SQ tail
-and CQ head after every doorbell it applied, and its interrupt bits 9:0, and waits for the peer's
-ACK of the COMMIT. On that ACK the range goes to FREE and MIG_STATUS bit 4 is set. Without it
-within MIG_COMMIT_TIMEOUT, counted from the start of the COMMIT, the range stays RELEASING and
-the outgoing error is 6. A start while the engine is busy is ignored.
+they are at that moment. Queue MIG_BASE + i, modulo 256, goes to peer slot MIG_TARGET + i. Each
+IMAGE carries the next image number (1 after rst_n), and one given up before its header leaves
+uses a number too. The whole range goes from ACTIVE to QUIESCED, 16 queues a cycle in queue-ID
+order, or nothing changes and the start fails with error 1. Each queue then drains and goes to
+FROZEN as the IMAGE carries it. On an ACK with the IMAGE's number the range goes to RELEASING.
+The port then sends a COMMIT with each queue's SQ tail and CQ head after every doorbell it
+applied, and its interrupt bits 9:0, and waits for the peer's ACK of the COMMIT. On that ACK the
+range goes to FREE and MIG_STATUS bit 4 is set. Without it within MIG_COMMIT_TIMEOUT, counted
+from the start of the COMMIT, the range stays RELEASING and the outgoing error is 6. A start
+while the engine is busy is ignored.
 
 With MIG_RX_CTRL set and its engine idle, the port takes an IMAGE and checks it at the trailer.
 It answers NAK on a CRC error, on a target slot that is not FREE, or on a malformed message, and
@@ -688,6 +714,11 @@ Where requests meet
 Capsule and completion of one queue
   A capsule changes word S and a completion word C, and the completion reports the SQ head from
   its own tracker entry. They do not interact, and their relative order is free.
+
+Capsule and CQ head doorbell of one queue
+  The capsule's room check counts the doorbell when the doorbell was taken in the same cycle as
+  the capsule's first beat or earlier (see Completion entry). For a doorbell taken later the
+  order is free.
 
 Two completions, or two capsules, of one queue
   Each read-modify-write loop forwards the newest value to the next item of the same queue, so
@@ -762,8 +793,8 @@ Resets
      - the ring pass-through, and the contents of every SRAM
    * - ring_rst_n alone
      - 8 ring_clk cycles
-     - the ring pass-through registers and both halves of the ring handshake
-     - every clk-domain register and all traffic
+     - the ring node's request buffer and last read data, and both halves of the ring handshake
+     - the ring pass-through, every clk-domain register and all traffic
 
 Both resets are synchronised into both domains. Frames keep passing the node during either
 reset, with frames addressed to it marked not taken.

@@ -343,5 +343,6 @@ MIG_RX_CTRL are left out. The fabric engine's route moves at activation, with no
 The pipeline model has two queues in one SRAM pair and sends doorbells and READs to queue 0
 only, with doorbell values up to 2 and counts of one bit. It leaves out the interrupt word
 and its one-entry write buffer, INSTALL and COMMIT_APPLY writes through the access port, the
-capsule state check and the CQ full check. The merge buffer has one entry per queue and word,
-so a full buffer that stalls fab_db is not modelled.
+capsule state check and the CQ full check. It also leaves out the copy of the CQ head in word
+S, its merge buffer and the capsule's room check that reads both. The merge buffer has one
+entry per queue and word, so a full buffer that stalls fab_db is not modelled.

@@ -181,7 +181,11 @@ because a reissued stale value could move a pointer backward.
 
 lmp_reject serves capsule rejects and doorbell rejects on alternate cycles into a two-entry
 skid buffer that drives fab_rej. Each kind keeps its own order, and the order between the two
-kinds is free.
+kinds is free. Capsule rejects come from two places, the capsule path's check stage (queue
+state) and its write stage (CQ room). A reject for room and a reject for state of the next
+capsule can arrive in the same cycle, so lmp_reject holds the state reject in a spare register
+and serves the spare, then the reject for room, then a new reject for state. That keeps their
+order and lets rejects leave at one every two cycles.
 
 Tracker entry
 ~~~~~~~~~~~~~
@@ -233,10 +237,12 @@ only by completions, so each traffic stream uses at most half of a read port.
      - SQ size, log2 of the entry count (1 to 12)
    * - 35:28
      - Back-end queue binding (be_sq_qid)
-   * - 51:36
+   * - 47:36
      - Submitted count
+   * - 51:48
+     - CQ size, log2, the same as in word C
    * - 63:52
-     - Reserved, 0
+     - CQ head (written by doorbells), the same as in word C
 
 .. list-table::
    :header-rows: 1
@@ -258,9 +264,10 @@ only by completions, so each traffic stream uses at most half of a read port.
    * - 63:57
      - Reserved, 0
 
-Outstanding commands of a queue are the submitted count minus the completed count,
-modulo 2^16. A CQ slot s has room while ``(s - head) mod 2^size < 2^size - 1``, so the CQ is
-full when the slot at CQ tail is the one just before the CQ head. A completion reports the SQ
+Outstanding commands of a queue are the submitted count minus bits 11:0 of the completed
+count, modulo 2^12, which is exact because at most 1,024 commands are in flight. A CQ slot s
+has room while ``(s - head) mod 2^size < 2^size - 1``, so the CQ is full when the slot at CQ
+tail is the one just before the CQ head. A completion reports the SQ
 head from its tracker entry, unless that head lies 1 to ``2^(size-1) - 1`` entries behind the
 last head reported, counted within the SQ size, in which case the last head is reported
 again. The reported head therefore never goes backward while the outstanding commands of a
@@ -268,8 +275,34 @@ queue span less than half its SQ.
 
 Each unit writes only its own fields, under the write mask of the register file. Capsules
 write SQ head and submitted count. Completions write CQ tail, phase, completed count and
-last SQ head reported. Doorbells write SQ tail or CQ head. Creation and INSTALL write whole
-words, and COMMIT_APPLY writes SQ tail and CQ head alone.
+last SQ head reported. Doorbells write SQ tail, or CQ head in both words. Creation and
+INSTALL write whole words, and COMMIT_APPLY writes SQ tail and both CQ heads alone.
+
+CQ room for capsules
+~~~~~~~~~~~~~~~~~~~~
+
+be_cq has no flow control per queue, so a completion that finds its CQ full can only wait
+inside the port, and a host can leave its CQ full for as long as it likes. The port
+therefore takes a capsule only while its CQ has a slot for the capsule's completion. The
+capsule path reads word S, which carries a copy of the CQ head and the CQ size, and refuses
+the capsule when
+
+``(submitted - CQ head) mod 2^size = 2^size - 1``
+
+with the submitted count before the capsule and the CQ size as size. Because the CQ tail
+moves with the completed count, the left side equals the outstanding commands plus the
+entries between CQ head and CQ tail, so a refused capsule would be one more than the CQ's
+``2^size - 1`` usable slots. A refused capsule is rejected like a capsule of a queue that is
+not ACTIVE, takes no tag and changes no context. The fabric engine sends it again, and it is
+taken once a CQ head doorbell has made room.
+
+Every completion in flight therefore has a slot with room when it arrives, whatever its
+host does, and entries never wait for a host in lmp_cord. A completion can still find its
+slot without room for a few cycles when the CQ head that let its capsule in has reached
+word S before word C, and it then parks until lmp_cord sees that head. This holds only
+while hosts move their CQ heads forward over entries they have taken, as NVMe requires. A
+CQ head written backward, or beyond the CQ tail, can park entries until the host writes a
+correct head, and while the window is full of them no completion of any queue is taken.
 
 Interrupt word
 ~~~~~~~~~~~~~~
@@ -384,8 +417,8 @@ made.
      - ACTIVE
      - Q_STATE write of 1 while both engines are idle (recovery)
 
-A delete reads both words and takes effect only if the submitted and completed counts are
-equal, no capsule of the queue is in flight and no completion of the queue is in lmp_cq_path
+A delete reads both words and takes effect only if the submitted count equals bits 11:0 of the
+completed count, no capsule of the queue is in flight and no completion of the queue is in lmp_cq_path
 or lmp_cord. While it runs, the capsule state check treats the queue as not ACTIVE. Outside the migration
 engine, PENDING and RELEASING are left only by the recovery writes of Q_STATE and by rst_n,
 which frees every queue. See Known protocol faults.
@@ -420,18 +453,23 @@ Capsule path
      - check stage
      - An accepted capsule counts as in flight from here, so a drain check that follows the
        state change always sees it. A rejected first beat goes to lmp_reject and its second
-       beat is dropped. An accepted first beat enters the read stage when the tracker offers
-       a free tag, takes the tag and the generation, and reads word S.
+       beat is dropped. An accepted first beat enters the read stage and reads word S, and
+       CQ head doorbells of its queue are looked up in the CQ head buffer of word S and in
+       the doorbell intake.
    * - 3
      - read stage
      - Word S returns. A first beat of the same queue still in the write stage, or written in
-       the read cycle, supplies the newest SQ head and submitted count instead.
+       the read cycle, supplies the newest SQ head and submitted count instead, and the
+       newest CQ head found by the lookup replaces the one read. The CQ room check decides
+       (section CQ room for capsules).
    * - 4
      - write stage
-     - SQ head advances by one within the SQ size and the submitted count by one. As the beat
-       leaves: masked word S write, tracker entry into the tracker's write register, CID
-       replaced by ``{generation, tag}``, binding onto be_sq_qid, beat into the two-entry
-       output skid buffer.
+     - A first beat with room waits until the tracker offers a free tag, and takes the tag and
+       the generation. SQ head advances by one within the SQ size and the submitted count by
+       one. As the beat leaves: masked word S write, tracker entry into the tracker's write
+       register, CID replaced by ``{generation, tag}``, binding onto be_sq_qid, beat into the
+       two-entry output skid buffer. A first beat without room leaves to lmp_reject instead,
+       and its second beat is dropped.
    * - 5
      - be_sq
      - be_sq_valid with the first beat. The second beat follows in cycle 6.
@@ -440,6 +478,22 @@ The tracker writes the entry and sets its valid bit in cycle 5, or in cycle 6 wh
 completion path reads the same bank in cycle 5. The second beat passes the same stages one
 cycle behind the first and touches no SRAM. The capsule path takes a capsule every two cycles,
 which is one beat a cycle.
+
+A capsule rejected for room reaches lmp_reject from the write stage, two cycles later than a
+capsule rejected for its state. The reject from the write stage goes first when both wait, and
+since the next capsule reaches the check stage only after this one's second beat has left it,
+capsule rejects keep their order. A capsule counts as in flight for the drain until its word S
+write or its reject. The tracker bank that gives out a tag offers no other until that tag's
+entry is written and its search has seen the valid bit, so a tag taken in the write stage is
+never offered twice.
+
+A CQ head doorbell taken on fab_db in the same cycle as a capsule's first beat, or earlier, is
+by the capsule's word S read either in word S, in the merge buffer, or still in the doorbell
+intake, where it waits while a merge buffer it needs is full. The read stage looks in all three
+places, and the newest value wins, so the room check counts every such doorbell. A doorbell in
+the intake counts even before its state check, because the capsule's queue has passed its own
+check as ACTIVE and the doorbell will be applied. A doorbell taken after the capsule may or may
+not count.
 
 Completion path
 ~~~~~~~~~~~~~~~
@@ -524,13 +578,16 @@ Doorbell intake
 ~~~~~~~~~~~~~~~
 
 A doorbell taken on fab_db in cycle 0 leaves the intake skid buffer in cycle 1, where its
-queue state decides. In ACTIVE, QUIESCED and FROZEN it goes into the merge buffer of its
-context SRAM (queue ID bit 0 and pointer kind), and otherwise to lmp_reject. Each merge buffer
-holds four rows, keyed by row, and the last value for a row wins. A buffer writes its field
-under the mask in any cycle in which neither traffic nor the access stage writes that SRAM,
-earliest in cycle 2. A doorbell merged into an entry in the cycle that the entry writes keeps
-the entry valid with the newer value. The intake stalls while the buffer of the doorbell's
-SRAM is full with other rows.
+queue state decides. In ACTIVE, QUIESCED and FROZEN it goes into the merge buffers of its
+pointer, and otherwise to lmp_reject. Queue ID bit 0 picks the pair of context SRAMs. An SQ
+tail goes into the SQ tail buffer of word S. A CQ head goes into the CQ head buffer of word C
+and, in the same cycle, into the CQ head buffer of word S, which holds the copy that the
+capsule path's room check reads. Each merge buffer holds four rows, keyed by row, and the
+last value for a row wins. A buffer writes its field under the mask in any cycle in which
+neither traffic nor the access stage writes that SRAM, earliest in cycle 2, and on word S the
+SQ tail buffer goes before the CQ head buffer. A doorbell merged into an entry in the cycle
+that the entry writes keeps the entry valid with the newer value. The intake stalls while a
+buffer that the doorbell needs is full with other rows.
 
 A CQ head is announced to lmp_cord in the cycle after its merge buffer writes it into word C.
 At most one CQ head write lands in a cycle (the odd queues' buffer waits while the even
@@ -565,13 +622,13 @@ pipeline. The partition's requests enter a two-entry skid buffer that isolation 
    * - 3
      - access stage
      - Each part (word S read or write, word C read or write, interrupt access) issues when
-       its port is free. Context writes also wait while a doorbell for the row is in the merge
-       buffer. A single-queue state change is written when the last part issues.
+       its port is free. Context writes also wait while a doorbell for the row is in a merge
+       buffer of that SRAM. A single-queue state change is written when the last part issues.
    * - 4
      - capture
-     - Read data is captured. A doorbell value still in the merge buffer for the row is laid
-       over the SRAM field, so a read reflects every doorbell that passed the state check
-       in an earlier cycle.
+     - Read data is captured. A doorbell value that waited in a merge buffer for the row in
+       the read cycle is laid over the SRAM field, so a read reflects every doorbell that
+       passed the state check in an earlier cycle.
    * - 5
      - response
      - The response is assembled. SQ tail and CQ head are masked to the queue size.
@@ -620,7 +677,10 @@ Hold
   reaches ORDER_WINDOW - 8 (24 at 32 entries), which leaves room for every completion still
   on its way and two spare entries. It also rises when a parked write has taken the park
   buffer's port from a ready release, and then stays until no picked entry remains, so that a
-  backlog drains at the full output rate instead of the arrival rate.
+  backlog drains at the full output rate instead of the arrival rate. Because the capsule path
+  takes a capsule only with room for its completion, an entry waits for room only until the
+  CQ head that let its capsule in reaches word C, and the hold follows back-pressure on fab_cq,
+  never a host that leaves its CQ full.
 
 The ordering unit's own test measured the latency after back-pressure with one queue taking a
 completion every two cycles and fab_cq_ready held low for 40 cycles. The first beat leaves one
@@ -652,8 +712,9 @@ In each cycle each port goes to the first requester in the list that asks for it
    * - 
      - write, bit mask
      - 1. Traffic: word S of a capsule (cycle 4) or word C of a completion (cycle 5).
-       2. The access stage, when no doorbell for the row waits in the merge buffer.
-       3. The merge buffer of that SRAM.
+       2. The access stage, when no doorbell for the row waits in a merge buffer of that SRAM.
+       3. The SQ tail buffer (word S) or the CQ head buffer (word C) of that SRAM.
+       4. The CQ head buffer of word S.
    * - Interrupt SRAM, fakeram_256x64
      - single
      - 1. Completion read (cycle 3). 2. Completion write buffer. 3. Access write buffer.
@@ -819,7 +880,8 @@ with 1, and an event in the same cycle wins over the clear.
      - MIG_CTRL
      - WO, reads 0
      - 
-     - [0] start outgoing, [1] abort outgoing
+     - [0] start outgoing, [1] abort outgoing. An abort written with a start, or while the
+       engine is idle, has no effect.
    * - 0x11
      - MIG_BASE
      - RW
@@ -917,13 +979,14 @@ with 1, and an event in the same cycle wins over the clear.
      - Q_OUTSTANDING
      - RO
      - 
-     - [15:0] submitted minus completed
+     - [11:0] submitted minus completed
 
 Registers 0x21 and 0x23 to 0x28 are served by lmp_qctx through the access port. A refused
 write changes nothing but ERR_STATUS bit 3, and writes to 0x24 to 0x28 are refused. Reads of
-0x23 to 0x28 return 0 while the queue is FREE. Creating a queue sets SQ tail, SQ head, CQ tail,
-CQ head and both counts to 0, the phase to 1, sizes and binding from Q_CFG, and the interrupt
-word to 0.
+0x23 to 0x28 return 0 while the queue is FREE. A delete leaves the interrupt word as it was, so
+a Q_IRQ write to a FREE queue can send an interrupt-only beat. Creation clears the word.
+Creating a queue sets SQ tail, SQ head, CQ tail, CQ head, the last SQ head reported and both
+counts to 0, the phase to 1, sizes and binding from Q_CFG, and the interrupt word to 0.
 
 The recovery writes of Q_STATE clear the copies that a fault leaves behind (see Known protocol
 faults). They are taken only while the outgoing and the incoming state in MIG_STATUS are both
@@ -950,12 +1013,15 @@ while the engine is not idle is ignored.
    capsule that passed the check is seen by the drain (finding R5).
 2. Drain. The engine sends a DRAIN_CHECK for each queue in range order, one request every two
    cycles with up to eight outstanding. A check passes when the queue has nothing outstanding,
-   no capsule between the state check and its word S write, and no completion in lmp_cq_path
+   no capsule between the state check and its word S write or its reject for room, and no
+   completion in lmp_cq_path
    or lmp_cord. A failed check rewinds the walk to that queue and discards the answers behind
    it. A drain timeout aborts with error 2.
 3. Snapshot and stream. A SNAPSHOT for each queue moves it to FROZEN and reads word S, word C
    and the interrupt word into the outgoing shadows. The IMAGE leaves on peer_tx as the
-   shadows fill. The image number counts up by one when the IMAGE is handed to the framer.
+   shadows fill. The image number counts up by one when the framer takes the IMAGE, at the
+   start of the snapshot and before its header leaves, so the first IMAGE after rst_n carries
+   1 and an IMAGE given up before its header leaves still uses its number.
    The last image number is kept in the top and survives a power-down of the partition.
 4. Wait for the answer. An ACK or NAK counts only while the engine waits for it and only with
    the image number of its IMAGE. Any other answer is dropped and sets incoming error 3.
@@ -1140,7 +1206,8 @@ The counters saturate. The reset value 0x0100 is 4,096 cycles, 4.6 us.
    * - IMAGE gap
      - MIG_COMMIT_TIMEOUT
      - restarted at every beat of an IMAGE
-     - IDLE, error 3, no answer
+     - IDLE, error 3, no answer. A beat in the cycle in which the timeout shows ends the
+       IMAGE, unless it is the trailer.
 
 Aborts
 ~~~~~~
@@ -1298,7 +1365,9 @@ register, so at most one request leaves every two cycles, and keeps up to eight 
 Partition ports
 ~~~~~~~~~~~~~~~
 
-lmp_mig connects to the top through these ports. Every output passes a clamp in lmp_clamp.
+lmp_mig connects to the top through these ports. Every output passes a clamp in lmp_clamp,
+except mctx_req_wdata[191:138], the reserved bits of the interrupt word, which the top leaves
+unconnected.
 
 .. list-table::
    :header-rows: 1
@@ -1513,19 +1582,20 @@ Power control
 Power intent
 ~~~~~~~~~~~~
 
-The power intent has two domains. PD_TOP is the top on VDD and PD_MIG is ``u_mig`` on VDDM,
-and both share VSS, joined in metal. The board switches VDDM under mig_pwr_en, so the design
-holds no power switch. The power states are MIG_ON (VDD and VDDM on) and MIG_OFF (VDDM off).
-Every output of PD_MIG is isolated to 0 by one AND2x2_ASAP7_75t_R in lmp_clamp, placed in the
-always-on rows beside the partition pin that it gates and supplied from VDD. The isolation
-signal is the top's net ``mig_pass`` (driven by u_pwr_ctrl), active low. Clamps hold valid, ready, request and status
-lines at 0, so while the partition is clamped peer_tx_valid, peer_rx_ready, mctx_req_valid
-and mstat_commit_busy are 0. In the same cycles the partition sees peer_rx_valid,
-peer_tx_ready and mctx_req_ready at 0, each gated by the isolation signal in the top, so that
-the partition never counts a beat or a request as taken that the clamped pins did not pass
-(reset run rst_n and partition, in the run record of the project's checks). An access request
-that the partition makes in WAKE, such as the QUIESCE of a MIG_CTRL start written then, waits
-at its pins and is taken once the state reaches ON (bench run wake_start).
+The power intent has two domains. PD_TOP is the top on VDD and PD_MIG is ``u_mig`` on VDDM, and
+both share VSS, joined in metal. The board switches VDDM under mig_pwr_en, so the design holds
+no power switch. The power states are MIG_ON (VDD and VDDM on) and MIG_OFF (VDDM off). Every
+output of PD_MIG that the top reads is isolated to 0 by one AND2x2_ASAP7_75t_R in lmp_clamp,
+placed in the always-on rows beside the partition pin that it gates and supplied from VDD. The
+54 outputs mctx_req_wdata[191:138] drive nothing in the top and have no clamp. The isolation
+signal is the top's net ``mig_pass`` (driven by u_pwr_ctrl), active low. Clamps hold valid,
+ready, request and status lines at 0, so while the partition is clamped peer_tx_valid,
+peer_rx_ready, mctx_req_valid and mstat_commit_busy are 0. In the same cycles the partition sees
+peer_rx_valid, peer_tx_ready and mctx_req_ready at 0, each gated by the isolation signal in the
+top, so that the partition never counts a beat or a request as taken that the clamped pins did
+not pass (reset run rst_n and partition, in the run record of the project's checks). An access
+request that the partition makes in WAKE, such as the QUIESCE of a MIG_CTRL start written then,
+waits at its pins and is taken once the state reaches ON (bench run wake_start).
 
 Sequence
 ~~~~~~~~
@@ -1674,8 +1744,9 @@ synchronously. The partition's reset comes from lmp_pwr_ctrl.
      - make check-resets-rtl, cases rst_n, sweep_rst_n, sweep_both and random_1 to random_3
    * - ring_rst_n
      - 8 ring_clk cycles (32 ns)
-     - the ring side of the node and both halves of the ring handshake
-     - every clk-domain register and all traffic
+     - the ring node's request buffer and last read data, and both halves of the ring
+       handshake
+     - the ring pass-through, every clk-domain register and all traffic
      - make check-resets-rtl, cases ring_rst_n, sweep_ring_rst_n and sweep_both
    * - partition reset
      - 32 clk edges with the clock running, given by lmp_pwr_ctrl at every power-up

@@ -118,7 +118,7 @@ HANDOFF_TOP ?= $(PORT)
 HANDOFF_UPF ?= upf/lmp_port.upf
 HANDOFF_PARASITICS ?= $(SIGNOFF_OUT_port)/parasitics
 # a partition output that drives nothing, which the isolation check's negative loads
-HANDOFF_UNLOADED ?=
+HANDOFF_UNLOADED ?= mctx_req_wdata[150]
 HANDOFF_CHECKS ?= $(HANDOFF)_checks
 HANDOFF_MODES := func_on func_off shift
 HANDOFF_CORNERS := SS TT FF

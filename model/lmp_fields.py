@@ -98,6 +98,7 @@ PWR_ON = 4
 PWR_STOP = 5
 PWR_DOWN = 6
 
+MASK12 = 0xFFF
 MASK16 = 0xFFFF
 MASK64 = (1 << 64) - 1
 MASK128 = (1 << 128) - 1
@@ -126,19 +127,23 @@ class WordS:
     sq_size: int = 1
     binding: int = 0
     submitted: int = 0
+    cq_size: int = 1
+    cq_head: int = 0
 
     def pack(self):
         value = self.sq_tail & 0xFFF
         value |= (self.sq_head & 0xFFF) << 12
         value |= (self.sq_size & 0xF) << 24
         value |= (self.binding & 0xFF) << 28
-        value |= (self.submitted & MASK16) << 36
+        value |= (self.submitted & MASK12) << 36
+        value |= (self.cq_size & 0xF) << 48
+        value |= (self.cq_head & 0xFFF) << 52
         return value
 
     @classmethod
     def unpack(cls, value):
         return cls(field(value, 11, 0), field(value, 23, 12), field(value, 27, 24), field(value, 35, 28),
-                   field(value, 51, 36))
+                   field(value, 47, 36), field(value, 51, 48), field(value, 63, 52))
 
 
 @dataclass
@@ -259,6 +264,16 @@ def doorbell_word(qid, kind, value, upper=0):
 def cq_has_room(slot, head, size_log2):
     entries = 1 << size_log2
     return (slot - head) % entries < entries - 1
+
+
+def capsule_has_room(submitted, head, size_log2):
+    """CQ room check of a capsule, with the submitted count before it and word S's CQ copies."""
+    entries = 1 << size_log2
+    return (submitted - head) % entries != entries - 1
+
+
+def outstanding_count(submitted, completed):
+    return (submitted - completed) & MASK12
 
 
 def reported_head_choices(last_abs, entry_abs, size_log2):

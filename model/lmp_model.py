@@ -9,11 +9,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from lmp_fields import (  # noqa: E402
     ACTIVE, CAPSULE_STATES, DOORBELL_STATES, FREE, FROZEN, Header, IrqWord, PENDING, QUIESCED, RELEASING,
-    WordC, WordS, backend_cid, build_commit, build_image, capsule_cid, capsule_remap, check_message,
-    commit_payload_beats, commit_record_pack, commit_record_unpack, completion_cid, completion_rewrite,
-    cq_has_room, doorbell_fields, field, header_beat, image_payload_beats, irq_after_completion,
-    irq_after_write, record_pack, record_unpack, size_mask, split_backend_cid, unpack_commit_payload,
-    unpack_image_payload,
+    WordC, WordS, backend_cid, build_commit, build_image, capsule_cid, capsule_has_room, capsule_remap,
+    check_message, commit_payload_beats, commit_record_pack, commit_record_unpack, completion_cid,
+    completion_rewrite, cq_has_room, doorbell_fields, field, header_beat, image_payload_beats,
+    irq_after_completion, irq_after_write, outstanding_count, record_pack, record_unpack, size_mask,
+    split_backend_cid, unpack_commit_payload, unpack_image_payload,
 )
 import lmp_fields as F  # noqa: E402
 
@@ -51,7 +51,11 @@ class Queue:
 
     @property
     def outstanding(self):
-        return (self.word_s.submitted - self.word_c.completed) & F.MASK16
+        return outstanding_count(self.word_s.submitted, self.word_c.completed)
+
+    @property
+    def capsule_room(self):
+        return capsule_has_room(self.word_s.submitted, self.word_s.cq_head, self.word_s.cq_size)
 
     def record(self):
         return record_pack(self.word_s, self.word_c, self.irq)
@@ -100,7 +104,8 @@ class IrqOnly:
 class PortModel:
     """Transaction-level model of one port, with no cycle timing.
 
-    Each call is one transaction in the order the port decides it. Where the specification
+    Each call is one transaction in the order the port decides it, so a CQ head doorbell given
+    before a capsule counts for that capsule's room check. Where the specification
     leaves a choice to the design (tag and generation), a caller may pass the choice it saw
     and the model checks it instead of making its own.
     """
@@ -154,9 +159,10 @@ class PortModel:
     # Capsules
 
     def capsule(self, qid, beat0, beat1, cid=None):
-        """Decide a capsule: a Forward toward the back end or a Reject to the fabric engine."""
+        """Decide a capsule: a Forward toward the back end, or a Reject when the queue is not ACTIVE
+        or its CQ has no slot for the capsule's completion."""
         queue = self.queues[qid]
-        if queue.state not in CAPSULE_STATES:
+        if queue.state not in CAPSULE_STATES or not queue.capsule_room:
             return self.reject_capsule(qid, beat0)
         return self.forward_capsule(qid, beat0, beat1, cid)
 
@@ -191,7 +197,7 @@ class PortModel:
         # Advance the SQ head and count the capsule in the same step
         size = queue.word_s.sq_size
         queue.word_s.sq_head = (queue.word_s.sq_head + 1) & size_mask(size)
-        queue.word_s.submitted = (queue.word_s.submitted + 1) & F.MASK16
+        queue.word_s.submitted = (queue.word_s.submitted + 1) & F.MASK12
         queue.sq_head_abs += 1
 
         self.tracker[tag] = TrackerEntry(qid, capsule_cid(beat0), generation, queue.sq_head_abs)
@@ -290,6 +296,7 @@ class PortModel:
             return Reject(1, qid, word)
         if kind:
             queue.word_c.cq_head = value & size_mask(queue.word_c.cq_size)
+            queue.word_s.cq_head = value & size_mask(queue.word_s.cq_size)
         else:
             queue.word_s.sq_tail = value & size_mask(queue.word_s.sq_size)
         return None
@@ -370,7 +377,7 @@ class PortModel:
     def create(self, qid):
         config = self.registers[F.REG_Q_CFG]
         queue = self.queues[qid]
-        queue.word_s = WordS(0, 0, field(config, 3, 0), field(config, 15, 8), 0)
+        queue.word_s = WordS(0, 0, field(config, 3, 0), field(config, 15, 8), 0, field(config, 7, 4), 0)
         queue.word_c = WordC(0, 0, 1, field(config, 7, 4), 0, 0)
         queue.irq = IrqWord()
         queue.sq_head_abs = 0
@@ -490,6 +497,7 @@ class PortModel:
         sq_tail, cq_head, irq_bits = commit_record_unpack(record)
         queue.word_s.sq_tail = sq_tail & size_mask(queue.word_s.sq_size)
         queue.word_c.cq_head = cq_head & size_mask(queue.word_c.cq_size)
+        queue.word_s.cq_head = cq_head & size_mask(queue.word_s.cq_size)
         queue.irq = IrqWord.unpack(irq_bits)
 
     def access_activate(self, base, count):

@@ -1,6 +1,7 @@
 // Doorbell merge buffer
 module lmp_db_merge #(
-  parameter int ENTRIES = 4
+  parameter int ENTRIES = 4,
+  parameter int LOOKUPS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,10 +18,10 @@ module lmp_db_merge #(
   output logic [6:0]  write_row,
   output logic [11:0] write_value,
 
-  // waiting value of one row
-  input  logic [6:0]  lookup_row,
-  output logic        lookup_hit,
-  output logic [11:0] lookup_value
+  // waiting value of a row, one port for each reader
+  input  logic [LOOKUPS-1:0][6:0]  lookup_row,
+  output logic [LOOKUPS-1:0]       lookup_hit,
+  output logic [LOOKUPS-1:0][11:0] lookup_value
 );
 
   logic [ENTRIES-1:0] valid;
@@ -93,12 +94,14 @@ module lmp_db_merge #(
 
   // Look up the value still waiting for a row
   always_comb begin
-    lookup_hit = 1'b0;
-    lookup_value = value[0];
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (valid[e] && row[e] == lookup_row) begin
-        lookup_hit = 1'b1;
-        lookup_value = value[e];
+    for (int k = 0; k < LOOKUPS; k++) begin
+      lookup_hit[k] = 1'b0;
+      lookup_value[k] = value[0];
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (valid[e] && row[e] == lookup_row[k]) begin
+          lookup_hit[k] = 1'b1;
+          lookup_value[k] = value[e];
+        end
       end
     end
   end

@@ -134,8 +134,11 @@ module lmp_port #(
   logic [7:0]   mig_req_qid_clamped;
   logic [8:0]   mig_req_count;
   logic [8:0]   mig_req_count_clamped;
+  // The reserved bits of the interrupt word, above bit 137, are not clamped or read
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [191:0] mig_req_wdata;
-  logic [191:0] mig_req_wdata_clamped;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [137:0] mig_req_wdata_clamped;
   logic [3:0]   mig_tx_state;
   logic [3:0]   mig_tx_state_clamped;
   logic [3:0]   mig_rx_state;
@@ -189,6 +192,10 @@ module lmp_port #(
   logic         sq_reject_ready;
   logic [7:0]   sq_reject_qid;
   logic [63:0]  sq_reject_data;
+  logic         room_reject_valid;
+  logic         room_reject_ready;
+  logic [7:0]   room_reject_qid;
+  logic [63:0]  room_reject_data;
   logic         err_sq_reject;
   logic         alloc_ready;
   logic         alloc_take;
@@ -203,7 +210,7 @@ module lmp_port #(
   logic         sq_write_valid;
   logic [7:0]   sq_write_qid;
   logic [11:0]  sq_write_head;
-  logic [15:0]  sq_write_count;
+  logic [11:0]  sq_write_count;
 
   // doorbells
   logic         db_reject_valid;
@@ -454,8 +461,8 @@ module lmp_port #(
   lmp_clamp #(.WIDTH (9)) u_clamp_mctx_req_count (
     .pass (mig_pass), .in (mig_req_count), .out (mig_req_count_clamped)
   );
-  lmp_clamp #(.WIDTH (192)) u_clamp_mctx_req_wdata (
-    .pass (mig_pass), .in (mig_req_wdata), .out (mig_req_wdata_clamped)
+  lmp_clamp #(.WIDTH (138)) u_clamp_mctx_req_wdata (
+    .pass (mig_pass), .in (mig_req_wdata[137:0]), .out (mig_req_wdata_clamped)
   );
   lmp_clamp #(.WIDTH (4)) u_clamp_mstat_tx_state (
     .pass (mig_pass), .in (mig_tx_state), .out (mig_tx_state_clamped)
@@ -536,7 +543,6 @@ module lmp_port #(
     .reject_ready  (sq_reject_ready),
     .reject_qid    (sq_reject_qid),
     .reject_data   (sq_reject_data),
-    .err_sq_reject (err_sq_reject),
     .query_qid     (query_qid),
     .query_busy    (query_sq_in)
   );
@@ -564,6 +570,10 @@ module lmp_port #(
     .ctx_write_qid       (sq_write_qid),
     .ctx_write_head      (sq_write_head),
     .ctx_write_count     (sq_write_count),
+    .reject_valid        (room_reject_valid),
+    .reject_ready        (room_reject_ready),
+    .reject_qid          (room_reject_qid),
+    .reject_data         (room_reject_data),
     .be_sq_valid         (be_sq_valid),
     .be_sq_ready         (be_sq_ready),
     .be_sq_data          (be_sq_data),
@@ -576,6 +586,10 @@ module lmp_port #(
   lmp_reject u_reject (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .room_valid    (room_reject_valid),
+    .room_ready    (room_reject_ready),
+    .room_qid      (room_reject_qid),
+    .room_data     (room_reject_data),
     .sq_valid      (sq_reject_valid),
     .sq_ready      (sq_reject_ready),
     .sq_qid        (sq_reject_qid),
@@ -588,7 +602,8 @@ module lmp_port #(
     .fab_rej_ready (fab_rej_ready),
     .fab_rej_kind  (fab_rej_kind),
     .fab_rej_qid   (fab_rej_qid),
-    .fab_rej_data  (fab_rej_data)
+    .fab_rej_data  (fab_rej_data),
+    .err_sq_reject (err_sq_reject)
   );
 
   //------------------------------------------------------------------

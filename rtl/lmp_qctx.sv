@@ -27,7 +27,7 @@ module lmp_qctx (
   input  logic         sq_write_valid,
   input  logic [7:0]   sq_write_qid,
   input  logic [11:0]  sq_write_head,
-  input  logic [15:0]  sq_write_count,
+  input  logic [11:0]  sq_write_count,
 
   // word C for completions
   input  logic         cq_read_valid,
@@ -59,7 +59,7 @@ module lmp_qctx (
   input  logic [3:0]   mctx_req_op,
   input  logic [7:0]   mctx_req_qid,
   input  logic [8:0]   mctx_req_count,
-  input  logic [191:0] mctx_req_wdata,
+  input  logic [137:0] mctx_req_wdata,
   output logic         mctx_rsp_valid,
   output logic         mctx_rsp_ok,
   output logic [191:0] mctx_rsp_data,
@@ -127,7 +127,8 @@ module lmp_qctx (
   // word field masks
   localparam logic [63:0] MASK_SQ_TAIL  = 64'hfff;
   localparam logic [63:0] MASK_CQ_HEAD  = 64'hfff << 12;
-  localparam logic [63:0] MASK_CAPSULE  = (64'hfff << 12) | (64'hffff << 36);
+  localparam logic [63:0] MASK_CQ_COPY  = 64'hfff << 52;
+  localparam logic [63:0] MASK_CAPSULE  = (64'hfff << 12) | (64'hfff << 36);
   localparam logic [63:0] MASK_COMPLETE = 64'hfff | (64'h1 << 24) | (64'hffff << 29) | (64'hfff << 45);
 
   logic [15:0][15:0][2:0] state;
@@ -146,6 +147,14 @@ module lmp_qctx (
   logic [3:0]   access_write;
   logic         sq_read_bank;
   logic         cq_read_bank;
+  logic [63:0]  sq_ram_word;
+  logic         sq_copy_hit;
+  logic [11:0]  sq_copy_value;
+  logic         intake_spare_hit;
+  logic         intake_head_hit;
+  logic         db_last_kind;
+  logic [7:0]   db_last_qid;
+  logic [11:0]  db_last_value;
 
   // doorbell intake
   logic         db_head_valid;
@@ -155,6 +164,7 @@ module lmp_qctx (
   logic [1:0]   db_target;
   logic [2:0]   db_state;
   logic         db_applies;
+  logic         db_space;
   logic         db_pop;
   logic [3:0]   merge_in_valid;
   logic [3:0]   merge_in_ready;
@@ -165,13 +175,22 @@ module lmp_qctx (
   logic [3:0]   merge_hit;
   logic [11:0]  merge_value [4];
 
+  // CQ head copy buffers of word S
+  logic [1:0]   copy_in_valid;
+  logic [1:0]   copy_in_ready;
+  logic [1:0]   copy_slot;
+  logic [1:0]   copy_write;
+  logic [6:0]   copy_write_row [2];
+  logic [11:0]  copy_write_value [2];
+  logic [1:0]   copy_hit;
+  logic [11:0]  copy_value [2];
+  logic [1:0]   copy_capsule_hit;
+  logic [11:0]  copy_capsule_value [2];
+
   // request sources
   logic         mig_valid;
   logic         mig_skid_ready;
-  // The reserved bits of the interrupt word are not stored
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [212:0] mig_head;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [158:0] mig_head;
   logic         mig_pop;
   logic         mig_open;
   logic         ring_valid;
@@ -300,8 +319,10 @@ module lmp_qctx (
   logic         c_land_bank;
   logic         s_overlay;
   logic         c_overlay;
+  logic         copy_overlay;
   logic [11:0]  s_overlay_value;
   logic [11:0]  c_overlay_value;
+  logic [11:0]  copy_overlay_value;
   logic [63:0]  cap_s;
   logic [63:0]  cap_c;
   logic [9:0]   cap_i;
@@ -360,7 +381,8 @@ module lmp_qctx (
     assign bist_rdata[m*64 +: 64] = ram_rdata[m];
   end
 
-  // Schedule each port: capsule and completion traffic, then the access stage, then doorbells
+  // Schedule each port: capsule and completion traffic, then the access stage, then doorbells.
+  // On word S the SQ tail buffer goes before the CQ head copy buffer.
   for (genvar m = 0; m < 4; m++) begin : g_port
     localparam logic WORD_C = m[0];
     localparam logic BANK = m[1];
@@ -383,8 +405,13 @@ module lmp_qctx (
     end else begin : g_slot
       assign merge_slot[m] = !traffic_write[m] && !access_write[m];
     end
+    if (WORD_C) begin : g_c_write
+      assign ram_write[m] = traffic_write[m] || access_write[m] || merge_write[m];
+    end else begin : g_s_write
+      assign copy_slot[BANK] = merge_slot[m] && !merge_write[m];
+      assign ram_write[m] = traffic_write[m] || access_write[m] || merge_write[m] || copy_write[BANK];
+    end
     assign ram_read[m] = traffic_read[m] || access_read[m];
-    assign ram_write[m] = traffic_write[m] || access_write[m] || merge_write[m];
 
     always_comb begin
       if (traffic_read[m]) begin
@@ -395,17 +422,34 @@ module lmp_qctx (
 
       if (traffic_write[m]) begin
         ram_write_row[m] = WORD_C ? cq_write_qid[7:1] : sq_write_qid[7:1];
-        ram_wdata[m] = WORD_C ? cq_write_word : {12'd0, sq_write_count, 12'd0, sq_write_head, 12'd0};
+        ram_wdata[m] = WORD_C ? cq_write_word : {16'd0, sq_write_count, 12'd0, sq_write_head, 12'd0};
         ram_wmask[m] = WORD_C ? MASK_COMPLETE : MASK_CAPSULE;
       end else if (access_write[m]) begin
         ram_write_row[m] = x_qid[7:1];
         ram_wdata[m] = WORD_C ? c_wdata : s_wdata;
         ram_wmask[m] = WORD_C ? c_wmask : s_wmask;
-      end else begin
+      end else if (WORD_C || merge_write[m]) begin
         ram_write_row[m] = merge_write_row[m];
         ram_wdata[m] = WORD_C ? {40'd0, merge_write_value[m], 12'd0} : {52'd0, merge_write_value[m]};
         ram_wmask[m] = WORD_C ? MASK_CQ_HEAD : MASK_SQ_TAIL;
+      end else begin
+        ram_write_row[m] = copy_write_row[BANK];
+        ram_wdata[m] = {copy_write_value[BANK], 52'd0};
+        ram_wmask[m] = MASK_CQ_COPY;
       end
+    end
+  end
+
+  // Look for the newest CQ head of the capsule's queue in the doorbell intake. The intake's
+  // second entry is the last doorbell taken, and it is held exactly while fab_db_ready is 0.
+  assign intake_spare_hit = db_head_valid && !fab_db_ready && db_last_kind && db_last_qid == sq_read_qid;
+  assign intake_head_hit = db_head_valid && db_kind && db_qid == sq_read_qid;
+
+  always_ff @(posedge clk) begin
+    if (fab_db_valid && fab_db_ready) begin
+      db_last_kind <= fab_db_data[24];
+      db_last_qid <= fab_db_data[23:16];
+      db_last_value <= fab_db_data[11:0];
     end
   end
 
@@ -413,9 +457,19 @@ module lmp_qctx (
   always_ff @(posedge clk) begin
     sq_read_bank <= sq_read_qid[0];
     cq_read_bank <= cq_read_qid[0];
+    sq_copy_hit <= intake_spare_hit || intake_head_hit || copy_capsule_hit[sq_read_qid[0]];
+    if (intake_spare_hit) begin
+      sq_copy_value <= db_last_value;
+    end else if (intake_head_hit) begin
+      sq_copy_value <= db_head[11:0];
+    end else begin
+      sq_copy_value <= copy_capsule_value[sq_read_qid[0]];
+    end
   end
 
-  assign sq_read_word = sq_read_bank ? ram_rdata[2] : ram_rdata[0];
+  // Lay the newest waiting CQ head at the read over the SRAM's copy
+  assign sq_ram_word = sq_read_bank ? ram_rdata[2] : ram_rdata[0];
+  assign sq_read_word = {sq_copy_hit ? sq_copy_value : sq_ram_word[63:52], sq_ram_word[51:0]};
   assign cq_read_word = cq_read_bank ? ram_rdata[3] : ram_rdata[1];
 
   //------------------------------------------------------------------
@@ -450,7 +504,10 @@ module lmp_qctx (
   assign db_target = {db_qid[0], db_kind};
   assign db_state = state[db_qid[7:4]][db_qid[3:0]];
   assign db_applies = db_state == ACTIVE || db_state == QUIESCED || db_state == FROZEN;
-  assign db_pop = db_head_valid && (db_applies ? merge_in_ready[db_target] : reject_ready);
+  assign db_pop = db_head_valid && (db_applies ? db_space : reject_ready);
+
+  // A CQ head enters the buffers of both words in one cycle, so it waits until both have space
+  assign db_space = merge_in_ready[db_target] && (!db_kind || copy_in_ready[db_qid[0]]);
 
   assign reject_valid = db_head_valid && !db_applies;
   assign reject_qid = db_qid;
@@ -480,7 +537,7 @@ module lmp_qctx (
 
   // Merge per queue and pointer until a write slot is free
   for (genvar m = 0; m < 4; m++) begin : g_merge
-    assign merge_in_valid[m] = db_head_valid && db_applies && db_target == 2'(m);
+    assign merge_in_valid[m] = db_head_valid && db_applies && db_space && db_target == 2'(m);
 
     lmp_db_merge #(
       .ENTRIES (4)
@@ -501,13 +558,37 @@ module lmp_qctx (
     );
   end
 
+  // Copy each CQ head into word S for the capsules' room check
+  for (genvar b = 0; b < 2; b++) begin : g_copy
+    assign copy_in_valid[b] = db_head_valid && db_applies && db_space && db_kind && db_qid[0] == 1'(b);
+
+    lmp_db_merge #(
+      .ENTRIES (4),
+      .LOOKUPS (2)
+    ) u_copy (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .in_valid     (copy_in_valid[b]),
+      .in_ready     (copy_in_ready[b]),
+      .in_row       (db_qid[7:1]),
+      .in_value     (db_head[11:0]),
+      .slot         (copy_slot[b]),
+      .write_valid  (copy_write[b]),
+      .write_row    (copy_write_row[b]),
+      .write_value  (copy_write_value[b]),
+      .lookup_row   ({sq_read_qid[7:1], x_qid[7:1]}),
+      .lookup_hit   ({copy_capsule_hit[b], copy_hit[b]}),
+      .lookup_value ({copy_capsule_value[b], copy_value[b]})
+    );
+  end
+
   //------------------------------------------------------------------
   // Access requests
   //------------------------------------------------------------------
 
   // Migration requests; isolation drops every open request
   lmp_skid #(
-    .WIDTH (213)
+    .WIDTH (159)
   ) u_mig_skid (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -698,6 +779,7 @@ module lmp_qctx (
           dec_i = dec_ok;
           dec_i_op = IRQ_WORD;
           dec_pointer = 1'b1;
+          dec_s_wdata = {req_wdata[87:76], req_wdata[51:0]};
         end
         default: begin
           dec_ok = 1'b0;
@@ -717,7 +799,7 @@ module lmp_qctx (
               dec_i = 1'b1;
               dec_i_op = IRQ_WORD;
               dec_i_wdata = 10'd0;
-              dec_s_wdata = {28'd0, qreg_cfg[15:8], qreg_cfg[3:0], 24'd0};
+              dec_s_wdata = {12'd0, qreg_cfg[7:4], 12'd0, qreg_cfg[15:8], qreg_cfg[3:0], 24'd0};
               dec_c_wdata = {35'd0, qreg_cfg[7:4], 1'b1, 24'd0};
               dec_single = 1'b1;
               dec_single_to = ACTIVE;
@@ -790,7 +872,7 @@ module lmp_qctx (
   assign x_run = x_valid && !drop_x;
   assign x_bank = x_qid[0];
   assign query_qid = x_qid;
-  assign s_wmask = x_pointer ? MASK_SQ_TAIL : '1;
+  assign s_wmask = x_pointer ? (MASK_SQ_TAIL | MASK_CQ_COPY) : '1;
   assign c_wmask = x_pointer ? MASK_CQ_HEAD : '1;
 
   always_ff @(posedge clk) begin
@@ -827,10 +909,11 @@ module lmp_qctx (
   end
 
   // Issue each part when its port is free. Context writes also wait until no doorbell
-  // for the row is still merging.
+  // for the row is still merging into that SRAM.
   assign issue_sr = x_run && need_sr && !sr_done && !traffic_read[{x_bank, 1'b0}];
   assign issue_cr = x_run && need_cr && !cr_done && !traffic_read[{x_bank, 1'b1}];
-  assign issue_sw = x_run && need_sw && !sw_done && !traffic_write[{x_bank, 1'b0}] && !merge_hit[{x_bank, 1'b0}];
+  assign issue_sw = x_run && need_sw && !sw_done && !traffic_write[{x_bank, 1'b0}] && !merge_hit[{x_bank, 1'b0}]
+                    && !copy_hit[x_bank];
   assign issue_cw = x_run && need_cw && !cw_done && !traffic_write[{x_bank, 1'b1}] && !merge_hit[{x_bank, 1'b1}];
 
   assign irq_valid = x_run && need_i && !i_done;
@@ -920,7 +1003,7 @@ module lmp_qctx (
   assign lane_fail = |(lane_in & ~lane_match);
 
   // Final check of a delete: nothing outstanding and nothing in flight since the reads
-  assign delete_ok = cap_s[51:36] == cap_c[44:29] && !delete_sticky && !query_capsule
+  assign delete_ok = cap_s[47:36] == cap_c[40:29] && !delete_sticky && !query_capsule
                      && !cap_completion && !cap_order;
 
   always_comb begin
@@ -987,6 +1070,8 @@ module lmp_qctx (
       s_land_bank <= x_bank;
       s_overlay <= merge_hit[{x_bank, 1'b0}];
       s_overlay_value <= merge_value[{x_bank, 1'b0}];
+      copy_overlay <= copy_hit[x_bank];
+      copy_overlay_value <= copy_value[x_bank];
       cap_capsule <= query_capsule;
     end
     if (issue_cr) begin
@@ -999,6 +1084,9 @@ module lmp_qctx (
       cap_s <= s_land_bank ? ram_rdata[2] : ram_rdata[0];
       if (s_overlay) begin
         cap_s[11:0] <= s_overlay_value;
+      end
+      if (copy_overlay) begin
+        cap_s[63:52] <= copy_overlay_value;
       end
     end
     if (c_land) begin
@@ -1047,13 +1135,13 @@ module lmp_qctx (
     t2_value <= t1_value;
   end
 
-  assign drain_ok = cap_s[51:36] == cap_c[44:29] && !cap_capsule && !cap_completion && !cap_order;
+  assign drain_ok = cap_s[47:36] == cap_c[40:29] && !cap_capsule && !cap_completion && !cap_order;
 
   // Mask the doorbell pointers to their queue size
   // Doorbells are written without a read, so their values keep every bit the fabric sent.
   assign sq_tail_mask = 12'((13'd1 << cap_s[27:24]) - 13'd1);
   assign cq_head_mask = 12'((13'd1 << cap_c[28:25]) - 13'd1);
-  assign view_s = {cap_s[63:12], cap_s[11:0] & sq_tail_mask};
+  assign view_s = {cap_s[63:52] & cq_head_mask, cap_s[51:12], cap_s[11:0] & sq_tail_mask};
   assign view_c = {cap_c[63:24], cap_c[23:12] & cq_head_mask, cap_c[11:0]};
 
   // Select the queue register field
@@ -1065,7 +1153,7 @@ module lmp_qctx (
       REG_SQH: field = {4'd0, cap_s[23:12]};
       REG_CQ: field = {3'd0, cap_c[24], cap_c[11:0]};
       REG_CQH: field = {4'd0, view_c[23:12]};
-      REG_OUTSTANDING: field = cap_s[51:36] - cap_c[44:29];
+      REG_OUTSTANDING: field = {4'd0, cap_s[47:36] - cap_c[40:29]};
       default: field = 16'd0;
     endcase
     if (t2_zero) begin

@@ -27,7 +27,6 @@ module lmp_sq_in (
   input  logic         reject_ready,
   output logic [7:0]   reject_qid,
   output logic [63:0]  reject_data,
-  output logic         err_sq_reject,
 
   // drain query
   input  logic [7:0]   query_qid,
@@ -121,14 +120,6 @@ module lmp_sq_in (
   assign reject_valid = hold_valid && !hold_accept && hold_first;
   assign reject_qid = hold_qid;
   assign reject_data = hold_data[63:0];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      err_sq_reject <= 1'b0;
-    end else begin
-      err_sq_reject <= reject_valid && reject_ready;
-    end
-  end
 
   // Capsules in flight from the check stage on
   assign query_busy = hold_valid && hold_first && hold_accept && hold_qid == query_qid;

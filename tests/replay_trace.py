@@ -198,6 +198,7 @@ class Capsule:
     beat0: int
     beat1: int
     time: int
+    first_time: int = 0
     expected: object = None
     window: object = None
     index: int = 0
@@ -467,6 +468,10 @@ class Replay:
         self.capsules = {qid: deque() for qid in range(256)}
         self.doorbells = {qid: [] for qid in range(256)}
         self.doorbell_base = {qid: [0, 0, 0] for qid in range(256)}
+        self.cq_doorbells = {qid: [] for qid in range(256)}
+        self.room_base = {qid: (0, 0) for qid in range(256)}
+        self.room_floor = {qid: [-1, []] for qid in range(256)}
+        self.room_unknown = [False] * 256
         self.owed = {qid: deque() for qid in range(256)}
         self.irq = [IrqTrack() for _ in range(256)]
         self.irq_reading = set()
@@ -477,6 +482,7 @@ class Replay:
         self.complete_times = {qid: [] for qid in range(256)}
         self.epoch = {qid: {"time": 0, "sq_head": 0, "cq_tail": 0, "phase": 1, "outstanding": 0} for qid in range(256)}
         self.sq_first = None
+        self.sq_first_time = 0
         self.be_first = None
         self.outgoing = Outgoing()
         self.incoming = Incoming()
@@ -536,6 +542,14 @@ class Replay:
         self.doorbell_base[qid] = [self.now, sq_tail, cq_head]
         self.doorbells[qid] = [doorbell for doorbell in self.doorbells[qid]
                                if doorbell.outcome is None and doorbell.time >= self.now - REG_EARLY - DOORBELL_DELAY]
+        self.restart_room(qid, self.model.queues[qid].word_s.cq_head)
+
+    def restart_room(self, qid, cq_head):
+        """Start a queue's CQ head copy in word S over, keeping the doorbells that may still act."""
+        self.room_base[qid] = (self.now, cq_head)
+        self.room_floor[qid] = [-1, []]
+        self.room_unknown[qid] = False
+        self.cq_doorbells[qid] = [doorbell for doorbell in self.doorbells[qid] if doorbell.kind == 1]
 
     # Trace events
 
@@ -645,6 +659,7 @@ class Replay:
             if self.sq_first is not None:
                 self.error("sq", "first beat of a capsule follows another first beat")
             self.sq_first = values
+            self.sq_first_time = self.now
             return
         if self.sq_first is None:
             self.error("sq", "second beat without a first beat")
@@ -652,7 +667,7 @@ class Replay:
         first, self.sq_first = self.sq_first, None
         if first["qid"] != values["qid"]:
             self.error("sq", f"qid {first['qid']:02x} then {values['qid']:02x} within one capsule")
-        capsule = Capsule(first["qid"], first["data"], values["data"], self.now)
+        capsule = Capsule(first["qid"], first["data"], values["data"], self.now, self.sq_first_time)
         self.capsule_gate[capsule.qid].enter(capsule, self.now)
         if self.unsure[capsule.qid]:
             capsule.expected = None
@@ -711,9 +726,11 @@ class Replay:
 
     def resolve_capsule(self, capsule, accepted, port):
         waiting = self.capsules[capsule.qid]
+        older_count = 0
         for older in list(waiting):
             if older is capsule:
                 break
+            older_count += 1
             if older.must is None:
                 older.must = not accepted
             elif older.must == accepted:
@@ -726,11 +743,113 @@ class Replay:
                              f"{'forwarded' if accepted else 'rejected'} out of order with a later capsule")
         if self.unsure[capsule.qid]:
             return
+
+        # Older capsules still inside the port are forwarded after a reject, since rejects keep their order
+        submitted = (self.model.queues[capsule.qid].word_s.submitted + (0 if accepted else older_count)) & F.MASK12
+        if self.room_unknown[capsule.qid]:
+            room = {-1: True, 0: False}
+        else:
+            room = self.room_outcomes(capsule, submitted)
+        label = f"capsule of queue {capsule.qid} host CID {F.capsule_cid(capsule.beat0):04x}"
+        if accepted and True not in room.values():
+            self.error(port, f"{label} forwarded although its CQ had no slot for it "
+                             f"({self.describe_room(capsule, submitted, room)})")
+        if not accepted and False in room.values():
+            # A reject for room where the queue surely accepts tells which heads the check saw
+            if capsule.window is None and capsule.expected is True and not self.room_unknown[capsule.qid]:
+                self.raise_room_floor(capsule, [position for position, fits in room.items() if not fits])
+            return
+        if accepted:
+            self.raise_room_floor(capsule, [position for position, fits in room.items() if fits])
         problem = judge(capsule, accepted)
         if problem:
             state = STATE_NAMES[self.model.queues[capsule.qid].state]
-            self.error(port, f"capsule of queue {capsule.qid} host CID {F.capsule_cid(capsule.beat0):04x} "
-                             f"(queue {state}): {problem}")
+            if not accepted:
+                problem += f", and its CQ had room ({self.describe_room(capsule, submitted, room)})"
+            self.error(port, f"{label} (queue {state}): {problem}")
+
+    # CQ room for capsules
+
+    def room_heads(self, capsule):
+        """CQ heads that the capsule's room check may have read, keyed by doorbell position.
+
+        Position -1 is the head that the queue's context started with. A doorbell applied and
+        taken no later than the capsule's first beat counts and hides every older one, and a
+        doorbell taken after the outcome cannot count.
+        """
+        qid = capsule.qid
+        base_time, base_head = self.room_base[qid]
+        doorbells = self.cq_doorbells[qid]
+        mask = F.size_mask(self.model.queues[qid].word_s.cq_size)
+
+        # Find the newest doorbell that surely counts
+        must = -1
+        for position in range(len(doorbells) - 1, -1, -1):
+            doorbell = doorbells[position]
+            if doorbell.time < base_time:
+                break
+            if self.doorbell_state_sure(doorbell) is True and doorbell.time <= capsule.first_time:
+                must = position
+                break
+
+        # Collect the heads from there on
+        floor, marks = self.room_floor[qid]
+        for time, position in marks:
+            if time < capsule.first_time:
+                floor = max(floor, position)
+        start = max(must, floor)
+        heads = {-1: base_head & mask} if start < 0 else {}
+        for position in range(max(start, 0), len(doorbells)):
+            if self.may_apply(doorbells[position]):
+                heads[position] = doorbells[position].value & mask
+
+        # A head seen before may belong to a doorbell found rejected since, so fall back to the one before
+        if not heads:
+            position = start - 1
+            while position >= 0 and not self.may_apply(doorbells[position]):
+                position -= 1
+            heads[position] = (doorbells[position].value if position >= 0 else base_head) & mask
+        return heads
+
+    def doorbell_state_sure(self, doorbell):
+        """True or False when the queue surely applies or rejects the doorbell, None while open."""
+        if doorbell.outcome is not None:
+            return doorbell.outcome == "applied"
+        window = doorbell.window
+        if window is None:
+            return doorbell.expected
+        if window.closes is not None and doorbell.time > window.closes:
+            return window.final
+        return None
+
+    def may_apply(self, doorbell):
+        return self.doorbell_state_sure(doorbell) is not False
+
+    def room_outcomes(self, capsule, submitted):
+        size = self.model.queues[capsule.qid].word_s.cq_size
+        return {position: F.capsule_has_room(submitted, head, size)
+                for position, head in self.room_heads(capsule).items()}
+
+    def raise_room_floor(self, capsule, positions):
+        """Hold later capsules of the queue to CQ heads no older than the one this capsule saw."""
+        if not positions:
+            return
+        floor = self.room_floor[capsule.qid]
+        floor[1].append((capsule.first_time, min(positions)))
+        waiting = self.capsules[capsule.qid]
+        oldest = waiting[0].first_time if waiting else float("inf")
+        for time, position in floor[1]:
+            if time < oldest:
+                floor[0] = max(floor[0], position)
+        floor[1] = [(time, position) for time, position in floor[1] if time >= oldest]
+
+    def describe_room(self, capsule, submitted, room):
+        if self.room_unknown[capsule.qid]:
+            return "context not known"
+        heads = self.room_heads(capsule)
+        size = self.model.queues[capsule.qid].word_s.cq_size
+        return (f"submitted {submitted:03x}, CQ size {1 << size}, CQ head "
+                f"{' or '.join(f'{heads[position]:03x}' for position in sorted(room))}")
 
     def on_rej(self, values):
         if values["kind"]:
@@ -761,6 +880,8 @@ class Replay:
             doorbell.expected = None
             doorbell.window = None
         self.doorbells[qid].append(doorbell)
+        if kind:
+            self.cq_doorbells[qid].append(doorbell)
 
     def doorbell_rejected(self, qid, data):
         found = None
@@ -1157,6 +1278,7 @@ class Replay:
         if self.unsure[qid]:
             if address == F.REG_Q_STATE and value in (FREE, ACTIVE) and not self.capsules[qid] and not self.owed[qid]:
                 self.unsure[qid] = False
+                self.room_unknown[qid] = True
                 self.model.queues[qid].state = value
                 gate_accept = value == ACTIVE
                 self.capsule_gate[qid].reset(gate_accept)
@@ -1214,7 +1336,7 @@ class Replay:
                 allowed.add((slot & cq_mask) | (phase << 12))
             seen = value
         elif address == F.REG_Q_OUTSTANDING:
-            allowed = {(epoch["outstanding"] + sub - done) & F.MASK16
+            allowed = {(epoch["outstanding"] + sub - done) & F.MASK12
                        for sub in range(sub_low, sub_high + 1) for done in range(done_low, done_high + 1)}
             seen = value
         else:
@@ -1448,12 +1570,12 @@ class Replay:
         word_s = F.WordS.unpack(field(beat, 63, 0))
         word_c = F.WordC.unpack(field(beat, 127, 64))
         expect_s = F.WordS(word_s.sq_tail, queue.word_s.sq_head, queue.word_s.sq_size, queue.word_s.binding,
-                           queue.word_s.submitted)
+                           queue.word_s.submitted, queue.word_s.cq_size, word_s.cq_head)
         expect_c = F.WordC(queue.word_c.cq_tail, word_c.cq_head, queue.word_c.phase, queue.word_c.cq_size,
                            queue.word_c.completed, queue.word_c.reported)
         if expect_s.pack() != field(beat, 63, 0):
             self.error("peertx", f"IMAGE word S of queue {qid} {field(beat, 63, 0):016x}, expected "
-                                 f"{expect_s.pack():016x} apart from the SQ tail")
+                                 f"{expect_s.pack():016x} apart from the SQ tail and CQ head")
         if expect_c.pack() != field(beat, 127, 64):
             self.error("peertx", f"IMAGE word C of queue {qid} {field(beat, 127, 64):016x}, expected "
                                  f"{expect_c.pack():016x} apart from the CQ head")
@@ -1461,6 +1583,8 @@ class Replay:
         history = self.pointer_history(qid)
         self.deferred.append(lambda: self.check_snapshot_pointer(qid, history, 0, word_s.sq_tail, low, high))
         self.deferred.append(lambda: self.check_snapshot_pointer(qid, history, 1, word_c.cq_head, low, high))
+        self.deferred.append(lambda: self.check_snapshot_pointer(qid, history, 1, word_s.cq_head, low, high,
+                                                                 "word S copy of the CQ head"))
 
     def check_image_interrupt(self, index, word):
         qid = (self.outgoing.base + index) & 0xFF
@@ -1471,10 +1595,10 @@ class Replay:
             self.error("peertx", f"IMAGE interrupt word of queue {qid} {word:016x}, expected "
                                  f"{' or '.join(f'{candidate.pack():03x}' for candidate in words)}")
 
-    def check_snapshot_pointer(self, qid, history, kind, value, low, high):
+    def check_snapshot_pointer(self, qid, history, kind, value, low, high, name=None):
         choices = self.pointer_choices(history, kind, low, high, strict=True)
         if value not in choices:
-            name = "CQ head" if kind else "SQ tail"
+            name = name or ("CQ head" if kind else "SQ tail")
             self.error("peertx", f"IMAGE {name} of queue {qid} is {value:03x}, expected "
                                  f"{' or '.join(f'{choice:03x}' for choice in sorted(choices))}")
 
@@ -1719,6 +1843,7 @@ class Replay:
             self.irq[qid].restart(IrqWord.unpack(irq_bits))
             self.doorbell_base[qid] = [self.now, queue.word_s.sq_tail, queue.word_c.cq_head]
             self.doorbells[qid] = [doorbell for doorbell in self.doorbells[qid] if doorbell.outcome is None]
+            self.restart_room(qid, queue.word_s.cq_head)
             self.change_state(qid, ACTIVE, "COMMIT applied", closes=closes)
         incoming.phase = "answer"
         incoming.expect.append((F.MSG_ACK, header, "commit"))

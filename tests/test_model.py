@@ -68,12 +68,15 @@ def test_crc_matches_bit_serial_form():
 
 def test_word_fields_sit_where_the_tables_put_them():
     print("word S, word C and interrupt word layout")
-    word_s = F.WordS(sq_tail=0xABC, sq_head=0x123, sq_size=7, binding=0x5A, submitted=0xBEEF)
+    word_s = F.WordS(sq_tail=0xABC, sq_head=0x123, sq_size=7, binding=0x5A, submitted=0xEEF, cq_size=9,
+                     cq_head=0xD42)
     value = word_s.pack()
     assert F.field(value, 11, 0) == 0xABC and F.field(value, 23, 12) == 0x123
-    assert F.field(value, 27, 24) == 7 and F.field(value, 35, 28) == 0x5A and F.field(value, 51, 36) == 0xBEEF
-    assert value >> 52 == 0 and F.WordS.unpack(value) == word_s
-    step("word S")
+    assert F.field(value, 27, 24) == 7 and F.field(value, 35, 28) == 0x5A and F.field(value, 47, 36) == 0xEEF
+    assert F.field(value, 51, 48) == 9 and F.field(value, 63, 52) == 0xD42
+    assert F.WordS.unpack(value) == word_s
+    assert F.WordS(submitted=0x1FFF).pack() == F.WordS(submitted=0xFFF).pack()
+    step("word S, with a 12-bit submitted count and the CQ size and head copies")
     word_c = F.WordC(cq_tail=0x321, cq_head=0x654, phase=1, cq_size=12, completed=0x1234, reported=0xFED)
     value = word_c.pack()
     assert F.field(value, 24, 24) == 1 and F.field(value, 28, 25) == 12
@@ -251,27 +254,185 @@ def test_interrupt_mask_pending_and_unmask():
     step("unmask with nothing pending sends nothing")
 
 
-def test_full_cq_parks_until_its_head_doorbell():
-    print("CQ full")
+def complete(model, forward):
+    return model.completion(backend_completion(F.backend_cid(forward.generation, forward.tag)))
+
+
+def test_cq_head_written_backward_parks_until_corrected():
+    print("CQ head written backward")
     model = PortModel()
-    create(model, 10, cq_log2=1)
+    create(model, 10, cq_log2=2)
     create(model, 11, cq_log2=3)
-    completions = []
-    for index in range(3):
-        forward = send(model, 10, 0x500 + index, index)
-        completions.append(model.completion(backend_completion(F.backend_cid(forward.generation, forward.tag))))
-    forward = send(model, 11, 0x600)
-    model.completion(backend_completion(F.backend_cid(forward.generation, forward.tag)))
+    forwards = [send(model, 10, 0x500 + index, index) for index in range(3)]
+    complete(model, forwards[0])
     out = model.drain_outputs()
-    assert [(beat.qid, beat.slot) for beat in out] == [(10, 0), (11, 0)]
-    step("a 2-entry CQ takes one entry; queue 11 passes the parked queue 10")
+    assert [(beat.qid, beat.slot) for beat in out] == [(10, 0)]
+    model.doorbell(F.doorbell_word(10, 1, 2))
+    complete(model, forwards[1])
+    complete(model, send(model, 11, 0x600))
+    out = model.drain_outputs()
+    assert [(beat.qid, beat.slot) for beat in out] == [(11, 0)]
+    step("a CQ head written beyond the tail parks slot 1 of queue 10, queue 11 passes it")
     model.doorbell(F.doorbell_word(10, 1, 1))
     out = model.drain_outputs()
     assert [(beat.qid, beat.slot) for beat in out] == [(10, 1)]
-    model.doorbell(F.doorbell_word(10, 1, 0x7FFE))
-    out = model.drain_outputs()
-    assert [(beat.qid, beat.slot, F.field(beat.data, 112, 112)) for beat in out] == [(10, 0, 0)]
-    step("each CQ head doorbell releases one more, in order, the pointer masked to the CQ size")
+    complete(model, forwards[2])
+    assert [(beat.qid, beat.slot) for beat in model.drain_outputs()] == [(10, 2)]
+    model.doorbell(F.doorbell_word(10, 1, 0x7FFF))
+    assert model.queues[10].word_c.cq_head == model.queues[10].word_s.cq_head == 3
+    assert model.queues[10].capsule_room
+    step("a correct head releases it in order, the pointer masked to the CQ size in both words")
+
+
+# CQ room for capsules
+
+def fill(model, qid, count, first_cid=0x100):
+    """Send count capsules and return each one's completion to the host, without a CQ head doorbell."""
+    for index in range(count):
+        forward = send(model, qid, (first_cid + index) & 0xFFFF, index)
+        assert not isinstance(forward, Reject), f"capsule {index} of queue {qid} rejected"
+        complete(model, forward)
+        model.drain_outputs()
+
+
+def test_capsule_needs_a_cq_slot():
+    print("CQ room for capsules")
+    model = PortModel()
+    create(model, 12, sq_log2=4, cq_log2=2)
+    forwards = [send(model, 12, 0x700 + index, index) for index in range(3)]
+    assert not any(isinstance(forward, Reject) for forward in forwards)
+    assert model.read_register(F.REG_ERR_STATUS) == 0
+    step("a 4-entry CQ takes three capsules while none has completed")
+    rejected = send(model, 12, 0x703, 3)
+    beat0, _ = capsule_beats(0x703, 3)
+    assert isinstance(rejected, Reject)
+    assert (rejected.kind, rejected.qid, rejected.data) == (0, 12, F.field(beat0, 63, 0))
+    assert model.read_register(F.REG_ERR_STATUS) == 1 << F.ERR_SQ_REJECT
+    word_s = model.queues[12].word_s
+    assert (word_s.sq_head, word_s.submitted, len(model.tracker)) == (3, 3, 3)
+    step("the fourth is rejected like a capsule of a queue that is not ACTIVE, ERR_STATUS bit 2, no tag taken")
+    for forward in forwards:
+        complete(model, forward)
+    assert len(model.drain_outputs()) == 3
+    assert isinstance(send(model, 12, 0x703, 3), Reject)
+    model.write_register(F.REG_Q_SEL, 12)
+    assert model.read_register(F.REG_Q_OUTSTANDING) == 0
+    step("completions leave the CQ full until the host moves its head, and nothing is outstanding")
+    model.doorbell(F.doorbell_word(12, 1, 1))
+    assert not isinstance(send(model, 12, 0x703, 3), Reject)
+    assert isinstance(send(model, 12, 0x704, 4), Reject)
+    model.doorbell(F.doorbell_word(12, 1, 3))
+    assert not isinstance(send(model, 12, 0x704, 4), Reject)
+    assert not isinstance(send(model, 12, 0x705, 5), Reject)
+    assert isinstance(send(model, 12, 0x706, 6), Reject)
+    assert model.read_register(F.REG_Q_OUTSTANDING) == 3
+    step("a CQ head doorbell given before a capsule makes room for one capsule per slot freed")
+
+
+def test_capsule_room_at_cq_sizes_1_and_12():
+    print("CQ room at the smallest and largest CQ")
+    model = PortModel()
+    create(model, 13, cq_log2=1)
+    forward = send(model, 13, 0x10)
+    assert not isinstance(forward, Reject) and isinstance(send(model, 13, 0x11), Reject)
+    complete(model, forward)
+    assert isinstance(send(model, 13, 0x11), Reject)
+    model.doorbell(F.doorbell_word(13, 1, 1))
+    assert not isinstance(send(model, 13, 0x11), Reject)
+    step("a 2-entry CQ takes one capsule at a time, each after the host moved its head over the last")
+    create(model, 14, sq_log2=12, cq_log2=12)
+    fill(model, 14, 4095)
+    assert model.queues[14].word_s.submitted == 4095
+    assert isinstance(send(model, 14, 0x2000), Reject)
+    step("a 4,096-entry CQ takes 4,095 capsules, then rejects")
+    model.doorbell(F.doorbell_word(14, 1, 0xF001))
+    assert model.queues[14].word_s.cq_head == 1
+    fill(model, 14, 1, first_cid=0x2000)
+    assert model.queues[14].word_s.submitted == 0
+    assert isinstance(send(model, 14, 0x2001), Reject)
+    model.write_register(F.REG_Q_SEL, 14)
+    assert model.read_register(F.REG_Q_OUTSTANDING) == 0
+    step("the submitted count wraps from 4,095 to 0 and the check still finds the CQ full")
+
+
+def test_submitted_count_wraps_at_12_bits():
+    print("12-bit submitted count")
+    model = PortModel()
+    create(model, 15, sq_log2=3, cq_log2=3)
+    for index in range(4094):
+        fill(model, 15, 1, first_cid=index)
+        model.doorbell(F.doorbell_word(15, 1, model.queues[15].word_c.completed))
+    queue = model.queues[15]
+    assert (queue.word_s.submitted, queue.word_c.completed, queue.word_s.cq_head) == (4094, 4094, 6)
+    step("4,094 capsules completed, the host's CQ head at slot 6")
+    forwards = [send(model, 15, 0x3000 + index, index) for index in range(7)]
+    assert not any(isinstance(forward, Reject) for forward in forwards)
+    assert queue.word_s.submitted == 5
+    assert isinstance(send(model, 15, 0x3007, 7), Reject)
+    model.write_register(F.REG_Q_SEL, 15)
+    assert model.read_register(F.REG_Q_OUTSTANDING) == 7
+    step("seven more fill the 8-entry CQ across the wrap of the count to 5, the eighth is rejected")
+    for forward in forwards[:3]:
+        complete(model, forward)
+    assert queue.word_c.completed == 4097 and model.read_register(F.REG_Q_OUTSTANDING) == 4
+    assert len(model.drain_outputs()) == 3
+    step("Q_OUTSTANDING takes bits 11:0 of the 16-bit completed count")
+    assert not F.capsule_has_room(4095, 0, 3) and not F.capsule_has_room(4095, 0, 12)
+    assert F.capsule_has_room(4095, 1, 12) and F.capsule_has_room(4094, 0, 12)
+    assert not F.capsule_has_room(0, 1, 3) and not F.capsule_has_room(2, 3, 12)
+    assert F.capsule_has_room(3, 3, 1) and not F.capsule_has_room(4, 3, 1)
+    assert F.outstanding_count(2, 0x1FFF) == 3 and F.outstanding_count(0xFFF, 0x1000) == 0xFFF
+    step("the check and the count work modulo the CQ size and 4,096")
+
+
+def test_cq_head_copy_follows_word_c():
+    print("CQ head and size copies in word S")
+    model = PortModel()
+    model.write_register(F.REG_MIG_RX_CTRL, 1)
+    create(model, 16, sq_log2=5, cq_log2=6)
+    word_s, word_c = model.queues[16].word_s, model.queues[16].word_c
+    assert (word_s.cq_size, word_s.cq_head) == (word_c.cq_size, word_c.cq_head) == (6, 0)
+    step("creation copies the CQ size from Q_CFG and sets both heads to 0")
+    model.doorbell(F.doorbell_word(16, 1, 0x1F29))
+    assert model.queues[16].word_s.cq_head == model.queues[16].word_c.cq_head == 0x29
+    model.doorbell(F.doorbell_word(16, 0, 0x11))
+    assert model.queues[16].word_s.cq_head == 0x29
+    step("a CQ head doorbell writes both heads, an SQ tail doorbell neither")
+    source = PortModel()
+    create(source, 20, sq_log2=4, cq_log2=3)
+    fill(source, 20, 3)
+    source.doorbell(F.doorbell_word(20, 1, 2))
+    source.write_register(F.REG_MIG_BASE, 20)
+    source.write_register(F.REG_MIG_COUNT, 1)
+    source.write_register(F.REG_MIG_TARGET, 0x90)
+    source.write_register(F.REG_MIG_CTRL, 1)
+    image = source.out_image()
+    record = F.unpack_image_payload(image[1:-1], 1)[0]
+    word_s, word_c, _ = F.record_unpack(record)
+    assert (word_s.submitted, word_s.cq_size, word_s.cq_head) == (3, 3, 2) and word_c.cq_head == 2
+    step("the snapshot carries the copies equal to word C")
+    answer = model.in_message(image)[0][0]
+    installed = model.queues[0x90]
+    assert installed.word_s == word_s and installed.word_c == word_c
+    source.doorbell(F.doorbell_word(20, 1, 7))
+    commit = source.in_message([answer])[0]
+    model.in_message(commit)
+    assert installed.word_s.cq_head == installed.word_c.cq_head == 7
+    assert installed.state == F.ACTIVE
+    step("INSTALL writes the whole word, COMMIT_APPLY both heads from the newest doorbell")
+    forwards = [send(model, 0x90, 0x40 + index, index) for index in range(3)]
+    assert not any(isinstance(forward, Reject) for forward in forwards)
+    assert isinstance(send(model, 0x90, 0x43, 3), Reject)
+    step("after the move the queue takes capsules up to the head that the COMMIT carried")
+    model = PortModel()
+    model.write_register(F.REG_MIG_RX_CTRL, 1)
+    skewed = F.WordS(word_s.sq_tail, word_s.sq_head, word_s.sq_size, word_s.binding, 3, 3, 4)
+    records = [F.record_pack(skewed, word_c, F.IrqWord())]
+    model.in_message(F.build_image(5, 0x91, records))
+    assert model.queues[0x91].word_s.cq_head == 4 and model.queues[0x91].word_c.cq_head == 2
+    model.queues[0x91].state = F.ACTIVE
+    assert isinstance(send(model, 0x91, 0x50), Reject)
+    step("INSTALL takes word S as the image gives it, and the room check reads word S's copy")
 
 
 def test_rejects_follow_the_state_table():
@@ -281,6 +442,7 @@ def test_rejects_follow_the_state_table():
         model.queues[20 + state].state = state
         model.queues[20 + state].word_s.sq_size = 3
         model.queues[20 + state].word_c.cq_size = 3
+        model.queues[20 + state].word_s.cq_size = 3
     for state, name in F.STATE_NAMES.items():
         qid = 20 + state
         capsule = send(model, qid, 0x1234)
@@ -524,6 +686,7 @@ def test_queue_keeps_its_place_across_two_ports():
     second.write_register(F.REG_MIG_RX_CTRL, 1)
     migrate_setup(first, 5, 1)
     first.queues[5].word_c.cq_size = 2
+    first.queues[5].word_s.cq_size = 2
     host_slots = []
     for index in range(3):
         forward = send(first, 5, 0x10 + index, index)
@@ -540,6 +703,7 @@ def test_queue_keeps_its_place_across_two_ports():
         forward = send(second, 0x80, 0x10 + index, index)
         completion = second.completion(backend_completion(F.backend_cid(forward.generation, forward.tag)))
         host_slots.append((completion.slot, F.field(completion.data, 112, 112)))
+        second.doorbell(F.doorbell_word(0x80, 1, completion.slot + 1))
         assert F.field(completion.data, 79, 64) == index + 1
     assert host_slots == [(0, 1), (1, 1), (2, 1), (3, 1), (0, 0), (1, 0)]
     step(f"host CQ slots and phases run on across the move: {host_slots}")
@@ -555,7 +719,7 @@ def run_replay(path):
 
 def test_replay_passes_good_traces():
     print("replay of hand-written traces")
-    for name in ("good_trace.log", "good_migration.log"):
+    for name in ("good_trace.log", "good_migration.log", "good_room_trace.log"):
         result = run_replay(CASES / name)
         assert result.returncode == 0, result.stdout
 
@@ -565,6 +729,20 @@ def test_replay_fails_on_a_changed_cid():
     result = run_replay(CASES / "bad_trace.log")
     assert result.returncode == 1
     assert "completion carries CID 1334, expected 1234" in result.stdout
+
+
+def test_replay_fails_on_capsules_against_the_room_rule():
+    print("replay of capsules rejected with room and forwarded without")
+    result = run_replay(CASES / "bad_room_trace.log")
+    assert result.returncode == 1
+    mismatches = [line for line in result.stdout.splitlines() if line.startswith("MISMATCH")]
+    assert len(mismatches) == 3, result.stdout
+    for qid, head in ((3, "1112"), (4, "2222")):
+        assert any(f"queue {qid} host CID {head} (queue ACTIVE): rejected although the queue accepts it, and its "
+                   f"CQ had room" in line for line in mismatches), result.stdout
+    step("a reject with a doorbell long before, and with a doorbell taken with the first beat, are caught")
+    assert any("queue 5 host CID 3332 forwarded although its CQ had no slot" in line for line in mismatches)
+    step("a capsule forwarded into a full CQ is caught")
 
 
 def test_replay_ends_the_commit_wait_at_its_timeout():

@@ -38,14 +38,16 @@ add_power_state PD_TOP -domain \
 # Partition output clamps
 # The clamps already stand in the netlist, one AND2x2_ASAP7_75t_R for each
 # output bit in the lmp_clamp instance named after the port, in the parent's
-# always-on rows. No cell is to be inserted for this strategy.
+# always-on rows. No cell is to be inserted for this strategy. The reserved
+# bits of the interrupt word, mctx_req_wdata above bit 137, drive nothing in
+# the parent and have no clamp.
 set mig_outputs {
   scan_out 1
   mctx_req_valid 1
   mctx_req_op 4
   mctx_req_qid 8
   mctx_req_count 9
-  mctx_req_wdata 192
+  mctx_req_wdata 138
   mstat_tx_state 4
   mstat_rx_state 4
   mstat_tx_done 1
