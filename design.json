@@ -81,9 +81,9 @@
       "+test=power",
       "+test=resets",
       "+test=review",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=faults"
+      "+test=random +seed=1 +passes=2",
+      "+test=faults",
+      "+test=cq_full"
     ]
   },
   "spec": "doc/spec.rst",

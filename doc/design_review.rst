@@ -7,7 +7,9 @@ made, and the test or run that shows the change holds. R1 to R17 come from the r
 and R18 from a bench run on the RTL that changed the plan's power intent. S1 to S5 come from the
 review of the changes that the first review caused, chiefly the migration hand-over. P1 to P5 come
 from the protocol models, run against an earlier version of the protocol, and the design
-implements their fixes.
+implements their fixes. C1 to C7 come from the review of the CQ room check, which rejects a
+capsule whose CQ has no slot for its completion (Live-migration port specification, section CQ
+room for capsules).
 
 Testbench runs are named by their ``+test=`` plusarg. The runs p1, p2, p3, s4, p4, p5,
 pwr_timeouts and wake_start also run one after another as the faults run, which is the one in the
@@ -254,3 +256,59 @@ pipeline (the pipeline model), each with variants that must fail.
        (PENDING slots after a COMMIT timeout, a RELEASING range after a COMMIT cut by its
        timeout, writes refused while the outgoing engine drains and for other states, then
        freed and returned to ACTIVE, and the recovered queue carries traffic and migrates)
+   * - C1
+     - A fused pair on a queue with CQ size 1 has one usable slot, so its second command is
+       rejected for room until the first completes, and a back end that holds the first command
+       for its partner never completes it. A CQ head doorbell between the two capsules can also
+       reject the first and take the second.
+     - moderate
+     - None in the port, which treats each capsule alone, as it already did for rejects by
+       queue state. The interface states that either command of a fused pair can be rejected
+       alone and that a fused pair needs a CQ of size 2 or more.
+     - Port interface, section Doorbell and reject
+   * - C2
+     - With the tag taken in the write stage and the entry written one cycle later, or two when
+       the completion path reads the bank, the tag's valid bit is still clear when the next
+       capsule reaches the write stage, so the same tag could be offered twice.
+     - serious
+     - The bank that gave out a tag offers none until that tag's entry is written and its search
+       has seen the valid bit (as before), now stated in the specification's capsule path.
+     - workload and cq_full runs (every completion matched, no stray)
+   * - C3
+     - A CQ head doorbell that waits in the intake for a full merge buffer keeps fab_db_ready at
+       1, so the rule that a doorbell counts while fab_db_ready stays 1 rejected a capsule that
+       the rule said must be taken.
+     - moderate
+     - The read stage also looks up CQ head doorbells waiting in the doorbell intake, so every
+       doorbell taken in the same cycle as the capsule's first beat or earlier counts. A
+       doorbell taken later may or may not count.
+     - cq_full run and the bench's room check on every capsule of every run
+   * - C4
+     - A merge buffer that writes its row in the cycle of an access-stage read is seen neither in
+       the SRAM word nor by the overlay at capture, as the specification was worded.
+     - minor
+     - The merge buffers are looked up in the read cycle and the result is carried to capture
+       (as the RTL already did). The specification now says so.
+     - snapshot and one_queue runs (doorbells during reads of Q_SQ and Q_CQH)
+   * - C5
+     - A fabric engine that resends a capsule rejected for room at once, in order with its other
+       capsules, gives other queues a capsule every four cycles or none.
+     - moderate
+     - The interface states that the fabric engine holds a capsule rejected for room back until
+       it has sent a CQ head doorbell of its queue, and goes on with other queues meanwhile.
+     - cq_full run (its fabric side holds A's capsules back while B runs)
+   * - C6
+     - A host that writes its CQ head backward or beyond the CQ tail parks its later completions,
+       and with ORDER_WINDOW - 8 of them the hold stops every queue's completions.
+     - moderate
+     - None. The port relies on hosts moving their CQ heads as NVMe requires, and the interface
+       and the specification state the limit.
+     - not covered, listed in the README
+   * - C7
+     - A capsule rejected for room never writes word S, so the drain condition did not say when
+       it stops counting as in flight, and the delete compared a 12-bit submitted count with a
+       16-bit completed count.
+     - minor
+     - The capsule counts as in flight until its word S write or its reject, and the delete and
+       the drain compare the submitted count with bits 11:0 of the completed count.
+     - migfail and review runs (drain and delete under traffic)

@@ -1,7 +1,9 @@
 // Live-migration port testbench
 `timescale 1ns/1ps
 
-module lmp_port_tb;
+module lmp_port_tb #(
+  parameter int ORDER_WINDOW = 32
+);
 
   import lmp_tb_pkg::*;
 
@@ -45,7 +47,7 @@ module lmp_port_tb;
   logic [255:0] be_sq_data;
   logic         be_sq_last;
   logic [7:0]   be_sq_qid;
-  logic         be_cq_valid = 1'b0;
+  logic         be_cq_valid;
   logic         be_cq_ready;
   logic [127:0] be_cq_data = '0;
   logic         peer_tx_valid;
@@ -62,7 +64,24 @@ module lmp_port_tb;
   logic [15:0]  ring_out_data;
   logic         ring_out_frame;
 
+  // The window depth reaches the port only in a build with LMP_TB_SET_WINDOW defined, because a netlist
+  // of the port has no parameter to set.
+`ifdef LMP_TB_SET_WINDOW
+  lmp_port #(.ORDER_WINDOW(ORDER_WINDOW)) dut (.*);
+`else
   lmp_port dut (.*);
+
+  initial
+    if (ORDER_WINDOW != 32)
+      fail($sformatf("bench: ORDER_WINDOW %0d reaches lmp_port only in a build with +define+LMP_TB_SET_WINDOW",
+                     ORDER_WINDOW));
+`endif
+
+  // Back-end completion offers, held until taken or raised only while be_cq_ready is 1
+  logic be_cq_valid_held = 1'b0;
+  logic be_cq_gate = 1'b0;
+
+  assign be_cq_valid = be_cq_valid_held || (be_cq_gate && be_cq_ready);
 
   // bench agents
   logic ring_checking = 1'b0;
@@ -177,6 +196,9 @@ module lmp_port_tb;
     int           allow;
     int           window;
     int           outcome;
+    longint       left;
+    logic [11:0]  submitted;
+    bit           room_possible;
   } capsule_t;
 
   typedef struct {
@@ -221,12 +243,27 @@ module lmp_port_tb;
     int unsigned  serial_high;
   } commit_check_t;
 
+  typedef struct {
+    int           qid;
+    longint       taken;
+    longint       left;
+    int           slot;
+  } leave_t;
+
   // capsules by serial, which the capsule carries in its namespace field
   capsule_t     caps[int unsigned];
   int unsigned  cap_serial_next = 1;
   int unsigned  caps_open = 0;
   int unsigned  last_pass_serial = 0;
   int unsigned  last_reject_serial = 0;
+
+  // capsules of each queue in arrival order until their CQ room is judged, and the submitted count so far
+  int unsigned  judge_list[256][$];
+  logic [11:0]  judge_submitted[256];
+
+  // cycles in which fab_db_ready was 0, as runs from first to last cycle
+  longint       db_low_first[$];
+  longint       db_low_last[$];
 
   // doorbells by serial, which the doorbell carries in its bits 63:32
   doorbell_t    dbs[int unsigned];
@@ -260,7 +297,7 @@ module lmp_port_tb;
   longint       q_reported_abs[256];
   logic [11:0]  q_cq_tail[256];
   bit           q_phase[256];
-  logic [15:0]  q_submitted[256];
+  logic [11:0]  q_submitted[256];
   logic [15:0]  q_completed[256];
   logic [7:0]   q_vector[256];
   bit           q_mask[256];
@@ -275,6 +312,13 @@ module lmp_port_tb;
   logic [11:0]  host_cq_head[256];
   logic [11:0]  host_cq_next[256];
   bit           host_rings_cq[256];
+  bit           host_ring_on_take[256];
+
+  // capsules rejected for CQ room that the fabric engine sends again, and counts per queue
+  int unsigned  resend_wait[256][$];
+  int           q_forwarded[256];
+  int           q_rejected[256];
+  int           q_delivered[256];
 
   // expected sticky errors and stray count
   logic [3:0]   err_expect = '0;
@@ -283,6 +327,10 @@ module lmp_port_tb;
   // deferred checks
   image_check_t  image_checks[$];
   commit_check_t commit_checks[$];
+
+  // completions as they leave toward the host, while a run asks for them
+  bit            leave_logging = 1'b0;
+  leave_t        leave_log[$];
 
   // outgoing migration as configured and as seen
   logic [7:0]   cfg_base = '0;
@@ -339,6 +387,9 @@ module lmp_port_tb;
   longint       completions_total = 0;
   longint       rejects_total = 0;
   longint       doorbells_total = 0;
+  longint       resends_total = 0;
+  longint       measure_forwards = 0;
+  longint       measure_rejects = 0;
 
   initial begin
     for (int q = 0; q < 256; q++) begin
@@ -368,6 +419,11 @@ module lmp_port_tb;
       host_cq_head[q] = '0;
       host_cq_next[q] = '0;
       host_rings_cq[q] = 1'b1;
+      host_ring_on_take[q] = 1'b0;
+      judge_submitted[q] = '0;
+      q_forwarded[q] = 0;
+      q_rejected[q] = 0;
+      q_delivered[q] = 0;
     end
     for (int t = 0; t < 1024; t++)
       track[t] = '{default: '0};
@@ -391,14 +447,16 @@ module lmp_port_tb;
     return 12'(q_reported_abs[q] % (64'd1 << q_sq_log2[q]));
   endfunction
 
-  function automatic logic [63:0] word_s_now(int q, logic [11:0] sq_tail);
+  function automatic logic [63:0] word_s_now(int q, logic [11:0] sq_tail, logic [11:0] cq_head);
     logic [63:0] word;
     word = '0;
     word[11:0] = sq_tail;
     word[23:12] = sq_head_now(q);
     word[27:24] = 4'(q_sq_log2[q]);
     word[35:28] = q_bind[q];
-    word[51:36] = q_submitted[q];
+    word[47:36] = q_submitted[q];
+    word[51:48] = 4'(q_cq_log2[q]);
+    word[63:52] = cq_head;
     return word;
   endfunction
 
@@ -468,6 +526,7 @@ module lmp_port_tb;
     q_cq_tail[q] = '0;
     q_phase[q] = 1'b1;
     q_submitted[q] = '0;
+    judge_submitted[q] = '0;
     q_completed[q] = '0;
     q_vector[q] = '0;
     q_mask[q] = 1'b0;
@@ -491,7 +550,8 @@ module lmp_port_tb;
     q_bind[q] = word_s[35:28];
     q_sq_head_abs[q] = longint'(word_s[23:12]);
     q_reported_abs[q] = longint'(word_c[56:45]);
-    q_submitted[q] = word_s[51:36];
+    q_submitted[q] = word_s[47:36];
+    judge_submitted[q] = word_s[47:36];
     q_cq_tail[q] = word_c[11:0];
     q_phase[q] = word_c[24];
     q_completed[q] = word_c[44:29];
@@ -575,8 +635,10 @@ module lmp_port_tb;
     db_by_queue[q].push_back(serial);
     db_accepted_serial = serial;
     doorbells_total++;
-    if (record.kind && record.allow != ALLOW_REJECT)
+    if (record.kind && record.allow != ALLOW_REJECT) begin
       host_cq_head[q] = record.value;
+      resend_check(q);
+    end
   endfunction
 
   // Record a capsule when its first beat is taken: a reject needs only that beat
@@ -592,6 +654,9 @@ module lmp_port_tb;
     record.accepted = cyc();
     record.window = q_cap_window[q];
     record.outcome = OUT_NONE;
+    record.left = -1;
+    record.submitted = '0;
+    record.room_possible = 1'b0;
     if (q_cap_unsure[q])
       record.allow = q_cap_dir[q];
     else
@@ -600,6 +665,7 @@ module lmp_port_tb;
       fail($sformatf("bench: capsule serial %0d used twice", serial));
     caps[serial] = record;
     caps_open++;
+    judge_list[q].push_back(serial);
   endfunction
 
   function automatic void on_capsule_end(logic [255:0] beat0, logic [255:0] beat1);
@@ -656,6 +722,8 @@ module lmp_port_tb;
     if (inflight > inflight_peak)
       inflight_peak = inflight;
     bank_use[tag / 256]++;
+    caps[serial].left = cyc();
+    caps[serial].submitted = q_submitted[q];
     q_sq_head_abs[q]++;
     q_submitted[q]++;
     track[tag].valid = 1'b1;
@@ -667,6 +735,10 @@ module lmp_port_tb;
     caps[serial].outcome = OUT_PASS;
     caps_open--;
     forwarded_total++;
+    q_forwarded[q]++;
+    if (measuring)
+      measure_forwards++;
+    judge_room(q);
   endfunction
 
   // Turn a back-end completion into the completion owed to the host
@@ -751,6 +823,11 @@ module lmp_port_tb;
       fail($sformatf("cycle %0d fab_cq: queue %0d posted into slot %0d of a full CQ, host head %0d", cyc(), q, owed.slot,
                      host_cq_head[q]));
     host_cq_next[q] = 12'((owed.slot + 1) % size);
+    q_delivered[q]++;
+    if (leave_logging)
+      leave_log.push_back('{qid: q, taken: owed.be_cycle, left: cyc(), slot: owed.slot});
+    if (host_ring_on_take[q])
+      ring_cq_head(q);
     latency = valid_since - owed.be_cycle;
     if (latency_phase && latency > latency_worst)
       latency_worst = latency;
@@ -769,9 +846,6 @@ module lmp_port_tb;
         fail($sformatf("cycle %0d fab_rej: capsule reject %h for queue %0d matches no open capsule", cyc(), data, qid));
         return;
       end
-      if (caps[serial].allow == ALLOW_PASS)
-        fail($sformatf("cycle %0d fab_rej: capsule %0d rejected for queue %0d, which is %s", cyc(), serial, qid,
-                       state_name(q_state[qid])));
       if (qid !== caps[serial].qid || data !== caps[serial].beat0[63:0])
         fail($sformatf("cycle %0d fab_rej: capsule %0d reject carries queue %h data %h, sent %h %h", cyc(), serial, qid,
                        data, caps[serial].qid, caps[serial].beat0[63:0]));
@@ -781,8 +855,19 @@ module lmp_port_tb;
       last_reject_serial = serial;
       caps[serial].outcome = OUT_REJECT;
       caps_open--;
-      host_outstanding[caps[serial].qid]--;
+      q_rejected[caps[serial].qid]++;
+      if (measuring)
+        measure_rejects++;
       err_expect[2] = 1'b1;
+
+      // Keep a capsule of an ACTIVE queue for sending again, since only its CQ room can have refused it
+      if (caps[serial].allow == ALLOW_PASS) begin
+        resend_wait[caps[serial].qid].push_back(serial);
+        resend_check(int'(caps[serial].qid));
+      end else begin
+        host_outstanding[caps[serial].qid]--;
+      end
+      judge_room(int'(caps[serial].qid));
     end else begin
       if (!dbs.exists(serial) || dbs[serial].outcome != OUT_NONE) begin
         fail($sformatf("cycle %0d fab_rej: doorbell reject %h matches no open doorbell", cyc(), data));
@@ -797,6 +882,125 @@ module lmp_port_tb;
       dbs[serial].outcome = OUT_REJECT;
       err_expect[1] = 1'b1;
     end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Scoreboard: CQ room of capsules
+  // ---------------------------------------------------------------------
+
+  // A capsule is refused when (submitted - CQ head) mod 2^size = 2^size - 1
+  function automatic bit room_for(logic [11:0] submitted, logic [11:0] head, int size_log2);
+    return ((submitted - head) & size_mask(size_log2)) != size_mask(size_log2);
+  endfunction
+
+  // Check that fab_db_ready was 1 in every cycle from first to last
+  function automatic bit db_ready_held(longint first, longint last);
+    for (int i = db_low_first.size() - 1; i >= 0; i--) begin
+      if (db_low_last[i] < first)
+        return 1'b1;
+      if (db_low_first[i] <= last)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // CQ heads that a room check may have used. A CQ head doorbell taken by the capsule's first beat counts for
+  // sure while fab_db_ready stayed 1 behind it, so the search stops there. Later doorbells up to the last
+  // cycle, and earlier ones that may still have waited in the port, are possible too.
+  function automatic void room_heads(int q, longint sure_until, longint last, ref logic [11:0] heads[$]);
+    int unsigned serial;
+    int unsigned loaded_after;
+    heads.delete();
+    loaded_after = q_context[q][q_context[q].size() - 1][55:24];
+    for (int i = db_by_queue[q].size() - 1; i >= 0; i--) begin
+      serial = db_by_queue[q][i];
+      if (serial <= loaded_after)
+        break;
+      if (!dbs[serial].kind || dbs[serial].outcome == OUT_REJECT || dbs[serial].allow == ALLOW_REJECT ||
+          dbs[serial].accepted > last)
+        continue;
+      heads.push_back(dbs[serial].value);
+      if (dbs[serial].accepted <= sure_until && dbs[serial].allow == ALLOW_PASS &&
+          db_ready_held(dbs[serial].accepted + 1, sure_until + 2))
+        return;
+    end
+    heads.push_back(q_context[q][q_context[q].size() - 1][23:12]);
+  endfunction
+
+  // Judge the CQ room of a queue's capsules in arrival order, once each one's outcome is known
+  function automatic void judge_room(int q);
+    int unsigned serial;
+    logic [11:0] heads[$];
+    int          with_room;
+    while (judge_list[q].size() > 0) begin
+      serial = judge_list[q][0];
+      if (caps.exists(serial) && caps[serial].outcome == OUT_NONE)
+        return;
+      void'(judge_list[q].pop_front());
+      if (!caps.exists(serial))
+        continue;
+
+      // A forward needs room under some CQ head taken up to the cycle it left on be_sq
+      if (caps[serial].outcome == OUT_PASS) begin
+        room_heads(q, caps[serial].accepted, caps[serial].left, heads);
+        with_room = 0;
+        foreach (heads[i])
+          if (room_for(caps[serial].submitted, heads[i], q_cq_log2[q]))
+            with_room++;
+        if (with_room == 0)
+          fail($sformatf("cycle %0d be_sq: capsule %0d of queue %0d forwarded without CQ room: submitted %0d, CQ head %0d of %0d entries counting every CQ head doorbell up to cycle %0d (Completion entry)",
+                         cyc(), serial, q, caps[serial].submitted, heads[0], 1 << q_cq_log2[q], caps[serial].left));
+        judge_submitted[q] = caps[serial].submitted + 12'd1;
+      end
+
+      // A reject of an ACTIVE queue needs no room under every CQ head that counts by its first beat
+      if (caps[serial].outcome == OUT_REJECT) begin
+        room_heads(q, caps[serial].accepted, caps[serial].accepted + 2, heads);
+        with_room = 0;
+        foreach (heads[i])
+          if (room_for(judge_submitted[q], heads[i], q_cq_log2[q]))
+            with_room++;
+        caps[serial].room_possible = with_room < heads.size();
+        if (caps[serial].allow == ALLOW_PASS && with_room == heads.size())
+          fail($sformatf("cycle %0d fab_rej: capsule %0d of queue %0d rejected with CQ room: submitted %0d, CQ head %0d of %0d entries counting the CQ head doorbells up to its first beat in cycle %0d (Completion entry)",
+                         cyc(), serial, q, judge_submitted[q], heads[heads.size() - 1], 1 << q_cq_log2[q],
+                         caps[serial].accepted));
+      end
+    end
+  endfunction
+
+  // Send the waiting capsules of a queue again once its host has made room, as the fabric engine does
+  function automatic void resend_check(int q);
+    int unsigned serial;
+    if (resend_wait[q].size() == 0)
+      return;
+
+    // Drop them once the queue has left ACTIVE, since its owner is then elsewhere
+    if (!q_cap_unsure[q] && q_state[q] != ST_ACTIVE) begin
+      host_outstanding[q] -= resend_wait[q].size();
+      resend_wait[q].delete();
+      return;
+    end
+    if (q_cap_unsure[q] || !room_for(q_submitted[q], host_cq_head[q], q_cq_log2[q]))
+      return;
+    while (resend_wait[q].size() > 0) begin
+      serial = resend_wait[q][0];
+      if (caps.exists(serial) && $isunknown(caps[serial].beat1))
+        return;
+      void'(resend_wait[q].pop_front());
+      if (caps.exists(serial))
+        resend_capsule(serial);
+      else
+        host_outstanding[q]--;
+    end
+  endfunction
+
+  function automatic int resend_waiting();
+    int count;
+    count = 0;
+    for (int q = 0; q < 256; q++)
+      count += resend_wait[q].size();
+    return count;
   endfunction
 
   // ---------------------------------------------------------------------
@@ -833,7 +1037,7 @@ module lmp_port_tb;
     q = queue_of(cfg_base, index);
     word_s = record[63:0];
     word_c = record[127:64];
-    expect_s = word_s_now(q, word_s[11:0]);
+    expect_s = word_s_now(q, word_s[11:0], word_s[63:52]);
     expect_c = word_c_now(q, word_c[23:12]);
     if (word_s !== expect_s)
       fail($sformatf("cycle %0d IMAGE: queue %0d word S %h, model %h (word S)", cyc(), q, word_s, expect_s));
@@ -1156,6 +1360,20 @@ module lmp_port_tb;
 
     // judge transfers only once the first reset has acted
     if (port_judged) begin
+      // cycles in which doorbells may wait in the port
+      if (fab_db_ready !== 1'b1) begin
+        if (db_low_last.size() > 0 && db_low_last[db_low_last.size() - 1] == cyc() - 1) begin
+          db_low_last[db_low_last.size() - 1] = cyc();
+        end else begin
+          db_low_first.push_back(cyc());
+          db_low_last.push_back(cyc());
+          if (db_low_first.size() > 4096) begin
+            void'(db_low_first.pop_front());
+            void'(db_low_last.pop_front());
+          end
+        end
+      end
+
       // doorbells
       if (fab_db_valid && fab_db_ready) begin
         if (trace_on)
@@ -1355,6 +1573,18 @@ module lmp_port_tb;
     sq_fifo.push_back(capsule);
   endfunction
 
+  // Queue a rejected capsule again under a new serial, with the same command and host CID
+  function automatic void resend_capsule(int unsigned serial);
+    send_capsule_t capsule;
+    capsule.qid = caps[serial].qid;
+    capsule.beat0 = caps[serial].beat0;
+    capsule.beat0[63:32] = cap_serial_next;
+    capsule.beat1 = caps[serial].beat1;
+    cap_serial_next++;
+    resends_total++;
+    sq_fifo.push_back(capsule);
+  endfunction
+
   // Queue a doorbell; bits 63:32 are reserved and carry a serial number
   function automatic void send_doorbell(int q, bit kind, logic [15:0] value);
     logic [63:0] word;
@@ -1401,13 +1631,20 @@ module lmp_port_tb;
     end
   end
 
-  // Free CQ space for a completion that waits on a full host CQ, as a host that reads its CQ would
+  // Free CQ space for a completion that waits on a full host CQ, or for capsules that wait for room, as a host
+  // that reads its CQ would
   always @(posedge clk) begin
-    if (rst_n && clk_edges % 32 == 0 && db_fifo.size() < 2)
-      for (int q = 0; q < 256; q++)
-        if (host_rings_cq[q] && expect_cq[q].size() > 0 && doorbell_applies(q_state[q]) && !q_db_unsure[q] &&
-            (expect_cq[q][0].slot + 1) % (1 << q_cq_log2[q]) == int'(host_cq_head[q]))
+    bit doorbell_space;
+    if (rst_n && clk_edges % 32 == 0) begin
+      doorbell_space = db_fifo.size() < 2;
+      for (int q = 0; q < 256; q++) begin
+        resend_check(q);
+        if (doorbell_space && host_rings_cq[q] && doorbell_applies(q_state[q]) && !q_db_unsure[q] &&
+            ((expect_cq[q].size() > 0 && (expect_cq[q][0].slot + 1) % (1 << q_cq_log2[q]) == int'(host_cq_head[q])) ||
+             (resend_wait[q].size() > 0 && host_cq_next[q] != host_cq_head[q])))
           ring_cq_head(q);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -1430,6 +1667,20 @@ module lmp_port_tb;
   bit          be_hold[256];
   int          be_pass_bank = -1;
   bit          be_flush = 1'b0;
+
+  // Directed back end. It returns be_count completions of be_queue one after another, each offered only in a
+  // cycle in which be_cq_ready is 1 (be_gated) or held on be_cq until taken. A held completion must be taken
+  // within be_take_bound cycles of its offer.
+  bit          be_directed = 1'b0;
+  int          be_queue = -1;
+  int          be_count = 0;
+  bit          be_gated = 1'b0;
+  int          be_take_bound = 2;
+  be_entry_t   be_offer;
+  bit          be_offering = 1'b0;
+  longint      be_offered = 0;
+  longint      be_last_take = -1;
+  int          be_takes = 0;
   logic [15:0] be_done_cids[$];
 
   initial
@@ -1461,7 +1712,43 @@ module lmp_port_tb;
     if (be_flush) begin
       be_pool.delete();
       be_presenting = 1'b0;
-      be_cq_valid <= 1'b0;
+      be_cq_valid_held <= 1'b0;
+      be_cq_gate <= 1'b0;
+      be_offering = 1'b0;
+    end else if (be_directed) begin
+      if (be_cq_valid && be_cq_ready) begin
+        be_offering = 1'b0;
+        be_count--;
+        be_takes++;
+        be_last_take = cyc();
+        if (!be_gated)
+          $display("cycle %0d: completion of queue %0d taken on be_cq %0d cycles after it was offered", cyc(), be_queue,
+                   cyc() - be_offered);
+      end else if (be_offering && !be_gated && cyc() == be_offered + be_take_bound) begin
+        fail($sformatf("cycle %0d be_cq: completion of queue %0d offered in cycle %0d not taken within %0d cycles, the bound for a queue whose CQ has room while another host leaves its CQ full",
+                       cyc(), be_queue, be_offered, be_take_bound));
+      end
+
+      // Withdraw a gated offer once the run wants no more
+      if (be_offering && be_gated && be_count <= 0) begin
+        be_pool.push_front(be_offer);
+        be_offering = 1'b0;
+      end
+      if (!be_offering && be_count > 0) begin
+        pick = -1;
+        foreach (be_pool[i])
+          if (pick < 0 && be_pool[i].qid == be_queue)
+            pick = i;
+        if (pick >= 0) begin
+          be_offer = be_pool[pick];
+          be_pool.delete(pick);
+          be_offering = 1'b1;
+          be_offered = cyc() + 1;
+        end
+      end
+      be_cq_data <= be_offer.data;
+      be_cq_gate <= be_offering && be_gated;
+      be_cq_valid_held <= be_offering && !be_gated;
     end else begin
       if (be_cq_valid && be_cq_ready) begin
         be_presenting = 1'b0;
@@ -1482,7 +1769,7 @@ module lmp_port_tb;
           be_presenting = 1'b1;
         end
       end
-      be_cq_valid <= be_presenting;
+      be_cq_valid_held <= be_presenting;
       be_cq_data <= be_current.data;
     end
   end
@@ -1648,7 +1935,8 @@ module lmp_port_tb;
     reg_expect(REG_Q_SQH, 16'(sq_head_now(q)), 16'hFFFF, $sformatf("queue %0d SQ head", q));
     reg_expect(REG_Q_CQ, {3'd0, q_phase[q], q_cq_tail[q]}, 16'hFFFF, $sformatf("queue %0d CQ tail and phase", q));
     reg_expect(REG_Q_CQH, 16'(value_at(q, 1'b1, 32'hFFFFFFFF)), 16'hFFFF, $sformatf("queue %0d CQ head", q));
-    reg_expect(REG_Q_OUTSTANDING, q_submitted[q] - q_completed[q], 16'hFFFF, $sformatf("queue %0d outstanding", q));
+    reg_expect(REG_Q_OUTSTANDING, {4'd0, q_submitted[q] - q_completed[q][11:0]}, 16'hFFFF,
+               $sformatf("queue %0d outstanding", q));
     reg_expect(REG_Q_IRQ, {6'd0, q_pending[q], q_mask[q], q_vector[q]}, 16'hFFFF, $sformatf("queue %0d interrupt", q));
     if (q_cfg_mirror >= 0)
       reg_expect(REG_Q_CFG, 16'(q_cfg_mirror), 16'hFFFF, "Q_CFG reads back as written");
@@ -1791,25 +2079,29 @@ module lmp_port_tb;
     int sq_log2;
     int cq_log2;
     logic [11:0] head;
-    logic [15:0] submitted;
+    logic [15:0] completed;
     records.delete();
     commits.delete();
     for (int i = 0; i < count; i++) begin
       sq_log2 = int'(rnd_range(6, 12));
       cq_log2 = int'(rnd_range(4, 12));
       head = 12'(rnd()) & size_mask(sq_log2);
-      submitted = 16'(rnd());
+      completed = 16'(rnd());
+
+      // Keep the CQ tail on the completed count and the CQ empty, so that the queue's CQ room is whole
       record = '0;
       record[11:0] = 12'(rnd()) & size_mask(sq_log2);
       record[23:12] = head;
       record[27:24] = 4'(sq_log2);
       record[35:28] = 8'(rnd());
-      record[51:36] = submitted;
-      record[64 + 11:64] = 12'(rnd()) & size_mask(cq_log2);
+      record[47:36] = completed[11:0];
+      record[51:48] = 4'(cq_log2);
+      record[63:52] = completed[11:0] & size_mask(cq_log2);
+      record[64 + 11:64] = completed[11:0] & size_mask(cq_log2);
       record[64 + 23:64 + 12] = record[64 + 11:64];
       record[64 + 24] = 1'(rnd());
       record[64 + 28:64 + 25] = 4'(cq_log2);
-      record[64 + 44:64 + 29] = submitted;
+      record[64 + 44:64 + 29] = completed;
       record[64 + 56:64 + 45] = head;
       record[128 + 7:128] = 8'(rnd());
       records.push_back(record);
@@ -1860,20 +2152,21 @@ module lmp_port_tb;
       busy = sq_fifo.size() > 0 || fab_sq_valid || sq_beat || db_fifo.size() > 0 || fab_db_valid || caps_open > 0 ||
              inflight > 0 || be_pool.size() > 0 || be_presenting || expect_cq_count > 0 ||
              expect_irq_only.size() > 0 || fab_rej_valid || fab_cq_valid || be_sq_valid || !u_peer.idle() ||
-             tx_msg.size() > 0 || peer_tx_valid;
+             tx_msg.size() > 0 || peer_tx_valid || resend_waiting() > 0;
       quiet = busy ? 0 : quiet + 1;
       if (quiet >= 48)
         break;
       if (clk_edges - start > 10000) begin
-        fail($sformatf("cycle %0d settle (%s): still busy: %0d capsules open, %0d in flight, %0d completions owed, %0d interrupt-only owed, %0d at the back end",
-                       clk_edges, label, caps_open, inflight, expect_cq_count, expect_irq_only.size(), be_pool.size()));
+        fail($sformatf("cycle %0d settle (%s): still busy: %0d capsules open, %0d in flight, %0d completions owed, %0d interrupt-only owed, %0d at the back end, %0d waiting for CQ room",
+                       clk_edges, label, caps_open, inflight, expect_cq_count, expect_irq_only.size(), be_pool.size(),
+                       resend_waiting()));
         break;
       end
     end
     resolve_and_check(label);
     do_check_errors(label);
-    $display("cycle %0d: settled (%s), %0d capsules, %0d completions, %0d rejects, %0d doorbells so far", clk_edges,
-             label, capsules_total, completions_total, rejects_total, doorbells_total);
+    $display("cycle %0d: settled (%s), %0d capsules, %0d completions, %0d rejects, %0d sent again, %0d doorbells so far",
+             clk_edges, label, capsules_total, completions_total, rejects_total, resends_total, doorbells_total);
   endtask
 
   // Outcome order within a window, and the checks that waited for rejects
@@ -1884,13 +2177,21 @@ module lmp_port_tb;
     logic [11:0] candidates[$];
     logic [11:0] value;
     bit          found;
-    foreach (caps[serial]) begin
+    foreach (caps[serial])
       if (caps[serial].outcome == OUT_NONE) begin
         fail($sformatf("settle (%s): capsule %0d of queue %0d neither forwarded nor rejected", label, serial,
                        caps[serial].qid));
         caps[serial].outcome = OUT_LOST;
       end
-      if (caps[serial].allow == ALLOW_TO_REJECT || caps[serial].allow == ALLOW_TO_PASS) begin
+    for (int k = 0; k < 256; k++) begin
+      judge_room(k);
+      judge_list[k].delete();
+    end
+
+    // A reject that CQ room explains says nothing about the order of a state change
+    foreach (caps[serial]) begin
+      if ((caps[serial].allow == ALLOW_TO_REJECT || caps[serial].allow == ALLOW_TO_PASS) &&
+          !(caps[serial].outcome == OUT_REJECT && caps[serial].room_possible)) begin
         key = longint'(caps[serial].qid) * 1000000 + longint'(caps[serial].window);
         if (!seen.exists(key))
           seen[key] = 0;
@@ -1932,22 +2233,27 @@ module lmp_port_tb;
     // image values of doorbell fields lie between migration start and the record
     foreach (image_checks[i]) begin
       q = int'(image_checks[i].qid);
-      for (int kind = 0; kind < 2; kind++) begin
+      for (int kind = 0; kind < 3; kind++) begin
         candidates.delete();
-        candidates.push_back(value_at(q, 1'(kind), image_checks[i].serial_low));
+        candidates.push_back(value_at(q, kind != 0, image_checks[i].serial_low));
         foreach (db_by_queue[q][j]) begin
           if (db_by_queue[q][j] > image_checks[i].serial_low && db_by_queue[q][j] <= image_checks[i].serial_high &&
-              dbs[db_by_queue[q][j]].kind == 1'(kind) && dbs[db_by_queue[q][j]].outcome != OUT_REJECT)
+              dbs[db_by_queue[q][j]].kind == (kind != 0) && dbs[db_by_queue[q][j]].outcome != OUT_REJECT)
             candidates.push_back(dbs[db_by_queue[q][j]].value);
         end
-        value = kind == 0 ? image_checks[i].record[11:0] : image_checks[i].record[64 + 23:64 + 12];
+        case (kind)
+          0: value = image_checks[i].record[11:0];
+          1: value = image_checks[i].record[64 + 23:64 + 12];
+          default: value = image_checks[i].record[63:52];
+        endcase
         found = 1'b0;
         foreach (candidates[j])
           if (candidates[j] == value)
             found = 1'b1;
         if (!found)
           fail($sformatf("IMAGE: queue %0d %s %h is no value the doorbells gave it (last %h)", q,
-                         kind == 0 ? "SQ tail" : "CQ head", value, candidates[candidates.size() - 1]));
+                         kind == 0 ? "SQ tail" : kind == 1 ? "CQ head" : "CQ head in word S", value,
+                         candidates[candidates.size() - 1]));
       end
     end
     image_checks.delete();
@@ -2000,6 +2306,9 @@ module lmp_port_tb;
       track[t].valid = 1'b0;
     inflight = 0;
     for (int q = 0; q < 256; q++) begin
+      judge_list[q].delete();
+      judge_submitted[q] = '0;
+      resend_wait[q].delete();
       expect_cq[q].delete();
       set_certain(q, ST_FREE);
       q_snapshot_seen[q] = 1'b0;
@@ -2399,13 +2708,21 @@ module lmp_port_tb;
     start_out(48, 16, 40);
     measure_caps = 0;
     measure_cqs = 0;
+    measure_forwards = 0;
+    measure_rejects = 0;
     measuring = 1'b1;
     window = 2000;
     wait_clk(int'(window));
     measuring = 1'b0;
     $display("FIGURE capsule_cycles %.2f", real'(window) / real'(measure_caps > 0 ? measure_caps : 1));
     $display("FIGURE completion_cycles %.2f", real'(window) / real'(measure_cqs > 0 ? measure_cqs : 1));
-    $display("window of %0d cycles: %0d capsules, %0d completions", window, measure_caps, measure_cqs);
+    $display("window of %0d cycles: %0d capsules (%0d forwarded, %0d rejected), %0d completions", window, measure_caps,
+             measure_forwards, measure_rejects, measure_cqs);
+
+    // Count the rate only over capsules that the port forwards
+    if (measure_rejects != 0)
+      fail($sformatf("cycle %0d workload: %0d capsules rejected in the rate window, so the capsule rate counts capsules that were not forwarded",
+                     clk_edges, measure_rejects));
     wait_out_done(4000);
     gen_on = 1'b0;
     settle("steady state");
@@ -2648,11 +2965,13 @@ module lmp_port_tb;
              bank_use[3], inflight_peak);
   endtask
 
-  // 1,024 commands in flight, tags from one bank, a full park buffer and window, full host CQs of 16 and 1,024 entries
+  // 1,024 commands in flight, tags from one bank, a full park buffer and window, host CQs of 16 and 1,024 entries
+  // filled to their last usable slot
   task automatic test_full();
     int stall;
     int delivered;
     longint forwarded;
+    longint start;
     bring_up();
     power_up();
     create_range(0, 32, 12, 12, 8'h70);
@@ -2704,7 +3023,7 @@ module lmp_port_tb;
     gen_on = 1'b0;
     settle("tracker full");
 
-    // Fill the 16-entry CQ of queue 40 while other queues run
+    // Fill the 16-entry CQ of queue 40 while other queues run, so that the port takes 15 capsules and rejects the rest
     $display("cycle %0d: filling the host CQ of queue 40", clk_edges);
     host_rings_cq[40] = 1'b0;
     traffic_mode(10, 90, 100, 100, 2, 30);
@@ -2715,9 +3034,11 @@ module lmp_port_tb;
       send_capsule(40);
     wait_clk(1200);
     delivered = int'(host_cq_next[40]);
-    if (expect_cq[40].size() == 0 || delivered != 15)
-      fail($sformatf("cycle %0d full: queue 40 delivered %0d entries into a 16-entry CQ, %0d waiting", clk_edges,
-                     delivered, expect_cq[40].size()));
+    if (delivered != 15 || expect_cq[40].size() != 0 || resend_wait[40].size() != 15)
+      fail($sformatf("cycle %0d full: queue 40 delivered %0d entries into a 16-entry CQ, %0d waiting in the port and %0d capsules waiting for room, expected 15, 0 and 15 (CQ room for capsules)",
+                     clk_edges, delivered, expect_cq[40].size(), resend_wait[40].size()));
+
+    // Write the CQ head, so that the fabric engine's capsules fill the CQ again
     for (int round = 0; round < 3; round++) begin
       ring_cq_head(40);
       wait_clk(600);
@@ -2727,33 +3048,207 @@ module lmp_port_tb;
     check_queue(40);
     check_queue(3);
 
-    // Fill the 1,024-entry CQ of queue 41 and park a full window behind it
+    // Fill the 1,024-entry CQ of queue 41 to its last usable slot and send 40 capsules more
     $display("cycle %0d: filling the 1,024-entry host CQ of queue 41", clk_edges);
     create_range(41, 1, 12, 10, 8'h72);
     host_rings_cq[41] = 1'b0;
     traffic_mode(0, 100, 100, 100, 2, 12);
     for (int i = 0; i < 1023 + 40; i++)
       send_capsule(41);
-    for (int w = 0; w < 8000 && (host_cq_next[41] != 12'd1023 || expect_cq[41].size() < 24); w++)
+    for (int w = 0; w < 8000 && (host_cq_next[41] != 12'd1023 || resend_wait[41].size() < 40); w++)
       @(posedge clk);
     wait_clk(200);
-    if (host_cq_next[41] != 12'd1023 || expect_cq[41].size() < 24)
-      fail($sformatf("cycle %0d full: queue 41 delivered up to slot %0d with %0d completions parked", clk_edges,
-                     host_cq_next[41], expect_cq[41].size()));
-    $display("cycle %0d: queue 41 full with %0d completions parked", clk_edges, expect_cq[41].size());
+    if (host_cq_next[41] != 12'd1023 || expect_cq[41].size() != 0 || resend_wait[41].size() != 40)
+      fail($sformatf("cycle %0d full: queue 41 delivered up to slot %0d with %0d completions waiting in the port and %0d capsules waiting for room, expected 1023, 0 and 40 (CQ room for capsules)",
+                     clk_edges, host_cq_next[41], expect_cq[41].size(), resend_wait[41].size()));
+    $display("cycle %0d: queue 41 full with %0d capsules waiting for room", clk_edges, resend_wait[41].size());
 
-    // Free one slot per CQ head doorbell, so each parked entry in turn is the one that would overfill the CQ
+    // Free one slot per CQ head doorbell, so each waiting capsule in turn is the one that would overfill the CQ
     for (int head = 1; head <= 40; head++) begin
+      forwarded = q_forwarded[41];
       send_doorbell(41, 1'b1, 16'(head));
-      wait_clk(40);
-      if (host_cq_next[41] != 12'(head - 1))
-        fail($sformatf("cycle %0d full: queue 41 with CQ head %0d delivered up to slot %0d", clk_edges, head,
-                       host_cq_next[41]));
+      start = clk_edges;
+      while (clk_edges - start < 600 && (resend_wait[41].size() != 40 - head || sq_fifo.size() > 0 || fab_sq_valid ||
+                                         caps_open > 0 || host_cq_next[41] != 12'(head - 1)))
+        @(posedge clk);
+      if (q_forwarded[41] != forwarded + 1 || host_cq_next[41] != 12'(head - 1))
+        fail($sformatf("cycle %0d full: queue 41 with CQ head %0d took %0d capsules and delivered up to slot %0d, expected 1 and slot %0d",
+                       clk_edges, head, q_forwarded[41] - forwarded, host_cq_next[41], head - 1));
     end
     host_rings_cq[41] = 1'b1;
     ring_cq_head(41);
     settle("CQ of 1,024 entries full");
     check_queue(41);
+  endtask
+
+  // A host that leaves its CQ full beside a queue whose CQ has room. Queue A has a CQ of two slots, one of them
+  // usable, and queue B a CQ of 4,096. The back end returns ORDER_WINDOW - 7 of A's completions, so that a port
+  // that forwarded every capsule of A would park ORDER_WINDOW - 8 entries and hold be_cq. A sends four capsules
+  // more than that at 32 entries and none more at 96.
+  localparam int FULL_QUEUE = 44;
+  localparam int ROOM_QUEUE = 48;
+  localparam int ROOM_CAPSULES = 4;
+  localparam int FULL_RETURNS = ORDER_WINDOW - 7;
+  localparam int FULL_CAPSULES = FULL_RETURNS + (96 - ORDER_WINDOW) / 16;
+
+  // A completion of B is taken within this many cycles of its offer and leaves this many cycles after it is taken
+  localparam int TAKE_BOUND = 2;
+  localparam int LEAVE_CYCLES = 6;
+
+  function automatic int pool_index(int q);
+    foreach (be_pool[i])
+      if (be_pool[i].qid == q)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic test_cq_full();
+    int          returned;
+    int unsigned serial;
+    int unsigned doorbell;
+    longint      start;
+    longint      rejects_before;
+    longint      resends_before;
+    int          leaves;
+    bring_up();
+    power_up();
+    create_range(FULL_QUEUE, 1, 12, 1, 8'hA4);
+    create_range(ROOM_QUEUE, 1, 12, 12, 8'hB8);
+    set_irq(FULL_QUEUE, 8'h2C, 1'b0);
+    set_irq(ROOM_QUEUE, 8'h30, 1'b0);
+
+    // Hold every completion at the back end and keep A's host from writing its CQ head
+    traffic_mode(0, 100, 100, 100, 1, 1);
+    be_directed = 1'b1;
+    host_rings_cq[FULL_QUEUE] = 1'b0;
+    leave_logging = 1'b1;
+    error_limit = FULL_CAPSULES + 40;
+    $display("cycle %0d: cq_full: %0d capsules of queue %0d with one usable CQ slot, then %0d of queue %0d, ORDER_WINDOW %0d",
+             clk_edges, FULL_CAPSULES, FULL_QUEUE, ROOM_CAPSULES, ROOM_QUEUE, ORDER_WINDOW);
+    for (int i = 0; i < FULL_CAPSULES; i++)
+      send_capsule(FULL_QUEUE);
+    for (int i = 0; i < ROOM_CAPSULES; i++)
+      send_capsule(ROOM_QUEUE);
+    start = clk_edges;
+    while (clk_edges - start < 4000 && (sq_fifo.size() > 0 || fab_sq_valid || caps_open > 0 || be_sq_valid))
+      @(posedge clk);
+    wait_clk(8);
+    $display("cycle %0d: cq_full: queue %0d forwarded %0d and rejected %0d capsules, queue %0d forwarded %0d",
+             clk_edges, FULL_QUEUE, q_forwarded[FULL_QUEUE], q_rejected[FULL_QUEUE], ROOM_QUEUE,
+             q_forwarded[ROOM_QUEUE]);
+    if (q_forwarded[FULL_QUEUE] != 1 || q_rejected[FULL_QUEUE] != FULL_CAPSULES - 1)
+      fail($sformatf("cycle %0d cq_full: queue %0d forwarded %0d and rejected %0d of %0d capsules, expected 1 and %0d since its CQ has one usable slot (CQ room for capsules)",
+                     clk_edges, FULL_QUEUE, q_forwarded[FULL_QUEUE], q_rejected[FULL_QUEUE], FULL_CAPSULES,
+                     FULL_CAPSULES - 1));
+    if (q_forwarded[ROOM_QUEUE] != ROOM_CAPSULES)
+      fail($sformatf("cycle %0d cq_full: queue %0d forwarded %0d of %0d capsules", clk_edges, ROOM_QUEUE,
+                     q_forwarded[ROOM_QUEUE], ROOM_CAPSULES));
+
+    // Return up to ORDER_WINDOW - 7 of A's completions while its host takes every entry and writes no CQ head
+    start = clk_edges;
+    be_queue = FULL_QUEUE;
+    be_gated = 1'b1;
+    be_takes = 0;
+    be_count = FULL_RETURNS;
+    be_last_take = start;
+    while (be_count > 0 && clk_edges - be_last_take < 4 * ORDER_WINDOW && (be_offering || pool_index(FULL_QUEUE) >= 0))
+      @(posedge clk);
+    be_count = 0;
+    wait_clk(2);
+    returned = be_takes;
+    $display("cycle %0d: cq_full: %0d completions of queue %0d returned on be_cq in %0d cycles", clk_edges, returned,
+             FULL_QUEUE, be_last_take - start);
+
+    // Offer B's completions 100 cycles later, each held until taken
+    wait_clk(100);
+    be_queue = ROOM_QUEUE;
+    be_gated = 1'b0;
+    be_take_bound = TAKE_BOUND;
+    be_count = ROOM_CAPSULES;
+    start = clk_edges;
+    while (clk_edges - start < 400 && be_count > 0)
+      @(posedge clk);
+    wait_clk(20);
+    if (be_count == 0 && expect_cq[ROOM_QUEUE].size() != 0)
+      fail($sformatf("cycle %0d cq_full: %0d completions of queue %0d taken on be_cq but not sent to the host",
+                     clk_edges, expect_cq[ROOM_QUEUE].size(), ROOM_QUEUE));
+
+    // Let A's host take its entries and write its CQ head as it goes, so the fabric engine sends A's capsules again
+    $display("cycle %0d: cq_full: the host of queue %0d writes its CQ head from now on", clk_edges, FULL_QUEUE);
+    start = clk_edges;
+    rejects_before = q_rejected[FULL_QUEUE];
+    resends_before = resends_total;
+    host_ring_on_take[FULL_QUEUE] = 1'b1;
+    if (host_cq_next[FULL_QUEUE] != host_cq_head[FULL_QUEUE])
+      ring_cq_head(FULL_QUEUE);
+    while (clk_edges - start < 40000 && be_count > 0)
+      @(posedge clk);
+    be_directed = 1'b0;
+    while (clk_edges - start < 40000 && q_delivered[FULL_QUEUE] < FULL_CAPSULES)
+      @(posedge clk);
+    if (q_delivered[FULL_QUEUE] != FULL_CAPSULES)
+      fail($sformatf("cycle %0d cq_full: queue %0d delivered %0d of %0d completions after its host wrote CQ heads",
+                     clk_edges, FULL_QUEUE, q_delivered[FULL_QUEUE], FULL_CAPSULES));
+    $display("cycle %0d: cq_full: queue %0d delivered %0d of %0d completions %0d cycles after its host began to write CQ heads, with %0d more rejects and %0d capsules sent again",
+             clk_edges, FULL_QUEUE, q_delivered[FULL_QUEUE], FULL_CAPSULES, clk_edges - start,
+             q_rejected[FULL_QUEUE] - rejects_before, resends_total - resends_before);
+    host_ring_on_take[FULL_QUEUE] = 1'b0;
+    host_rings_cq[FULL_QUEUE] = 1'b1;
+    settle("cq_full");
+    leave_logging = 1'b0;
+
+    // Check that each of B's completions left on fab_cq exactly six cycles after be_cq
+    leaves = 0;
+    foreach (leave_log[i])
+      if (leave_log[i].qid == ROOM_QUEUE) begin
+        leaves++;
+        $display("cq_full: completion %0d of queue %0d in slot %0d left on fab_cq %0d cycles after be_cq", leaves,
+                 ROOM_QUEUE, leave_log[i].slot, leave_log[i].left - leave_log[i].taken);
+        if (leave_log[i].left - leave_log[i].taken != LEAVE_CYCLES)
+          fail($sformatf("cq_full: completion %0d of queue %0d taken on be_cq in cycle %0d left on fab_cq in cycle %0d, %0d cycles later, where the bound is %0d without contention",
+                         leaves, ROOM_QUEUE, leave_log[i].taken, leave_log[i].left,
+                         leave_log[i].left - leave_log[i].taken, LEAVE_CYCLES));
+      end
+    if (leaves != ROOM_CAPSULES)
+      fail($sformatf("cq_full: %0d completions of queue %0d reached the host, expected %0d", leaves, ROOM_QUEUE,
+                     ROOM_CAPSULES));
+    leave_log.delete();
+
+    // Fill A's CQ again with one completion that its host has taken but not freed
+    $display("cycle %0d: cq_full: a CQ head doorbell in the same cycle as a capsule's first beat", clk_edges);
+    host_rings_cq[FULL_QUEUE] = 1'b0;
+    send_capsule(FULL_QUEUE);
+    start = clk_edges;
+    while (clk_edges - start < 400 && q_delivered[FULL_QUEUE] < FULL_CAPSULES + 1)
+      @(posedge clk);
+    wait_clk(20);
+
+    // Queue the doorbell and the capsule between edges, so that both are driven from the same edge and taken together
+    serial = cap_serial_next;
+    doorbell = db_serial_next;
+    @(posedge clk);
+    #0.1;
+    send_capsule(FULL_QUEUE);
+    send_doorbell(FULL_QUEUE, 1'b1, 16'(host_cq_next[FULL_QUEUE]));
+    start = clk_edges;
+    while (clk_edges - start < 400 && (caps_open > 0 || sq_fifo.size() > 0 || fab_sq_valid || !dbs.exists(doorbell)))
+      @(posedge clk);
+    wait_clk(8);
+    if (!caps.exists(serial) || !dbs.exists(doorbell) || caps[serial].accepted != dbs[doorbell].accepted) begin
+      fail($sformatf("cycle %0d cq_full: bench: the capsule and the CQ head doorbell of queue %0d were not taken in the same cycle",
+                     clk_edges, FULL_QUEUE));
+    end else begin
+      $display("cycle %0d: cq_full: capsule %0d and a CQ head doorbell of queue %0d taken in cycle %0d, capsule %s",
+               clk_edges, serial, FULL_QUEUE, caps[serial].accepted,
+               caps[serial].outcome == OUT_PASS ? "forwarded" : "rejected");
+      if (caps[serial].outcome != OUT_PASS)
+        fail($sformatf("cycle %0d cq_full: capsule %0d of queue %0d, taken in the same cycle as a CQ head doorbell that made room, was not forwarded (Completion entry)",
+                       clk_edges, serial, FULL_QUEUE));
+    end
+    host_rings_cq[FULL_QUEUE] = 1'b1;
+    settle("same-cycle CQ head");
+    check_queue(FULL_QUEUE);
+    check_queue(ROOM_QUEUE);
   endtask
 
   // Memory test lengths are the specification's. The start pulse follows the write frame's entry by one
@@ -3452,12 +3947,9 @@ module lmp_port_tb;
     int           block;
     int           action;
     int           active_blocks;
-    bring_up();
-    reg_write(REG_MIG_RX_CTRL, 16'h0001);
-    power_up();
     gen_queues.delete();
     for (int b = 0; b < 8; b++) begin
-      create_range(b * 16, 8, int'(rnd_range(6, 12)), int'(rnd_range(4, 12)), 8'(rnd()));
+      create_range(b * 16, 8, int'(rnd_range(6, 12)), int'(rnd_range(1, 12)), 8'(rnd()));
       block_state[b] = 1;
     end
     for (int b = 0; b < 8; b++)
@@ -3501,6 +3993,20 @@ module lmp_port_tb;
       check_queue(b * 16 + int'(rnd() % 8));
   endtask
 
+  // Random runs from reset, one for each seed from +seed on
+  task automatic test_random_passes();
+    int passes;
+    passes = 1;
+    void'($value$plusargs("passes=%d", passes));
+    for (int pass = 0; pass < passes; pass++) begin
+      seed_random(seed + pass);
+      start_fault_run($sformatf("random, seed %0d", seed + pass));
+      gen_other_queues.delete();
+      test_random();
+      gen_on = 1'b0;
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // Protocol fault runs: each shows the fix of one fault of the migration protocol
   // ---------------------------------------------------------------------
@@ -3526,7 +4032,7 @@ module lmp_port_tb;
     end
     commits_out = 0;
     images_out = 0;
-    $display("cycle %0d: fault run %s", clk_edges, name);
+    $display("cycle %0d: run %s from reset", clk_edges, name);
     reg_write(REG_MIG_RX_CTRL, 16'h0001);
     power_up();
   endtask
@@ -4472,7 +4978,8 @@ module lmp_port_tb;
       "power":     test_power();
       "resets":    test_resets();
       "review":    test_review();
-      "random":    test_random();
+      "random":    test_random_passes();
+      "cq_full":   test_cq_full();
       "p1":        test_p1();
       "p2":        test_p2();
       "p3":        test_p3();
