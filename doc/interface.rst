@@ -605,7 +605,7 @@ event in the same cycle wins over the clear.
      - Q_OUTSTANDING
      - RO
      - 
-     - [11:0] submitted minus completed
+     - [15:0] submitted minus completed
 
 Q_CFG is a plain register in the ring node. It reads back as written and acts only when a queue
 is created.

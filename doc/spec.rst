@@ -264,14 +264,17 @@ only by completions, so each traffic stream uses at most half of a read port.
    * - 63:57
      - Reserved, 0
 
-Outstanding commands of a queue are the submitted count minus bits 11:0 of the completed
-count, modulo 2^12, which is exact because at most 1,024 commands are in flight. A CQ slot s
-has room while ``(s - head) mod 2^size < 2^size - 1``, so the CQ is full when the slot at CQ
-tail is the one just before the CQ head. A completion reports the SQ
-head from its tracker entry, unless that head lies 1 to ``2^(size-1) - 1`` entries behind the
-last head reported, counted within the SQ size, in which case the last head is reported
-again. The reported head therefore never goes backward while the outstanding commands of a
-queue span less than half its SQ.
+The register files keep 12 bits of the submitted count. Outstanding commands of a queue are the
+submitted count minus bits 11:0 of the completed count, modulo 2^12, which is exact because at
+most 1,024 commands are in flight. A record of the queue, in an IMAGE or a response of the
+migration access port, carries word S with the submitted count as 16 bits in 51:36, rebuilt as
+the completed count plus the outstanding commands, and 0 in 63:52. INSTALL takes the two copies
+from the record's word C. A CQ slot s has room while ``(s - head) mod 2^size < 2^size - 1``, so
+the CQ is full when the slot at CQ tail is the one just before the CQ head. A completion reports
+the SQ head from its tracker entry, unless that head lies 1 to ``2^(size-1) - 1`` entries behind
+the last head reported, counted within the SQ size, in which case the last head is reported
+again. The reported head therefore never goes backward while the outstanding commands of a queue
+span less than half its SQ.
 
 Each unit writes only its own fields, under the write mask of the register file. Capsules
 write SQ head and submitted count. Completions write CQ tail, phase, completed count and
@@ -631,7 +634,7 @@ pipeline. The partition's requests enter a two-entry skid buffer that isolation 
        passed the state check in an earlier cycle.
    * - 5
      - response
-     - The response is assembled. SQ tail and CQ head are masked to the queue size.
+     - The response is assembled. SQ tail and both CQ heads are masked to the queue size.
    * - 6
      - mctx_rsp
      - mctx_rsp_valid, mctx_rsp_ok and mctx_rsp_data for one cycle, in request order.
@@ -979,7 +982,7 @@ with 1, and an event in the same cycle wins over the clear.
      - Q_OUTSTANDING
      - RO
      - 
-     - [11:0] submitted minus completed
+     - [15:0] submitted minus completed
 
 Registers 0x21 and 0x23 to 0x28 are served by lmp_qctx through the access port. A refused
 write changes nothing but ERR_STATUS bit 3, and writes to 0x24 to 0x28 are refused. Reads of

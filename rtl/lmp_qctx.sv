@@ -209,7 +209,10 @@ module lmp_qctx (
   logic [3:0]   req_op;
   logic [7:0]   req_qid;
   logic [8:0]   req_count;
+  // A record's submitted count above bit 11 and its reserved bits are not stored
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [137:0] req_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]   req_state;
   logic         req_load;
   logic         req_drop;
@@ -323,7 +326,10 @@ module lmp_qctx (
   logic [11:0]  s_overlay_value;
   logic [11:0]  c_overlay_value;
   logic [11:0]  copy_overlay_value;
+  // The copies of the CQ size and head stay out of the records
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  cap_s;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]  cap_c;
   logic [9:0]   cap_i;
   logic         cap_capsule;
@@ -353,6 +359,7 @@ module lmp_qctx (
   logic [11:0]  sq_tail_mask;
   logic [11:0]  cq_head_mask;
   logic [63:0]  view_s;
+  logic [15:0]  record_submitted;
   logic [63:0]  view_c;
   logic [15:0]  field;
 
@@ -683,7 +690,8 @@ module lmp_qctx (
     dec_i = 1'b0;
     dec_i_op = IRQ_READ;
     dec_i_wdata = req_wdata[137:128];
-    dec_s_wdata = req_wdata[63:0];
+    // Install word S with its copies of the CQ head and size taken from word C
+    dec_s_wdata = {req_wdata[87:76], req_wdata[92:89], req_wdata[47:0]};
     dec_c_wdata = req_wdata[127:64];
     dec_pointer = 1'b0;
     dec_range = 1'b0;
@@ -1141,7 +1149,11 @@ module lmp_qctx (
   // Doorbells are written without a read, so their values keep every bit the fabric sent.
   assign sq_tail_mask = 12'((13'd1 << cap_s[27:24]) - 13'd1);
   assign cq_head_mask = 12'((13'd1 << cap_c[28:25]) - 13'd1);
-  assign view_s = {cap_s[63:52] & cq_head_mask, cap_s[51:12], cap_s[11:0] & sq_tail_mask};
+  // Give the record the submitted count of 16 bits, rebuilt from the completed count. The
+  // register file keeps 12 bits, which is exact because at most 1,024 commands are in flight.
+  assign record_submitted = cap_c[44:29] + {4'd0, cap_s[47:36] - cap_c[40:29]};
+
+  assign view_s = {12'd0, record_submitted, cap_s[35:12], cap_s[11:0] & sq_tail_mask};
   assign view_c = {cap_c[63:24], cap_c[23:12] & cq_head_mask, cap_c[11:0]};
 
   // Select the queue register field

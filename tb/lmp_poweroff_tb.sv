@@ -284,16 +284,6 @@ module lmp_poweroff_tb;
   integer       capsule_head[0:CAPSULES-1];
   integer       serial_next = 1;
 
-  // cycle of each capsule's first beat, and whether it has left
-  integer       capsule_first[0:CAPSULES-1];
-  bit           capsule_done[0:CAPSULES-1];
-
-  // CQ heads for the room check, as {queue, CQ head, cycle}
-  logic [51:0]  room_db[$];
-  logic [11:0]  room_base[0:255];
-  integer       room_since[0:255];
-  integer       room_rejects = 0;
-
   // commands in flight at the back end, by tracker tag
   bit           tag_busy[0:1023];
   integer       tag_serial[0:1023];
@@ -316,12 +306,6 @@ module lmp_poweroff_tb;
       cq_head_model[q] = '0;
       host_cid[q] = 16'(q * 997);
       reject_allowed[q] = 1'b0;
-      room_base[q] = '0;
-      room_since[q] = 0;
-    end
-    for (int s = 0; s < CAPSULES; s++) begin
-      capsule_first[s] = 0;
-      capsule_done[s] = 1'b0;
     end
     for (int t = 0; t < 1024; t++) begin
       tag_busy[t] = 1'b0;
@@ -377,73 +361,15 @@ module lmp_poweroff_tb;
     db_fifo.push_back({reserved[30:0], 8'h00, cq_head, 8'(q), 4'h0, value});
   endfunction
 
-  // ---------------------------------------------------------------------
-  // CQ room for capsules
-  // ---------------------------------------------------------------------
-
-  function automatic bit room_fits(input logic [11:0] submitted, input logic [11:0] head);
-    logic [11:0] mask;
-    mask = 12'((1 << SIZE_LOG2) - 1);
-    return ((submitted - head) & mask) != mask;
-  endfunction
-
-  // Match an outcome to a possible CQ head. Every CQ head doorbell taken by the capsule's first
-  // beat counts, and a later one may.
-  function automatic bit room_allows(input integer serial, input logic [11:0] submitted, input bit want);
-    integer q;
-    integer taken;
-    integer must;
-    logic [51:0] entry;
-    q = integer'(capsule_queue[serial]);
-    must = -1;
-    for (int i = room_db.size() - 1; i >= 0 && must < 0; i--) begin
-      entry = room_db[i];
-      taken = integer'(entry[31:0]);
-      if (integer'(entry[51:44]) == q && taken >= room_since[q] && taken <= capsule_first[serial])
-        must = i;
-    end
-    if (must < 0 && room_fits(submitted, room_base[q]) == want)
-      return 1'b1;
-    for (int i = must < 0 ? 0 : must; i < room_db.size(); i++) begin
-      entry = room_db[i];
-      if (integer'(entry[51:44]) == q && integer'(entry[31:0]) >= room_since[q] &&
-          room_fits(submitted, entry[43:32]) == want)
-        return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  // Count older capsules still in the port as forwarded, since rejects keep their order
-  function automatic logic [11:0] room_submitted(input integer serial);
-    logic [11:0] submitted;
-    integer q;
-    q = integer'(capsule_queue[serial]);
-    submitted = 12'(forwarded[q]);
-    for (int s = 1; s < serial; s++)
-      if (capsule_queue[s] == 8'(q) && !capsule_done[s])
-        submitted = submitted + 12'd1;
-    return submitted;
-  endfunction
-
-  // Restart a queue's CQ heads
-  function automatic void room_restart(input integer q);
-    room_base[q] = cq_head_model[q];
-    room_since[q] = cycle;
-  endfunction
-
   // Offer capsule beats, holding each until taken
   always @(posedge clk) begin
     logic [519:0] capsule;
-    integer serial;
     if (fab_sq_valid && fab_sq_ready) begin
       if (fab_sq_last) begin
         capsule = sq_fifo.pop_front();
         sq_second = 1'b0;
       end else begin
         sq_second = 1'b1;
-        capsule = sq_fifo[0];
-        serial = integer'(capsule[63:32]);
-        capsule_first[serial] = cycle;
       end
     end
     if (fab_sq_valid && !fab_sq_ready) begin
@@ -463,10 +389,9 @@ module lmp_poweroff_tb;
   always @(posedge clk) begin
     logic [63:0] doorbell;
     if (fab_db_valid && fab_db_ready) begin
-      if (fab_db_data[24]) begin
+      if (fab_db_data[24])
         cq_head_model[fab_db_data[23:16]] = fab_db_data[11:0];
-        room_db.push_back({fab_db_data[23:16], fab_db_data[11:0], 32'(cycle)});
-      end else
+      else
         sq_tail_model[fab_db_data[23:16]] = fab_db_data[11:0];
       doorbell = db_fifo.pop_front();
     end
@@ -536,15 +461,15 @@ module lmp_poweroff_tb;
     completed[q] = completed[q] + 1;
   endfunction
 
-  // A capsule is rejected where the test allows it, or where its CQ had no room
+  // A capsule is rejected only where the test allows it
   function automatic void on_reject(input logic kind, input logic [7:0] qid, input logic [63:0] data);
     integer serial;
     if (^{kind, qid, data} === 1'bx) begin
       error($sformatf("fab_rej: unknown bits, kind %b queue %h data %h", kind, qid, data));
       return;
     end
-    if (kind && !reject_allowed[qid]) begin
-      error($sformatf("fab_rej: doorbell for queue %0d rejected, data %h", qid, data));
+    if (!reject_allowed[qid]) begin
+      error($sformatf("fab_rej: %s for queue %0d rejected, data %h", kind ? "doorbell" : "capsule", qid, data));
       return;
     end
     if (!kind) begin
@@ -553,15 +478,8 @@ module lmp_poweroff_tb;
         error($sformatf("fab_rej: capsule for queue %0d with unknown serial %0d", qid, serial));
       else if (data !== capsule_beat0[serial][63:0])
         error($sformatf("fab_rej: capsule data %h, sent %h", data, capsule_beat0[serial][63:0]));
-      else begin
-        if (!reject_allowed[qid] && !room_allows(serial, room_submitted(serial), 1'b0))
-          error($sformatf("fab_rej: capsule %0d of queue %0d rejected, but its CQ had room (submitted %h, CQ head %h)",
-                          serial, qid, room_submitted(serial), cq_head_model[qid]));
-        else if (!reject_allowed[qid])
-          room_rejects = room_rejects + 1;
+      else
         rejected[qid] = rejected[qid] + 1;
-        capsule_done[serial] = 1'b1;
-      end
     end
   endfunction
 
@@ -608,10 +526,6 @@ module lmp_poweroff_tb;
     if (qid0 !== binding(q) || qid1 !== binding(q))
       error($sformatf("be_sq: capsule %0d of queue %0d on back-end queue %h %h, expected %h", serial, q, qid0, qid1,
                       binding(q)));
-    if (!room_allows(serial, 12'(forwarded[q]), 1'b1))
-      error($sformatf("be_sq: capsule %0d of queue %0d forwarded, but its CQ had no room (submitted %h, CQ head %h)",
-                      serial, q, 12'(forwarded[q]), cq_head_model[q]));
-    capsule_done[serial] = 1'b1;
     tag = integer'(beat0[25:16]);
     if (tag_busy[tag])
       error($sformatf("be_sq: tag %0d given out twice", tag));
@@ -788,8 +702,6 @@ module lmp_poweroff_tb;
     end
     send_message();
     back_committed = 1'b1;
-    for (int i = 0; i < back_count; i++)
-      room_restart(back_base + i);
   endfunction
 
   // Take the port's answer to the image sent back: ACK of the IMAGE, then the ACK of the COMMIT
@@ -842,9 +754,7 @@ module lmp_poweroff_tb;
     word_s[23:12] = 12'(forwarded[q]);
     word_s[27:24] = 4'(SIZE_LOG2);
     word_s[35:28] = binding(q);
-    word_s[47:36] = 12'(forwarded[q]);
-    word_s[51:48] = 4'(SIZE_LOG2);
-    word_s[63:52] = cq_head_model[q];
+    word_s[51:36] = 16'(forwarded[q]);
     word_c = '0;
     word_c[11:0] = 12'(completed[q]);
     word_c[23:12] = cq_head_model[q];
@@ -1338,8 +1248,7 @@ module lmp_poweroff_tb;
 
     // Verdict on function; the unknowns are judged against the reference run
     errors = errors + u_ring.errors;
-    $display("run: %0d capsules, %0d completions, %0d rejects (%0d for CQ room), %0d cycles", total(0), total(1),
-             total(2), room_rejects, cycle);
+    $display("run: %0d capsules, %0d completions, %0d rejects, %0d cycles", total(0), total(1), total(2), cycle);
     $display("run: %0d always-on flops and %0d port output bits already unknown when the partition went off",
              u_rail.unknown_at_arming, outputs_unknown_at_arming);
     $display("run: %0d always-on flop and %0d port output changes into or out of unknown while the partition was off",

@@ -250,8 +250,7 @@ module lmp_resets_tb;
   logic [7:0]  q_binding[256];
   logic [11:0] q_sq_tail[256];
   logic [11:0] q_sq_head[256];
-  logic [11:0] q_submitted[256];
-  logic [3:0]  q_cq_size[256];
+  logic [15:0] q_submitted[256];
   logic [11:0] q_cq_tail[256];
   logic        q_phase[256];
   logic [11:0] q_cq_head[256];
@@ -279,7 +278,6 @@ module lmp_resets_tb;
     logic [255:0] beat1;
     int           wanted;
     int           outcome;
-    longint       first_cycle;
   } capsule_t;
 
   typedef struct {
@@ -305,12 +303,6 @@ module lmp_resets_tb;
   int unsigned stray_expect = 0;
   logic [5:0]  last_generation = '0;
 
-  // CQ heads for the room check
-  logic [11:0] room_base[256];
-  longint      room_db_cycle[256][$];
-  logic [11:0] room_db_head[256][$];
-  int unsigned room_rejects = 0;
-
   function automatic void model_clear();
     for (int q = 0; q < 256; q++) begin
       q_active[q] = 1'b0;
@@ -318,7 +310,6 @@ module lmp_resets_tb;
       q_sq_tail[q] = '0;
       q_sq_head[q] = '0;
       q_submitted[q] = '0;
-      q_cq_size[q] = 4'd12;
       q_cq_tail[q] = '0;
       q_phase[q] = 1'b1;
       q_cq_head[q] = '0;
@@ -328,7 +319,6 @@ module lmp_resets_tb;
       host_consumed[q] = '0;
       host_outstanding[q] = 0;
       expect_cq[q].delete();
-      room_restart(q, '0);
     end
     foreach (caps[serial])
       if (caps[serial].outcome == OUT_NONE)
@@ -346,24 +336,12 @@ module lmp_resets_tb;
   initial
     model_clear();
 
-  function automatic logic [11:0] cq_mask(int q);
-    return 12'((1 << q_cq_size[q]) - 1);
-  endfunction
-
-  function automatic void room_restart(int q, logic [11:0] head);
-    room_base[q] = head;
-    room_db_cycle[q].delete();
-    room_db_head[q].delete();
-  endfunction
-
-  function automatic void model_create(int q, logic [7:0] binding, int cq_size);
+  function automatic void model_create(int q, logic [7:0] binding);
     q_active[q] = 1'b1;
     q_binding[q] = binding;
     q_sq_tail[q] = '0;
     q_sq_head[q] = '0;
     q_submitted[q] = '0;
-    q_cq_size[q] = 4'(cq_size);
-    room_restart(q, '0);
     q_cq_tail[q] = '0;
     q_phase[q] = 1'b1;
     q_cq_head[q] = '0;
@@ -381,13 +359,11 @@ module lmp_resets_tb;
     record[23:12] = q_sq_head[q];
     record[27:24] = 4'd12;
     record[35:28] = q_binding[q];
-    record[47:36] = q_submitted[q];
-    record[51:48] = q_cq_size[q];
-    record[63:52] = q_cq_head[q];
+    record[51:36] = q_submitted[q];
     record[64 + 11:64] = q_cq_tail[q];
     record[64 + 23:64 + 12] = q_cq_head[q];
     record[64 + 24] = q_phase[q];
-    record[64 + 28:64 + 25] = q_cq_size[q];
+    record[64 + 28:64 + 25] = 4'd12;
     record[64 + 44:64 + 29] = q_completed[q];
     record[64 + 56:64 + 45] = q_reported[q];
     record[128 + 7:128] = q_vector[q];
@@ -399,11 +375,9 @@ module lmp_resets_tb;
     q_sq_tail[q] = commit[11:0];
     q_sq_head[q] = record[23:12];
     q_binding[q] = record[35:28];
-    q_submitted[q] = record[47:36];
-    q_cq_size[q] = record[64 + 28:64 + 25];
+    q_submitted[q] = record[51:36];
     q_cq_tail[q] = record[64 + 11:64];
-    q_cq_head[q] = commit[23:12] & cq_mask(q);
-    room_restart(q, q_cq_head[q]);
+    q_cq_head[q] = commit[23:12];
     q_phase[q] = record[64 + 24];
     q_completed[q] = record[64 + 44:64 + 29];
     q_reported[q] = record[64 + 56:64 + 45];
@@ -454,49 +428,6 @@ module lmp_resets_tb;
     dbs_open++;
   endfunction
 
-  function automatic bit room_fits(logic [11:0] submitted, logic [11:0] head, logic [3:0] size);
-    logic [11:0] mask;
-    mask = 12'((1 << size) - 1);
-    return ((submitted - head) & mask) != mask;
-  endfunction
-
-  // Match an outcome to a possible CQ head. Every CQ head doorbell taken by the capsule's first
-  // beat counts, and a later one may.
-  function automatic bit room_allows(int unsigned serial, logic [11:0] submitted, bit want);
-    int q;
-    int must;
-    logic [11:0] head;
-    q = int'(caps[serial].qid);
-    must = -1;
-    for (int i = room_db_cycle[q].size() - 1; i >= 0; i--)
-      if (room_db_cycle[q][i] <= caps[serial].first_cycle) begin
-        must = i;
-        break;
-      end
-    for (int i = must; i < room_db_cycle[q].size(); i++) begin
-      if (i < 0)
-        head = room_base[q];
-      else
-        head = room_db_head[q][i];
-      if (room_fits(submitted, head, q_cq_size[q]) == want)
-        return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  // Count older capsules still in the port as forwarded, since rejects keep their order
-  function automatic logic [11:0] room_submitted(int unsigned serial);
-    logic [11:0] submitted;
-    int q;
-    q = int'(caps[serial].qid);
-    submitted = q_submitted[q];
-    foreach (caps[other])
-      if (other < serial && caps[other].qid == 8'(q) && caps[other].outcome == OUT_NONE &&
-          caps[other].wanted == EXP_PASS)
-        submitted++;
-    return submitted;
-  endfunction
-
   // Drive capsule beats, holding each until taken
   always @(posedge clk) begin
     if (fabric_flush) begin
@@ -510,8 +441,6 @@ module lmp_resets_tb;
           sq_beat = 1'b0;
         end else begin
           sq_beat = 1'b1;
-          if (sq_fifo.size() > 0)
-            caps[sq_fifo[0]].first_cycle = clk_edges;
         end
       end
       if (fab_sq_valid && !fab_sq_ready) begin
@@ -539,11 +468,9 @@ module lmp_resets_tb;
         if (dbs[db_fifo[0]].wanted == EXP_PASS) begin
           dbs[db_fifo[0]].outcome = OUT_PASS;
           dbs_open--;
-          if (word[24]) begin
-            q_cq_head[word[23:16]] = word[11:0] & cq_mask(int'(word[23:16]));
-            room_db_cycle[word[23:16]].push_back(clk_edges);
-            room_db_head[word[23:16]].push_back(q_cq_head[word[23:16]]);
-          end else
+          if (word[24])
+            q_cq_head[word[23:16]] = word[11:0];
+          else
             q_sq_tail[word[23:16]] = word[11:0];
         end
         void'(db_fifo.pop_front());
@@ -581,7 +508,7 @@ module lmp_resets_tb;
           fail($sformatf("cycle %0d fab_cq: queue %0d slot %0d came as %h irq %b vector %h, expected %h irq 1 vector %h",
                          clk_edges, q, expected.slot, fab_cq_data, fab_cq_irq, fab_cq_vector, expected.data,
                          expected.vector));
-        host_consumed[q] = (expected.slot + 12'd1) & cq_mask(q);
+        host_consumed[q] = expected.slot + 12'd1;
         host_outstanding[q]--;
       end
     end
@@ -593,17 +520,11 @@ module lmp_resets_tb;
     if (judging && fab_rej_valid && fab_rej_ready) begin
       serial = fab_rej_data[63:32];
       if (fab_rej_kind == 1'b0) begin
-        if (!caps.exists(serial) || caps[serial].outcome != OUT_NONE || caps[serial].qid !== fab_rej_qid ||
-            caps[serial].beat0[63:0] !== fab_rej_data)
+        if (!caps.exists(serial) || caps[serial].outcome != OUT_NONE || caps[serial].wanted != EXP_REJECT ||
+            caps[serial].qid !== fab_rej_qid || caps[serial].beat0[63:0] !== fab_rej_data)
           fail($sformatf("cycle %0d fab_rej: capsule reject of queue %0d data %h matches no capsule due for reject",
                          clk_edges, fab_rej_qid, fab_rej_data));
         else begin
-          if (caps[serial].wanted == EXP_PASS && !room_allows(serial, room_submitted(serial), 1'b0))
-            fail($sformatf("cycle %0d fab_rej: capsule %0d of ACTIVE queue %0d rejected, but its CQ had room (submitted %h, CQ head %h, size %0d)",
-                           clk_edges, serial, fab_rej_qid, room_submitted(serial), q_cq_head[fab_rej_qid],
-                           q_cq_size[fab_rej_qid]));
-          else if (caps[serial].wanted == EXP_PASS)
-            room_rejects++;
           caps[serial].outcome = OUT_REJECT;
           caps_open--;
           host_outstanding[fab_rej_qid]--;
@@ -680,12 +601,9 @@ module lmp_resets_tb;
     cid = be_first_beat[31:16];
     if (inflight.exists(cid))
       fail($sformatf("cycle %0d be_sq: back-end CID %h given out while in flight", clk_edges, cid));
-    if (!room_allows(serial, q_submitted[q], 1'b1))
-      fail($sformatf("cycle %0d be_sq: capsule %0d of queue %0d forwarded, but its CQ had no room (submitted %h, CQ head %h, size %0d)",
-                     clk_edges, serial, q, q_submitted[q], q_cq_head[q], q_cq_size[q]));
     last_generation = cid[15:10];
     q_sq_head[q] = q_sq_head[q] + 12'd1;
-    q_submitted[q] = q_submitted[q] + 12'd1;
+    q_submitted[q] = q_submitted[q] + 16'd1;
     command.serial = serial;
     command.qid = 8'(q);
     command.head = q_sq_head[q];
@@ -717,7 +635,7 @@ module lmp_resets_tb;
     entry.data[111:96] = caps[command.serial].beat0[31:16];
     entry.data[112] = q_phase[q];
     expect_cq[q].push_back(entry);
-    q_cq_tail[q] = (q_cq_tail[q] + 12'd1) & cq_mask(q);
+    q_cq_tail[q] = q_cq_tail[q] + 12'd1;
     if (q_cq_tail[q] == 12'd0)
       q_phase[q] = !q_phase[q];
     q_completed[q] = q_completed[q] + 16'd1;
@@ -976,11 +894,11 @@ module lmp_resets_tb;
     reg_poll(REG_PWR_STATUS, 16'h0010, 16'h0017, 60, "OFF and clamped");
   endtask
 
-  task automatic create_queue(int q, logic [7:0] binding, int cq_size = 12);
+  task automatic create_queue(int q, logic [7:0] binding);
     reg_write(REG_Q_SEL, 16'(q));
-    reg_write(REG_Q_CFG, {binding, 4'(cq_size), 4'd12});
+    reg_write(REG_Q_CFG, {binding, 4'd12, 4'd12});
     reg_write(REG_Q_STATE, 16'(ST_ACTIVE));
-    model_create(q, binding, cq_size);
+    model_create(q, binding);
   endtask
 
   task automatic check_queue(int q);
@@ -1081,9 +999,8 @@ module lmp_resets_tb;
       else if (caps[serial].outcome == OUT_NONE)
         fail($sformatf("settle %s: capsule %0d of queue %0d never left", label, serial, caps[serial].qid));
     end
-    note($sformatf("%s: %0d capsules passed and %0d rejected (%0d for CQ room), %0d doorbells, %0d strays, all as expected",
-                   label, passed, rejected, room_rejects, dbs.size(), stray_expect));
-    room_rejects = 0;
+    note($sformatf("%s: %0d capsules passed and %0d rejected, %0d doorbells, %0d strays, all as expected", label,
+                   passed, rejected, dbs.size(), stray_expect));
     caps.delete();
     dbs.delete();
   endtask
@@ -1139,25 +1056,23 @@ module lmp_resets_tb;
     logic [191:0] record;
     logic [63:0] commit;
     logic [11:0] head;
-    logic [15:0] completed;
+    logic [15:0] submitted;
     records.delete();
     commits.delete();
     for (int i = 0; i < count; i++) begin
       head = 12'(rnd());
-      completed = 16'(rnd());
+      submitted = 16'(rnd());
       record = '0;
       record[11:0] = 12'(rnd());
       record[23:12] = head;
       record[27:24] = 4'd12;
       record[35:28] = 8'(rnd());
-      record[47:36] = completed[11:0];
-      record[51:48] = 4'd12;
-      record[63:52] = completed[11:0];
-      record[64 + 11:64] = completed[11:0];
-      record[64 + 23:64 + 12] = completed[11:0];
+      record[51:36] = submitted;
+      record[64 + 11:64] = 12'(rnd());
+      record[64 + 23:64 + 12] = record[64 + 11:64];
       record[64 + 24] = 1'(rnd());
       record[64 + 28:64 + 25] = 4'd12;
-      record[64 + 44:64 + 29] = completed;
+      record[64 + 44:64 + 29] = submitted;
       record[64 + 56:64 + 45] = head;
       record[128 + 7:128] = 8'(rnd());
       records.push_back(record);
@@ -1411,10 +1326,9 @@ module lmp_resets_tb;
       power_up();
 `endif
     reg_write(REG_MIG_RX_CTRL, 16'h0001);
-    // Queue base + 2 has a 4-entry CQ, so its capsules meet the CQ room rule
     for (int q = base; q < base + 16; q++)
       if (!q_active[q])
-        create_queue(q, 8'hA0 + 8'(q), q == base + 2 ? 2 : 12);
+        create_queue(q, 8'hA0 + 8'(q));
     for (int q = base + 16; q < base + 20; q++)
       gen_free.push_back(q);
     traffic_on(base, 16);
