@@ -202,13 +202,28 @@ def irq_after_completion(word):
 
 # Context records on the access port and in the image
 
+def record_word_s(word_s, word_c):
+    """Word S as a record carries it: the submitted count as 16 bits in 51:36, rebuilt as the
+    completed count plus the outstanding commands, and 0 in place of the CQ size and head copies."""
+    submitted = (word_c.completed + outstanding_count(word_s.submitted, word_c.completed)) & MASK16
+    return field(word_s.pack(), 35, 0) | (submitted << 36)
+
+
+def installed_word_s(value, word_c):
+    """Word S that INSTALL writes from a record's word S: the copies come from the record's word C."""
+    word_s = WordS.unpack(field(value, 47, 0))
+    word_s.cq_size = word_c.cq_size
+    word_s.cq_head = word_c.cq_head
+    return word_s
+
+
 def record_pack(word_s, word_c, irq):
-    return word_s.pack() | (word_c.pack() << 64) | (irq.pack() << 128)
+    return record_word_s(word_s, word_c) | (word_c.pack() << 64) | (irq.pack() << 128)
 
 
 def record_unpack(record):
-    return (WordS.unpack(field(record, 63, 0)), WordC.unpack(field(record, 127, 64)),
-            IrqWord.unpack(field(record, 191, 128)))
+    word_c = WordC.unpack(field(record, 127, 64))
+    return installed_word_s(field(record, 63, 0), word_c), word_c, IrqWord.unpack(field(record, 191, 128))
 
 
 def commit_record_pack(sq_tail, cq_head, irq_bits):

@@ -13,9 +13,11 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
 
 # run each traced test and replay it
 status=0
-for test in workload one_queue migfail faults; do
-  echo "replay: running $test with its trace"
-  "$out/obj/Vlmp_port_tb" +test=$test +trace +period_ns=1.111 > "$out/$test.log" 2>&1 || true
+for run in workload one_queue migfail faults cq_full "random +seed=1 +passes=2"; do
+  test=${run%% *}
+  echo "replay: running $run with its trace"
+  # Leave the run unquoted, so that the plusargs after its test name become words of their own.
+  "$out/obj/Vlmp_port_tb" +test=$run +trace +period_ns=1.111 > "$out/$test.log" 2>&1 || true
   grep -q "^BENCH PASS" "$out/$test.log" || { echo "replay: $test did not pass"; status=1; continue; }
   python3 tests/replay_trace.py "$out/$test.log" || status=1
 done

@@ -447,16 +447,15 @@ module lmp_port_tb #(
     return 12'(q_reported_abs[q] % (64'd1 << q_sq_log2[q]));
   endfunction
 
-  function automatic logic [63:0] word_s_now(int q, logic [11:0] sq_tail, logic [11:0] cq_head);
+  // Word S as a record carries it, with the submitted count of 16 bits and no copies of the CQ size and head
+  function automatic logic [63:0] record_word_s(int q, logic [11:0] sq_tail);
     logic [63:0] word;
     word = '0;
     word[11:0] = sq_tail;
     word[23:12] = sq_head_now(q);
     word[27:24] = 4'(q_sq_log2[q]);
     word[35:28] = q_bind[q];
-    word[47:36] = q_submitted[q];
-    word[51:48] = 4'(q_cq_log2[q]);
-    word[63:52] = cq_head;
+    word[51:36] = q_completed[q] + {4'd0, q_submitted[q] - q_completed[q][11:0]};
     return word;
   endfunction
 
@@ -854,6 +853,7 @@ module lmp_port_tb #(
                        last_reject_serial));
       last_reject_serial = serial;
       caps[serial].outcome = OUT_REJECT;
+      caps[serial].left = cyc();
       caps_open--;
       q_rejected[caps[serial].qid]++;
       if (measuring)
@@ -904,10 +904,20 @@ module lmp_port_tb #(
     return 1'b1;
   endfunction
 
-  // CQ heads that a room check may have used. A CQ head doorbell taken by the capsule's first beat counts for
-  // sure while fab_db_ready stayed 1 behind it, so the search stops there. Later doorbells up to the last
-  // cycle, and earlier ones that may still have waited in the port, are possible too.
-  function automatic void room_heads(int q, longint sure_until, longint last, ref logic [11:0] heads[$]);
+  // Check that fab_db_ready was 0 in every cycle from first to last
+  function automatic bit db_ready_low(longint first, longint last);
+    for (int i = db_low_first.size() - 1; i >= 0; i--)
+      if (db_low_first[i] <= first)
+        return db_low_last[i] >= last;
+    return 1'b0;
+  endfunction
+
+  // CQ heads that a room check may have used. The newest CQ head doorbell taken by the capsule's first beat
+  // counts for sure, so the search stops there. Later doorbells up to the last cycle are possible too. With
+  // held_only set, a doorbell counts for sure only while fab_db_ready stayed 1 behind it, and earlier ones
+  // stay possible.
+  function automatic void room_heads(int q, longint sure_until, longint last, bit held_only,
+                                     ref logic [11:0] heads[$]);
     int unsigned serial;
     int unsigned loaded_after;
     heads.delete();
@@ -921,7 +931,7 @@ module lmp_port_tb #(
         continue;
       heads.push_back(dbs[serial].value);
       if (dbs[serial].accepted <= sure_until && dbs[serial].allow == ALLOW_PASS &&
-          db_ready_held(dbs[serial].accepted + 1, sure_until + 2))
+          (!held_only || db_ready_held(dbs[serial].accepted + 1, sure_until + 2)))
         return;
     end
     heads.push_back(q_context[q][q_context[q].size() - 1][23:12]);
@@ -942,7 +952,7 @@ module lmp_port_tb #(
 
       // A forward needs room under some CQ head taken up to the cycle it left on be_sq
       if (caps[serial].outcome == OUT_PASS) begin
-        room_heads(q, caps[serial].accepted, caps[serial].left, heads);
+        room_heads(q, caps[serial].accepted, caps[serial].left, 1'b1, heads);
         with_room = 0;
         foreach (heads[i])
           if (room_for(caps[serial].submitted, heads[i], q_cq_log2[q]))
@@ -953,9 +963,10 @@ module lmp_port_tb #(
         judge_submitted[q] = caps[serial].submitted + 12'd1;
       end
 
-      // A reject of an ACTIVE queue needs no room under every CQ head that counts by its first beat
+      // A reject of an ACTIVE queue needs no room under the CQ head of the doorbells taken by its first beat,
+      // whatever fab_db_ready did, or under a later one taken before the reject
       if (caps[serial].outcome == OUT_REJECT) begin
-        room_heads(q, caps[serial].accepted, caps[serial].accepted + 2, heads);
+        room_heads(q, caps[serial].accepted, caps[serial].left, 1'b0, heads);
         with_room = 0;
         foreach (heads[i])
           if (room_for(judge_submitted[q], heads[i], q_cq_log2[q]))
@@ -1037,7 +1048,7 @@ module lmp_port_tb #(
     q = queue_of(cfg_base, index);
     word_s = record[63:0];
     word_c = record[127:64];
-    expect_s = word_s_now(q, word_s[11:0], word_s[63:52]);
+    expect_s = record_word_s(q, word_s[11:0]);
     expect_c = word_c_now(q, word_c[23:12]);
     if (word_s !== expect_s)
       fail($sformatf("cycle %0d IMAGE: queue %0d word S %h, model %h (word S)", cyc(), q, word_s, expect_s));
@@ -2094,9 +2105,7 @@ module lmp_port_tb #(
       record[23:12] = head;
       record[27:24] = 4'(sq_log2);
       record[35:28] = 8'(rnd());
-      record[47:36] = completed[11:0];
-      record[51:48] = 4'(cq_log2);
-      record[63:52] = completed[11:0] & size_mask(cq_log2);
+      record[51:36] = completed;
       record[64 + 11:64] = completed[11:0] & size_mask(cq_log2);
       record[64 + 23:64 + 12] = record[64 + 11:64];
       record[64 + 24] = 1'(rnd());
@@ -2233,7 +2242,7 @@ module lmp_port_tb #(
     // image values of doorbell fields lie between migration start and the record
     foreach (image_checks[i]) begin
       q = int'(image_checks[i].qid);
-      for (int kind = 0; kind < 3; kind++) begin
+      for (int kind = 0; kind < 2; kind++) begin
         candidates.delete();
         candidates.push_back(value_at(q, kind != 0, image_checks[i].serial_low));
         foreach (db_by_queue[q][j]) begin
@@ -2241,19 +2250,14 @@ module lmp_port_tb #(
               dbs[db_by_queue[q][j]].kind == (kind != 0) && dbs[db_by_queue[q][j]].outcome != OUT_REJECT)
             candidates.push_back(dbs[db_by_queue[q][j]].value);
         end
-        case (kind)
-          0: value = image_checks[i].record[11:0];
-          1: value = image_checks[i].record[64 + 23:64 + 12];
-          default: value = image_checks[i].record[63:52];
-        endcase
+        value = kind == 0 ? image_checks[i].record[11:0] : image_checks[i].record[64 + 23:64 + 12];
         found = 1'b0;
         foreach (candidates[j])
           if (candidates[j] == value)
             found = 1'b1;
         if (!found)
           fail($sformatf("IMAGE: queue %0d %s %h is no value the doorbells gave it (last %h)", q,
-                         kind == 0 ? "SQ tail" : kind == 1 ? "CQ head" : "CQ head in word S", value,
-                         candidates[candidates.size() - 1]));
+                         kind == 0 ? "SQ tail" : "CQ head", value, candidates[candidates.size() - 1]));
       end
     end
     image_checks.delete();
@@ -3091,6 +3095,10 @@ module lmp_port_tb #(
   localparam int FULL_RETURNS = ORDER_WINDOW - 7;
   localparam int FULL_CAPSULES = FULL_RETURNS + (96 - ORDER_WINDOW) / 16;
 
+  // Even queues whose CQ head doorbells fill the even queues' CQ head buffer of word S
+  localparam int HEAD_QUEUES = 5;
+  localparam int HEAD_QUEUE_BASE = 50;
+
   // A completion of B is taken within this many cycles of its offer and leaves this many cycles after it is taken
   localparam int TAKE_BOUND = 2;
   localparam int LEAVE_CYCLES = 6;
@@ -3247,8 +3255,159 @@ module lmp_port_tb #(
     end
     host_rings_cq[FULL_QUEUE] = 1'b1;
     settle("same-cycle CQ head");
+
+    // Hold A's CQ head doorbell in the intake, first alone and then behind another doorbell
+    for (int i = 0; i < HEAD_QUEUES; i++)
+      create_range(HEAD_QUEUE_BASE + 2 * i, 1, 12, 12, 8'(8'hC0 + i));
+    intake_hold(1'b0);
+    intake_hold(1'b1);
+    host_rings_cq[FULL_QUEUE] = 1'b1;
+    settle("CQ head doorbell held in the intake");
     check_queue(FULL_QUEUE);
     check_queue(ROOM_QUEUE);
+    for (int i = 0; i < HEAD_QUEUES; i++)
+      check_queue(HEAD_QUEUE_BASE + 2 * i);
+  endtask
+
+  // Hold a CQ head doorbell of A in the doorbell intake, then send a capsule of A whose room depends on it.
+  // B's capsules write the even queues' word S every other cycle and SQ tail doorbells of four even queues
+  // take the other write slots, so the CQ head buffer of word S cannot drain once four CQ head doorbells
+  // fill it. A's doorbell then waits in the intake with fab_db_ready at 1, and a later doorbell shows from
+  // fab_db_ready that it still waited after the capsule's lookup. With second_entry set, a fifth CQ head
+  // doorbell waits ahead of A's, so A's doorbell waits in the intake's second entry with fab_db_ready at 0.
+  task automatic intake_hold(bit second_entry);
+    int unsigned serial;
+    int unsigned doorbell;
+    int unsigned probe;
+    int          delivered;
+    longint      first_beat;
+    longint      probe_taken;
+    longint      start;
+    longint      taken;
+    bit          feeding;
+    string       label;
+    label = second_entry ? "behind another doorbell" : "alone";
+
+    // Fill A's CQ with one entry that its host has taken but not freed
+    host_rings_cq[FULL_QUEUE] = 1'b0;
+    if (room_for(q_submitted[FULL_QUEUE], host_cq_head[FULL_QUEUE], q_cq_log2[FULL_QUEUE])) begin
+      delivered = q_delivered[FULL_QUEUE];
+      send_capsule(FULL_QUEUE);
+      start = clk_edges;
+      while (clk_edges - start < 400 && q_delivered[FULL_QUEUE] == delivered)
+        @(posedge clk);
+    end
+    wait_clk(20);
+    if (room_for(q_submitted[FULL_QUEUE], host_cq_head[FULL_QUEUE], q_cq_log2[FULL_QUEUE]) ||
+        !room_for(q_submitted[FULL_QUEUE], host_cq_next[FULL_QUEUE], q_cq_log2[FULL_QUEUE])) begin
+      fail($sformatf("cycle %0d cq_full: bench: queue %0d has submitted %0d, CQ head %0d and next slot %0d, so a CQ head doorbell cannot be the one that makes room",
+                     clk_edges, FULL_QUEUE, q_submitted[FULL_QUEUE], host_cq_head[FULL_QUEUE],
+                     host_cq_next[FULL_QUEUE]));
+      return;
+    end
+    $display("cycle %0d: cq_full: a CQ head doorbell of queue %0d held in the intake %s", clk_edges, FULL_QUEUE,
+             label);
+
+    // Stream B's capsules, queue the doorbells, and send A's capsule when A's doorbell is offered
+    serial = 0;
+    doorbell = 0;
+    probe = 0;
+    first_beat = -1;
+    probe_taken = -1;
+    feeding = 1'b1;
+    start = clk_edges;
+    while (clk_edges - start < 600) begin
+      @(posedge clk);
+      #0.1;
+      if (feeding && sq_fifo.size() < 2)
+        send_capsule(ROOM_QUEUE);
+      // Fill the SQ tail buffer, then the CQ head buffer of word S, then the SQ tail buffer again
+      if (clk_edges - start == 16) begin
+        for (int i = 0; i < 10; i++)
+          send_doorbell(ROOM_QUEUE + 2 * (i % 4), 1'b0, 16'(rnd()));
+        for (int i = 0; i < 4; i++)
+          ring_cq_head(HEAD_QUEUE_BASE + 2 * i);
+        for (int i = 0; i < 6; i++)
+          send_doorbell(ROOM_QUEUE + 2 * (i % 4), 1'b0, 16'(rnd()));
+        if (second_entry)
+          ring_cq_head(HEAD_QUEUE_BASE + 8);
+        doorbell = db_serial_next;
+        send_doorbell(FULL_QUEUE, 1'b1, 16'(host_cq_next[FULL_QUEUE]));
+      end
+
+      // Put A's capsule next in line once A's doorbell is offered, so that it is taken a cycle or two later.
+      // B's capsule that waits behind the one on fab_sq is withdrawn first, and its serial and CID reused.
+      if (doorbell != 0 && serial == 0 && fab_db_valid && fab_db_data[63:32] == doorbell) begin
+        if (sq_fifo.size() > 1 && sq_fifo[sq_fifo.size() - 1].beat0[63:32] == cap_serial_next - 1) begin
+          void'(sq_fifo.pop_back());
+          cap_serial_next--;
+          host_cid_next[ROOM_QUEUE]--;
+          host_outstanding[ROOM_QUEUE]--;
+        end
+        serial = cap_serial_next;
+        send_capsule(FULL_QUEUE);
+      end
+
+      // Note the first beat from the port monitor. Verilator may read caps ahead of an exists test, and a
+      // read of a missing key adds it, so caps and dbs are read only for transfers known to have happened.
+      if (serial != 0 && first_beat < 0 && sq_second && sq_first_beat[63:32] == serial)
+        first_beat = clk_edges;
+
+      // Send one more doorbell, taken in the cycle of the capsule's lookup or later, so that fab_db_ready
+      // shows whether the intake still held a doorbell then
+      if (!second_entry && first_beat >= 0 && probe == 0) begin
+        probe = db_serial_next;
+        send_doorbell(ROOM_QUEUE, 1'b0, 16'(rnd()));
+      end
+      if (probe != 0 && probe_taken < 0 && db_accepted_serial >= probe)
+        probe_taken = clk_edges;
+      if (first_beat >= 0 && (second_entry || (probe_taken >= 0 && clk_edges > probe_taken + 1))) begin
+        if (caps[serial].outcome != OUT_NONE)
+          break;
+      end
+    end
+    feeding = 1'b0;
+
+    // Check that the bench built the case, then that the capsule was forwarded
+    if (first_beat < 0 || (!second_entry && probe_taken < 0)) begin
+      fail($sformatf("cycle %0d cq_full: bench: the capsule of queue %0d behind the held doorbell was not sent",
+                     clk_edges, FULL_QUEUE));
+      return;
+    end
+    if (caps[serial].outcome == OUT_NONE) begin
+      fail($sformatf("cycle %0d cq_full: capsule %0d of queue %0d was neither forwarded nor rejected",
+                     clk_edges, serial, FULL_QUEUE));
+      return;
+    end
+    if (db_accepted_serial < doorbell) begin
+      fail($sformatf("cycle %0d cq_full: bench: the CQ head doorbell of queue %0d was not taken", clk_edges,
+                     FULL_QUEUE));
+      return;
+    end
+    taken = dbs[doorbell].accepted;
+    if (caps[serial].accepted < taken)
+      fail($sformatf("cycle %0d cq_full: bench: capsule %0d of queue %0d taken in cycle %0d, before its doorbell in cycle %0d",
+                     clk_edges, serial, FULL_QUEUE, caps[serial].accepted, taken));
+    if (!second_entry && (probe_taken < caps[serial].accepted + 2 || !db_ready_held(taken + 1, probe_taken) ||
+                          db_ready_held(probe_taken + 1, probe_taken + 1)))
+      fail($sformatf("cycle %0d cq_full: bench: the CQ head doorbell of queue %0d taken in cycle %0d did not wait in the intake with fab_db_ready at 1 up to cycle %0d",
+                     clk_edges, FULL_QUEUE, taken, caps[serial].accepted + 2));
+    if (second_entry && !db_ready_low(taken + 1, caps[serial].accepted + 2))
+      fail($sformatf("cycle %0d cq_full: bench: fab_db_ready was not 0 from the CQ head doorbell of queue %0d in cycle %0d up to cycle %0d",
+                     clk_edges, FULL_QUEUE, taken, caps[serial].accepted + 2));
+    $display("cycle %0d: cq_full: doorbell taken in cycle %0d, capsule %0d of queue %0d in cycle %0d, capsule %s",
+             clk_edges, taken, serial, FULL_QUEUE, caps[serial].accepted,
+             caps[serial].outcome == OUT_PASS ? "forwarded" : "rejected");
+    if (caps[serial].outcome != OUT_PASS)
+      fail($sformatf("cycle %0d cq_full: capsule %0d of queue %0d, taken %0d cycles after a CQ head doorbell that made room and waited in the intake %s, was not forwarded (Completion entry)",
+                     clk_edges, serial, FULL_QUEUE, caps[serial].accepted - taken, label));
+
+    // Let A's completion reach its host
+    start = clk_edges;
+    while (clk_edges - start < 400 && (caps_open > 0 || q_delivered[FULL_QUEUE] < q_forwarded[FULL_QUEUE] ||
+                                       resend_wait[FULL_QUEUE].size() > 0))
+      @(posedge clk);
+    wait_clk(20);
   endtask
 
   // Memory test lengths are the specification's. The start pulse follows the write frame's entry by one

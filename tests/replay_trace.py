@@ -134,7 +134,11 @@ class Gate:
         self.settle(now)
         return self.accept if self.window is None else None
 
-    def open(self, new, undecided, reason, optional=False):
+    def open(self, new, undecided, reason, now, optional=False):
+        # Settle a window whose end has passed before opening the next. An unsettled old window
+        # makes every later change loose, and the queue's state is then never known again.
+        ended = self.window
+        self.settle(now)
         if self.window is None and self.accept == new:
             return None
         old = self.accept if self.window is None else None
@@ -142,7 +146,7 @@ class Gate:
         if self.window is not None:
             window.loose = True
         for item in undecided:
-            if item.window is None or item.window is self.window:
+            if item.window is None or item.window is self.window or item.window is ended:
                 item.window = window
                 item.index = window.count
                 window.count += 1
@@ -416,6 +420,7 @@ class Incoming:
         self.phase = "idle"
         self.header = None
         self.expect = deque()
+        self.optional_acks = []
         self.ack_time = None
         self.beats = []
         self.last_beat = 0
@@ -511,7 +516,7 @@ class Replay:
         for gate, undecided, accepts in ((self.capsule_gate[qid], self.undecided_capsules(qid), CAPSULE_STATES),
                                          (self.doorbell_gate[qid], self.undecided_doorbells(qid),
                                           DOORBELL_STATES)):
-            window = gate.open(state in accepts, undecided, reason, optional)
+            window = gate.open(state in accepts, undecided, reason, self.now, optional)
             if window is not None:
                 window.closes = closes
                 windows.append(window)
@@ -1415,7 +1420,8 @@ class Replay:
         out.abort_cause = cause
         self.note(f"outgoing abort possible from {cause}")
         for qid in out.queues():
-            window = self.capsule_gate[qid].open(True, self.undecided_capsules(qid), cause, optional=True)
+            window = self.capsule_gate[qid].open(True, self.undecided_capsules(qid), cause, self.now,
+                                                 optional=True)
             if window is not None:
                 window.on_confirm = lambda: self.abort_outgoing(cause)
                 out.abort_window.append(window)
@@ -1567,24 +1573,22 @@ class Replay:
         queue = self.model.queues[qid]
         queue.state = FROZEN
         self.state_changes[qid].append(StateChange(out.image_start, [], self.now, QUIESCED, FROZEN))
-        word_s = F.WordS.unpack(field(beat, 63, 0))
+        sq_tail = field(beat, 11, 0)
         word_c = F.WordC.unpack(field(beat, 127, 64))
-        expect_s = F.WordS(word_s.sq_tail, queue.word_s.sq_head, queue.word_s.sq_size, queue.word_s.binding,
-                           queue.word_s.submitted, queue.word_s.cq_size, word_s.cq_head)
+        expect_s = F.WordS(sq_tail, queue.word_s.sq_head, queue.word_s.sq_size, queue.word_s.binding,
+                           queue.word_s.submitted)
         expect_c = F.WordC(queue.word_c.cq_tail, word_c.cq_head, queue.word_c.phase, queue.word_c.cq_size,
                            queue.word_c.completed, queue.word_c.reported)
-        if expect_s.pack() != field(beat, 63, 0):
+        if F.record_word_s(expect_s, queue.word_c) != field(beat, 63, 0):
             self.error("peertx", f"IMAGE word S of queue {qid} {field(beat, 63, 0):016x}, expected "
-                                 f"{expect_s.pack():016x} apart from the SQ tail and CQ head")
+                                 f"{F.record_word_s(expect_s, queue.word_c):016x} apart from the SQ tail")
         if expect_c.pack() != field(beat, 127, 64):
             self.error("peertx", f"IMAGE word C of queue {qid} {field(beat, 127, 64):016x}, expected "
                                  f"{expect_c.pack():016x} apart from the CQ head")
         low, high = out.start_time, self.now
         history = self.pointer_history(qid)
-        self.deferred.append(lambda: self.check_snapshot_pointer(qid, history, 0, word_s.sq_tail, low, high))
+        self.deferred.append(lambda: self.check_snapshot_pointer(qid, history, 0, sq_tail, low, high))
         self.deferred.append(lambda: self.check_snapshot_pointer(qid, history, 1, word_c.cq_head, low, high))
-        self.deferred.append(lambda: self.check_snapshot_pointer(qid, history, 1, word_s.cq_head, low, high,
-                                                                 "word S copy of the CQ head"))
 
     def check_image_interrupt(self, index, word):
         qid = (self.outgoing.base + index) & 0xFF
@@ -1595,10 +1599,10 @@ class Replay:
             self.error("peertx", f"IMAGE interrupt word of queue {qid} {word:016x}, expected "
                                  f"{' or '.join(f'{candidate.pack():03x}' for candidate in words)}")
 
-    def check_snapshot_pointer(self, qid, history, kind, value, low, high, name=None):
+    def check_snapshot_pointer(self, qid, history, kind, value, low, high):
         choices = self.pointer_choices(history, kind, low, high, strict=True)
         if value not in choices:
-            name = name or ("CQ head" if kind else "SQ tail")
+            name = "CQ head" if kind else "SQ tail"
             self.error("peertx", f"IMAGE {name} of queue {qid} is {value:03x}, expected "
                                  f"{' or '.join(f'{choice:03x}' for choice in sorted(choices))}")
 
@@ -1747,6 +1751,8 @@ class Replay:
 
     def answer_sent(self, header, beat):
         incoming = self.incoming
+        if self.optional_ack(header):
+            return
         if not incoming.expect:
             self.error("peertx", f"{'ACK' if header.kind == F.MSG_ACK else 'NAK'} for image {header.image} "
                                  f"answers no IMAGE")
@@ -1787,6 +1793,20 @@ class Replay:
         incoming.phase = "wait_commit"
         incoming.ack_time = self.now
 
+    def optional_ack(self, header):
+        """Take the ACK of a COMMIT that the port may or may not have applied; True when it is one."""
+        incoming = self.incoming
+        if header.kind != F.MSG_ACK or header.reason or header.reserved:
+            return False
+        if incoming.expect and incoming.expect[0][1].image == header.image:
+            return False
+        for commit in incoming.optional_acks:
+            if (commit.image, commit.target, commit.count) == (header.image, header.target, header.count):
+                incoming.optional_acks.remove(commit)
+                self.note(f"ACK of the COMMIT of image {header.image}, whose slots the replay no longer tracks")
+                return True
+        return False
+
     def unreserve(self, header):
         for qid, state in self.incoming.reserved.items():
             if self.model.queues[qid].state == PENDING:
@@ -1816,6 +1836,7 @@ class Replay:
             if waited < limit + TIMER_SLACK:
                 for qid in slots:
                     self.unsure[qid] = True
+                incoming.optional_acks.append(header)
                 incoming.phase = "idle"
                 return
             incoming.phase = "idle"
@@ -1830,6 +1851,7 @@ class Replay:
         if any(self.unsure[qid] or len(self.states_possible(qid, self.now)) > 1 for qid in slots):
             for qid in slots:
                 self.unsure[qid] = True
+            incoming.optional_acks.append(header)
             return
         if any(self.model.queues[qid].state != PENDING for qid in slots):
             self.note(f"COMMIT for image {header.image} over slots that are not all PENDING, dropped")

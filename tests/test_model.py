@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 import lmp_fields as F  # noqa: E402
-from lmp_model import ModelError, PortModel, Reject  # noqa: E402
+from lmp_model import Forward, ModelError, PortModel, Reject  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 REPLAY = ROOT / "tests" / "replay_trace.py"
@@ -85,6 +85,16 @@ def test_word_fields_sit_where_the_tables_put_them():
     step("word C")
     assert F.IrqWord(0x9A, 1, 1).pack() == 0x39A
     step("interrupt word")
+    word_s = F.WordS(sq_tail=0xABC, sq_head=0x123, sq_size=7, binding=0x5A, submitted=0x005, cq_size=9,
+                     cq_head=0xD42)
+    word_c = F.WordC(cq_size=9, cq_head=0x0D4, completed=0x1FFE)
+    record = F.record_pack(word_s, word_c, F.IrqWord())
+    assert F.field(record, 35, 0) == F.field(word_s.pack(), 35, 0)
+    assert F.field(record, 51, 36) == 0x2005 and F.field(record, 63, 52) == 0
+    step("a record's word S carries the completed count plus 7 outstanding as 16 bits, and no copies")
+    installed, _, _ = F.record_unpack(record | (0xFFF7 << 48))
+    assert (installed.submitted, installed.cq_size, installed.cq_head) == (0x005, 9, 0x0D4)
+    step("INSTALL keeps 12 bits of the count and takes the copies from word C, whatever bits 63:48 hold")
 
 
 def test_image_layout_and_sizes():
@@ -409,8 +419,9 @@ def test_cq_head_copy_follows_word_c():
     image = source.out_image()
     record = F.unpack_image_payload(image[1:-1], 1)[0]
     word_s, word_c, _ = F.record_unpack(record)
+    assert F.field(record, 51, 36) == 3 and F.field(record, 63, 52) == 0
     assert (word_s.submitted, word_s.cq_size, word_s.cq_head) == (3, 3, 2) and word_c.cq_head == 2
-    step("the snapshot carries the copies equal to word C")
+    step("the snapshot carries word C's head and size, and INSTALL copies them into word S")
     answer = model.in_message(image)[0][0]
     installed = model.queues[0x90]
     assert installed.word_s == word_s and installed.word_c == word_c
@@ -426,13 +437,14 @@ def test_cq_head_copy_follows_word_c():
     step("after the move the queue takes capsules up to the head that the COMMIT carried")
     model = PortModel()
     model.write_register(F.REG_MIG_RX_CTRL, 1)
-    skewed = F.WordS(word_s.sq_tail, word_s.sq_head, word_s.sq_size, word_s.binding, 3, 3, 4)
-    records = [F.record_pack(skewed, word_c, F.IrqWord())]
+    records = [record | (0x0044 << 48)]
     model.in_message(F.build_image(5, 0x91, records))
-    assert model.queues[0x91].word_s.cq_head == 4 and model.queues[0x91].word_c.cq_head == 2
+    assert model.queues[0x91].word_s.cq_head == model.queues[0x91].word_c.cq_head == 2
+    assert model.queues[0x91].word_s.cq_size == 3
     model.queues[0x91].state = F.ACTIVE
-    assert isinstance(send(model, 0x91, 0x50), Reject)
-    step("INSTALL takes word S as the image gives it, and the room check reads word S's copy")
+    outcomes = [send(model, 0x91, 0x50 + index, index) for index in range(7)]
+    assert all(isinstance(outcome, Forward) for outcome in outcomes[:6]) and isinstance(outcomes[6], Reject)
+    step("INSTALL ignores head 4 and size 4 in bits 63:48, so the room check takes six capsules under word C's head")
 
 
 def test_rejects_follow_the_state_table():
@@ -743,6 +755,29 @@ def test_replay_fails_on_capsules_against_the_room_rule():
     step("a reject with a doorbell long before, and with a doorbell taken with the first beat, are caught")
     assert any("queue 5 host CID 3332 forwarded although its CQ had no slot" in line for line in mismatches)
     step("a capsule forwarded into a full CQ is caught")
+
+
+def test_replay_settles_an_ended_window_before_the_next_change():
+    print("replay of state changes long after a window has ended")
+    sys.path.insert(0, str(REPLAY.parent))
+    import replay_trace as R
+    gate = R.Gate(True)
+    window = gate.open(False, [], "release", 100)
+    window.closes = 120
+    assert gate.open(False, [], "reserve", 500) is None and gate.window is None and gate.accept is False
+    step("a change to the state the ended window left opens no window")
+    window = gate.open(True, [], "activate", 600)
+    assert window.old is False and not window.loose
+    step("the next change starts from the settled outcome, so its items are judged")
+    checker = R.Replay()
+    header = F.Header.parse(F.header_beat(F.MSG_COMMIT, 0x81, 0x50, 8))
+    checker.incoming.optional_acks.append(header)
+    ack = F.header_beat(F.MSG_ACK, 0x81, 0x50, 8)
+    checker.answer_sent(F.Header.parse(ack), ack)
+    assert not checker.errors and not checker.incoming.optional_acks
+    checker.answer_sent(F.Header.parse(ack), ack)
+    assert len(checker.errors) == 1 and "answers no IMAGE" in checker.errors[0]
+    step("the ACK of a COMMIT that the replay could not judge is taken once, and a second one is not")
 
 
 def test_replay_ends_the_commit_wait_at_its_timeout():
