@@ -3083,6 +3083,186 @@ module lmp_port_tb #(
     ring_cq_head(41);
     settle("CQ of 1,024 entries full");
     check_queue(41);
+
+    park_walk();
+    copy_head_held(1'b0);
+    copy_head_held(1'b1);
+  endtask
+
+  // The host of a queue with a CQ of 1,024 entries and an odd vector writes its CQ head one slot past the next
+  // completion's slot, which leaves that slot without room. The queue's completions park behind it until the
+  // window holds be_cq. Each later CQ head doorbell moves the head on by one, which frees one slot and takes the
+  // room of the next, so the entries leave one at a time from every window entry.
+  localparam int WALK_QUEUE = 43;
+  localparam int WALK_CAPSULES = ORDER_WINDOW + 8;
+  localparam logic [7:0] WALK_VECTOR = 8'h35;
+
+  task automatic park_walk();
+    int     stall;
+    int     parked;
+    int     delivered;
+    longint start;
+    logic [11:0] base;
+    $display("cycle %0d: full: %0d completions of queue %0d parked behind a slot without room", clk_edges,
+             WALK_CAPSULES, WALK_QUEUE);
+    create_range(WALK_QUEUE, 1, 12, 10, 8'h74);
+    set_irq(WALK_QUEUE, WALK_VECTOR, 1'b0);
+    host_rings_cq[WALK_QUEUE] = 1'b0;
+    traffic_mode(0, 100, 100, 100, 1, 4);
+
+    // Forward every capsule and hold the completions at the back end
+    be_hold[WALK_QUEUE] = 1'b1;
+    for (int i = 0; i < WALK_CAPSULES; i++)
+      send_capsule(WALK_QUEUE);
+    start = clk_edges;
+    while (clk_edges - start < 2000 && q_forwarded[WALK_QUEUE] < WALK_CAPSULES)
+      @(posedge clk);
+    if (q_forwarded[WALK_QUEUE] != WALK_CAPSULES) begin
+      fail($sformatf("cycle %0d full: queue %0d forwarded %0d of %0d capsules into an empty CQ of 1,024 entries",
+                     clk_edges, WALK_QUEUE, q_forwarded[WALK_QUEUE], WALK_CAPSULES));
+      be_hold[WALK_QUEUE] = 1'b0;
+      return;
+    end
+
+    // Write a CQ head one past the next slot, so that slot has no room
+    base = host_cq_next[WALK_QUEUE];
+    send_doorbell(WALK_QUEUE, 1'b1, 16'(base + 12'd1));
+    wait_clk(40);
+
+    // Return the completions until the window holds be_cq
+    be_hold[WALK_QUEUE] = 1'b0;
+    stall = 0;
+    for (int w = 0; w < 4000 && stall < 200; w++) begin
+      @(posedge clk);
+      stall = (be_cq_valid && !be_cq_ready) ? stall + 1 : 0;
+    end
+    parked = expect_cq[WALK_QUEUE].size();
+    $display("cycle %0d: full: %0d completions of queue %0d taken on be_cq and none left, be_cq held for %0d cycles",
+             clk_edges, parked, WALK_QUEUE, stall);
+    if (stall < 200 || parked < ORDER_WINDOW - 8)
+      fail($sformatf("cycle %0d full: queue %0d has %0d completions parked behind slot %0d and be_cq held for %0d cycles, expected at least %0d and 200 (Completion ordering unit, Hold)",
+                     clk_edges, WALK_QUEUE, parked, base, stall, ORDER_WINDOW - 8));
+    if (q_delivered[WALK_QUEUE] != 0)
+      fail($sformatf("cycle %0d full: queue %0d delivered %0d completions while slot %0d had no room (Completion entry)",
+                     clk_edges, WALK_QUEUE, q_delivered[WALK_QUEUE], base));
+
+    // Free one slot per CQ head doorbell and take the room of the next
+    for (int k = 1; k <= WALK_CAPSULES; k++) begin
+      send_doorbell(WALK_QUEUE, 1'b1, 16'(base + 12'(k) + 12'd1));
+      start = clk_edges;
+      while (clk_edges - start < 400 && q_delivered[WALK_QUEUE] < k)
+        @(posedge clk);
+      wait_clk(24);
+      delivered = q_delivered[WALK_QUEUE];
+      if (delivered != k) begin
+        fail($sformatf("cycle %0d full: queue %0d delivered %0d completions with CQ head %0d, expected %0d up to slot %0d (Completion entry)",
+                       clk_edges, WALK_QUEUE, delivered, base + 12'(k) + 12'd1, k, base + 12'(k) - 12'd1));
+        break;
+      end
+    end
+    $display("cycle %0d: full: queue %0d delivered %0d completions one per CQ head doorbell", clk_edges, WALK_QUEUE,
+             q_delivered[WALK_QUEUE]);
+
+    // Write the host's own CQ head
+    host_rings_cq[WALK_QUEUE] = 1'b1;
+    ring_cq_head(WALK_QUEUE);
+    settle("completions parked behind a slot without room");
+    check_queue(WALK_QUEUE);
+  endtask
+
+  // An even queue whose CQ of 256 entries holds 255. Its CQ head doorbell waits in the third entry of the even
+  // queues' CQ head buffer of word S behind those of two other even queues, while capsules of queue 0 and SQ
+  // tails of four even queues take every write slot of that SRAM. Capsules of the queue arrive meanwhile, one
+  // every nine cycles, so that their room checks fall in odd and even cycles. A rewrite of head 0 leaves the CQ
+  // full and every one of them is rejected. A head of 128 frees 128 slots and every one is taken.
+  localparam int COPY_QUEUE = 46;
+  localparam int COPY_CAPSULES = 12;
+
+  task automatic copy_head_held(bit free_slots);
+    int unsigned doorbell;
+    int          forwarded;
+    int          rejected;
+    int          sent;
+    int          tails;
+    int          turn;
+    longint      start;
+    bit          feeding;
+    logic [11:0] head;
+    if (!free_slots) begin
+      $display("cycle %0d: full: filling the 256-entry CQ of queue %0d", clk_edges, COPY_QUEUE);
+      create_range(COPY_QUEUE, 1, 12, 8, 8'h76);
+      host_rings_cq[COPY_QUEUE] = 1'b0;
+      traffic_mode(0, 100, 100, 100, 2, 12);
+      for (int i = 0; i < 255; i++)
+        send_capsule(COPY_QUEUE);
+      start = clk_edges;
+      while (clk_edges - start < 4000 && q_delivered[COPY_QUEUE] < 255)
+        @(posedge clk);
+      wait_clk(20);
+    end
+    head = free_slots ? 12'd128 : 12'd0;
+    if (q_submitted[COPY_QUEUE] != 12'd255 || host_cq_head[COPY_QUEUE] != 12'd0 || q_delivered[COPY_QUEUE] != 255) begin
+      fail($sformatf("cycle %0d full: bench: queue %0d has submitted %0d, CQ head %0d and %0d entries delivered, expected 255, 0 and 255",
+                     clk_edges, COPY_QUEUE, q_submitted[COPY_QUEUE], host_cq_head[COPY_QUEUE], q_delivered[COPY_QUEUE]));
+      return;
+    end
+    $display("cycle %0d: full: CQ head %0d of queue %0d sent behind two others while word S has no write slot",
+             clk_edges, head, COPY_QUEUE);
+
+    // Keep the write slots of the even word S busy, queue the CQ heads, then send the queue's capsules
+    forwarded = q_forwarded[COPY_QUEUE];
+    rejected = q_rejected[COPY_QUEUE];
+    doorbell = 0;
+    sent = 0;
+    tails = 0;
+    turn = 0;
+    feeding = 1'b1;
+    start = clk_edges;
+    while (clk_edges - start < 400 && (feeding || caps_open > 0 || sq_fifo.size() > 0 || fab_sq_valid)) begin
+      @(posedge clk);
+      #0.1;
+      if (sent == COPY_CAPSULES && sq_fifo.size() == 0 && !fab_sq_valid)
+        feeding = 1'b0;
+      if (feeding && db_fifo.size() < 2) begin
+        send_doorbell(2 * (tails % 4), 1'b0, 16'(rnd()));
+        tails++;
+      end
+      if (feeding && clk_edges - start == 24) begin
+        ring_cq_head(8);
+        ring_cq_head(10);
+        doorbell = db_serial_next;
+        send_doorbell(COPY_QUEUE, 1'b1, 16'(head));
+      end
+
+      // Send a capsule once the one before has left fab_sq, which takes three cycles. Every third one goes to the
+      // queue once its doorbell is taken.
+      if (feeding && sq_fifo.size() == 0 && !fab_sq_valid) begin
+        if (doorbell != 0 && db_accepted_serial >= doorbell && sent < COPY_CAPSULES && turn % 3 == 0) begin
+          send_capsule(COPY_QUEUE);
+          sent++;
+        end else begin
+          send_capsule(0);
+        end
+        turn++;
+      end
+    end
+    wait_clk(40);
+    $display("cycle %0d: full: queue %0d took %0d and rejected %0d of %0d capsules sent behind CQ head %0d", clk_edges,
+             COPY_QUEUE, q_forwarded[COPY_QUEUE] - forwarded, q_rejected[COPY_QUEUE] - rejected, COPY_CAPSULES, head);
+    if (free_slots && (q_forwarded[COPY_QUEUE] - forwarded < COPY_CAPSULES || q_rejected[COPY_QUEUE] != rejected))
+      fail($sformatf("cycle %0d full: queue %0d rejected %0d capsules with CQ head %0d, which leaves 128 slots free (CQ room for capsules)",
+                     clk_edges, COPY_QUEUE, q_rejected[COPY_QUEUE] - rejected, head));
+    if (!free_slots && (q_forwarded[COPY_QUEUE] != forwarded || q_rejected[COPY_QUEUE] - rejected != COPY_CAPSULES))
+      fail($sformatf("cycle %0d full: queue %0d took %0d capsules with its CQ full under CQ head %0d (CQ room for capsules)",
+                     clk_edges, COPY_QUEUE, q_forwarded[COPY_QUEUE] - forwarded, head));
+
+    // Let the host free its CQ after the last round
+    if (free_slots) begin
+      host_rings_cq[COPY_QUEUE] = 1'b1;
+      ring_cq_head(COPY_QUEUE);
+      settle("CQ head held in the word S copy buffer");
+      check_queue(COPY_QUEUE);
+    end
   endtask
 
   // A host that leaves its CQ full beside a queue whose CQ has room. Queue A has a CQ of two slots, one of them
