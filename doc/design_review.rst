@@ -303,7 +303,8 @@ pipeline (the pipeline model), each with variants that must fail.
      - moderate
      - None. The port relies on hosts moving their CQ heads as NVMe requires, and the interface
        and the specification state the limit.
-     - not covered, listed in the README
+     - full run, step park_walk (a CQ head written past the next completion parks 27 entries
+       and holds be_cq until the host corrects it); listed in the README
    * - C7
      - A capsule rejected for room never writes word S, so the drain condition did not say when
        it stops counting as in flight, and the delete compared a 12-bit submitted count with a

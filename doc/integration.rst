@@ -10,12 +10,16 @@ in ASAP7. Its migration engine and four shadow SRAMs form the hardened partition
 (instance ``u_mig``) on the switched rail VDDM, and the rest of the block, with ten SRAMs, is
 always on. What you see at the pins and registers is defined in the Port interface.
 
-The block and its partition lmp_mig are signed off on the final build (runs/final_build.rst):
-SIGNOFF PASS for lmp_port in build/port_signoff and for lmp_mig in build/mig_signoff, each with
-its figures within tolerance of runs/signoff.csv, and with the record and release runs named in the README. Setup is
-met by 8 ps and hold by 2 ps at the block's worst corners. Figures of
-older builds are marked as such, and each figure below names its run. Figures that rest on an SRAM view are
-estimates, because the kit's SRAM views are typical only.
+The block and its partition lmp_mig are signed off on Release 1.1's final build
+(runs/final_build_fc9b071.rst): SIGNOFF PASS for lmp_port in build/port_signoff and for lmp_mig
+in build/mig_signoff, each with its figures within tolerance of runs/signoff.csv, and with the
+record and release runs named in the README. Setup is met by 8 ps and hold by 2 ps at the
+block's worst corners. Figures of older builds are marked as such, and each figure below names
+its run. Figures that rest on an SRAM view are estimates, because the kit's SRAM views are
+typical only. The RTL at the head adds the CQ room check on capsules (Port interface, section
+Completion entry) and leaves the partition outputs mctx_req_wdata[191:138] unconnected. It has
+not been laid out yet, so the views and figures below are those of Release 1.1 and of the ECO on
+it.
 
 Outline
 -------
@@ -608,15 +612,17 @@ and its source.
      - lmp_port.upf
      - the committed power intent
 
-The views come from the final build (runs/final_build.rst): make handoff ran on its ECO database,
+The views come from Release 1.1's final build (runs/final_build_fc9b071.rst): make handoff ran on its ECO database,
 and the timing check on the hand-off SDCs passed in every mode and corner.
 
 After the ECO of the unread request bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff-eco`` writes the same views to build/handoff_eco from the database of the ECO
-that removes the unread migration request bits (runs/eco_unread_request_bits.rst), with the
-power intent of the patched design. Its netlist leaves the partition outputs
+At commit 2a8f4f1, ``make handoff-eco`` writes the same views to build/handoff_eco from the
+database of the ECO that removes the unread migration request bits
+(runs/eco_unread_request_bits.rst), with the power intent of the patched design. The head's RTL
+and power intent hold that change, so ``make handoff`` on a build of the head writes the same
+netlist form and loads ``mctx_req_wdata[150]`` in the isolation check's negative. Its netlist leaves the partition outputs
 ``mctx_req_wdata[191:138]`` unconnected, and its power intent lists 329 clamps, none for those
 54 outputs. The isolation check accepts an output with no clamp only where it drives nothing,
 and it must reject a netlist in which the loads of the clamp on ``mctx_req_valid`` read the
@@ -788,8 +794,8 @@ Checks
 The constraints check times each hand-off SDC in OpenSTA (``sta``) on the hand-off netlist, SPEF
 and partition Liberty with the kit's Liberty, as your timer would. It times the committed SDC in
 OpenROAD on the ECO database with the same files, as sign-off does, because only there does the
-procedure find the registers that sign-off found. ``make handoff`` on the final build
-(runs/final_build.rst) gave the same figures on both SDCs in every mode and corner, to the 0.1 fs
+procedure find the registers that sign-off found. ``make handoff`` on Release 1.1's final build
+(runs/final_build_fc9b071.rst) gave the same figures on both SDCs in every mode and corner, to the 0.1 fs
 that the check prints (build/handoff_checks/timing/compare.txt).
 
 .. list-table::

@@ -313,9 +313,10 @@ the fabric engine sends the whole capsule again to the queue's current owner. A 
 for room is taken only after a CQ head doorbell of its queue, so the fabric engine holds it back
 until it has sent one and goes on with the capsules of other queues meanwhile. The port treats
 each capsule alone. Either command of a fused pair can be rejected while the other is taken, and
-a fused pair needs a CQ with at least two usable slots (CQ size 2 or more). For a rejected doorbell it sends the newest value it
-holds for that queue and pointer, in order with its other doorbells, and never the returned
-word, because a stale pointer sent again would move the pointer backward.
+a fused pair needs a CQ with at least two usable slots (CQ size 2 or more). For a rejected
+doorbell it sends the newest value it holds for that queue and pointer, in order with its other
+doorbells, and never the returned word, because a stale pointer sent again would move the
+pointer backward.
 
 Queue states
 ~~~~~~~~~~~~

@@ -421,10 +421,10 @@ made.
      - Q_STATE write of 1 while both engines are idle (recovery)
 
 A delete reads both words and takes effect only if the submitted count equals bits 11:0 of the
-completed count, no capsule of the queue is in flight and no completion of the queue is in lmp_cq_path
-or lmp_cord. While it runs, the capsule state check treats the queue as not ACTIVE. Outside the migration
-engine, PENDING and RELEASING are left only by the recovery writes of Q_STATE and by rst_n,
-which frees every queue. See Known protocol faults.
+completed count, no capsule of the queue is in flight and no completion of the queue is in
+lmp_cq_path or lmp_cord. While it runs, the capsule state check treats the queue as not ACTIVE.
+Outside the migration engine, PENDING and RELEASING are left only by the recovery writes of
+Q_STATE and by rst_n, which frees every queue. See Known protocol faults.
 
 Completions are never rejected. A completion whose tracker entry is valid always belongs
 to a queue with commands outstanding, which is ACTIVE or QUIESCED.
@@ -2043,7 +2043,10 @@ smallest accepted depth no setting brings the design down to it. The planned siz
 the one that the measured count supports: 52,000 logic cells, 42,000 at the top and 10,000 in
 the partition, which are the final build's 42,305 and 9,852 rounded to the nearest thousand. No
 target changes with it. The cell limits of sign-off (82,000 at the top and 14,000 in the
-partition, twice the estimate of each level) and the outline stay as they are.
+partition, twice the estimate of each level) and the outline stay as they are. The RTL with the
+CQ room check synthesises to 43,480 cells at the top (commit dba567a), 1,175 more than the final
+build, mostly in the CQ head buffers of word S and the reject spare, and so lies 3.5% over the
+planned 42,000.
 
 SRAM area
 ~~~~~~~~~

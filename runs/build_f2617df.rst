@@ -193,7 +193,7 @@ check-reset on both levels and check-scan on lmp_mig; the port's scan,
 MBIST, power-off and the negative runs had not ended when this record was
 written, and the session's end stops them.
 
-The build from a clean checkout at fc9b071 (runs/final_build.rst), which
+The build from a clean checkout at fc9b071 (runs/final_build_fc9b071.rst), which
 holds the flow of 3fdec32, repeated the stages of this build up to 6_final
 and the ECO rounds and sign-off of the run at 3fdec32, with the same
 figures to the last digit that the reports print.

@@ -28,7 +28,7 @@ scripts/dead_logic.py marks every cell whose output reaches an output port,
 an SRAM or partition input, or a functional or clock input of such a cell.
 Scan inputs and scan_out do not count; cells that only lead to a scan input
 form the scan path. Run on the final databases of the build of fc9b071
-(runs/final_build.rst), it finds 61,783 live cells, 2,210 scan path cells
+(runs/final_build_fc9b071.rst), it finds 61,783 live cells, 2,210 scan path cells
 and 1,464 dead cells at the top, and at lmp_mig only the tree builder's 185
 dummy loads:
 
