@@ -1,0 +1,76 @@
+Build of dba567a, the RTL with the CQ room check
+================================================
+
+Both levels were built by ``make -j2 -k signoff`` from an empty build folder in a fresh clone at
+commit dba567a (/var/cache/lmp_rel13), which holds the RTL with the CQ room check and without
+the unread migration request bits, and the constraints and flow of Release 1.1. The build
+started at 09:35.
+
+The bench of dba567a still built IMAGE records in the layout of 5fb0846, so lmp_mig's sign-off
+in this run failed its bench and everything that rests on the bench (coverage, mutants,
+gatesim, power, ir, record). Commit 6c46b95 brought the bench to the records of dba567a, and
+the clone was moved to it at 10:08, while the top was in placement. That commit and 59b64a5,
+pulled at 11:00, change only the bench, the model and its tests, the replay script and the
+documents, so no stage of the layout ran again. The stage rows that the flow wrote after 10:08
+carry the clone's commit of that moment. lmp_mig was then signed off by hand with the command
+of its make target, and the top's sign-off waits for its GDS, because make does not run a
+target whose prerequisite failed.
+
+Stage figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - SS setup (ns)
+     - Hold (ns)
+     - Other
+   * - lmp_mig tree, routing and final
+     - +0.010, +0.012, +0.036
+     - +0.014, +0.015, +0.008 (FF)
+     - the same as in Release 1.1's build, to the last digit; no overflow, 0 router markers
+   * - lmp_port synthesis
+     -
+     -
+     - 43,480 logic cells and 9,847 flops (42,305 and 9,852 cells in Release 1.1)
+   * - lmp_port tree (lmp_port_cts)
+     - -0.038, TNS -0.167
+     - +0.014 (FF)
+     - placement parasitics; Release 1.1 read -0.027, TNS -0.138
+   * - lmp_port clock step
+     -
+     -
+     - 10 clock buffers moved in 46 minutes; 73 of 1,278 port registers more than 45 ps from
+       the mean of 529.1 ps on global route (Release 1.1: 3 moved in 22 minutes, 50 of 1,260)
+   * - lmp_port global route
+     - -0.040, TNS -0.275
+     - -0.004 (FF)
+     - no overflow; Release 1.1 read -0.045, TNS -2.842 after detailed routing
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Verdict
+   * - lmp_mig
+     - build/mig_signoff_dba567a (make signoff, bench of dba567a)
+     - SIGNOFF FAIL: 20 passed; bench, coverage, mutants, gatesim, power, ir and record failed,
+       because the bench's IMAGE records did not match the RTL's
+   * - lmp_mig
+     - build/mig_signoff (bench of 6c46b95)
+     - SIGNOFF PASS: 27 passed, setup +0.035 ns, hold +0.010 ns
+   * - lmp_mig
+     - build/mig_release (--release, bench of 6c46b95)
+     - SIGNOFF PASS: 27 passed
+
+Not done
+--------
+
+The session ended with the top in detailed routing. The top's routing, ECO rounds, GDS,
+sign-off, hand-off and the project's checks on the netlists have not run for this RTL. The next
+run must start again from a clean checkout of the head, since the bench changed after dba567a.
