@@ -80,7 +80,10 @@ Figures
 
 The 217 flops more are the two merge buffers (160), the registered lookups (26), the reject
 spare (73) and the room bits (2), less the tag and generation registers of the read stage (32)
-and the four upper bits of the submitted count in the capsule path (12).
+and the four upper bits of the submitted count in the capsule path (12). The synthesis of
+dba567a in its build, with the intake lookup and the record layout of Release 1.1, counts
+43,480 logic cells and 9,847 flops (runs/cells.csv). The two syntheses were not compared unit
+by unit, so the 44 flops between them are not explained.
 
 A review of the change, on the documents alone, found seven faults (C1 to C7 in the Design
 review). The one that changed the RTL is C3: a CQ head doorbell waiting in the intake for a full

@@ -4,7 +4,7 @@ Build of dba567a, the RTL with the CQ room check
 Both levels were built by ``make -j2 -k signoff`` from an empty build folder in a fresh clone at
 commit dba567a (/var/cache/lmp_rel13), which holds the RTL with the CQ room check and without
 the unread migration request bits, and the constraints and flow of Release 1.1. The build
-started at 09:35.
+started at 09:35 and was in the top's second ECO round when this record was written, at 13:20.
 
 The bench of dba567a still built IMAGE records in the layout of 5fb0846, so lmp_mig's sign-off
 in this run failed its bench and everything that rests on the bench (coverage, mutants,
@@ -33,7 +33,7 @@ Stage figures
    * - lmp_port synthesis
      -
      -
-     - 43,480 logic cells and 9,847 flops (42,305 and 9,852 cells in Release 1.1)
+     - 43,480 logic cells and 9,847 flops (42,305 and 9,782 in Release 1.1)
    * - lmp_port tree (lmp_port_cts)
      - -0.038, TNS -0.167
      - +0.014 (FF)
@@ -43,10 +43,28 @@ Stage figures
      -
      - 10 clock buffers moved in 46 minutes; 73 of 1,278 port registers more than 45 ps from
        the mean of 529.1 ps on global route (Release 1.1: 3 moved in 22 minutes, 50 of 1,260)
-   * - lmp_port global route
+   * - lmp_port global and detailed route (lmp_port_route)
      - -0.040, TNS -0.275
      - -0.004 (FF)
-     - no overflow; Release 1.1 read -0.045, TNS -2.842 after detailed routing
+     - no overflow; detailed routing from 15,408 violations after its first pass to 0 after
+       its eighth, ended at 12:33; Release 1.1 read -0.045, TNS -2.842
+   * - lmp_port extracted, before the first ECO round
+     - -0.022, TNS -0.057
+     - -0.005 (FF)
+     - 15 endpoints fail setup or hold; 45 slew, load and fanout violations; partition clock
+       pin 269.2 ps for a target of 255.5 ps
+   * - lmp_port first ECO round (lmp_port_7_eco1)
+     - -0.035, TNS -0.060
+     - -0.007 (FF)
+     - 11 clock buffers added for clock pin slew; partition clock moved to the feed that
+       predicts 254.1 ps; clkbuf_port_iso_0 moved to clknet_2_3_0_clk_regs; 169 nets
+       rerouted; 2 slew, load and fanout violations left
+   * - lmp_port second ECO round
+     - -0.025 before it, -0.024 estimated after its repair
+     - -0.011 (FF) before it
+     - the partition clock pin read 294.5 ps once routed, 40 ps later than the first round
+       predicted, and was moved again to the feed that predicts 262.6 ps for 261.5 ps; 78 nets
+       being rerouted when the run was stopped
 
 Sign-off
 --------
@@ -71,6 +89,10 @@ Sign-off
 Not done
 --------
 
-The session ended with the top in detailed routing. The top's routing, ECO rounds, GDS,
-sign-off, hand-off and the project's checks on the netlists have not run for this RTL. The next
-run must start again from a clean checkout of the head, since the bench changed after dba567a.
+The run was stopped while the top's second ECO round rerouted its nets. The top's ECO
+rounds, GDS, sign-off, hand-off and the project's checks on the netlists have not run to their
+end for this RTL. The first round left setup 35 ps short at SS and hold 7 ps short at FF, and
+its prediction of the partition's clock pin was 40 ps early once routed, the error that the
+README lists for the ECO's estimate of a new long net. Whether three rounds close the top is not
+known. The next run must start again from a clean checkout of the head, since the bench changed
+after dba567a.

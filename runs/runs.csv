@@ -124,3 +124,9 @@ lmp_port_final,2026-12-26,fc9b071,lmp_port,final,0.008,0.000,0.002,,,9081.0
 lmp_port_eco_trial1,2026-12-26,160cf51,lmp_port,eco,-0.151,,0.002,,0,
 lmp_port_eco_final,2026-12-26,444e2c0,lmp_port,eco,0.008,0.000,0.002,,0,9018.9
 lmp_port_eco_final,2026-12-27,a44172d,lmp_port,eco,0.008,0.000,0.002,,0,9018.9
+lmp_mig_cts,2026-12-27,dba567a,lmp_mig,cts,0.010,0.000,0.014,,,2109.3
+lmp_mig_route,2026-12-27,dba567a,lmp_mig,route,0.012,0.000,0.015,0,0,2111.7
+lmp_mig_final,2026-12-27,dba567a,lmp_mig,final,0.036,0.000,0.008,,,2111.7
+lmp_port_cts,2026-12-27,6c46b95,lmp_port,cts,-0.038,-0.167,0.014,,,9277.0
+lmp_port_route,2026-12-27,59b64a5,lmp_port,route,-0.040,-0.275,-0.004,1,0,9340.9
+lmp_port_7_eco1,2026-12-27,59b64a5,lmp_port,final,-0.035,-0.060,-0.007,,,9352.0
