@@ -4,7 +4,7 @@ Build of dba567a, the RTL with the CQ room check
 Both levels were built by ``make -j2 -k signoff`` from an empty build folder in a fresh clone at
 commit dba567a (/var/cache/lmp_rel13), which holds the RTL with the CQ room check and without
 the unread migration request bits, and the constraints and flow of Release 1.1. The build
-started at 09:35 and was in the top's second ECO round when this record was written, at 13:20.
+started at 09:35 and was in the top's third ECO round when this record was written, at 13:35.
 
 The bench of dba567a still built IMAGE records in the layout of 5fb0846, so lmp_mig's sign-off
 in this run failed its bench and everything that rests on the bench (coverage, mutants,
@@ -59,12 +59,18 @@ Stage figures
      - 11 clock buffers added for clock pin slew; partition clock moved to the feed that
        predicts 254.1 ps; clkbuf_port_iso_0 moved to clknet_2_3_0_clk_regs; 169 nets
        rerouted; 2 slew, load and fanout violations left
-   * - lmp_port second ECO round
-     - -0.025 before it, -0.024 estimated after its repair
-     - -0.011 (FF) before it
+   * - lmp_port second ECO round (lmp_port_7_eco2)
+     - -0.026, TNS -0.042
+     - +0.006 (FF)
      - the partition clock pin read 294.5 ps once routed, 40 ps later than the first round
        predicted, and was moved again to the feed that predicts 262.6 ps for 261.5 ps; 78 nets
-       being rerouted when the run was stopped
+       rerouted; 0 slew, load and fanout violations
+   * - lmp_port third ECO round
+     - -0.024 before it, -0.025 estimated after its repair
+     - +0.006 (FF)
+     - 2 endpoints fail setup, the worst u_sq_remap/u_out/_2011_/ENA; the partition clock pin
+       at 269.2 ps for 259.9 ps, left; 0 nets rerouted; the round was still running its
+       router when this record was written
 
 Sign-off
 --------
@@ -89,10 +95,15 @@ Sign-off
 Not done
 --------
 
-The run was stopped while the top's second ECO round rerouted its nets. The top's ECO
-rounds, GDS, sign-off, hand-off and the project's checks on the netlists have not run to their
-end for this RTL. The first round left setup 35 ps short at SS and hold 7 ps short at FF, and
-its prediction of the partition's clock pin was 40 ps early once routed, the error that the
-README lists for the ECO's estimate of a new long net. Whether three rounds close the top is not
-known. The next run must start again from a clean checkout of the head, since the bench changed
-after dba567a.
+The top's GDS, sign-off, hand-off and the project's checks on the netlists have not run for
+this RTL. The three ECO rounds do not close its setup: the third round's repair found two
+endpoints failing and could not mend them, worst -24.3 ps at SS into the enable of
+u_sq_remap/u_out/_2011_, the clock gate of the capsule path's output skid buffer. In this RTL
+the write stage takes its tag there, so the tracker's registered offer now reaches that enable
+through the write stage's leave condition, and the repair's pin swap left it at -25.0 ps. The
+registers of that skid buffer also stand 50 to 54 ps before the clock mean, against a port
+skew limit of 55.6 ps. The first round's prediction of the partition's clock pin was 40 ps early
+once routed, the error that the README lists for the ECO's estimate of a new long net.
+
+The path is the next work: the skid buffer's enable must not wait on the tracker's offer in the
+same cycle, which is an RTL change, and the build must then run again from a clean checkout.

@@ -22,12 +22,11 @@ The RTL at the head differs from Release 1.1 in two ways: the CQ room check on c
 (runs/cq_room.rst), and the change of the ECO of the unread migration request bits
 (runs/eco_unread_request_bits.rst). Its function has been checked, and the first table gives
 those figures. Its layout has not been finished. A build from a clean checkout of dba567a, the
-head's RTL, constraints and flow, signed off lmp_mig (SIGNOFF PASS, also with --release) and had
-routed the top and run its first ECO round, which left setup 35 ps and hold 7 ps short, when the
-run was stopped (runs/final_build_dba567a.rst). The second table therefore gives the layout
-figures of Release 1.1's final build (fc9b071) with the ECO (2a8f4f1), which describe the RTL
-before these changes. Every figure that rests on an SRAM view is an estimate, because the SRAM
-views are typical only.
+head's RTL, constraints and flow, signed off lmp_mig (SIGNOFF PASS, also with --release) and
+routed the top, whose ECO rounds leave setup 24 ps short at SS on one new path
+(runs/final_build_dba567a.rst). The second table therefore gives the layout figures of Release
+1.1's final build (fc9b071) with the ECO (2a8f4f1), which describe the RTL before these changes.
+Every figure that rests on an SRAM view is an estimate, because the SRAM views are typical only.
 
 Function of the RTL at the head:
 
@@ -106,10 +105,11 @@ database of Release 1.1 at commit 2a8f4f1, with `include scripts/eco.mk` in the 
 
 Open:
 
-- The layout and sign-off of the head's RTL. The build of dba567a had signed off lmp_mig, routed
-  the top with no overflow and no router violation, and run the top's first ECO round, which
-  left setup 35 ps short at SS and hold 7 ps short at FF, when the run was stopped
-  (runs/final_build_dba567a.rst). make signoff must run again from a clean checkout.
+- The layout and sign-off of the head's RTL. The build of dba567a signed off lmp_mig and routed
+  the top with no overflow and no router violation, but its ECO rounds leave setup 24 ps short at
+  SS, into the enable of the clock gate of the capsule path's output skid buffer
+  (u_sq_remap/u_out), which the tracker's tag offer now reaches through the write stage. That
+  path needs an RTL change and a new build from a clean checkout (runs/final_build_dba567a.rst).
   signoff/pending lists it under a project key.
 - The design is about 11% over the planned 48,000 cells after synthesis (53,332 at dba567a),
   although ORDER_WINDOW is at the smallest accepted depth (specification, section Sizes). The
