@@ -130,3 +130,4 @@ lmp_mig_final,2026-12-27,dba567a,lmp_mig,final,0.036,0.000,0.008,,,2111.7
 lmp_port_cts,2026-12-27,6c46b95,lmp_port,cts,-0.038,-0.167,0.014,,,9277.0
 lmp_port_route,2026-12-27,59b64a5,lmp_port,route,-0.040,-0.275,-0.004,1,0,9340.9
 lmp_port_7_eco1,2026-12-27,59b64a5,lmp_port,final,-0.035,-0.060,-0.007,,,9352.0
+lmp_port_7_eco2,2026-12-27,59b64a5,lmp_port,final,-0.026,-0.042,0.006,,,9355.9
