@@ -9,6 +9,7 @@
     "rtl/lmp_cord_window.sv",
     "rtl/lmp_cq_path.sv",
     "rtl/lmp_db_merge.sv",
+    "rtl/lmp_fifo2.sv",
     "rtl/lmp_irq.sv",
     "rtl/lmp_mbist.sv",
     "rtl/lmp_mig.sv",

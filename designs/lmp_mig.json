@@ -36,6 +36,7 @@
       "rtl/lmp_cord_window.sv",
       "rtl/lmp_cq_path.sv",
       "rtl/lmp_db_merge.sv",
+      "rtl/lmp_fifo2.sv",
       "rtl/lmp_irq.sv",
       "rtl/lmp_port.sv",
       "rtl/lmp_pwr_ctrl.sv",

@@ -243,12 +243,11 @@ module lmp_sq_remap (
   assign out_binding = write_first ? write_binding : capsule_binding;
   assign out_data = write_first ? {write_data[255:32], alloc_generation, alloc_tag, write_data[15:0]} : write_data;
 
-  lmp_skid #(
+  lmp_fifo2 #(
     .WIDTH (265)
   ) u_out (
     .clk       (clk),
     .rst_n     (rst_n),
-    .clear     (1'b0),
     .in_valid  (write_send),
     .in_ready  (out_ready),
     .in_data   ({out_binding, write_last, out_data}),
