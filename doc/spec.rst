@@ -471,8 +471,8 @@ Capsule path
        the generation. SQ head advances by one within the SQ size and the submitted count by
        one. As the beat leaves: masked word S write, tracker entry into the tracker's write
        register, CID replaced by ``{generation, tag}``, binding onto be_sq_qid, beat into the
-       two-entry output skid buffer. A first beat without room leaves to lmp_reject instead,
-       and its second beat is dropped.
+       two-entry output FIFO (lmp_fifo2). A first beat without room leaves to lmp_reject
+       instead, and its second beat is dropped.
    * - 5
      - be_sq
      - be_sq_valid with the first beat. The second beat follows in cycle 6.
@@ -481,6 +481,11 @@ The tracker writes the entry and sets its valid bit in cycle 5, or in cycle 6 wh
 completion path reads the same bank in cycle 5. The second beat passes the same stages one
 cycle behind the first and touches no SRAM. The capsule path takes a capsule every two cycles,
 which is one beat a cycle.
+
+The output FIFO drives be_sq from one of its two slots, picked by a read pointer. be_sq_ready
+moves only that pointer and the occupancy registers, so it reaches no clock-gate enable. A
+gate's clock arrives well before that of the registers it feeds, and the input's budget is too
+short for an enable.
 
 A capsule rejected for room reaches lmp_reject from the write stage, two cycles later than a
 capsule rejected for its state. The reject from the write stage goes first when both wait, and

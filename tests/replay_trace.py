@@ -545,6 +545,12 @@ class Replay:
         self.forward_times[qid] = []
         self.complete_times[qid] = []
         self.doorbell_base[qid] = [self.now, sq_tail, cq_head]
+
+        # Decide the doorbells that leave the list. One too old to wait in the intake and never
+        # rejected was applied, and a check kept from the queue's last life still reads it.
+        for doorbell in self.doorbells[qid]:
+            if doorbell.outcome is None and doorbell.time < self.now - REG_EARLY - DOORBELL_DELAY:
+                self.doorbell_applied(doorbell)
         self.doorbells[qid] = [doorbell for doorbell in self.doorbells[qid]
                                if doorbell.outcome is None and doorbell.time >= self.now - REG_EARLY - DOORBELL_DELAY]
         self.restart_room(qid, self.model.queues[qid].word_s.cq_head)
