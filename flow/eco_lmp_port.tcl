@@ -193,6 +193,161 @@ proc refeed_late_ports {} {
   return $moved
 }
 
+# Clock gates late on their enable
+# Move the clock input of each clock gate whose enable misses setup to a later
+# tree net within gate_eco_reach um. A gate sits above its registers in the
+# tree, so its clock arrives well before theirs, and the repair cannot
+# shorten an enable that comes from a port or a long path. The gate's
+# registers move with it, so the shift stays within the setup slack of the
+# paths they launch and, for port registers, the port window. The hold
+# repair after the edits mends the paths they capture.
+set gate_eco_margin 5.0
+set gate_eco_reach 40.0
+
+# Registers below a clock gate, through buffers and nested gates
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getIoType] eq "OUTPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend registers $inst
+        continue
+      }
+      foreach output {Y GCLK} {
+        set out [$inst findITerm $output]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Worst slack of one corner side at a register's pins
+proc pin_slack {inst pins side} {
+  set worst ""
+  foreach name $pins {
+    set pin [get_pins -quiet [$inst getName]/$name]
+    if {![llength $pin]} {
+      continue
+    }
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "" || $slack eq "INF"} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Refeed each gate whose enable fails
+proc refeed_late_gates {} {
+  global block gate_eco_margin gate_eco_reach port_eco_window port_eco_wire
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]] || [get_full_name $pin] ne "[$inst getName]/ENA"} {
+      continue
+    }
+    set start [get_full_name [get_property $path startpoint]]
+    set cut [string last / $start]
+    dict set failing [$inst getName] [list [get_property $path slack] [expr {$cut < 0 ? $start : [string range $start 0 [expr {$cut - 1}]]}]]
+  }
+  if {![dict size $failing]} {
+    puts "eco: no clock gate misses setup on its enable"
+    return 0
+  }
+  set ports {}
+  foreach inst [port_registers] {
+    dict set ports [$inst getName] 1
+  }
+  set mean [clk_mean]
+  set moved 0
+  dict for {name entry} $failing {
+    lassign $entry slack start
+    set gate [$block findInst $name]
+    set need [expr {-$slack + $gate_eco_margin}]
+    set registers [gated_registers $gate]
+    if {$start in [lmap inst $registers {string map {\\ {}} [$inst getName]}]} {
+      puts [format "eco: clock gate %s misses %.1f ps from its own register %s, left as it is" $name $slack $start]
+      continue
+    }
+
+    # Room left by the gate's registers
+    set_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+    set room ""
+    set limit ""
+    foreach inst $registers {
+      set launch [pin_slack $inst {QN Q} max]
+      set offset [expr {[get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean}]
+      set window [expr {[dict exists $ports [$inst getName]] ? $port_eco_window - $offset : ""}]
+      foreach {value what} [list $launch "setup from" $window "port window at"] {
+        if {$value ne "" && ($room eq "" || $value < $room)} {
+          set room $value
+          set limit "$what [$inst getName]"
+        }
+      }
+    }
+    set room [expr {$room eq "" ? 0.0 : $room - $gate_eco_margin}]
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set home [centre_of [$gate getBBox]]
+    set feed [[$gate findITerm CLK] getNet]
+
+    # Later tree nets of clk within reach, the smallest shift that serves
+    set pick ""
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || $net eq $feed} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp {^(clkbuf_|delaybuf_)} [$driver getName]] || [$driver findITerm A] eq "NULL"
+          || [top_clock_branch [$driver findITerm A]] ne "clk"} {
+        continue
+      }
+      set distance [span_of [list $home [centre_of [$driver getBBox]]]]
+      if {$distance > $gate_eco_reach} {
+        continue
+      }
+      set shift [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + $port_eco_wire * $distance - $arrival}]
+      if {$shift >= $need && $shift <= $room && ($pick eq "" || $shift < [lindex $pick 0])} {
+        set pick [list $shift $net $distance]
+      }
+    }
+    unset_disable_timing -from ENA -to GCLK [get_lib_cells */ICG*]
+    puts [format "eco: clock gate %s misses %.1f ps on its enable from %s; %d registers, room %.1f ps (%s)" \
+      $name $slack $start [llength $registers] $room $limit]
+    if {$pick eq ""} {
+      puts [format "eco: clock gate %s has no tree net within %.0f um that delays it by %.1f to %.1f ps, left on %s" \
+        $name $gate_eco_reach $need $room [$feed getName]]
+      continue
+    }
+    lassign $pick shift net distance
+    set input [$gate findITerm CLK]
+    $input disconnect
+    $input connect $net
+    foreach changed_net [list $feed $net] {
+      if {[$changed_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$changed_net getWire]
+      }
+    }
+    puts [format "eco: clock gate %s moved from %s to %s, %.1f um away, its clock expected %.1f ps later" \
+      $name [$feed getName] [$net getName] $distance $shift]
+    incr moved
+  }
+  return $moved
+}
+
 # Ask for a round on open clock work
 proc eco_needed {} {
   global partition_tolerance
@@ -283,6 +438,7 @@ proc eco_edits {} {
   # Other port registers are not hung again here, since the repair after it
   # would time the new clock nets without parasitics and miss hold.
   incr changed [refeed_late_ports]
+  incr changed [refeed_late_gates]
   ports_off
 
   # Repair again around the changed clock
