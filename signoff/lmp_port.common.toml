@@ -49,9 +49,9 @@ stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement; scan_out is 0 in the RTL"
 
 [[inserted]]
-hold = { "ICGx1_ASAP7_75t_R/SE" = 0, "ICGx4_ASAP7_75t_L/SE" = 0 }
+hold = { "ICGx1_ASAP7_75t_R/SE" = 0, "ICGx1_ASAP7_75t_SL/SE" = 0, "ICGx4_ASAP7_75t_L/SE" = 0 }
 stage = "synthesis"
-reason = "synthesis gates wide register enables with clock gates whose test enable follows test_mode; the tree stage sizes the partition's clock gate u_pwr_ctrl/u_clock_gate/u_icg to ICGx4_ASAP7_75t_L, whose test enable is held the same way"
+reason = "synthesis gates wide register enables with clock gates whose test enable follows test_mode; the repairs swap a gate on a tight enable to ICGx1_ASAP7_75t_SL, and the tree stage sizes the partition's clock gate u_pwr_ctrl/u_clock_gate/u_icg to ICGx4_ASAP7_75t_L, whose test enables are held the same way"
 
 # inputs that the design does not read by specification
 [[allow]]
