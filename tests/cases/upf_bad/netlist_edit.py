@@ -61,8 +61,13 @@ if args.load:
     bits = [item.strip() for item in match.group(1).strip("{} \n").split(",")]
     index = len(bits) - 1 - int(bit)
     net = bits[index]
+    # Take a net that nothing else in the top reads, by the writer's unconnected name or a wire's
     if not re.fullmatch(r"_NC\d+", net):
-        sys.exit(f"netlist_edit: {args.load} is on net {net}, not on one of the writer's unconnected names")
+        finish = text.index("\nendmodule", end)
+        others = [line for line in (text[top:start] + text[end:finish]).split("\n")
+                  if re.search(token(net), line) and not line.lstrip().startswith("wire ")]
+        if others:
+            sys.exit(f"netlist_edit: {args.load} is on net {net}, which {len(others)} other lines of the top read")
     bits[index] = "upf_bad_unclamped"
     bits = [bit + " " if bit.startswith("\\") else bit for bit in bits]
     replaced = instance[:match.start(1)] + "{" + ",\n    ".join(bits) + "}" + instance[match.end(1):]
