@@ -120,10 +120,12 @@ picture: $(PORT)/3_place.odb
 summary-picture: $(PORT)/final.odb flow/picture_summary.py signoff/lmp_port.sources.toml
 	$(KLAYOUT) -zz -r flow/picture_summary.py -rd def=$(PORT)/final.def -rd out=runs/lmp_port_summary.png
 
-# Floorplan and cell tables of the specification, from the final build
+# Floorplan and cell tables of the specification, from the final build, whose
+# synthesis ran at SPEC_BUILD
+SPEC_BUILD ?= 0200745
 spec-tables: $(PORT)/final.odb $(MIG)/final.odb scripts/floorplan_table.py runs/cells.csv
 	python3 scripts/floorplan_table.py --top $(PORT)/final.def --partition $(MIG)/final.def \
-		--cells runs/cells.csv --build fc9b071
+		--cells runs/cells.csv --build $(SPEC_BUILD)
 
 # Continuous integration: both levels through global placement of the top on
 # the partition's floorplan abstract, then the floorplan check. Any

@@ -10,16 +10,14 @@ in ASAP7. Its migration engine and four shadow SRAMs form the hardened partition
 (instance ``u_mig``) on the switched rail VDDM, and the rest of the block, with ten SRAMs, is
 always on. What you see at the pins and registers is defined in the Port interface.
 
-The block and its partition lmp_mig are signed off on Release 1.1's final build
-(runs/final_build_fc9b071.rst): SIGNOFF PASS for lmp_port in build/port_signoff and for lmp_mig
-in build/mig_signoff, each with its figures within tolerance of runs/signoff.csv, and with the
-record and release runs named in the README. Setup is met by 8 ps and hold by 2 ps at the
-block's worst corners. Figures of older builds are marked as such, and each figure below names
-its run. Figures that rest on an SRAM view are estimates, because the kit's SRAM views are
-typical only. The RTL at the head adds the CQ room check on capsules (Port interface, section
-Completion entry) and leaves the partition outputs mctx_req_wdata[191:138] unconnected. It has
-not been laid out yet, so the views and figures below are those of Release 1.1 and of the ECO on
-it.
+The block and its partition lmp_mig are laid out and signed off in the final build of b08c384
+(runs/final_build_b08c384.rst), with the RTL that holds the CQ room check on capsules (Port
+interface, section Completion entry) and leaves the partition outputs mctx_req_wdata[191:138]
+unconnected. In that build setup is met by 5 ps and hold by 4 ps at the block's worst corners
+(build/port_signoff). The sign-off verdicts and the release runs are listed in the README.
+Sections whose figures still come from Release 1.1's final build (runs/final_build_fc9b071.rst)
+or from the ECO on it say so, and each figure below names its run. Figures that rest on an SRAM
+view are estimates, because the kit's SRAM views are typical only.
 
 Outline
 -------
@@ -252,8 +250,8 @@ enable from the power control, which lets VDDM be off while VDD is on.
      - Value
      - Run
    * - Power of both levels at the sustained workload
-     - 55.19 mW
-     - whole sign-off run, final build, build/port_signoff
+     - 55.43 mW
+     - whole sign-off run, final build of b08c384, build/port_signoff
    * - Power of the partition
      - 15.28 mW, of which SRAMs 13.0 mW
      - sign-off of lmp_mig, build/mig_signoff
@@ -261,11 +259,11 @@ enable from the power control, which lets VDDM be off while VDD is on.
      - 57 mA on VDD, 21 mA on VDDM, 78 mA on VSS
      - runs/lmp_port_ir.rst
    * - Static IR drop, top (share 1.8%)
-     - 1.15% on VDD, 1.46% on VSS, 1.45% on VDDM
-     - final build, build/port_signoff (grid of runs/lmp_port_ir_grid.rst)
+     - 1.16% on VDD, 1.47% on VSS, 1.45% on VDDM
+     - final build of b08c384, build/port_signoff (grid of runs/lmp_port_ir_grid.rst)
    * - Static IR drop, partition (share 0.6%)
      - 0.39% on VDDM, 0.35% on VSS
-     - final build, build/mig_signoff
+     - final build of b08c384, build/mig_signoff
    * - Static IR drop, both levels per rail (2.4%)
      - 1.15% on VDD, 1.80% on VSS, 1.84% on VDDM
      - ``make check-targets`` on the final build
@@ -330,13 +328,15 @@ Clocks
      - 246.4 to 290.3 ps, mean 270.4 ps
 
 The arrivals in the table come from the second clock tree of the top (flow of commit f22bf89,
-runs/lmp_port_clock_tree.rst), on placement parasitics. On the final build's extracted database the
-mean arrival of the clk registers is 418.4 ps at SS in func_on (sign-off figure
-clock_arrival_clk_func_on_SS_ns, build/port_signoff), and the partition's clock pin stands at
-214.1 ps for a target of 218.2 ps (flow/eco_lmp_port.tcl's report in the last ECO round, whose
-mean of 446.5 ps counts the stage's own set of registers), and the partition's registers sit a
-mean 218.3 ps behind that pin. In the second tree, on placement parasitics, the pin was reached at
-294.0 ps, 16.1 ps behind its target of 277.9 ps. The clock check of the final build's sign-off passes. The Liberty views carry the block's insertion delay in their clock-tree arcs
+runs/lmp_port_clock_tree.rst), on placement parasitics. On the extracted database of the final
+build of b08c384 the mean arrival of the clk registers is 441.1 ps at SS in func_on (sign-off
+figure clock_arrival_clk_func_on_SS_ns, build/port_signoff). The last ECO round of that build
+found the partition's clock pin at 258.1 ps for a target of 243.7 ps and moved its feed for a
+predicted 245.7 ps (flow/eco_lmp_port.tcl's report, whose mean of 472.0 ps counts the stage's own
+set of registers), and the partition's registers sit a mean 218.3 ps behind that pin. In the
+second tree, on placement parasitics, the pin was reached at 294.0 ps, 16.1 ps behind its target
+of 277.9 ps. The clock check of the final build's sign-off passes. The Liberty views carry the
+block's insertion delay in their clock-tree arcs
 (runs/partition_clock_model.rst), and your timer should take it from there.
 
 The port budgets count from the mean clock arrival at the block's registers, not from the clk
@@ -509,11 +509,11 @@ Shift runs at 100 MHz on both clocks.
    * - 0 to 4
      - scan_in[0] to [4], scan_out[0] to [4]
      - clk
-     - 1,610 each
+     - 1,630 each
    * - 5
      - scan_in[5], scan_out[5]
      - clk
-     - 1,605
+     - 1,628
    * - 6
      - scan_in[6], scan_out[6]
      - ring_clk
@@ -521,13 +521,12 @@ Shift runs at 100 MHz on both clocks.
    * - 7
      - scan_in[7], scan_out[7]
      - clk, through the partition's clock gate
-     - 1,738, the whole partition
+     - 1,740, the whole partition
 
-The lengths come from the scan shift simulation of the final netlists (``make check-scan``,
-build/scan_sim/final, repeated after the ECO in build/scan_sim/eco, runs/own_checks.rst), 11,465
-flip-flops in all. In that simulation each
-scan_out follows its scan_in by exactly the chain's length in shift cycles. No chain crosses a
-power or clock domain, and the chains have no lockup latches. The chains are stitched after
+The lengths come from the scan shift simulation of the final netlists of the build of b08c384
+(``make check-scan``, build/scan_sim, runs/final_build_b08c384.rst), 11,590 flip-flops in all.
+In that simulation each scan_out follows its scan_in by exactly the chain's length in shift
+cycles. No chain crosses a power or clock domain, and the chains have no lockup latches. The chains are stitched after
 placement and exist only in the netlist. The RTL drives scan_out at 0.
 
 The memory BIST of each level starts from MBIST_CTRL on the register ring and takes 20,482 cycles
@@ -612,19 +611,21 @@ and its source.
      - lmp_port.upf
      - the committed power intent
 
-The views come from Release 1.1's final build (runs/final_build_fc9b071.rst): make handoff ran on its ECO database,
-and the timing check on the hand-off SDCs passed in every mode and corner.
+The views come from the final build of b08c384 (runs/final_build_b08c384.rst): make handoff ran
+on its ECO database, and the timing check on the hand-off SDCs passed in every mode and corner.
+In that netlist the unclamped outputs sit on wires that nothing reads, such as
+``mig_req_wdata[150]``, where the ECO's netlist had unconnected names.
 
 After the ECO of the unread request bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At commit 2a8f4f1, ``make handoff-eco`` writes the same views to build/handoff_eco from the
 database of the ECO that removes the unread migration request bits
-(runs/eco_unread_request_bits.rst), with the power intent of the patched design. The head's RTL
-and power intent hold that change, so ``make handoff`` on a build of the head writes the same
-netlist form and loads ``mctx_req_wdata[150]`` in the isolation check's negative. Its netlist leaves the partition outputs
-``mctx_req_wdata[191:138]`` unconnected, and its power intent lists 329 clamps, none for those
-54 outputs. The isolation check accepts an output with no clamp only where it drives nothing,
+(runs/eco_unread_request_bits.rst), with the power intent of the patched design. The RTL of
+Release 1.2 and its power intent hold that change, and ``make handoff`` on its build loads
+``mctx_req_wdata[150]`` in the isolation check's negative too. The ECO's netlist leaves the
+partition outputs ``mctx_req_wdata[191:138]`` unconnected, and its power intent lists 329
+clamps, none for those 54 outputs. The isolation check accepts an output with no clamp only where it drives nothing,
 and it must reject a netlist in which the loads of the clamp on ``mctx_req_valid`` read the
 partition's pin directly, and one in which a buffer reads ``mctx_req_wdata[150]``. On the ECO's
 database the hand-off passed, with the same figures on both SDCs in every mode and corner
@@ -684,8 +685,8 @@ database the hand-off passed, with the same figures on both SDCs in every mode a
      - 11.245 ps
      - 9,347
 
-These views come from the ECO stage run by hand on the final build's database. No release build
-has made them yet.
+These views come from the ECO stage run by hand on the database of Release 1.1's final build.
+No release build of that ECO was run, and the final build of b08c384 holds its change.
 
 Parasitics
 ~~~~~~~~~~
@@ -794,9 +795,9 @@ Checks
 The constraints check times each hand-off SDC in OpenSTA (``sta``) on the hand-off netlist, SPEF
 and partition Liberty with the kit's Liberty, as your timer would. It times the committed SDC in
 OpenROAD on the ECO database with the same files, as sign-off does, because only there does the
-procedure find the registers that sign-off found. ``make handoff`` on Release 1.1's final build
-(runs/final_build_fc9b071.rst) gave the same figures on both SDCs in every mode and corner, to the 0.1 fs
-that the check prints (build/handoff_checks/timing/compare.txt).
+procedure find the registers that sign-off found. ``make handoff`` on the final build of b08c384
+(runs/final_build_b08c384.rst) gave the same figures on both SDCs in every mode and corner, to
+the 0.1 fs that the check prints (build/handoff_checks/timing/compare.txt).
 
 .. list-table::
    :header-rows: 1
@@ -808,52 +809,52 @@ that the check prints (build/handoff_checks/timing/compare.txt).
      - Unconstrained endpoints
    * - func_on
      - SS
-     - 8.057 ps
-     - 18.031 ps
+     - 5.438 ps
+     - 5.641 ps
      - 0
    * - func_on
      - TT
-     - 147.916 ps
-     - 13.174 ps
+     - 119.530 ps
+     - 9.751 ps
      - 0
    * - func_on
      - FF
-     - 222.484 ps
-     - 2.001 ps
+     - 182.232 ps
+     - 4.423 ps
      - 0
    * - func_off
      - SS
-     - 8.057 ps
-     - 18.031 ps
-     - 213
+     - 5.438 ps
+     - 5.641 ps
+     - 159
    * - func_off
      - TT
-     - 149.581 ps
-     - 13.174 ps
-     - 213
+     - 120.418 ps
+     - 9.751 ps
+     - 159
    * - func_off
      - FF
-     - 222.582 ps
-     - 2.001 ps
-     - 213
+     - 182.309 ps
+     - 4.423 ps
+     - 159
    * - shift
      - SS
-     - 905.437 ps
-     - 34.537 ps
-     - 9,509
+     - 912.342 ps
+     - 22.516 ps
+     - 9,656
    * - shift
      - TT
-     - 971.628 ps
-     - 20.681 ps
-     - 9,509
+     - 977.529 ps
+     - 14.868 ps
+     - 9,656
    * - shift
      - FF
-     - 1,009.342 ps
-     - 11.245 ps
-     - 9,509
+     - 1,014.829 ps
+     - 8.757 ps
+     - 9,656
 
-The func_on and func_off figures equal sign-off's. The 213 unconstrained endpoints of func_off
-are scan inputs (SI pins) of flip-flops, 211 of them in u_qctx.
+The func_on and func_off figures equal sign-off's. The 159 unconstrained endpoints of func_off
+are scan inputs (SI pins) of flip-flops, 157 of them in u_qctx.
 
 Open items
 ~~~~~~~~~~
@@ -861,11 +862,11 @@ Open items
 The shift figures are not sign-off's. The kit's clock-gate views (ICGx1_ASAP7_75t_R and its
 sizes) put the condition ``(ENA) + (!ENA * SE)`` on the fall arc from CLK to GCLK. In shift,
 test_mode holds SE at 1, and OpenSTA then disables the gates' CLK to GCLK arcs as constant
-(``report_disabled_edges``), so the gated registers lose their clock and 9,509 endpoints are
+(``report_disabled_edges``), so the gated registers lose their clock and 9,656 endpoints are
 unconstrained at every corner. Sign-off removes that condition from its copy of the views and
-finds 0 unconstrained endpoints; on the final build its worst shift slack at SS is 886.2 ps of
-setup and 18.0 ps of hold (build/port_signoff). The check's reference session, run once for
-shift at SS with sign-off's copy of the sequential views in place of the kit's on the build of
+finds 0 unconstrained endpoints; on the final build of b08c384 its worst shift slack at SS is
+814.0 ps of setup and 5.6 ps of hold (build/port_signoff). The check's reference session, run
+once for shift at SS with sign-off's copy of the sequential views in place of the kit's on the build of
 Release 1.0, gave that build's sign-off figures (901.9 ps and 6.546 ps) and named
 u_cord/fab_cq_data[98]/CLK and u_ring/u_link/req_addr[6]/CLK, as sign-off did. The shift SDCs of
 the hand-off name other registers, because they were written on the kit's views. Time shift on
@@ -876,8 +877,9 @@ The power intent names the top's net ``mig_pass`` as the isolation signal. Place
 net to reach every clamp, so ``make upf-check`` follows it through buffers before it matches each
 clamp to its partition output. The check rejects a power intent whose clamps are said to be gated by
 rst_n. The flow keeps repair off the nets from the partition's outputs to their clamps, and each
-back-end stage fails if a cell stands there; on the final build the check passes with 383 clamps
-for 383 outputs. An earlier build had 12 hold cells (HB4xp67) on such nets.
+back-end stage fails if a cell stands there; on the final build of b08c384 the check passes with
+329 clamps for the 329 outputs that drive a load, and the other 54 drive nothing. An earlier
+build had 12 hold cells (HB4xp67) on such nets.
 
 The LEF of this hand-off covers M1 to M6 over the whole block, pins included, and a router that
 reaches a pin touches the obstruction. The views stage now opens a corridor to each signal pin on

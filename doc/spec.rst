@@ -1838,7 +1838,7 @@ Floorplan and clocking
 North is up. Coordinates are in micrometres from the die's south-west corner. The flow places
 every macro and pin by rule, so the coordinates follow the outline derived under Sizes and
 margins. The tables in this section are generated from the final DEFs of both levels, from the
-build of commit fc9b071, and you write them again after a new build with make spec-tables.
+build of commit b08c384, and you write them again after a new build with make spec-tables.
 
 Outline and partition
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2037,21 +2037,22 @@ ORDER_WINDOW was to be set so that both levels come nearest 48,000 cells, with 6
 planned and 32 to 96 accepted. The window's age matrix grows with the square of its depth.
 Counts of the top alone at each depth, on one RTL, were 43,020 at 32, 52,907 at 64 and 67,389
 at 96. ORDER_WINDOW is therefore 32, the smallest accepted depth, and the design is still over
-the estimate: 18.5% at the first synthesis that set the depth, and 8.7% at the final build. No
+the estimate: 18.5% at the first synthesis that set the depth, and 8.7% at Release 1.1's final
+build. No
 accepted depth brings it to 48,000. The partition alone is 41% over its estimate, mostly in its
 two CRC-32 engines and the BIST multiplexers of its shadow wrappers, about 3,100 and 1,400
-cells by the partition's own count. At the top the largest units in the final build's synthesis
+cells by the partition's own count. At the top the largest units in Release 1.1's synthesis
 are lmp_qctx (14,671), lmp_cord (10,837) and lmp_tracker (8,616).
 
 The 48,000 cells were an estimate made before the RTL was written, and with the window at its
 smallest accepted depth no setting brings the design down to it. The planned size is therefore
 the one that the measured count supports: 52,000 logic cells, 42,000 at the top and 10,000 in
-the partition, which are the final build's 42,305 and 9,852 rounded to the nearest thousand. No
+the partition, which are Release 1.1's 42,305 and 9,852 rounded to the nearest thousand. No
 target changes with it. The cell limits of sign-off (82,000 at the top and 14,000 in the
 partition, twice the estimate of each level) and the outline stay as they are. The RTL with the
-CQ room check synthesises to 43,480 cells at the top (commit dba567a), 1,175 more than the final
-build, mostly in the CQ head buffers of word S and the reject spare, and so lies 3.5% over the
-planned 42,000.
+CQ room check and the capsule path's output FIFO synthesises to 43,502 cells at the top (commit
+0200745), 1,197 more than Release 1.1, mostly in the CQ head buffers of word S and the reject
+spare, and so lies 3.6% over the planned 42,000.
 
 SRAM area
 ~~~~~~~~~

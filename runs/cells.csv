@@ -40,3 +40,5 @@ date,commit,level,logic_cells,kit_cells,flops,clock_gates,macros,note
 2026-12-27,a44172d,lmp_port,42035,55306,9674,85,11,ORDER_WINDOW=32 eco/unread_request_bits.patch
 2026-12-27,dba567a,lmp_mig,9852,11868,1740,11,4,
 2026-12-27,dba567a,lmp_port,43480,57137,9847,95,11,ORDER_WINDOW=32
+2026-12-27,0200745,lmp_mig,9852,11868,1740,11,4,
+2026-12-27,0200745,lmp_port,43502,56907,9850,95,11,ORDER_WINDOW=32

@@ -98,12 +98,16 @@ Not done
 The top's GDS, sign-off, hand-off and the project's checks on the netlists have not run for
 this RTL. The three ECO rounds do not close its setup: the third round's repair found two
 endpoints failing and could not mend them, worst -24.3 ps at SS into the enable of
-u_sq_remap/u_out/_2011_, the clock gate of the capsule path's output skid buffer. In this RTL
-the write stage takes its tag there, so the tracker's registered offer now reaches that enable
-through the write stage's leave condition, and the repair's pin swap left it at -25.0 ps. The
-registers of that skid buffer also stand 50 to 54 ps before the clock mean, against a port
+u_sq_remap/u_out/_2011_, the clock gate of the capsule path's output skid buffer, and -14.0 ps
+into the enable of its other gate, _2010_. Both paths start at the input be_sq_ready (560 ps
+budget), pass two gates of the skid buffer's advance condition and end at the gate's enable,
+whose clock arrives 218 ps after the clock port against 488 ps at the register that the budget
+counts from (report_checks at SS on 7_eco2.odb and its SPEF, read in a session of its own).
+The registers of that skid buffer also stand 50 to 54 ps before the clock mean, against a port
 skew limit of 55.6 ps. The first round's prediction of the partition's clock pin was 40 ps early
 once routed, the error that the README lists for the ECO's estimate of a new long net.
 
-The path is the next work: the skid buffer's enable must not wait on the tracker's offer in the
-same cycle, which is an RTL change, and the build must then run again from a clean checkout.
+The same input into the same enable was the worst path of the build of 2a1c321
+(runs/build_d61fa7c.rst), so it is a weakness of the skid buffer's structure rather than of this
+RTL's change. The next work is an RTL change so that be_sq_ready reaches no clock-gate enable,
+and a new build from a clean checkout.

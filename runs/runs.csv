@@ -131,3 +131,11 @@ lmp_port_cts,2026-12-27,6c46b95,lmp_port,cts,-0.038,-0.167,0.014,,,9277.0
 lmp_port_route,2026-12-27,59b64a5,lmp_port,route,-0.040,-0.275,-0.004,1,0,9340.9
 lmp_port_7_eco1,2026-12-27,59b64a5,lmp_port,final,-0.035,-0.060,-0.007,,,9352.0
 lmp_port_7_eco2,2026-12-27,59b64a5,lmp_port,final,-0.026,-0.042,0.006,,,9355.9
+lmp_mig_cts,2026-12-27,0200745,lmp_mig,cts,0.010,0.000,0.014,,,2109.3
+lmp_mig_route,2026-12-27,0200745,lmp_mig,route,0.012,0.000,0.015,0,0,2111.7
+lmp_mig_final,2026-12-27,0200745,lmp_mig,final,0.036,0.000,0.008,,,2111.7
+lmp_port_cts,2026-12-27,0200745,lmp_port,cts,-0.090,-0.782,0.013,,,9269.0
+lmp_port_route,2026-12-27,b08c384,lmp_port,route,-0.054,-0.770,-0.009,0,0,9340.9
+lmp_port_7_eco1,2026-12-27,b08c384,lmp_port,final,-0.012,-0.012,-0.009,,,9356.0
+lmp_port_7_eco2,2026-12-27,b08c384,lmp_port,final,0.005,0.000,0.005,,,9357.0
+lmp_port_final,2026-12-27,b08c384,lmp_port,final,0.004,0.000,0.004,,,9359.9

@@ -19,21 +19,21 @@ lmp_mig,wire_length_um,130347
 lmp_port,bench_capsule_cycles,2
 lmp_port,bench_completion_cycles,2
 lmp_port,bench_completion_latency,6
-lmp_port,bench_cycles,14773
+lmp_port,bench_cycles,14701
 lmp_port,bench_snapshot_cycles,525
-lmp_port,cell_area_um2,9088.84
+lmp_port,cell_area_um2,9368.71
 lmp_port,core_area_um2,40189.5
 lmp_port,die_area_um2,41990.4
 lmp_port,excepted_endpoints,278
 lmp_port,exceptions,22
-lmp_port,hold_slack_ns,0.002001
+lmp_port,hold_slack_ns,0.004423
 lmp_port,max_delays_ns,1.111
 lmp_port,period_ns,1.111
-lmp_port,power_mw,55.1858
-lmp_port,setup_slack_ns,0.008057
-lmp_port,synth_cells,55643
-lmp_port,timed_endpoints,64169
-lmp_port,wire_length_um,605939
+lmp_port,power_mw,55.4291
+lmp_port,setup_slack_ns,0.005438
+lmp_port,synth_cells,56907
+lmp_port,timed_endpoints,64691
+lmp_port,wire_length_um,634225
 lmp_port_eco,bench_capsule_cycles,2
 lmp_port_eco,bench_completion_cycles,2
 lmp_port_eco,bench_completion_latency,6
