@@ -23,8 +23,8 @@ selects the output, so be_sq_ready reaches no clock-gate enable
 
 The builds before it are recorded in runs/final_build_01d32f6.rst (Release
 1.0), runs/final_build_fc9b071.rst (Release 1.1) and
-runs/final_build_dba567a.rst, and those between them in the README's list
-of run records.
+runs/final_build_dba567a.rst, and the other builds in the other records of
+runs/.
 
 Stage figures
 -------------

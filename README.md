@@ -40,7 +40,7 @@ Function:
 | Mutants | 85% of all, control as the limits say | lmp_port 100% (30 of 30) and 95% (19 of 20, one more equivalent); lmp_mig 86.7% (26 of 30) and 95% | signoff mutants, same |
 | Protocol models | pass | 18 passed, 0 failed | make model, c779e09 (not run again; the models leave out the CQ room check) |
 | Size, both levels | 48,000 cells | 53,354 logic cells after synthesis (43,502 + 9,852) | runs/cells.csv, 0200745 |
-| CI | passes | `make ci` passed on the tree of b08c384 with an empty HOME, the placement gate and the replay of six traced runs among it | /var/cache/lmp_ci_b08 |
+| CI | passes | `make ci` passed on the tree of 8c63751 with an empty HOME, in 19 minutes, the placement gate and the replay of six traced runs among it; the commit after it changes only the README and a run record | /var/cache/lmp_ci_head |
 
 Layout:
 
