@@ -25,7 +25,8 @@ stage = LEVEL=$(1) OUT_DIR=$(2) THREADS=$(THREADS) SDC=$(4) $(5) $(OPENROAD) flo
 	|| { tail -20 $(2)/$(3)$(6).log; exit 1; }
 
 .PHONY: signoff all place synth-mig floorplan-mig place-mig abstract-mig synth-port floorplan-port place-port \
-	model ci ci-function ci-model-tests ci-early ci-place check-floorplan bumps picture summary-picture spec-tables clean
+	model ci ci-function ci-model-tests ci-early ci-place check-floorplan bumps picture summary-picture spec-tables clean \
+	bench-mutants bench-mutants-negative
 
 all: place
 
@@ -126,6 +127,18 @@ SPEC_BUILD ?= 0200745
 spec-tables: $(PORT)/final.odb $(MIG)/final.odb scripts/floorplan_table.py runs/cells.csv
 	python3 scripts/floorplan_table.py --top $(PORT)/final.def --partition $(MIG)/final.def \
 		--cells runs/cells.csv --build $(SPEC_BUILD)
+
+# The bench against one-line faults of the RTL that sign-off's draw of mutants
+# does not hold (about 10 minutes); the negative must see an equivalent change
+# survive
+BENCH_MUTANTS ?= tests/cases/bench_mutants/commit_wait.csv
+bench-mutants:
+	python3 scripts/bench_mutants.py $(BENCH_MUTANTS) --out build/bench_mutants -j 6
+
+bench-mutants-negative:
+	! python3 scripts/bench_mutants.py tests/cases/bench_mutants/equivalent.csv --out build/bench_mutants_negative \
+		-j 2 > build/bench_mutants_negative.log 2>&1
+	grep -q "equivalent_reorder: FAIL: run migfail passes, the fault survives" build/bench_mutants_negative.log
 
 # Continuous integration: both levels through global placement of the top on
 # the partition's floorplan abstract, then the floorplan check. Any

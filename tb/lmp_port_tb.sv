@@ -97,6 +97,14 @@ module lmp_port_tb #(
     .ring_out_frame (ring_out_frame)
   );
 
+  // Beat lines of the peer stream. While peer_rx_valid is 0 a step may drive peer_rx_data and peer_rx_last with
+  // a beat of its own, which the port must ignore.
+  logic [127:0] peer_out_data;
+  logic         peer_out_last;
+  bit           rx_idle_drive = 1'b0;
+  logic [127:0] rx_idle_data = '0;
+  logic         rx_idle_last = 1'b0;
+
   lmp_tb_peer u_peer (
     .clk        (clk),
     .link_reset (peer_link_reset),
@@ -106,9 +114,12 @@ module lmp_port_tb #(
     .in_last    (peer_tx_last),
     .out_valid  (peer_rx_valid),
     .out_ready  (peer_rx_ready),
-    .out_data   (peer_rx_data),
-    .out_last   (peer_rx_last)
+    .out_data   (peer_out_data),
+    .out_last   (peer_out_last)
   );
+
+  assign peer_rx_data = (rx_idle_drive && !peer_rx_valid) ? rx_idle_data : peer_out_data;
+  assign peer_rx_last = (rx_idle_drive && !peer_rx_valid) ? rx_idle_last : peer_out_last;
 
   // run control
   string       test_name = "workload";
@@ -3675,6 +3686,65 @@ module lmp_port_tb #(
     check_queue(4);
   endtask
 
+  // Peer beats that name the awaited range while the receiver waits for COMMIT, none of them its header: the
+  // awaited COMMIT header on the beat lines with peer_rx_valid at 0, a message without the start code whose
+  // second beat is that header, and an IMAGE header with the awaited image number, slot and count. The
+  // receiver stays in WAIT_COMMIT through each, drops each message with incoming error 3, and then applies the
+  // COMMIT. The IMAGE repeats the awaited fields because the bench's scoreboard takes every IMAGE it sees.
+  task automatic commit_wait_strays(int slot);
+    logic [191:0] records[$];
+    logic [63:0]  commits[$];
+    logic [127:0] awaited;
+    longint       start;
+    $display("cycle %0d: beats that name the awaited range during the COMMIT wait", clk_edges);
+    reg_write(REG_MIG_COMMIT_TIMEOUT, 16'h0100);
+    reg_write(REG_MIG_STATUS, 16'hF000);
+    u_peer.auto_commit = 1'b0;
+    make_records(2, records, commits);
+    peer_image(slot, records, 0, 1'b0, 1'b0, 1'b0);
+    reg_poll(REG_MIG_STATUS, 16'h0600, 16'h0F00, 20, "MIG_STATUS incoming WAIT_COMMIT");
+    awaited = header_beat(MSG_COMMIT, u_peer.own_image, 8'(slot), 9'd2, 3'd0);
+
+    // the awaited header on the beat lines while the peer holds peer_rx_valid at 0
+    if (!u_peer.idle() || peer_rx_valid)
+      fail($sformatf("cycle %0d migration: the peer is not idle in the COMMIT wait", clk_edges));
+    rx_idle_data = awaited;
+    rx_idle_last = 1'b0;
+    rx_idle_drive = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      @(posedge clk);
+      if (peer_rx_valid)
+        fail($sformatf("cycle %0d migration: the peer raised peer_rx_valid during the idle beats", clk_edges));
+    end
+    rx_idle_drive = 1'b0;
+    reg_expect(REG_MIG_STATUS, 16'h0600, 16'hEF00, "MIG_STATUS WAIT_COMMIT, no error, after the awaited header on the beat lines with peer_rx_valid at 0");
+
+    // a message without the start code, the awaited header as its second beat
+    u_peer.send_fifo.push_back({1'b0, awaited ^ {16'hFFFF, 112'd0}});
+    u_peer.send_fifo.push_back({1'b0, awaited});
+    u_peer.send_fifo.push_back({1'b1, 128'd0});
+    start = clk_edges;
+    while (!u_peer.idle() && clk_edges - start < 200)
+      @(posedge clk);
+    reg_expect(REG_MIG_STATUS, 16'h6600, 16'hEF00, "MIG_STATUS WAIT_COMMIT, error 3, after a message without the start code");
+    reg_write(REG_MIG_STATUS, 16'hE000);
+
+    // an IMAGE header with the awaited image number, slot and count, cut after one more beat
+    u_peer.send_fifo.push_back({1'b0, header_beat(MSG_IMAGE, u_peer.own_image, 8'(slot), 9'd2, 3'd0)});
+    u_peer.send_fifo.push_back({1'b1, 128'd0});
+    start = clk_edges;
+    while (!u_peer.idle() && clk_edges - start < 200)
+      @(posedge clk);
+    reg_expect(REG_MIG_STATUS, 16'h6600, 16'hEF00, "MIG_STATUS WAIT_COMMIT, error 3, after an IMAGE with the awaited fields");
+    reg_write(REG_MIG_STATUS, 16'hE000);
+
+    // the COMMIT itself
+    u_peer.send_commit(u_peer.own_image, 8'(slot), 2, commits);
+    wait_in_active(1);
+    reg_expect(REG_MIG_STATUS, 16'h0000, 16'hE000, "MIG_STATUS no incoming error after the COMMIT");
+    reg_write(REG_MIG_COMMIT_TIMEOUT, 16'h0010);
+  endtask
+
   // Every way an incoming or outgoing migration can fail
   task automatic test_migfail();
     logic [191:0] records[$];
@@ -3870,6 +3940,17 @@ module lmp_port_tb #(
     wait_out_error(3, 40);
     u_peer.slot_state[5] = 0;
 
+    // Stream an IMAGE and its COMMIT to a peer that takes about one beat in two, so that the partition's
+    // outgoing beat buffer fills and takes a beat in the cycle that it hands one over
+    $display("cycle %0d: outgoing migration to a peer that takes one beat in two", clk_edges);
+    u_peer.ready_pct = 50;
+    start_out(24, 8, 160);
+    wait_out_done(4000);
+    u_peer.ready_pct = 100;
+
+    // Wait for COMMIT through beats that are not its header, then apply it
+    commit_wait_strays(230);
+
     // Leave slots PENDING when COMMIT never comes
     $display("cycle %0d: COMMIT timeout", clk_edges);
     u_peer.auto_commit = 1'b0;
@@ -3887,6 +3968,7 @@ module lmp_port_tb #(
     check_queue(20);
     check_queue(210);
     check_queue(220);
+    check_queue(230);
   endtask
 
   // The rail switched off under traffic, back on, and lost without a request
