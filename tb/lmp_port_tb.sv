@@ -3686,6 +3686,16 @@ module lmp_port_tb #(
     check_queue(4);
   endtask
 
+  // Wait until the peer has sent every queued beat
+  task automatic wait_peer_idle(int max_cycles, string what);
+    longint start;
+    start = clk_edges;
+    while (!u_peer.idle() && clk_edges - start < max_cycles)
+      @(posedge clk);
+    if (!u_peer.idle())
+      fail($sformatf("cycle %0d migration: the peer still sends %s after %0d cycles", clk_edges, what, max_cycles));
+  endtask
+
   // Peer beats that name the awaited range while the receiver waits for COMMIT, none of them its header: the
   // awaited COMMIT header on the beat lines with peer_rx_valid at 0, a message without the start code whose
   // second beat is that header, and an IMAGE header with the awaited image number, slot and count. The
@@ -3695,7 +3705,6 @@ module lmp_port_tb #(
     logic [191:0] records[$];
     logic [63:0]  commits[$];
     logic [127:0] awaited;
-    longint       start;
     $display("cycle %0d: beats that name the awaited range during the COMMIT wait", clk_edges);
     reg_write(REG_MIG_COMMIT_TIMEOUT, 16'h0100);
     reg_write(REG_MIG_STATUS, 16'hF000);
@@ -3723,18 +3732,14 @@ module lmp_port_tb #(
     u_peer.send_fifo.push_back({1'b0, awaited ^ {16'hFFFF, 112'd0}});
     u_peer.send_fifo.push_back({1'b0, awaited});
     u_peer.send_fifo.push_back({1'b1, 128'd0});
-    start = clk_edges;
-    while (!u_peer.idle() && clk_edges - start < 200)
-      @(posedge clk);
+    wait_peer_idle(200, "a message without the start code");
     reg_expect(REG_MIG_STATUS, 16'h6600, 16'hEF00, "MIG_STATUS WAIT_COMMIT, error 3, after a message without the start code");
     reg_write(REG_MIG_STATUS, 16'hE000);
 
     // an IMAGE header with the awaited image number, slot and count, cut after one more beat
     u_peer.send_fifo.push_back({1'b0, header_beat(MSG_IMAGE, u_peer.own_image, 8'(slot), 9'd2, 3'd0)});
     u_peer.send_fifo.push_back({1'b1, 128'd0});
-    start = clk_edges;
-    while (!u_peer.idle() && clk_edges - start < 200)
-      @(posedge clk);
+    wait_peer_idle(200, "an IMAGE with the awaited fields");
     reg_expect(REG_MIG_STATUS, 16'h6600, 16'hEF00, "MIG_STATUS WAIT_COMMIT, error 3, after an IMAGE with the awaited fields");
     reg_write(REG_MIG_STATUS, 16'hE000);
 
