@@ -334,3 +334,19 @@ that the STOP timeout of that run comes too early (``MISMATCH cycle 65469 pwr``)
 and one completion's CID changed. The faults run was replayed with its default
 seed only. A COMMIT that stops within its beats is not modelled, so a trace with
 one would fail the replay rather than pass it.
+
+Bench against one-line faults
+-----------------------------
+
+``make bench-mutants`` (scripts/bench_mutants.py) builds the bench on the
+RTL as it stands and on each fault of a case file, runs the named run, and
+fails unless the unchanged RTL passes and each fault is caught. Its bad input
+is tests/cases/bench_mutants/equivalent.csv, line 362 of lmp_mig_rx.sv with
+its five conditions in another order. ``make bench-mutants-negative`` at
+e185be1 printed
+``bench_mutants: equivalent_reorder: FAIL: run migfail passes, the fault survives``
+and ``bench_mutants: FAIL, 0 of 1 faults caught``, as it must. A row whose
+line no longer reads its stated text stops the script before any build: the
+same row with line 361 printed ``bench_mutants: FAIL: equivalent_reorder:
+rtl/lmp_mig_rx.sv line 361 reads '          fail_code = ERR_TIMEOUT;', not
+the stated text`` and exit 1 (runs/commit_wait_strays.rst).

@@ -21,10 +21,12 @@ unit and the clock trees.
 
 The figures below come from one `make signoff` of both levels from a clean checkout, started
 at 0200745 and pulled to b08c384 before the top's ECO rounds (runs/final_build_b08c384.rst),
-and from the sign-off runs named in each row. The RTL differs from Release 1.1 in the CQ room
-check on capsules (runs/cq_room.rst), the change of the ECO of the unread migration request
-bits (runs/eco_unread_request_bits.rst) and the capsule path's output FIFO. Every figure that
-rests on an SRAM view is an estimate, because the SRAM views are typical only.
+and from the sign-off runs named in each row. The rows for the bench, coverage and mutants also
+name runs at e185be1, whose bench has two more steps (runs/commit_wait_strays.rst). The RTL
+differs from Release 1.1 in the CQ room check on capsules (runs/cq_room.rst), the change of the
+ECO of the unread migration request bits (runs/eco_unread_request_bits.rst) and the capsule
+path's output FIFO. Every figure that rests on an SRAM view is an estimate, because the SRAM
+views are typical only.
 
 Function:
 
@@ -34,13 +36,13 @@ Function:
 | Completion rate | 2.0 cycles | 2.00 | same |
 | Completion latency | 6 cycles | 6 | same |
 | Full snapshot | under 600 cycles | 525 | same |
-| Bench runs | all pass | 12 of 12, cq_full and the faults run among them; the same on the final netlist (gatesim, 24 of 24) | signoff bench and gatesim, same |
+| Bench runs | all pass | 12 of 12, cq_full and the faults run among them; the same on the final netlist (gatesim, 24 of 24). At e185be1, whose bench has two more steps in the migfail run, 12 of 12 on the RTL; gatesim not run there | signoff bench and gatesim, same; make ci at e185be1 (/var/cache/lmp_ci_i32) |
 | One host leaves its CQ full | the other queues' completions are taken | cq_full: B's completions taken 0 or 1 cycles after being offered, and each leaves 6 cycles later, at ORDER_WINDOW 32 and 96; on the RTL before the change B waited 428 cycles | runs/cq_room.rst |
-| Coverage | 90% lines and branches | 97.4% and 97.1% (lmp_port), 95.4% and 95.9% (lmp_mig) | signoff coverage, build/port_signoff and build/mig_signoff of the build |
-| Mutants | 85% of all, control as the limits say | lmp_port 100% (30 of 30) and 95% (19 of 20, one more equivalent); lmp_mig 86.7% (26 of 30) and 95% | signoff mutants, same |
+| Coverage | 90% lines and branches | 97.5% and 97.2% (lmp_port), 95.4% and 95.9% (lmp_mig) | signoff coverage at e185be1: make ci (/var/cache/lmp_ci_i32) and build/i32/func_mig3. The build gave 97.4% and 97.1% at lmp_port |
+| Mutants | 85% of all, control as the limits say | lmp_port 100% (30 of 30) and 95% (19 of 20, one more equivalent); lmp_mig 86.7% (26 of 30) and 95%; the same in the build | signoff mutants, same runs |
 | Protocol models | pass | 18 passed, 0 failed | make model, c779e09 (not run again; the models leave out the CQ room check) |
 | Size, both levels | 48,000 cells | 53,354 logic cells after synthesis (43,502 + 9,852) | runs/cells.csv, 0200745 |
-| CI | passes | `make ci` passed on the tree of 8c63751 with an empty HOME, in 19 minutes, the placement gate and the replay of six traced runs among it; the commit after it changes only the README and a run record | /var/cache/lmp_ci_head |
+| CI | passes | .ci/run (`make ci`) passed on the tree of e185be1 with an empty HOME, in 28 minutes, the placement gate and the replay of six traced runs among it; the commit after it changes only the README and run records | /var/cache/lmp_ci_i32 |
 
 Layout:
 
@@ -89,6 +91,13 @@ takes a capsule only while its CQ has a slot for the capsule's completion (speci
 CQ room for capsules; Port interface, section Completion entry), so a completion always finds
 room and the hold follows back-pressure on fab_cq alone. The bench run cq_full fails on the RTL
 before the change and passes on it (runs/cq_room.rst).
+
+The bench's migfail run shows the incoming engine, while it waits for a COMMIT, three things that
+name the awaited range and are not the COMMIT's header: that header on peer_rx_data while
+peer_rx_valid is 0, a message without the start code, and an IMAGE. The engine must stay in
+WAIT_COMMIT and then apply the COMMIT. The run also migrates a range out to a peer that takes a
+beat in a cycle with 50% chance. `make bench-mutants` builds the bench on one-line faults of the
+COMMIT wait and sees each fail (runs/commit_wait_strays.rst).
 
 The capsule path's output buffer is a two-entry FIFO whose read pointer selects be_sq, so
 be_sq_ready reaches no clock-gate enable (specification, section Capsule path). In the build of
@@ -147,6 +156,14 @@ Open:
   clock-gate views carry a condition that sign-off's copy drops (doc/integration.rst).
 - The board must hold VDDM for three clk cycles after it lowers mig_pwr_good (Port interface,
   section Power).
+- The bench of e185be1 has not run on a netlist: gatesim and `signoff run --release` were not run
+  at that commit, because no build of the final netlists was at hand. Its RTL is that of the
+  release.
+- Which mutants the random runs catch depends on the random runs' traffic, and a change of the
+  bench outside those runs changed it: with the COMMIT-wait step, the random run with seed 2 made
+  other traffic and lmp_mig's mutant 91 survived, until the slow-peer step caught it. The cause
+  was not traced; the likely one is the order in which the bench's processes draw from its one
+  random stream (runs/commit_wait_strays.rst).
 
 ## Releases
 
@@ -161,6 +178,8 @@ and remove signoff/pending, whose one row was the layout of this RTL.
 On that build `signoff run signoff/lmp_port.toml --record` (build/port_record) gives SIGNOFF PASS
 and wrote the top's rows of runs/signoff.csv, and `--release` gives SIGNOFF PASS for both levels
 (build/port_release, build/mig_release); lmp_mig's rows there equal the build's figures.
+After Release 1.2, 1532212 and e185be1 add two steps to the bench's migfail run and the
+`make bench-mutants` probe. They change no RTL, constraint, flow or sign-off configuration file.
 
 Release 1.1 is the commit that recorded the final build of fc9b071 (runs/final_build_fc9b071.rst)
 in its README, runs/ and doc/. Its RTL, constraints, flow and sign-off configuration are those
@@ -204,6 +223,7 @@ Other targets:
 | `make signoff-mig`, `make signoff-port` | a level built to GDS and signed off |
 | `make signoff` | every level to GDS and the sign-off of each, then the hand-off and the project's own checks on the final netlists, with their negatives (hours) |
 | `make spec-tables` | the specification's floorplan and cell tables, from the final DEFs and runs/cells.csv |
+| `make bench-mutants` | the bench's migfail run on the RTL and on one-line faults of the COMMIT wait (tests/cases/bench_mutants), each fault to be caught (outside CI, about 10 minutes) |
 | `make check-scan`, `check-reset`, `check-mbist`, `check-poweroff` | simulations of the final netlists (`check-reset-rtl` runs the partition's RTL; Icarus cannot read the top's) |
 | `make check-flat-timing`, `check-targets` | flat timing across both levels; utilization, SLVT share, port skew, M7 reservation, IR drop of both levels per rail |
 | `make check-resets-rtl`, `check-resets-netlist`, `check-poweroff-loss` | the reset testbench on the RTL and on the final netlists; the rail lost at the board's hold time on the final netlists |
